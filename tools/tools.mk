@@ -1,0 +1,57 @@
+# Synthesis, layout, simulation and equivalence tools, for the main Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+export FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RCB_RTL ?= rtl/rcb_pkg.sv $(filter-out rtl/rcb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+tools_comma := ,
+tools_space := $(subst ,, )
+
+# Synthesis
+SYNTH_DIR = build/synth
+SYNTH = $(GATESYN) tools/synth.tcl rcb $(SYNTH_DIR) $(RCB_RTL)
+
+$(SYNTH_DIR)/rcb.v: tools/synth.tcl constraints/rcb_func.sdc $(RCB_RTL)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|FLOW-046' $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/rcb.v
+
+# Place and route
+# The stock flow runs on laypnr as its OPENROAD_EXE
+PNR_EXE ?= $(shell command -v $(LAYPNR))
+
+# Simulation
+SIM = $(POPPY) sim
+VERILATE = $(POPPY) verilate
+
+# Equivalence of a netlist against the RTL
+# eqcheck refuses paths through a link, and build is one
+EQ_NETLIST ?= $(SYNTH_DIR)/rcb.v
+EQ_STAGES ?= $(SYNTH_DIR)/stages
+EQ_BUDGET ?= 3600
+EQ_DIR = $(realpath build)/synth/eq
+EQ_REF_LIBS = $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	$(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
+EQ_LIBS = $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*)) \
+	$(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
+EQ = cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
+
+.PHONY: equiv
+equiv:
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top rcb $(addprefix --lib ,$(EQ_REF_LIBS)) --remove-port scan_out \
+		--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RCB_RTL)
+	tclsh tools/eqcheck/drop_output.tcl $(EQ_NETLIST) rcb scan_out > $(EQ_DIR)/in/net.v
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
+	sed -e 's|@LIBERTY@|$(subst $(tools_space),$(tools_comma) ,$(strip $(EQ_LIBS)))|' \
+		-e 's|@BUDGET@|$(EQ_BUDGET)|' tools/eqcheck/rcb.yaml.in > $(EQ_DIR)/job.yaml
+	$(EQ)
