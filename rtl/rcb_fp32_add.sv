@@ -177,12 +177,13 @@ module rcb_fp32_add (
   end
 
   // Normalize
-  logic [27:0] normalized;
+  // The shift leaves the leading one in bit 27, which the packed result does not keep.
+  logic [26:0] normalized;
   logic        zero_sum;
   logic        round_up;
   logic [9:0]  exponent;
 
-  assign normalized = s4_magnitude << s4_leading_zeros;
+  assign normalized = 27'(s4_magnitude << s4_leading_zeros);
   assign zero_sum = &s4_leading_zeros[4:2];
   assign round_up = normalized[3] & (normalized[4] | (|normalized[2:0]));
   assign exponent = {2'b00, s4_exponent} + 10'd1 - {5'd0, s4_leading_zeros};
