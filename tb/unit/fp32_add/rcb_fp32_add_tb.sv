@@ -225,6 +225,19 @@ module rcb_fp32_add_tb;
     endcase
   endtask
 
+  // Adding -0.0 must return the operand
+  // The bank sends lanes that a beat does not write through the adder with -0.0, so this is
+  // checked on its own, apart from the reference.
+  function automatic logic [31:0] pass_through(input logic [31:0] x);
+    if ((x[30:23] == 8'hFF) && (x[22:0] != 0)) begin
+      return 32'h7FFF_FFFF;
+    end
+    if (x[30:23] == 8'h00) begin
+      return {x[31], 31'd0};
+    end
+    return x;
+  endfunction
+
   // Stimulus lists
   logic [31:0] stimulus_a [$];
   logic [31:0] stimulus_b [$];
@@ -233,6 +246,7 @@ module rcb_fp32_add_tb;
   int unsigned failures;
   int unsigned mismatches;
   int unsigned checked;
+  int unsigned identity_checks;
 
   task automatic load_vectors(input string path);
     int    file;
@@ -284,6 +298,7 @@ module rcb_fp32_add_tb;
     failures = 0;
     mismatches = 0;
     checked = 0;
+    identity_checks = 0;
     file_vectors = 0;
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "no +vectors=FILE given");
@@ -329,6 +344,11 @@ module rcb_fp32_add_tb;
             $display("ERROR: %08h + %08h: sum %08h, expected %08h", stimulus_a[index], stimulus_b[index], sum, stimulus_sum[index]);
           end
         end
+        if ((stimulus_b[index] == 32'h8000_0000) && (sum !== pass_through(stimulus_a[index]))) begin
+          failures++;
+          $display("ERROR: %08h + 80000000 gives %08h, which is not the operand itself", stimulus_a[index], sum);
+        end
+        identity_checks += (stimulus_b[index] == 32'h8000_0000);
       end
       if (cycle < total) begin
         a = stimulus_a[cycle];
@@ -341,6 +361,11 @@ module rcb_fp32_add_tb;
              event_total[EVENT_TIE], event_total[EVENT_ROUND_CARRY], event_total[EVENT_CANCELLATION],
              event_total[EVENT_EXACT_ZERO], event_total[EVENT_FLUSH], event_total[EVENT_OVERFLOW],
              event_total[EVENT_INFINITY], event_total[EVENT_NAN], event_total[EVENT_SUBNORMAL_INPUT]);
+    $display("operand + (-0.0) checked %0d times", identity_checks);
+    if (identity_checks == 0) begin
+      $display("ERROR: no operand was added to -0.0");
+      failures++;
+    end
     for (int e = 0; e < EVENT_COUNT; e++) begin
       if (event_total[e] == 0) begin
         $display("ERROR: no vector reached event %0d", e);
