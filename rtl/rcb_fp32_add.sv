@@ -1,8 +1,8 @@
-// One lane of the bank adder: IEEE binary32 a + b, rounded to nearest even, in three stages.
-// The first stage orders the operands by magnitude and shifts the smaller one right, keeping
-// guard, round and sticky bits. The second adds or subtracts and counts leading zeros, and the
-// third normalizes, rounds and packs. Subnormals are read and written as zero of their sign, and
-// every NaN result is 0x7FFFFFFF.
+// One lane of the bank adder, which adds two IEEE binary32 values in three stages and rounds to
+// nearest even. The first stage orders the operands by magnitude and shifts the smaller one right,
+// keeping guard, round and sticky bits. The second adds or subtracts and counts leading zeros, and
+// the third normalizes, rounds and packs. Subnormals are read and written as zero of their sign,
+// and every NaN result is 0x7FFFFFFF.
 
 module rcb_fp32_add (
   input  logic        clk,
