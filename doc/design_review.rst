@@ -1,0 +1,179 @@
+===========================
+Orangutan-RCB design review
+===========================
+
+The design was reviewed before any design work by reviewers who had no part in it and who got only
+the requirements and the first version of the specification. They worked concrete cases through it
+cycle by cycle, recomputed its budgets and reported only faults that they could show with a failing
+case. R15 to R19 were found later, when the module boundaries and timing were settled, and M1 by the
+protocol models. Every fix below is in the Orangutan-RCB specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 22 8
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run that covers it
+     - state
+   * - R1
+     - high
+     - A same-entry stream from port 1 to line *i* (tag X) keeps an X beat in S0 to S5 in every
+       cycle, so port 0's head on line *i* with tag Y fails rule 2 for good.
+     - A refused head takes a claim on its index, and while a claim stands only the oldest
+       claimed head of that index can be granted (grant rule 3).
+     - bench run hotline (the other-tag head is granted within 31 cycles), pipeline model
+     - planned
+   * - R2
+     - high
+     - Beat A (mask 0001) is in write-behind when beat B (mask 0010) to the same entry reads. A
+       forward of only the written lanes has no value for lane 1, so B adds to garbage.
+     - Lanes with a clear mask bit carry their S1 operand through the adder as x + (-0.0), so S5
+       and write-behind hold the whole word.
+     - bench run hotline (disjoint masks at spacings 4, 5, 6 and 7, SRAM model that returns X on
+       a read meeting a write of its address), pipeline model
+     - planned
+   * - R3
+     - high
+     - At two lanes an eviction blocks a grant that was not due anyway. S0 is never empty, and a
+       later beat overwrites the old other half before it is read.
+     - A pending second-half read takes the first cycle with no pass in S0 (rule 4), or the S0
+       beat's own read of the other half serves.
+     - bench with ``ADDER_LANES`` = 2 and back-to-back evictions, outside sign-off
+     - planned
+   * - R4
+     - high
+     - With toggle handshakes a fabric reset sets the flush request back to 0 while the core's
+       acknowledge is 1, so the core starts a flush nobody asked for. A core reset alone makes a
+       counter read complete with a word from a request that no longer exists.
+     - Four-phase handshakes. The core acts on a rising request only, each side's reset clears
+       its own wire, and the fabric withdraws a pending request when it sees the core in reset.
+     - bench runs fabric_reset and core_reset (each phase of a flush and of a counter read),
+       reset_both, message model
+     - planned
+   * - R5
+     - high
+     - ``ahb_hresetn`` through a two-flop synchronizer keeps the slave in reset two cycles after
+       the master, so a NONSEQ write in the first cycle after reset gets OKAY and is lost.
+     - ``ahb_hresetn`` is synchronous to ``hclk`` and used directly, timed with the AHB budget.
+     - bench run registers (write, then read, in the first cycle after the fabric reset)
+     - planned
+   * - R6
+     - high
+     - A core reset alone restarts the credit count at 4 while L2 still holds four requests. L2
+       then returns four credits, so the count reaches 8 (L2 overflow) or wraps to 0 (deadlock).
+     - The count resets to zero. New output ``l2_link_reset``: L2 returns its credits after it
+       falls, and credits during it are dropped.
+     - bench run core_reset (all credits out, the L2 model flags overflow, the run must drain
+       afterwards), message model
+     - planned
+   * - R7
+     - medium
+     - After a flush write the core's busy bit needs about four ``hclk`` cycles to come back, so a
+       status poll reads not busy and stops before the flush has started.
+     - Flush busy is kept on the fabric side, set by the write and cleared by the acknowledge.
+     - bench run flush (status read in the first data phase after the write reads busy)
+     - planned
+   * - R8
+     - medium
+     - With credits held at zero, a flushed line sits in the transfer or egress register after
+       the walks are done and the line buffers are empty, so the flush reports done early.
+     - The flush ends only when the line buffers, the transfer register and the egress register
+       are empty.
+     - bench run flush (credit starvation, busy stays set until the last request leaves),
+       message model
+     - planned
+   * - R9
+     - medium
+     - The loop from FIFO 3's head to allocator 0 and back to bank 0's S0 crosses about 200 um,
+       and its budget had no skew, no clock OCV and too small a clock to Q: about 1,070 ps of
+       1,176.
+     - Allocators, stage copies and crossbar in one block at the centre, above both S0 registers.
+       The budget now has skew and OCV rows (1,015 ps est.).
+     - runs/ record of the first placement (worst loop path at SS with scan flops)
+     - planned
+   * - R10
+     - high
+     - A hand-built trunk with the tree built per net leaves gated branches unbalanced (the ICG
+       and a leaf buffer add about 75 ps), so skew exceeds 80 ps.
+     - No hand-built trunk. The tree builder balances the whole tree from the root at the pin,
+       with its skew bounded.
+     - own insertion and skew script on the routed layout, over every sink including SRAM clock
+       pins
+     - planned
+   * - R11
+     - medium
+     - The SRAM clock pins (50 fF a macro) on a leaf that also drives flops push its slew over
+       60 ps and delay its flops, and the SRAM inputs' 50 ps hold at FF then needs three or four
+       buffers each.
+     - Each SRAM's clock pins on a buffer of their own, arriving at the early end of the window.
+       Hold buffers are counted in the cell estimate.
+     - sign-off clock slew at every clock pin, and hold at FF on the SRAM inputs, kept in runs/
+     - planned
+   * - R12
+     - medium
+     - A core sized at 54% with plain-flop area grows to 58% when the scan swap adds about
+       560 um2, failing the utilization target.
+     - The 54% counts every flop at scan-flop area.
+     - floorplan check script in CI (utilization with scan flops)
+     - planned
+   * - R13
+     - medium
+     - A sequential stream past 4 KB evicts on every other beat, and rule 4 costs a grant each
+       time: 0.667 beats per cycle per bank.
+     - The S0 beat that is the other half of the evicted line supplies the old half from its own
+       read, and then no cycle is kept free.
+     - bench run workload (sequential evicting rate printed beside the other two)
+     - planned
+   * - R14
+     - low
+     - A byte or halfword write to CONTROL takes the enable and flush bits from byte lanes that
+       the master need not drive.
+     - Accesses other than 32-bit words get an ERROR response.
+     - bench run registers (byte and halfword accesses get a two-cycle ERROR and change nothing)
+     - planned
+   * - R15
+     - high
+     - A flush completes while beats that the ports had already handed over still wait in the
+       ingress FIFOs, so their sums never reach L2 with the flush.
+     - The flush first closes ingress and grants the FIFOs empty (DRAIN phase), whatever the
+       enable.
+     - bench run flush (flush with full FIFOs and the enable clear)
+     - planned
+   * - R16
+     - high
+     - Rule 1 with round robin locks a port out of an entry that two ports use: ports 0 and 1 send to entry A,
+       ports 2 and 3 to other entries of the same bank, and port 1 is never granted.
+     - Claim rule 3 replaces the index reservation: refused heads claim in age order, and every
+       head is granted within 31 cycles in which its bank can grant.
+     - bench run hotline, pipeline model
+     - planned
+   * - R17
+     - medium
+     - A flush written while the previous flush handshake has not returned to zero is lost.
+     - The write is queued and requested once the handshake is back at zero. Busy stays set.
+     - bench run flush (second flush written during the first)
+     - planned
+   * - R18
+     - medium
+     - A core reset during a flush leaves flush busy set for good, since the acknowledge never
+       comes.
+     - The fabric clears busy, the queued flush and the request while it sees the core in reset,
+       and ignores flush writes then.
+     - bench run core_reset (reset during a flush), message model
+     - planned
+   * - R19
+     - medium
+     - A core reset changes the counter holding register while the fabric samples it.
+     - The holding register has no reset and loads only on a new request.
+     - bench run core_reset (reset during a counter read)
+     - planned
+   * - M1
+     - high
+     - With claims taken only on rules 1 and 2, ports 0 and 1 streaming to one entry claim in
+       turn, and port 2's head on the other half of that line is refused by rule 3 for good.
+     - A head refused by rule 3 takes a claim as well.
+     - bench run hotline, pipeline model
+     - planned

@@ -1,0 +1,349 @@
+=========================
+Orangutan-RCB interface
+=========================
+
+This is what the cores, L2, the fabric and the cluster integrator see of ``rcb``, and what a
+testbench checks at its ports. How the block works inside is in the Orangutan-RCB specification.
+Cycles are ``clk`` cycles unless ``hclk`` is named.
+
+Ports
+=====
+
+Every output is driven from a flip-flop, except ``ahb_hrdata``, ``ahb_hresp`` and
+``ahb_hreadyout``, which come from a small multiplexer of registers in the data phase. Every input
+goes into a flip-flop before any logic of note. Timing budgets are the external delay on each side
+of the port, as a share of the 1.176 ns ``clk`` period or the 2.5 ns ``hclk`` period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 7 6 7 9 45
+
+   * - name
+     - width
+     - dir
+     - clock
+     - edge
+     - timing budget and notes
+   * - ``clk``
+     - 1
+     - in
+     -
+     - south
+     - core clock, 850 MHz, pin at the south-west corner
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - south
+     - core reset, active low, next to ``clk``
+   * - ``hclk``
+     - 1
+     - in
+     -
+     - west
+     - fabric clock, 400 MHz, asynchronous to ``clk``
+   * - ``ingress``\ *n*\ ``_valid``
+     - 1
+     - in
+     - clk
+     - north
+     - 530 ps input delay. *n* = 0 to 3, port 0 at the west end
+   * - ``ingress``\ *n*\ ``_ready``
+     - 1
+     - out
+     - clk
+     - north
+     - 530 ps output delay
+   * - ``ingress``\ *n*\ ``_addr``
+     - 36
+     - in
+     - clk
+     - north
+     - 530 ps, byte address, bits 3:0 zero
+   * - ``ingress``\ *n*\ ``_mask``
+     - 4
+     - in
+     - clk
+     - north
+     - 530 ps, bit *i* set: lane *i* is added
+   * - ``ingress``\ *n*\ ``_data``
+     - 128
+     - in
+     - clk
+     - north
+     - 530 ps, lane *i* in bits 32\ *i* + 31 to 32\ *i*
+   * - ``l2_req_valid``
+     - 1
+     - out
+     - clk
+     - east
+     - 590 ps output delay, high for one cycle per request
+   * - ``l2_req_addr``
+     - 31
+     - out
+     - clk
+     - east
+     - 590 ps, line address (byte address bits 35:5)
+   * - ``l2_req_mask``
+     - 8
+     - out
+     - clk
+     - east
+     - 590 ps, bit 4 x half + lane
+   * - ``l2_req_data``
+     - 256
+     - out
+     - clk
+     - east
+     - 590 ps, half *h* lane *i* in bits 128\ *h* + 32\ *i* + 31 to 128\ *h* + 32\ *i*
+   * - ``l2_credit``
+     - 1
+     - in
+     - clk
+     - east
+     - 590 ps input delay, one credit per cycle high
+   * - ``l2_link_reset``
+     - 1
+     - out
+     - clk
+     - east
+     - 590 ps
+   * - ``ahb_hresetn``
+     - 1
+     - in
+     - hclk
+     - west
+     - 1.0 ns, fabric reset, active low, released on an ``hclk`` edge
+   * - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``
+     - 1 each
+     - in
+     - hclk
+     - west
+     - 1.0 ns input delay
+   * - ``ahb_haddr``
+     - 8
+     - in
+     - hclk
+     - west
+     - 1.0 ns
+   * - ``ahb_htrans``
+     - 2
+     - in
+     - hclk
+     - west
+     - 1.0 ns
+   * - ``ahb_hsize``
+     - 3
+     - in
+     - hclk
+     - west
+     - 1.0 ns
+   * - ``ahb_hwdata``
+     - 32
+     - in
+     - hclk
+     - west
+     - 1.0 ns
+   * - ``ahb_hrdata``
+     - 32
+     - out
+     - hclk
+     - west
+     - 1.0 ns output delay
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - 1 each
+     - out
+     - hclk
+     - west
+     - 1.0 ns
+   * - ``scan_en``
+     - 1
+     - in
+     - clk, hclk
+     - south
+     - half the period outside. Holds 0 in functional mode
+   * - ``scan_in``
+     - 16
+     - in
+     - clk, hclk
+     - south
+     - half the period outside. Chain 15 is on ``hclk``
+   * - ``scan_out``
+     - 16
+     - out
+     - clk, hclk
+     - south
+     - half the period outside. Tied low in the RTL, driven after stitching
+
+In scan shift mode both clocks run at 100 MHz and every port has half the period outside.
+
+Ingress ports
+=============
+
+A beat is transferred at a rising ``clk`` edge at which ``valid`` and ``ready`` are both high.
+``ready`` is a register: it is high when the FIFO will hold fewer than four beats in the next
+cycle and ingress is open. A sender may raise ``valid`` whatever ``ready`` is, and must hold the
+beat until it is transferred. A beat transferred into an empty FIFO reaches its bank's S0 two
+cycles later at the earliest.
+
+``ready`` is low while the core is in reset, during the 64-cycle tag initialization after it, and
+from one cycle after a flush starts until it ends. After ``rst_n`` rises, ``ready`` rises within
+72 cycles. The enable does not close ingress: with the enable clear each FIFO still takes four
+beats and then holds ``ready`` low.
+
+A beat with a zero mask is legal. It is counted, can allocate or evict a line like any beat, and
+adds nothing. A line that only such beats touched is sent with a zero mask.
+
+L2 link
+=======
+
+A request is valid for exactly one cycle with ``l2_req_valid``, and L2 must take it (there is no
+ready). The block sends a request only while it holds a credit. L2 returns one credit by holding
+``l2_credit`` high for one cycle for each request it has taken off its queue.
+
+``l2_link_reset`` is high from one cycle after the core enters reset until one cycle after it
+leaves. While it is high L2 must forget the credits it owes this link. After it falls L2 raises
+``l2_credit`` once for each of its four queue slots as that slot becomes free, so the block again
+holds four credits once L2 has finished the requests it still held. A credit that arrives while
+``l2_link_reset`` is high is dropped. A request sent in the cycle before ``l2_link_reset`` rises is
+a normal request, which L2 completes.
+
+Request format:
+
+==============  ========================================================================
+field           contents
+==============  ========================================================================
+address         byte address bits 35:5 of the line: {tag, index, bank}. Bit 0 is the bank.
+mask            touched bits: bit 4 x half + lane is set if any beat wrote that lane
+data            the line's sums, half 1 above half 0, lane 3 above lane 0 in each half.
+                Lanes whose mask bit is clear are zero.
+==============  ========================================================================
+
+L2 must add a request into its copy of the line lane by lane, for the set mask bits, in arrival
+order.
+
+Registers
+=========
+
+The slave decodes ``ahb_haddr[7:0]``. A transfer is taken at an ``hclk`` edge with ``ahb_hsel``,
+``ahb_htrans[1]`` and ``ahb_hready`` high.
+
+========  =========  ========  ==================================================================
+offset    name       access    contents
+========  =========  ========  ==================================================================
+0x00      CONTROL    RW        bit 0 enable. Bit 1 flush: writing 1 starts a flush, reads 0.
+                               Other bits read 0 and are ignored when written.
+0x04      STATUS     RO        bit 0 flush busy, bit 1 tag initialization busy (as seen by the
+                               core, synchronized), bit 2 enabled (as seen by the core,
+                               synchronized). Other bits 0.
+0x10      BEATS0     RO        beats granted to bank 0, 32 bits, wrapping
+0x14      BEATS1     RO        beats granted to bank 1
+0x18      EVICTS     RO        lines evicted in both banks (flushed lines not counted)
+0x1C      REQS       RO        L2 requests sent
+========  =========  ========  ==================================================================
+
+After a fabric reset CONTROL and flush busy are 0. After a core reset the four counters are 0.
+
+AHB behaviour
+-------------
+
+* CONTROL and STATUS answer with no wait state.
+* A counter read holds ``ahb_hreadyout`` low while the counter crosses from the core. It takes at
+  most 7 wait states when the previous counter read's handshake has returned to zero, and at most
+  10 when it follows another counter read directly. It then returns the counter's value at some
+  time between the address phase and the completion.
+* An access whose ``ahb_hsize`` is not 3'b010 (32 bits), or whose offset is not in the table (0x08,
+  0x0C, 0x20 to 0xFC, or any offset with bits 1:0 not zero), gets a two-cycle ERROR response
+  (first cycle ``ahb_hreadyout`` low and ``ahb_hresp`` high, second cycle both high) and changes
+  nothing.
+* A write to STATUS or a counter is ignored with OKAY.
+* IDLE and BUSY transfers get OKAY with no wait state.
+
+Flush busy is set by the write that starts a flush, so a STATUS read in the next data phase reads
+busy. It clears when the last line of the last requested flush has been sent.
+
+Where requests meet
+===================
+
+Every case in which two requests can meet on one address or one resource, and its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - case
+     - outcome
+   * - Two ports send to one entry
+     - Each bank grants one head a cycle, so the two beats are accepted in different cycles and
+       added in grant order, which grant rules 1 to 6, the claims and the round robin fix from the
+       port inputs (Orangutan-RCB specification, section Grant rules). Beats of one port are
+       accepted in port order.
+   * - A beat meets a same-entry beat in flight
+     - It is refused while the other is in S0 to S2 and is then accepted. Its sum includes the
+       earlier beat (forwarding). Same-entry beats from one port are accepted every four cycles.
+   * - A beat meets another tag on its line in flight
+     - It waits at its head, claims the index and is accepted within 31 cycles in which its bank
+       can grant. It then evicts the line, which reaches L2 with every beat accepted before it.
+   * - Several heads wait on one index
+     - They are accepted in claim order. Claims taken in one cycle go to the lower port first.
+   * - An eviction meets the other half of the line
+     - The old line goes to L2 with both halves as they were before the evicting beat, whether the
+       other half comes from the next beat's read or from a second-half read. Beats of the new tag
+       to the other half start from an empty half.
+   * - Line buffer full
+     - Grants to that bank stop (rule 5) until the drain frees entries. Ingress then fills and
+       holds ``ready`` low.
+   * - No credits
+     - Lines wait in the line buffers and the transfer register. Nothing is lost, and the block
+       resumes when credits return.
+   * - Lines of different addresses reach L2
+     - Lines of one bank leave in the order in which they were evicted or walked. Lines of
+       different banks leave in an order that depends on timing, and **the order is free**
+       between banks. Requests for one line address always arrive in order (one bank).
+   * - One line evicted twice
+     - Both requests are sent, in eviction order. L2 adds both.
+   * - Flush meets traffic
+     - Beats handed over before the flush (in the FIFOs) are added and their lines are sent by the
+       flush. Beats offered from one cycle after the flush starts wait, with ``ready`` low, until
+       the flush ends, and then go to empty lines. Within a bank the flushed lines follow the
+       lines already waiting, in index order.
+   * - Flush with the enable clear
+     - The FIFOs are still granted empty and every line is sent. Grants stop again afterwards.
+   * - Flush written while a flush runs
+     - Queued and started when the first one's handshake has returned to zero. Further writes
+       merge into the queued one. Busy stays set until the last one ends.
+   * - Flush written while the core is seen in reset
+     - Ignored. Busy is not set.
+   * - Core reset during a flush
+     - The flush ends unfinished, lines are lost, busy clears.
+   * - Fabric reset during a flush
+     - The core finishes the flush, busy reads 0 from the reset on.
+   * - Counter read meets a core reset
+     - Completes with either the counter's value from before the reset or zero. It never returns
+       another counter or a partial word.
+   * - Counter read meets a fabric reset
+     - The transfer is abandoned with the AHB master's reset. The next read after the reset is
+       answered normally.
+   * - Credit returned during link reset
+     - Dropped. A credit counts only if ``l2_link_reset`` is low in the cycle in which it
+       arrives.
+   * - Core reset with requests at L2
+     - L2 keeps and completes them. The credit count restarts at zero and L2 returns four credits
+       after the link reset.
+   * - Push and pop on one FIFO in one cycle
+     - Both happen. A beat pushed into an empty FIFO becomes its head in the next cycle, and can
+       never be granted in the cycle of its push.
+   * - Beats to both banks in one cycle
+     - Both banks grant, one head each, in the same cycle.
+   * - Two banks' lines ready for the drain
+     - Round robin between the banks, starting with bank 0 after reset.
+   * - Access in the first cycle after a reset
+     - After the fabric reset an AHB transfer in the first cycle is taken. After the core reset
+       ``ready`` stays low until the tag initialization is done, so no beat is taken.
+
+Reset lengths
+=============
+
+``rst_n`` must be low for at least 6.2 ns, which is 6 ``clk`` cycles, or 3 ``hclk`` cycles when
+counted in the fabric clock. ``ahb_hresetn`` must be low for at least 6 ``hclk`` cycles. Either reset may come
+alone, and at any time. The derivation is in the Orangutan-RCB specification, section Resets.

@@ -1,0 +1,775 @@
+=============================
+Orangutan-RCB specification
+=============================
+
+The reduction combining buffer (``rcb``) sits between the cores of one GPU processing cluster
+and L2. Cores send bulk reduce-stores as 16-byte beats of four FP32 values. The block adds beats
+to the same address in on-chip lines and sends each combined line to L2 once, as a 256-bit
+reduction request, when the line is evicted or flushed. Every cluster of the GPU has one of
+these blocks.
+
+The block is one flat ASAP7 layout closed at 850 MHz on the core clock ``clk`` at the slow
+corner (SS, 0.63 V, 100 C). Its register slave runs on the fabric clock ``hclk`` (400 MHz),
+which is asynchronous to ``clk``. Port names, widths, timing budgets, the register map and the
+outcomes at the ports are given in the Orangutan-RCB interface document. This document says how
+the block works and why it meets its targets.
+
+Sizes marked *est.* are estimates that the first synthesis replaces. Figures that rest on the
+abstract SRAM models (the kit's register files have typical-corner Liberty only) are estimates
+too, wherever they appear.
+
+
+Function
+========
+
+Four ingress ports take one beat per cycle each, with valid and ready. A beat carries four FP32
+values, a 4-bit lane mask and a 36-bit byte address. A 4x2 crossbar steers each beat to one of
+two banks by address bit 5. Each bank holds 64 lines of 32 bytes, so a line is two beats wide.
+A bank reads the addressed half of the line, adds the beat lane by lane and writes the sum back.
+A beat to an empty line writes its values directly. A beat that finds its line held by another
+address waits at its ingress head until no beat of that line is in flight, and then evicts the
+line, which the drain unit sends to L2. A flush, started through the register slave, sends every
+valid line to L2.
+
+Address split
+-------------
+
+=========  =======================================================
+bits       use
+=========  =======================================================
+3:0        zero (beats are 16-byte aligned)
+4          half of the 32-byte line
+5          bank
+11:6       line index (64 lines in each bank)
+35:12      tag (24 bits)
+=========  =======================================================
+
+An *entry* is one half of one line, named by (index, half, tag). A bank has 128 entries.
+
+Arithmetic
+----------
+
+Every add is an IEEE binary32 add with round to nearest even, with these exceptions:
+
+* A subnormal input is read as a zero of the same sign.
+* A result whose magnitude is below 2\ :sup:`-126` is flushed to a zero of the same sign. The
+  exact sum of two normal numbers that is this small is a multiple of 2\ :sup:`-149`, so it
+  needs no rounding and the order of rounding and flushing does not matter.
+* Any NaN input, and infinity plus infinity of the other sign, gives 0x7FFFFFFF.
+* An exact zero sum of operands of opposite sign is +0. The sum (-0) + (-0) is -0.
+* Overflow gives infinity of the sign of the result.
+
+A lane that a beat writes into an empty slot is added to -0.0. This leaves the value unchanged
+except that a subnormal becomes zero and a NaN becomes 0x7FFFFFFF, so direct writes obey the same
+rules as sums. Beats to one entry are added in bank acceptance order, which the grant rules below
+fix from the port inputs alone, so every sum is bit-exact against the reference model
+(``model/rcb_model.py``).
+
+
+Units and data flow
+===================
+
+A beat enters one of four ingress FIFOs and waits at its head until the allocator of its bank
+grants it. The grant pops the head and the crossbar carries the beat into the bank input register
+S0. From there it runs through a fixed six-stage pipeline that reads the entry, adds and writes
+back. Nothing stalls after S0, so every wait happens at the ingress heads. Lines leave through a
+three-entry line buffer in each bank and the drain unit, which sends them to L2 over a credit link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 54 12
+
+   * - unit (module)
+     - count
+     - function
+     - cells (est.)
+   * - ingress FIFO (``rcb_ingress_fifo``)
+     - 4
+     - four beats of 168 bits, the oldest in a fixed head register, registered ``ready``
+     - 5,500
+   * - allocator and crossbar (``rcb_allocator``)
+     - 1
+     - per bank the grant rules, claims and round robin, from stage copies kept beside it
+     - 2,500
+   * - bank (``rcb_bank``)
+     - 2
+     - pipeline S0 to S5, two data SRAMs and a tag SRAM, forwarding, eviction, tag
+       initialization and flush walk
+     - 9,000
+   * - FP32 adder lane (``rcb_fp32_add``)
+     - 2 x ``ADDER_LANES``
+     - three-stage add as under Arithmetic
+     - 18,000
+   * - line buffer (``rcb_line_buffer``)
+     - 2
+     - three lines in allocation order, second-half read requests
+     - 2,000
+   * - drain (``rcb_drain``)
+     - 1
+     - round robin over the two banks, transfer register, egress register, credit counter
+     - 1,500
+   * - core control (``rcb_core_control``)
+     - 1
+     - reset synchronizer, enable, flush sequence, counters, core half of the handshakes
+     - 800
+   * - register slave (``rcb_ahb_slave``)
+     - 1
+     - AHB-Lite slave on ``hclk``, fabric half of the handshakes
+     - 500
+   * - wrappers
+     -
+     - SRAMs, clock gates, two-flop synchronizers
+     - 300
+
+This comes to about 40,000 cells at synthesis. Clock tree, repair and hold buffers bring it to
+about 48,000 placed cells (est.). Hold buffers on the SRAM inputs alone may take 2,500, since the
+macros ask for 50 ps of hold at the fast corner. ``ADDER_LANES`` (FP32 adders per bank) is 4, and
+2 is accepted if the first synthesis lands far above the estimate. With 2 lanes a beat takes two
+passes (see Two-lane configuration).
+
+Memories
+--------
+
+=========  ===================  =========  ============  ==================================================
+SRAM       macro                per bank   size (um)     contents
+=========  ===================  =========  ============  ==================================================
+data low   fakeregfile_128x64   1          8.36 x 33.60  lanes 0 and 1 of each entry, word {index, half}
+data high  fakeregfile_128x64   1          8.36 x 33.60  lanes 2 and 3 of each entry, word {index, half}
+tag        fakeregfile_64x64    1          8.36 x 28.00  tag word of each line, word index
+=========  ===================  =========  ============  ==================================================
+
+Every macro has one read port and one write port with a bit mask, both on ``clk``. Read data
+appears 218 ps after the clock (typical, so the constraints derate these instances by 10%). The
+pipeline never relies on a read and a write of one address at the same edge, because it forwards
+around them. The tag word holds the tag in bits 23:0, the valid bit in bit 24 and eight touched
+bits in bits 32:25 (bit 25 + 4 x half + lane). Bits 63:33 are zero. A touched bit says that the
+lane holds a value. An untouched lane's data word is undefined and is never used.
+
+
+Bank pipeline
+=============
+
+A grant in cycle *g* loads S0 at the edge that ends *g*. The beat is then in S0 during cycle
+*g+1*, in S1 during *g+2* and so on, in S5 during *g+6* and in the write-behind register during
+*g+7*. In every stage a beat is a *pass*. At four lanes a beat is one pass.
+
+=====  ==========  =====================================================================
+stage  cycle       work
+=====  ==========  =====================================================================
+S0     *g+1*       read address {index, half} to both data SRAMs and index to the tag SRAM.
+                   Forward selects for S1 are computed by comparing the entry with S4 and
+                   S5, and registered.
+S1     *g+2*       data word: S5's sum if forwarded from S5, else the write-behind word if
+                   forwarded from there, else the SRAM word. Tag word: S2's new tag word if
+                   S2 holds the same index, else S3's, else the SRAM word. Outcome: hit,
+                   empty line or eviction. New tag word and lane operands are registered.
+S2     *g+3*       tag SRAM write of the new tag word. Adder stage 1.
+S3     *g+4*       adder stage 2
+S4     *g+5*       adder stage 3, sum registered into S5
+S5     *g+6*       data SRAM write of the word at {index, half}, masked by the lane mask
+                   (write enable only with a mask bit set). The word also goes to the
+                   write-behind register.
+WB     *g+7*       holds S5's word and entry for one cycle, for forwarding only
+=====  ==========  =====================================================================
+
+A beat's sum is written at the end of S5, six cycles after the beat entered S0. The limit is
+seven cycles.
+
+S1 outcome and operands
+-----------------------
+
+The outcome in S1 comes from the tag word that S1 sees:
+
+* *hit*: the line is valid and its tag equals the beat's tag. The new touched bits are the old
+  ones OR the beat's mask in this half's four bits.
+* *empty*: the line is not valid. The new touched bits are the beat's mask in this half.
+* *eviction*: the line is valid with another tag. The new touched bits are the beat's mask in
+  this half, and the old line goes to the line buffer (see Eviction).
+
+The new tag word is {touched, valid = 1, beat's tag}. For each lane *i* the adder gets
+*a* = stored value if the lane is touched, else -0.0 (every lane counts as untouched on empty
+and eviction), and *b* = the beat's value if mask bit *i* is set, else -0.0. A lane with a clear
+mask bit and a touched value therefore goes through as stored + (-0.0), which is the stored value
+since every stored value already came out of an adder. S5 and the write-behind register hold the
+whole updated word, which a forward needs, while the SRAM write itself is masked.
+
+For example, beat A with mask 0001 and beat B with mask 0010 go to one entry four cycles apart.
+When B is in S1, A is in S5 and B takes A's whole word, lane 1 included, from the forward path.
+
+Forwarding
+----------
+
+Data of an older beat of the same entry is in one of three places when a new beat is in S1: S5
+(not yet written), write-behind (written at the edge at which the new beat's read was taken, so
+the SRAM word is not used) or the SRAM (written earlier). Rule 1 below keeps any same-entry beat
+out of S2 to S4 at that time, so these three cases are all there is. The forward select for S1
+is computed one cycle early in S0 against S4 (which becomes S5) and S5 (which becomes
+write-behind), so the S1 multiplexer sees a registered select right behind the 218 ps SRAM read.
+
+The tag word of an older beat of the same index is in S2 (not written yet), in S3 (written at
+the edge of the new beat's read) or in the tag SRAM. S2 has priority over S3 because it is newer.
+Older beats of the same index but the other half reach the tag word this way, which keeps the
+touched bits of both halves right.
+
+
+Grant rules
+===========
+
+The allocator decides once a cycle for each bank, from registers only: the four heads, the
+stage copies of both banks and its own claim and pointer registers. The stage copies are the
+allocator's own (valid, index, half, tag) for S0 to S5 of each bank, shifted from its own grants.
+They match the bank's stage registers because nothing stalls after S0.
+
+A head is a *candidate* for bank *b* in cycle *g* when it is valid, its address bit 5 is *b*,
+and ``grant_enable`` is high. A candidate is refused when any of these holds:
+
+1. A beat of the same entry (index, half and tag) is in S0, S1 or S2. A same-entry beat in S3 or
+   later is in S5 or write-behind when the new beat reaches S1, and is forwarded.
+2. A beat of the same index with another tag is in S0 to S5. A line is replaced only after every
+   beat of it has been written.
+3. Claim rule. Another port holds a claim on the same bank and index, and this head holds no claim
+   or holds a younger one.
+4. A second-half read is pending in the bank and S0 holds a pass in cycle *g*.
+5. The bank's free line-buffer entries are fewer than the passes in S0 and S1 plus one. Each of
+   these passes and the new beat may evict, and none of them can wait later.
+6. ``grant_enable`` is low. It is high when the enable is set, no flush runs and the tag
+   initialization is done, and also during the DRAIN phase of a flush whatever the enable.
+
+Among the remaining candidates the bank's round-robin pointer picks the first one at or after
+the pointer, in the order 0, 1, 2, 3, 0, and the pointer moves to the port after the granted one.
+It is reset to port 0. A bank grants at most one head a cycle, and a head belongs to one bank,
+so a cycle can have two grants, one in each bank.
+
+Claims
+------
+
+A candidate that holds no claim and is refused by rule 1, 2 or 3 takes a claim at the end of the
+cycle, whatever rules 4 and 5 say. The claim names the bank and index of its head, which does not
+change until the head is popped, and it ends when the head is granted. A claim taken in an earlier
+cycle is older. Claims taken in one cycle are ordered by port number, the lower port being older.
+A core reset clears every claim.
+
+Rule 3 makes the heads that wait on one index form a queue in claim order. While the oldest
+claimed head waits for its in-flight conflicts to leave, no other head of that index can put a
+new beat into the pipeline. The heads of other indices are not affected.
+
+Note that a head refused by rule 3 alone must take a claim too. If only rules 1 and 2 gave claims,
+two ports streaming to one entry would alternate their claims without a gap, while a third port's
+head on the other half of that line, which never meets rule 1 or 2, would be refused by rule 3 in
+every cycle (see Findings of the models, M1).
+
+Example, in bank 0 with ports 0 and 1 sending to entry E and ports 2 and 3 to other indices:
+
+======  =========================================================================
+cycle   allocator
+======  =========================================================================
+0       port 0 granted to E
+1       port 1 refused by rule 1, takes a claim. Ports 2 and 3 may be granted.
+2, 3    port 1 refused by rule 1. Port 0's next head (E) is refused by rule 1 and
+        takes a claim, younger than port 1's.
+4       port 1 eligible and granted (the beat of cycle 0 is in S3). Port 0 refused
+        by rule 3.
+8       port 0 granted, its claim being the oldest. Port 1 has claimed again.
+======  =========================================================================
+
+How long a head can wait
+------------------------
+
+Count only the cycles in which the bank could grant, that is, in which rules 4, 5 and 6 do not
+refuse every candidate. Rules 4 and 5 depend on evictions and on L2 credits, and rule 6 on
+software, so they are added on top.
+
+* A granted beat blocks a head of its index for at most 7 cycles: rule 2 holds while it is in S0
+  to S5 (cycles *g+1* to *g+6*), and rule 1 only up to S2.
+* While any claim on an index stands, only the oldest claimed head of that index can be granted
+  there. Once its conflicts have left, nothing new can block it on rules 1 to 3, and the round
+  robin reaches it after at most one grant to every other eligible port.
+* Let a head take its claim in cycle *c* with *k* older claims on its index (*k* is at most 3).
+  The other 3 - *k* ports are the only rivals in the round robin. Each claimed head in turn is
+  granted at most 7 + (3 - *k*) cycles after the one before it (or after cycle *c* for the first),
+  so the head is granted by cycle *c* + (*k* + 1)(10 - *k*), which is at most *c* + 28 (at
+  *k* = 3).
+* A head that is not refused by rules 1 to 3 loses at most three round-robin decisions before it
+  is granted, or before it is refused and claims. So *c* is at most 3 cycles after the beat reached
+  its head.
+
+Every head is therefore granted within **31 cycles** after it reaches the head of its FIFO,
+counting cycles in which the bank could grant. Beats to one entry from one port are accepted
+every 4 cycles, which meets the requirement of one in seven. The reference model reports the
+longest wait it sees, and the bench run hotline checks the bound.
+
+The single-cycle loop
+---------------------
+
+The hazard check of a bank's next beat against its in-flight entries, the claims, the round robin,
+the pop of the granted head and the crossbar into S0 close in one cycle. Every input of the loop is
+a flop: the heads, the stage copies, the claims and pointers, the line-buffer free counts and the
+pending-read flags (registers in the banks), and ``grant_enable``. The comparisons of four heads
+against twelve stage copies run in parallel, so no SRAM output and no wide multiplexer is in the
+loop. The loop budget is under Floorplan and clocking.
+
+
+Eviction and the second-half read
+=================================
+
+A beat that finds its line valid with another tag in S1 (cycle *c*) evicts the line. Rule 5
+guarantees a free line-buffer entry. The bank writes into it the old tag, the index, the old
+touched bits (all eight) and the half that S1 has just read. Rule 2 ensures that no beat of the old
+tag is in flight, so this is the line's final content.
+
+The other half is read in one of two ways:
+
+* If the pass in S0 during cycle *c* is the other half of the same index (it then has the
+  evicting beat's tag, by rule 2), its own read returns the old other half in cycle *c+1*, and the
+  line buffer copies it. This is the common case in a sequential stream and costs nothing.
+* Otherwise the entry asks for a second-half read, and the bank's ``second_half_pending`` register
+  is set. The read uses the S0 read port in the first cycle in which S0 holds no pass. Rule 4 keeps
+  such a cycle coming: while a read is pending, a grant is refused whenever S0 holds a pass. The
+  data arrives in the next cycle and completes the entry.
+
+Either way the second half is read at most three cycles after the eviction, long before any beat
+of the new tag can write that half (its S5 is at least six cycles after its S0). The evicting beat
+goes on as a beat to an empty line. Pending reads are served in allocation order.
+
+An entry becomes complete at the edge that writes its second half, and the drain can take it from
+the next cycle. The line buffer hands entries to the drain strictly in allocation order, so a
+later entry that completes first waits. Its free count is a register,
+*free(t+1) = free(t) - allocated(t) + taken(t)*.
+
+
+Drain and the L2 link
+=====================
+
+The drain takes complete line-buffer heads of the two banks in round robin and sends one request a
+cycle while it holds a credit. Bank 0 lies at the west side and the drain at the east, so bank 0's
+head first moves into a transfer register beside the drain.
+
+In each cycle:
+
+* If the credit count is above zero, the egress register is loaded from the transfer register or
+  from bank 1's complete head. With both available the round robin decides, starting with bank 0
+  after reset and taking the other bank after each send. ``l2_req_valid`` is high in the next
+  cycle, for exactly one cycle, and the count drops by one.
+* The transfer register takes bank 0's complete head when it is empty or is being sent in this
+  cycle.
+* ``l2_credit`` is registered. A credit counts one cycle later, unless ``l2_link_reset`` was high
+  in the cycle in which the credit arrived.
+
+The credit count is zero after reset and never exceeds ``L2_CREDITS`` (4). A request carries the
+line address (address bits 35:5), the 256-bit line (half 1 above half 0, lane 3 above lane 0 in
+each half) and the eight touched bits as lane mask. Untouched lanes are sent as zero.
+
+``l2_link_reset`` is a register of the core reset, high from one cycle after the core reset starts
+until one cycle after it ends. While it is high L2 forgets the credits it owes this link. After it
+falls L2 returns its four credits as its queue for this link frees. Credits that arrive while it is
+high are dropped. A core reset alone therefore neither loses credits nor overfills L2, whatever
+requests L2 still held.
+
+With a credit returned in every cycle the drain sends a line a cycle. Lines from one bank reach L2
+in allocation order. Lines from different banks reach it in an order that depends on timing.
+
+
+Flush
+=====
+
+Software starts a flush by writing 1 to the flush bit. The core runs this sequence (state
+``flush_state`` in ``rcb_core_control``):
+
+=======  ===========================================================================
+phase    what happens, and when it ends
+=======  ===========================================================================
+IDLE     On a rising synchronized flush request, once the tag initialization is
+         done, the core goes to DRAIN. A request that rises during the
+         initialization is held until it ends.
+DRAIN    Ingress is closed (``accept_open`` falls, every ``ready`` falls one cycle
+         later). Grants go on under rules 1 to 5 whatever the enable. Ends when
+         every FIFO is empty.
+SETTLE   No grants. Ends when both pipelines are empty (no pass in S0 to S5 or
+         write-behind) and no second-half read is pending.
+WALK     Each bank walks lines 0 to 63. A valid line is read (tag word and both
+         halves) into a line-buffer entry, waiting for a free one, and its tag word is
+         written to zero. Ends when both walks are done.
+EMPTY    Ends when both line buffers, the transfer register and the egress register
+         are empty. The core raises the flush acknowledge and returns to IDLE.
+=======  ===========================================================================
+
+Each phase lasts at least four cycles, because the FIFO, bank and drain status lags the last push,
+grant or walk start by up to two cycles and must not be read early. In particular a beat pushed in
+the last cycle before ``ready`` falls is drained too. Beats that were in the FIFOs when the flush
+started are therefore added into their lines and sent by the flush (review case R15). A flush ends
+only when the last line has left the egress register, so the acknowledge means that every line is
+at L2, even under credit starvation (R8).
+
+A flush request that rises while a flush is running gets a flush of its own afterwards. Lines
+reach L2 in this order within a bank: lines already in the line buffer, then the walked lines in
+index order.
+
+
+Tag initialization
+==================
+
+SRAM contents are undefined at power-up and after a core reset, so after the core reset ends each
+bank writes an all-zero tag word (invalid, nothing touched) to lines 0 to 63, one a cycle, taking
+64 cycles. ``init_busy`` is high from reset until the last write. ``accept_open`` rises the cycle
+after it falls, and every ``ready`` one cycle later, so no beat enters while the tags are being
+written. The data SRAMs are never initialized: an untouched lane is never read as a value, and the
+drain zeroes it.
+
+
+Registers and clock crossings
+=============================
+
+The register slave runs on ``hclk`` and holds CONTROL (enable, flush), STATUS (flush busy, tag
+initialization busy, enabled as seen by the core) and four 32-bit counters kept in the core domain
+(beats granted to bank 0 and to bank 1, evicted lines, L2 requests sent). The register map and the
+AHB timing are in the Orangutan-RCB interface document, section Registers.
+
+Every signal that crosses between the clocks goes through a two-flop synchronizer (``rcb_sync``),
+except the counter select and the counter holding register, which are qualified by a handshake.
+
+=============================  ===========  ==========================================================
+signal                         direction    kind
+=============================  ===========  ==========================================================
+enable                         to core      level
+flush request                  to core      four-phase handshake
+counter request                to core      four-phase handshake, with the counter select held
+                                            stable while the request is high
+flush acknowledge              to fabric    four-phase handshake
+counter acknowledge            to fabric    four-phase handshake
+counter holding register       to fabric    32 bits, read only while the synchronized acknowledge
+                                            is high
+core in reset                  to fabric    level (the core's ``reset`` register)
+init busy, enabled             to fabric    levels, read in STATUS
+=============================  ===========  ==========================================================
+
+Both handshakes are four-phase: the fabric raises a request only when its request and the
+synchronized acknowledge are both low, the core acts on a rising synchronized request and raises
+the acknowledge when it is done, the fabric drops the request when it sees the acknowledge, and the
+core drops the acknowledge when it sees the request low. The core's edge detectors follow the
+synchronized requests through a core reset, so a request that is still high when the reset ends
+is not taken as new.
+
+Counter read
+  The fabric sets the select and raises the request. On the rising request the core loads the
+  selected counter into the holding register, and raises the acknowledge one cycle later. The
+  fabric then takes the holding register, which cannot change before the next request, and
+  completes the read. The holding register has no reset and loads only on a new request, so a core
+  reset cannot change it while the fabric samples it (R19).
+
+Flush
+  Flush busy is kept on the fabric side, set by the flush write and cleared by the acknowledge, so
+  a status poll right after the write already reads busy (R7). A flush written while the previous
+  handshake has not returned to zero is queued and requested once it has, and busy stays set until
+  the acknowledge of the last request (R17). Further writes while one is queued merge with it.
+
+Core seen in reset
+  While the fabric sees the core in reset it drops the flush request, the queued flush and flush
+  busy, ignores flush writes, withdraws a counter request and answers a pending or new counter
+  read with zero (R18).
+
+
+Resets
+======
+
+``rst_n`` resets the core domain. It is asynchronous at the pin and passes through a two-flop
+synchronizer and one more register, ``reset``, which every core register uses as a synchronous
+reset. ``ahb_hresetn`` resets the fabric domain. The fabric's reset controller releases it on an
+``hclk`` edge, so it is used directly as a synchronous reset without a synchronizer, and the slave
+leaves reset on the same edge as the AHB master (R5). Synchronizer flops have no reset.
+
+Core reset alone
+----------------
+
+* Every ingress ``ready`` is low in each cycle in which ``reset`` is high and until the tag
+  initialization is done. The ready flops must therefore fall at the same edge at which ``reset``
+  rises, which means taking the synchronizer output that feeds ``reset``, because a ready that is
+  still high in the first reset cycle would accept a beat into a FIFO that is being cleared.
+* The FIFOs, pipelines, line buffers, transfer and egress registers, claims and pointers are
+  cleared. Beats and lines held in the block are lost. ``l2_req_valid`` is low.
+* The credit count is zero, and ``l2_link_reset`` is high (see Drain and the L2 link).
+* The counters and both acknowledges are zero. The holding register keeps its value.
+* After ``reset`` falls the tags are initialized, and grants resume under the enable that the
+  fabric still holds.
+* The fabric sees the core in reset and acts as under Registers and clock crossings. STATUS shows
+  the initialization busy.
+
+Fabric reset alone
+------------------
+
+* CONTROL is cleared, so the enable falls. The core grants no more beats once it sees the enable
+  low (at most four ``clk`` cycles). Beats in the FIFOs stay there, and the ports accept until the
+  FIFOs are full. Beats in the pipelines finish, lines stay resident and evicted lines drain.
+* Flush busy, the queued flush, both requests and the AHB state are cleared. A flush that the core
+  is running finishes on the core side, but STATUS no longer shows it, and its acknowledge is not
+  raised because the request is already low.
+* ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY while ``ahb_hresetn`` is low, and a transfer
+  in the first cycle after it rises is taken.
+
+Minimum reset lengths
+---------------------
+
+With *Tc* = 1.176 ns (``clk``) and *Th* = 2.5 ns (``hclk``):
+
+``rst_n`` must be low long enough for the core's synchronizer to take it and for the fabric to see
+the core in reset through its own synchronizer. ``reset`` follows ``rst_n`` three ``clk`` edges
+later, give or take one edge of alignment, so it stays high for at least the low time of ``rst_n``
+less *Tc*. The fabric catches a level that is stable over two ``hclk`` edges, so ``reset`` must be
+high for 2 *Th*. The pipelines and handshakes need nothing more: every core register clears at one
+edge, and the edge detectors ignore a request left high. So ``rst_n`` must be low for at least
+2 *Th* + *Tc* = 6.2 ns, which is **6 clk cycles** (7.1 ns), or **3 hclk cycles** counted in the
+fabric clock.
+
+``ahb_hresetn`` must be low long enough for the core to see the enable fall and for both handshakes
+to return to zero. At the first low edge the fabric clears the enable and both requests. The core
+sees the requests low within 3 *Tc* and drops its acknowledges at the next edge, and the fabric's
+synchronizer shows them low at most 3 *Th* later. That is 4 *Tc* + 3 *Th* = 12.2 ns after the first
+low edge, which the sixth low edge covers. So ``ahb_hresetn`` must be low for at least
+**6 hclk cycles** (15 ns, 13 clk cycles). A flush that is still running on the core side is the
+exception, since its acknowledge only comes at its end, but then it is not raised at all (see
+Fabric reset alone).
+
+The bench runs reset_both and core_reset apply the resets at exactly these lengths.
+
+
+Scan and clock gating
+=====================
+
+Full scan uses mux-D scan flops (SDFH, which has only a QN output, so chains invert). The flops are
+swapped after the floorplan and stitched by placement after global placement into 16 chains: 15
+on ``clk`` and one on ``hclk``, so that no chain crosses a clock domain and no lockup latch is
+needed. The ports ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are declared in the RTL, with
+the outputs tied low until stitching. Scan shift runs at 100 MHz on both clocks (mode ``shift``).
+
+Clock gates are ICG cells behind one wrapper (``rcb_clock_gate``), with their test enable on
+``scan_en``. They gate the FIFO entries and head registers, the stage payload registers, the line
+buffer entries, the transfer and egress registers and the counter holding register. Each gated
+register keeps its load condition in the RTL, so it is right with the gate transparent.
+
+
+Two-lane configuration
+======================
+
+With ``ADDER_LANES`` = 2 a beat stays in S0 for two passes. Pass 0 carries lanes 0 and 1 with mask
+bits 1:0, pass 1 lanes 2 and 3 with mask bits 3:2, and each pass runs through S1 to S5 like a beat
+with a two-lane mask. Both data SRAMs are read at each pass, so an eviction at pass 0 captures the
+whole old half. The stage copies track passes, rules 1, 2, 4 and 5 count passes, and a grant is
+made only when S0 will be free in the next cycle. The pass in S0 during an eviction by pass 0 is
+its own pass 1, so the second half always needs its own read, which rule 4 places in the first
+cycle with no pass in S0 (R3). The bank then takes a beat every other cycle.
+
+
+Performance
+===========
+
+===============================================  ====================  =====================
+figure                                           value                 limit
+===============================================  ====================  =====================
+distinct entries, beats per cycle per bank       1                     1 (4 lanes)
+same entry, one port, beats per cycle            0.25                  at least 1/7
+sequential evicting stream, per bank             see below             reported
+beat to SRAM write                               6 cycles after S0     7 cycles
+port to S0, empty FIFO                           2 cycles
+longest wait of a head (bank able to grant)      31 cycles (derived)
+===============================================  ====================  =====================
+
+Distinct entries are accepted every cycle because rules 1 and 2 never hold and, without evictions,
+three free entries always cover rule 5. Beats to one entry are spaced by rule 1 to four cycles.
+
+In a sequential stream past 4 KB every other beat of a bank evicts a line. The next beat is the
+other half and completes the entry at no cost, but rule 5 then wants all three line-buffer entries
+free whenever S0 and S1 both hold a pass, and an entry stays taken for about three cycles. The
+reference model gives the rate for this stream with a credit returned every cycle. The
+requirements ask only that it is reported. The bench run workload measures all three
+rates and prints them as ``FIGURE distinct_entry_rate``, ``FIGURE same_entry_rate`` and
+``FIGURE sequential_rate``, with ``FIGURE adder_lanes``.
+
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The outline is a 3:2 rectangle (width to height) at 54% utilization, fixed at RTL freeze. The
+utilization counts every flop at scan-flop area, because the scan swap comes after the floorplan
+(R12).
+
+=====================================================  ==============
+item                                                   area (um2)
+=====================================================  ==============
+about 8,500 flops at SDFHx1 area, 0.3645 (est.)        3,100
+about 31,500 other cells at 0.08 on average (est.)     2,520
+clock gates, about 100 ICGx1 at 0.262 (est.)           30
+SRAMs: 4 x 8.36 x 33.60 + 2 x 8.36 x 28.00             1,592
+total                                                  7,240
+core at 54%                                            13,410
+=====================================================  ==============
+
+A 3:2 core of 13,410 um2 is about 142 um wide and 95 um high (est.).
+
+Fixed at RTL freeze from the first synthesis: core width **______ um**, core height **______ um**.
+
+Pins
+----
+
+================  ======  ===========================================================
+edge              pins    contents
+================  ======  ===========================================================
+north             680     ingress ports 0 to 3 from west to east, about 0.2 um each,
+                          on M5 and M7
+east              298     L2 requests, credit and link reset
+west              84      AHB-Lite slave and ``hclk``
+south             35      ``clk`` and ``rst_n`` at the south-west corner, scan ports
+================  ======  ===========================================================
+
+Placement
+---------
+
+The six SRAMs stand on the south edge, where their rows keep full-length taps and the clock root
+is near. Bank 0's macros are mirrored (MY) so that their pins, all on the left edge on M4, face
+east, and bank 1's stand at R0 with their pins facing west. Each pin edge faces a channel of about
+12 um that holds that SRAM's S1 logic. The lane datapaths lie above the macro of their lanes. The
+allocators, the stage copies and the crossbar form one block at the centre, right under the FIFO
+heads and right above both S0 registers, so that the farthest head is about 70 um from the grant
+logic (R9). The drain and egress registers sit at the east edge, and the register slave with the
+crossings at the west edge.
+
+::
+
+              north: ingress 0 | ingress 1 | ingress 2 | ingress 3
+    +------------------------------------------------------------------+
+    | FIFO 0       | FIFO 1        | FIFO 2        | FIFO 3            |
+    |        allocators, stage copies and crossbar (centre)            |
+    | AHB  | bank 0 tags, pipeline   S0 | S0   bank 1 tags, pipeline   | L2
+    | regs | lanes 0-1 | lanes 2-3      |      lanes 2-3 | lanes 0-1   | drain,
+    | CDC  | S1 | S1 | S1, line buffer | line buffer, S1 | S1 | S1     | egress
+    |      [T0] [D0lo] [D0hi]           |           [D1hi] [D1lo] [T1] |
+    +------------------------------------------------------------------+
+     clk, rst_n (south-west corner)      scan ports (south)
+
+Single-cycle loop budget
+------------------------
+
+From the farthest head (FIFO 0 or FIFO 3) to the grant logic and on to a bank's S0 register, at
+SS with scan flops:
+
+================================================================  ==========
+step                                                              ps (est.)
+================================================================  ==========
+clock to Q of a head or stage copy (scan flop, loaded)            90
+31-bit compares and hazard OR                                     150
+claims, eligibility and round robin                               180
+grant fan-out to pop, pointer and the 168-bit select              180
+crossbar multiplexer                                              90
+wires, farthest head to the centre and on to S0 (2 x 70 um)       170
+setup 20, uncertainty 35                                          55
+clock skew between head and S0 registers                          40
+OCV 5% on the data path and the clock path not in common          60
+total                                                             1,015
+================================================================  ==========
+
+The period is 1,176 ps, which leaves 161 ps. The margin is small, so the RTL keeps the loop to
+these steps and the floorplan keeps its parts together. Neither this loop nor the read path may
+take an extra stage without losing throughput or the bit-exact order, and both must meet setup
+without a multicycle or false-path exception.
+
+The read path runs from the SRAM clock through the 218 ps read (240 ps with the 10% derate), the
+forward multiplexer and about 20 um of wire to the S1 operand registers: about 370 ps (est.),
+plus any skew between the SRAM clock pin and those registers.
+
+Clock tree
+----------
+
+The clock enters at the south-west corner. The tree builder balances the whole tree from the root
+buffer at the pin, gated branches included, with its skew bounded. No hand-built trunk is used,
+because the builder then leaves gated branches unbalanced (R10). Each SRAM's ``rclk`` and ``wclk``
+hang on a buffer of their own, since their 50 fF would slow a leaf that drives flops as well
+(R11), and that buffer is placed so that the SRAM clock arrives at the early end of the window,
+which helps both the read into S1 and the hold time on the SRAM inputs.
+
+The targets are 350 ps insertion delay, to match the neighbouring blocks, and 80 ps skew, over every
+sink at the slow corner, SRAM clock pins included. The farthest sinks are about 95 + 142 = 237 um
+of Manhattan distance from the pin. About six repeating stages cover that distance and five
+levels of fan-out reach some 8,600 sinks, which at about 25 ps a stage plus 30 ps for a clock gate
+comes to roughly 300 ps at SS (est.). Insertion and skew are measured on the routed layout by the
+project's own script.
+
+Power and Vt
+------------
+
+The grid has M1 rails, M5 and M6 straps (M5 over the macros reaches their M4 supply pins), a sparse
+M7 landing set and M8 and M9 straps with the block's supply pins on M9. Signals use M1 to M7. Static
+IR drop is held to 2% per rail with 3 mW in each data SRAM and 2 mW in each tag SRAM. LVT is the base
+flavour (flops, tree, most logic), SLVT goes only where a path needs it (at most 35% of cells), and
+RVT serves hold buffers and logic with slack to spare.
+
+
+Verification
+============
+
+The reference model (``model/rcb_model.py``) has a bit-exact FP32 add in integer arithmetic and a
+cycle-level model of the core domain: four FIFOs, both allocators with rules 1 to 6 and claims,
+the stage timing, evictions and second-half reads, line buffers, the drain and the credit count.
+It reproduces the acceptance order and the L2 requests from a port-level stimulus. Its generator
+(``model/make_cases.py``) writes the adder vectors and a port-level case into ``tests/cases/``.
+
+The self-checking testbench carries its own FP32 reference, which it checks against the adder
+vectors. Its runs:
+
+=============  ================================================================================
+run            what it covers
+=============  ================================================================================
+workload       distinct-entry, same-entry and sequential evicting streams, and the four figures
+random         random traffic with evictions, cross-port collisions and random credit return
+hotline        lock-out cases R1 and R16 and model case M1, each head within 31 cycles;
+               same-entry beats with disjoint masks at spacings 4 to 7 (R2)
+flush          flush with full FIFOs (R15), under credit starvation (R8), status poll right
+               after the write (R7), a second flush during the first (R17)
+registers      register map, ERROR responses (R14), counters across the clocks, a transfer in
+               the first cycle after the fabric reset (R5)
+core_reset     core reset alone in mid-traffic, during a flush (R18), during a counter read
+               (R19), with all credits out (R6), a beat offered in the first cycle after
+fabric_reset   fabric reset alone in mid-traffic and in each phase of a flush and a counter
+               read (R4)
+reset_both     both resets at minimum length, together and apart, from a random start and in
+               each cycle of a crossing
+fp_corners     NaN, infinity, subnormals, signed zeros, ties, overflow, and the adder vectors
+vectors        the model's port-level case, L2 requests and grant cycles compared
+=============  ================================================================================
+
+The same bench with ``ADDER_LANES`` = 2 runs outside sign-off for R3.
+
+
+Protocol models
+===============
+
+The bank pipeline reads line state (tag word, touched bits, data) in S1 and writes it three and
+five cycles later, with bypasses in between, and the drain runs a credit protocol across a
+reset. Both are model-checked in Murphi before the RTL of the bank is written. ``make model`` in
+``model/`` builds and runs both models and fails on any violated property or deadlock.
+
+Message model
+-------------
+
+``model/murphi/messages.m`` models the messages between the units at the smallest size where
+requests collide.
+
+*(This section is completed when the message model has run.)*
+
+Bank pipeline model
+-------------------
+
+``model/murphi/bank_pipeline.m`` models one bank cycle by cycle with its tag and data tables and
+only the stalls and bypasses stated above.
+
+*(This section is completed when the pipeline model has run.)*
+
+Findings of the models
+----------------------
+
+M1 (high). Claim rule 3, with claims taken only on a refusal by rule 1 or 2, starves a head. Ports
+0 and 1 stream to entry (index *i*, half 0, tag *T*) and port 2 holds a beat to (index *i*, half 1,
+tag *T*). The two streams refuse each other by rule 1 and claim in turn, so a claim on index *i*
+stands in every cycle. Port 2 never meets rule 1 or 2 and so never claims, and rule 3 refuses it
+for good. Fix: a head refused by rule 3 takes a claim as well (section Claims). The bench run
+hotline covers it.
