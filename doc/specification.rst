@@ -566,7 +566,7 @@ figure                                           value                 limit
 ===============================================  ====================  =====================
 distinct entries, beats per cycle per bank       1                     1 (4 lanes)
 same entry, one port, beats per cycle            0.25                  at least 1/7
-sequential evicting stream, per bank             see below             reported
+sequential evicting stream, per bank             0.67 (model)          reported
 beat to SRAM write                               6 cycles after S0     7 cycles
 port to S0, empty FIFO                           2 cycles
 longest wait of a head (bank able to grant)      31 cycles (derived)
@@ -576,10 +576,12 @@ Distinct entries are accepted every cycle because rules 1 and 2 never hold and, 
 three free entries always cover rule 5. Beats to one entry are spaced by rule 1 to four cycles.
 
 In a sequential stream past 4 KB every other beat of a bank evicts a line. The next beat is the
-other half and completes the entry at no cost, but rule 5 then wants all three line-buffer entries
-free whenever S0 and S1 both hold a pass, and an entry stays taken for about three cycles. The
-reference model gives the rate for this stream with a credit returned every cycle. The
-requirements ask only that it is reported. The bench run workload measures all three
+other half and completes the entry at no cost (R13), but rule 5 then wants all three line-buffer
+entries free whenever S0 and S1 both hold a pass, and an entry is held for two cycles after
+its eviction. The bank then takes two beats in every three cycles. The reference model gives 0.67
+beats per cycle per bank for this stream (``python3 model/rcb_model.py --figures``, with one port
+writing each bank's lines in address order and a credit returned in the cycle of each request).
+The requirements ask only that it is reported. The bench run workload measures all three
 rates and prints them as ``FIGURE distinct_entry_rate``, ``FIGURE same_entry_rate`` and
 ``FIGURE sequential_rate``, with ``FIGURE adder_lanes``.
 
