@@ -1,8 +1,8 @@
-// Allocators of both banks, their stage copies and the 4x2 crossbar.
-// Every cycle each head is compared with the stage copies of both banks, and the heads that pass
-// the grant rules request their bank. A flat one-hot round robin per bank picks one request, pops
-// that head and steers its beat into the bank's S0. The stage copies follow the bank pipeline
-// from these grants alone, so the whole decision starts at flops.
+// Both banks' allocators with their stage copies and the 4x2 crossbar. Every cycle each head is
+// compared with the stage copies of both banks, and the heads that pass the grant rules request
+// their bank. A flat one-hot round robin per bank picks one request, pops that head and steers
+// its beat into the bank's S0. The stage copies follow the bank pipeline from these grants alone,
+// so the decision starts at flops only.
 module rcb_allocator
   import rcb_pkg::*;
 #(
@@ -85,7 +85,8 @@ module rcb_allocator
     end
   end
 
-  // Bank-wide rules
+  // Bank-wide rules. With two adder lanes S0 and S1 count passes, so a beat with both passes
+  // there counts twice, which errs on the safe side.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic [1:0] reading;
@@ -99,8 +100,8 @@ module rcb_allocator
     end
   end
 
-  // Claims: a head of the same bank and index with an older claim blocks this head, and so does
-  // any claim there while this head holds none
+  // A head is blocked by an older claim on its bank and index, and by any claim there while it
+  // holds none
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       same_slot[p] = '0;
@@ -135,6 +136,7 @@ module rcb_allocator
     end
   end
 
+  // A claim keeps no index of its own, as the head it belongs to cannot change before its grant
   always_ff @(posedge clk) begin
     if (reset) begin
       claim <= '0;

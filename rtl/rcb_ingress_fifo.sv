@@ -1,7 +1,7 @@
-// One ingress port's four-beat FIFO.
-// The oldest beat always sits in a fixed head register, so the allocator sees it straight from
-// flops. The three beats behind it live in a small circular store. A beat that arrives while the
-// head is free, or while it is being popped with nothing stored, goes straight into the head.
+// One ingress port's four-beat FIFO. The oldest beat always sits in a fixed head register, so
+// the allocator sees it straight from flops. The three beats behind it live in a small circular
+// store, and a beat that finds the head free, or being popped with nothing stored, goes straight
+// into the head.
 module rcb_ingress_fifo
   import rcb_pkg::*;
 (
@@ -41,9 +41,9 @@ module rcb_ingress_fifo
   assign store_occupied = stored != 2'd0;
   assign store_write = push && head_valid;
 
-  // The read side advances on every head reload except the one into a free head. On a pop with
-  // an empty store, the beat being pushed is written and read in the same cycle, so both
-  // pointers move and the store stays empty.
+  // Every push behind an occupied head writes the store, also when a pop with an empty store
+  // sends the beat straight into the head. This keeps pop, which comes from the grant, out of
+  // the store's load enables. Both pointers move then, and the store stays empty.
   assign store_advance = pop && (store_occupied || push);
   assign head_load = store_advance || (push && !head_valid);
   assign head_valid_next = head_load || (head_valid && !pop);
