@@ -1,0 +1,65 @@
+# Layout settings of the flat block rcb, by stage of the flow
+
+RCB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+RCB_FLOW := $(RCB_ROOT)/flow
+
+# Design
+export DESIGN_NAME = rcb
+export DESIGN_NICKNAME = rcb
+export PLATFORM = asap7
+
+export SYNTH_NETLIST_FILES ?= $(RCB_ROOT)/build/synth/rcb.v
+export SDC_FILE ?= $(RCB_ROOT)/constraints/rcb_func.sdc
+
+# The flow drops SDC_FILE before the tree is built; the repair after it reads this
+export RCB_SDC = $(SDC_FILE)
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+RCB_MACRO_NAMES = fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(RCB_MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(RCB_MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The register files have no layout of their own
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+RCB_OUTLINE ?= $(RCB_FLOW)/outline.mk
+include $(RCB_OUTLINE)
+
+export FOOTPRINT_TCL = $(RCB_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(RCB_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(RCB_FLOW)/macros.tcl
+export TAPCELL_TCL = $(RCB_FLOW)/taps.tcl
+export PDN_TCL = $(RCB_FLOW)/pdn.tcl
+
+# Signals stay on M2 to M7; M8 and M9 carry only the grid
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(RCB_FLOW)/scan_stitch.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(RCB_FLOW)/cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RCB_FLOW)/post_cts.tcl
+
+# Repair
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(RCB_FLOW)/final.tcl
+
+# Run
+export NUM_CORES = 8
+export SKIP_REPORT_METRICS = 1

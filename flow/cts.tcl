@@ -1,0 +1,19 @@
+# Before the clock tree
+
+# The tree runs on M5 and above, and the platform's clock wire estimate
+# (51 ohm/um) is far above M5's 19 ohm/um
+set_wire_rc -clock -layer M5
+
+# The register files' clock pins come off the clock while the tree is built.
+# Left on, the builder gives them a tree of their own, clocked well before the
+# registers. post_cts.tcl hangs each one on a buffer of its own.
+set ::memory_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match fakeregfile_* [[$inst getMaster] getName]]} {
+    foreach pin {rclk wclk} {
+      set iterm [$inst findITerm $pin]
+      lappend ::memory_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}

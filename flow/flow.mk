@@ -1,0 +1,89 @@
+# Layout of rcb, stage by stage: make -f flow/flow.mk place
+
+RCB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+.DEFAULT_GOAL := place
+-include $(RCB_ROOT)/tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+NETLIST ?= $(RCB_ROOT)/build/synth/rcb.v
+SDC ?= $(RCB_ROOT)/constraints/rcb_func.sdc
+RCB_OUTLINE ?= $(RCB_ROOT)/flow/outline.mk
+
+WORK = $(RCB_ROOT)/build/flow
+RESULTS = $(WORK)/results/asap7/rcb/$(FLOW_VARIANT)
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export RCB_OUTLINE
+
+# The platform sets its own list of cells to avoid, so it is given here.
+# DFFHQx4 has no scan twin; scan flops and clock gates stay allowed for sizing.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(RCB_ROOT)/flow/config.mk \
+	WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=8 \
+	DONT_USE_CELLS='$(DONT_USE)' \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# DEF from a stage's database, for sign-off and pictures
+WRITE_DEF = $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/write_def.tcl
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(RCB_ROOT)/flow/picture.tcl
+
+FLOORPLAN_HOOKS = $(addprefix $(RCB_ROOT)/flow/,config.mk pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl) $(RCB_OUTLINE)
+PLACE_HOOKS = $(RCB_ROOT)/flow/scan_stitch.tcl
+CTS_HOOKS = $(RCB_ROOT)/flow/cts.tcl $(RCB_ROOT)/flow/post_cts.tcl
+FINISH_HOOKS = $(RCB_ROOT)/flow/final.tcl
+
+.PHONY: floorplan place cts route finish outline check check-tools
+floorplan: $(RESULTS)/2_floorplan.png
+place: $(RESULTS)/3_place.png
+cts: $(RESULTS)/4_cts.png
+route: $(RESULTS)/5_route.png
+finish: $(RESULTS)/6_final.png
+
+check-tools:
+	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set: tools/tools.mk is missing"; exit 1; }
+
+# Outline, once at RTL freeze
+outline: check-tools
+	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) OUTLINE=$(RCB_OUTLINE) \
+	  $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/floorplan.tcl
+
+$(RESULTS)/1_2_yosys.v: $(NETLIST)
+	mkdir -p $(RESULTS)
+	cp $< $@
+
+$(RESULTS)/1_2_yosys.sdc: $(SDC)
+	mkdir -p $(RESULTS)
+	cp $< $@
+
+$(RESULTS)/2_floorplan.def: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOORPLAN_HOOKS) | check-tools
+	$(ORFS) do-1_synth do-floorplan
+	DESIGN=$(RESULTS)/2_floorplan.odb DEF=$@ $(WRITE_DEF)
+
+$(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.def $(PLACE_HOOKS)
+	$(ORFS) do-place
+	DESIGN=$(RESULTS)/3_place.odb DEF=$@ $(WRITE_DEF)
+
+$(RESULTS)/4_cts.def: $(RESULTS)/3_place.def $(CTS_HOOKS)
+	$(ORFS) do-cts
+	DESIGN=$(RESULTS)/4_cts.odb DEF=$@ $(WRITE_DEF)
+
+$(RESULTS)/5_route.def: $(RESULTS)/4_cts.def
+	$(ORFS) do-route
+	DESIGN=$(RESULTS)/5_route.odb DEF=$@ $(WRITE_DEF)
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.def $(FINISH_HOOKS)
+	$(ORFS) do-finish gds
+	DESIGN=$(RESULTS)/6_final.odb DEF=$@ $(WRITE_DEF)
+
+$(RESULTS)/%.png: $(RESULTS)/%.def
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PNG=$@ $(PICTURE)
+
+# Floorplan and scan targets on the placed design
+check:
+	FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(RESULTS)/3_place.def \
+	  CONFIG=$(RCB_ROOT)/flow/config.mk OUTLINE=$(RCB_OUTLINE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit -no_init $(RCB_ROOT)/scripts/check_floorplan.tcl

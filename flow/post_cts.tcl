@@ -1,0 +1,120 @@
+# After the clock tree: register file clocks, constraints again, repair
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Port behind a clock net through buffers alone, or nothing behind a gate
+proc clock_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+# Register window of the core clock
+set early ""
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin is_register_clock] && [get_name [get_property $pin clocks]] eq "clk"} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$early eq "" || $arrival < $early} {
+      set early $arrival
+    }
+  }
+}
+puts [format "earliest register clock arrival: %.1f ps" $early]
+
+# Free-running nets of the core clock tree, with the arrival at their driver
+set taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[string match BUF* [[$driver getMaster] getName]] && [clock_port [[$driver findITerm A] getNet]] eq "clk"} {
+      lassign [$driver getLocation] x y
+      set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+      lappend taps [list $net $x $y $arrival]
+    }
+  }
+}
+
+# Each register file gets a BUFx12 beside its clock pins, on the tree net
+# whose arrival, with that buffer and the wire to it (55 ps and 1 ps/um,
+# as measured on the first trees), lands nearest the earliest register. A shared leaf would see 50 fF more and slow
+# its registers, and the early memory clock helps the read into S1 and the
+# hold on the memory inputs.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach inst_name [lsort -unique [lmap pin $::memory_clock_pins {lindex $pin 0}]] {
+  set memory [$block findInst $inst_name]
+  set box [[$memory findITerm rclk] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  set best ""
+  foreach tap $taps {
+    lassign $tap net x y arrival
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set estimate [expr {$arrival + 55.0 + 1.0 * $distance}]
+    if {$distance < 40.0 && ($best eq "" || abs($estimate - $early) < abs([lindex $best 1] - $early))} {
+      set best [list $net $estimate]
+    }
+  }
+  set source [lindex $best 0]
+
+  set name [string map {\\/ _ / _} $inst_name]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  foreach pin {rclk wclk} {
+    [$memory findITerm $pin] connect $net
+  }
+
+  # Just outside the pin edge, on the channel side
+  set macro_box [$memory getBBox]
+  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMax] + int(1.5 * $dbu)}]
+  } else {
+    set x [expr {[$macro_box xMin] - int(2.5 * $dbu)}]
+  }
+  $buffer setLocation $x [expr {$pin_y - $pin_y % int(0.27 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: clock from %s, %.1f ps expected" [$memory getName] [$source getName] [lindex $best 1]]
+}
+global_connect
+
+# Constraints again, now with the tree in place
+set ::clock_tree_built 1
+source $::env(RCB_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+foreach pin [get_pins -hierarchical */rclk] {
+  puts [format "%s arrives at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
