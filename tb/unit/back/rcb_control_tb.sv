@@ -471,10 +471,12 @@ module rcb_control_tb;
     write(CONTROL, 32'h1, 1'b1);
   endtask
 
-  task automatic after_reset_checks();
+  task automatic after_reset_checks(int starts_at_reset = -1);
     logic [31:0] value;
     quiet_handshakes();
     no_phantom_flush();
+    if (starts_at_reset >= 0)
+      check(flush_starts == starts_at_reset, "a flush started after the core reset without a new write");
     read(CONTROL, value);
     check(value == 32'h1, "enable lost after the reset");
     `WAIT_UNTIL(hclk, !u_slave.init_busy_sync, 2000, "initialization did not end")
@@ -485,6 +487,7 @@ module rcb_control_tb;
   // Reset in each phase of the flush handshake, as seen by the fabric
   task automatic flush_phase(int phase, bit core);
     logic hit;
+    int starts;
     hit = 1'b0;
     t_count = 0;
     add(CONTROL, 1'b1, 32'h3);
@@ -513,11 +516,13 @@ module rcb_control_tb;
     if (core) begin
       if (phase != 0)
         core_reset_pulse();
+      starts = flush_starts;
       `WAIT_UNTIL(hclk, !u_slave.flush_busy, 100, "flush busy not cleared by the core reset")
+      after_reset_checks(starts);
     end else begin
       fabric_reset_and_enable();
+      after_reset_checks();
     end
-    after_reset_checks();
   endtask
 
   // Reset in each phase of the counter handshake
@@ -558,7 +563,7 @@ module rcb_control_tb;
       check(!aborted && (r_data[0] == 0 || r_data[0] == counter_holding), $sformatf("read %0d across a core reset", r_data[0]));
     if (!core && hit)
       write(CONTROL, 32'h1);
-    after_reset_checks();
+    after_reset_checks(core ? flush_starts : -1);
   endtask
 
   initial begin
@@ -641,7 +646,7 @@ module rcb_control_tb;
         check(value[0] == 1'b0, "flush write accepted while the core is in reset");
       end
     join
-    after_reset_checks();
+    after_reset_checks(flush_starts);
 
     // Both resets together
     fork

@@ -160,10 +160,8 @@ module rcb_drain_tb;
     if (l2_link_reset) begin
       l2_queue = 0;
       l2_owed = L2_CREDITS;
-      if ($urandom_range(2) == 0) begin
-        l2_credit = 1'b1;
-        spurious++;
-      end
+      l2_credit = 1'b1;
+      spurious++;
     end else begin
       if (l2_queue != 0 && $urandom_range(3) == 0) begin
         l2_queue--;
