@@ -32,6 +32,7 @@ export GDS_ALLOW_EMPTY = fake.*
 RCB_OUTLINE ?= $(RCB_FLOW)/outline.mk
 include $(RCB_OUTLINE)
 
+export PRE_FLOORPLAN_TCL = $(RCB_FLOW)/pre_floorplan.tcl
 export FOOTPRINT_TCL = $(RCB_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(RCB_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(RCB_FLOW)/macros.tcl

@@ -31,12 +31,12 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 WRITE_DEF = $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/write_def.tcl
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(RCB_ROOT)/flow/picture.tcl
 
-FLOORPLAN_HOOKS = $(addprefix $(RCB_ROOT)/flow/,config.mk pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl) $(RCB_OUTLINE)
+FLOORPLAN_HOOKS = $(addprefix $(RCB_ROOT)/flow/,config.mk pre_floorplan.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl) $(RCB_OUTLINE)
 PLACE_HOOKS = $(RCB_ROOT)/flow/scan_stitch.tcl
 CTS_HOOKS = $(RCB_ROOT)/flow/cts.tcl $(RCB_ROOT)/flow/post_cts.tcl
 FINISH_HOOKS = $(RCB_ROOT)/flow/final.tcl
 
-.PHONY: floorplan place cts route finish outline check check-tools
+.PHONY: floorplan place cts route finish outline check timing check-tools
 floorplan: $(RESULTS)/2_floorplan.png
 place: $(RESULTS)/3_place.png
 cts: $(RESULTS)/4_cts.png
@@ -87,3 +87,10 @@ check:
 	FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(RESULTS)/3_place.def \
 	  CONFIG=$(RCB_ROOT)/flow/config.mk OUTLINE=$(RCB_OUTLINE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -exit -no_init $(RCB_ROOT)/scripts/check_floorplan.tcl
+
+# Setup timing of one stage at the slow corner: make -f flow/flow.mk timing STAGE=3_place
+STAGE ?= 3_place
+timing: check-tools
+	PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(RESULTS)/$(STAGE).odb SDC=$(RESULTS)/$(STAGE).sdc \
+	  $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/timing.tcl > $(RESULTS)/$(STAGE)_timing.rpt
+	grep -E 'worst slack|tns|slack \(' $(RESULTS)/$(STAGE)_timing.rpt
