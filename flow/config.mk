@@ -55,7 +55,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RCB_FLOW)/post_cts.tcl
 
 # Repair
-export HOLD_SLACK_MARGIN = 20
+# Hold in the block reads 4 to 6 ps better than in flat timing at the top,
+# so 10 ps are kept in hand; 20 ps nearly tripled the hold buffers (6,621)
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Final report
