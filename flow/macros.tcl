@@ -7,8 +7,23 @@ set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
-set site_width 0.054
 set channel 12.042
+
+# The pin edge of each register file is put on an M5 track, so a via onto a
+# pin sits on its outer edge. With a track inside the pin, the via's M4
+# enclosure came within spacing of the macro's own M4 supply pins, which
+# left 438 markers at one register file after detailed routing.
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+proc on_track {x tracks dbu} {
+  set target [expr {round($x * $dbu)}]
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $target) < abs($best - $target)} {
+      set best $track
+    }
+  }
+  return [expr {$best / double($dbu)}]
+}
 
 # Register files by master and by name
 set macros {}
@@ -31,8 +46,12 @@ set x $core_left
 foreach pattern {*u_bank0*u_tag* *u_bank0*u_data_low* *u_bank0*u_data_high*} {
   set inst [find_macro $macros $pattern]
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-  place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation MY
-  set x [expr {$x + round(($width + $channel) / $site_width) * $site_width}]
+  set pin_edge [on_track [expr {$x + $width}] $m5_tracks $dbu]
+  if {$pin_edge - $width < $core_left} {
+    set pin_edge [on_track [expr {$x + $width + 0.048}] $m5_tracks $dbu]
+  }
+  place_macro -macro_name [$inst getName] -location [list [expr {$pin_edge - $width}] $core_bottom] -orientation MY
+  set x [expr {$pin_edge + $channel}]
 }
 
 # Bank 1 from the east edge, pins facing west
@@ -40,9 +59,12 @@ set x $core_right
 foreach pattern {*u_bank1*u_tag* *u_bank1*u_data_low* *u_bank1*u_data_high*} {
   set inst [find_macro $macros $pattern]
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-  set x [expr {$x - round($width / $site_width) * $site_width}]
-  place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R0
-  set x [expr {$x - round($channel / $site_width) * $site_width}]
+  set pin_edge [on_track [expr {$x - $width}] $m5_tracks $dbu]
+  if {$pin_edge + $width > $core_right} {
+    set pin_edge [on_track [expr {$x - $width - 0.048}] $m5_tracks $dbu]
+  }
+  place_macro -macro_name [$inst getName] -location [list $pin_edge $core_bottom] -orientation R0
+  set x [expr {$pin_edge - $channel}]
 }
 
 foreach inst $macros {

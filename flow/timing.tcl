@@ -15,9 +15,14 @@ read_db $::env(DESIGN)
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[regexp {^[56]_} [file tail $::env(DESIGN)]]} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 report_worst_slack -max
+report_worst_slack -min
 report_tns
 report_checks -path_delay max -format end -group_path_count 20
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format summary
