@@ -322,7 +322,8 @@ module rcb_bank
   assign tag_forwarded = tag_from_s2 || tag_from_s3;
   assign memory_equal = tag_read_data[TAG_WIDTH-1:0] == s1_tag;
   assign hit = tag_forwarded ? tag_equal : tag_read_data[TAG_WIDTH] && memory_equal;
-  assign beat_evict = stage_valid[1] && (tag_forwarded ? !tag_equal : tag_read_data[TAG_WIDTH] && !memory_equal);
+  // A second pass always finds the tag word of its own first pass in S2, so only a first pass can evict
+  assign beat_evict = stage_valid[1] && !s1_pass && (tag_forwarded ? !tag_equal : tag_read_data[TAG_WIDTH] && !memory_equal);
 
   always_comb begin
     if (tag_from_s2) begin
@@ -522,7 +523,7 @@ module rcb_bank
   assign other_half_in_s0 = s0_valid && s0_entry.index == s1.index && s0_entry.half != s1.half && s0_entry.tag == s1_tag;
 
   assign line_allocate = beat_evict || walk_take;
-  assign line_allocate_open = stage_valid[1] || walk_high;
+  assign line_allocate_open = (stage_valid[1] && !s1_pass) || walk_high;
   assign line_allocate_half = walk_high ? 1'b0 : s1.half;
   assign line_allocate_wants_read = beat_evict && !other_half_in_s0;
   assign line_allocate_index = walk_high ? walk_index : s1.index;

@@ -92,8 +92,12 @@ module rcb_line_buffer
   logic [DEPTH-1:0] entry_kept_half;
   logic [2*DATA_WIDTH-1:0] entry_data [DEPTH];
 
+  // The grant rules keep the tail entry free while a pass is in S1, so its payload is written for
+  // every such pass, and only the state bits above wait for the tag compare. This keeps the compare
+  // off the load enables of the 800 payload flops.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic entry_clk;
+    logic take_payload;
     logic [1:0] take_half;
     logic [TAG_WIDTH-1:0] tag;
     logic [INDEX_WIDTH-1:0] index;
@@ -101,19 +105,19 @@ module rcb_line_buffer
     logic kept_half;
     logic [DATA_WIDTH-1:0] half_data [2];
 
-    assign take_half[0] = (take_line[e] && !allocate_half) || (take_fill[e] && !fill_half);
-    assign take_half[1] = (take_line[e] && allocate_half) || (take_fill[e] && fill_half);
+    assign take_payload = allocate_open && tail[e];
+    assign take_half[0] = (take_payload && !allocate_half) || (take_fill[e] && !fill_half);
+    assign take_half[1] = (take_payload && allocate_half) || (take_fill[e] && fill_half);
 
-    // The enable is opened for any pass in S1, before its tag compare is known
     rcb_clock_gate u_gate (
       .clk(clk),
-      .enable((allocate_open && tail[e]) || take_fill[e]),
+      .enable(take_payload || take_fill[e]),
       .scan_enable(scan_enable),
       .gated_clk(entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (take_line[e]) begin
+      if (take_payload) begin
         tag <= allocate_tag;
         index <= allocate_index;
         touched <= allocate_touched;
@@ -174,6 +178,8 @@ module rcb_line_buffer
     allocate |-> free != 2'd0);
   allocation_clocked : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     allocate |-> allocate_open);
+  tail_free_when_open : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    allocate_open |-> free != 2'd0 && (occupied & tail) == '0);
   one_write_per_cycle : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(allocate && fill));
   fill_completes_entry : assert property (@(posedge clk) disable iff (reset !== 1'b0)
