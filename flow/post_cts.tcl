@@ -55,10 +55,10 @@ foreach net [$block getNets] {
 }
 
 # Each register file gets a BUFx12 beside its clock pins, on the tree net
-# whose arrival, with that buffer and the wire to it (55 ps and 1 ps/um,
-# as measured on the first trees), lands nearest the earliest register. A shared leaf would see 50 fF more and slow
-# its registers, and the early memory clock helps the read into S1 and the
-# hold on the memory inputs.
+# whose arrival, with that buffer and the wire to it (55 ps and 1 ps/um, as
+# measured on the first trees), lands nearest the earliest register. On a
+# register leaf its 50 fF would slow that leaf's registers. The early memory
+# clock helps the read into S1 and the hold on the memory inputs.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach inst_name [lsort -unique [lmap pin $::memory_clock_pins {lindex $pin 0}]] {
   set memory [$block findInst $inst_name]
@@ -106,8 +106,8 @@ source $::env(RCB_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper -setup
-repair_timing_helper -hold
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
