@@ -57,11 +57,20 @@ read_sdc -read_dir /opt/signoff constraints/rcb_func.sdc
 # Synchronizers keep both flops, and the first one feeds only the second
 set_dont_touch [get_cells *first_stage*]
 
+# Synthesis times cells 5% later than the layout will, which leaves the
+# layout room for its wires.
+set_timing_derate -late -cell_delay 1.10
+
+# Signals that reach many register and SRAM pins (the write masks) get their
+# buffer trees here, so that the reports carry their delay.
+set_layout_estimate -figures {pin_trees 8}
+
 # The stages guide the equivalence check
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 write_netlist $out/$top.v
 report_results > $out/$top.results
 report_cell_usage > $out/$top.cells
 report_checks -path_count 20 > $out/$top.paths
+report_estimate -path_count 4 > $out/$top.estimate
 write_register_record $out/$top.registers

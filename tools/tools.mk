@@ -49,7 +49,8 @@ equiv:
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top rcb $(addprefix --lib ,$(EQ_REF_LIBS)) --remove-port scan_out \
-		--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RCB_RTL)
+		--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RCB_RTL) \
+		> $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	tclsh tools/eqcheck/drop_output.tcl $(EQ_NETLIST) rcb scan_out > $(EQ_DIR)/in/net.v
 	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	sed -e 's|@LIBERTY@|$(subst $(tools_space),$(tools_comma) ,$(strip $(EQ_LIBS)))|' \
