@@ -234,7 +234,7 @@ module rcb_bank_tb;
     return b;
   endfunction
 
-  // The data lanes carry 16-bit integers; the bank sees their FP32 codes
+  // Heads hold 16-bit integers in their lanes, and the bank gets their FP32 codes
   function automatic beat_t encoded(input beat_t b);
     beat_t e;
     e = b;
@@ -266,6 +266,7 @@ module rcb_bank_tb;
           head_valid = 1'b0;
           if (mode == SEQUENTIAL)
             sequence_number++;
+          // Same-entry beats 4 to 7 cycles apart
           if (mode == HOT)
             gap = $urandom_range(3);
         end
