@@ -140,7 +140,7 @@
           end
         end
         pops = 0;
-        foreach (grant_cycle[port][k])
+        for (int k = 0; k < grant_cycle[port].size(); k++)
           if (grant_cycle[port][k] == cycle_now)
             pops++;
         count[port] = count[port] + int'(pushed) - pops;
@@ -162,7 +162,7 @@
     u_l2.credit_delay = 6;
     start = u_port0.edges + 1;
     for (port = 0; port < 4; port++)
-      foreach (offers[port][k])
+      for (int k = 0; k < offers[port].size(); k++)
         case (port)
           0: u_port0.push(offers[port][k].beat, 0, start + offers[port][k].offer);
           1: u_port1.push(offers[port][k].beat, 0, start + offers[port][k].offer);
@@ -175,7 +175,7 @@
 
     // Handshakes against the model, one cycle earlier than the monitor records them
     for (port = 0; port < 4; port++)
-      foreach (transfer[port][k])
+      for (int k = 0; k < transfer[port].size(); k++)
         if (accept_time[port][count[port] + k] - 1 - start != transfer[port][k]) begin
           error($sformatf("beat %0d of port %0d transferred in cycle %0d, the model's grants give %0d", k, port,
                           accept_time[port][count[port] + k] - 1 - start, transfer[port][k]));
@@ -193,7 +193,7 @@
     for (bank = 0; bank < 2; bank++) begin
       if (replayed[bank].size() != wanted[bank].size())
         error($sformatf("bank %0d sent %0d requests, the model %0d", bank, replayed[bank].size(), wanted[bank].size()));
-      foreach (wanted[bank][k]) begin
+      for (int k = 0; k < wanted[bank].size(); k++) begin
         if (k >= replayed[bank].size())
           break;
         if (replayed[bank][k] !== wanted[bank][k]) begin

@@ -183,7 +183,7 @@ package rcb_tb_scoreboard;
           if (line_touched[set][4*half + lane])
             line_data[set][4*half + lane] = add(line_data[set][4*half + lane], accepted.data[32*lane +: 32]);
           else
-            line_data[set][4*half + lane] = add(NEGATIVE_ZERO, accepted.data[32*lane +: 32]);
+            line_data[set][4*half + lane] = add(rcb_tb_fp32::NEGATIVE_ZERO, accepted.data[32*lane +: 32]);
           line_touched[set][4*half + lane] = 1;
         end
       end

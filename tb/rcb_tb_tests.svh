@@ -31,7 +31,7 @@
   endtask
 
   function automatic bit accepted_at(int port, longint when);
-    foreach (accept_time[port][k])
+    for (int k = 0; k < accept_time[port].size(); k++)
       if (accept_time[port][k] == when)
         return 1;
     return 0;
