@@ -174,6 +174,7 @@ module rcb_tb;
   longint accept_time [4][$];
   longint first_ready_cycle = -1;
   bit checking = 0;
+  bit expect_ready = 1;
   bit replay = 0;
   request_t replayed [2][$];
   int reset_low_edges = 0;
@@ -215,6 +216,8 @@ module rcb_tb;
         first_ready_after_release = since_release;
         first_ready_cycle = cycle;
       end
+      if (rst_n === 1'b1 && since_release == READY_AFTER_RESET + 1 && first_ready_after_release < 0 && expect_ready)
+        error($sformatf("ingress ready still low %0d cycles after the core reset", READY_AFTER_RESET));
       if ($isunknown(ingress_ready) || $isunknown(l2_req_valid) || $isunknown(l2_link_reset))
         error($sformatf("unknown control output: ready %b, request valid %b, link reset %b",
                         ingress_ready, l2_req_valid, l2_link_reset));
@@ -282,6 +285,11 @@ module rcb_tb;
 
   function automatic logic [3:0] random_mask();
     return 4'(1 + random_below(15));
+  endfunction
+
+  // A zero mask is legal and allocates or evicts like any beat
+  function automatic logic [3:0] any_mask();
+    return random_below(12) == 0 ? 4'h0 : random_mask();
   endfunction
 
   function automatic void send(int port, beat_t beat, int idle_before = 0);

@@ -39,6 +39,42 @@
     return count;
   endfunction
 
+  // Each vector is a direct write of a followed by b in one lane. Port p sends to lines of
+  // index p modulo 4, and a new tag for every eight pairs evicts the lines before.
+  task automatic send_adder_vectors();
+    int file;
+    logic [31:0] a [$];
+    logic [31:0] b [$];
+    logic [31:0] word_a;
+    logic [31:0] word_b;
+    logic [31:0] sum;
+    int group;
+    file = open_case(ADDER_CASES);
+    if (file == 0)
+      return;
+    while ($fscanf(file, "%h %h %h", word_a, word_b, sum) == 3) begin
+      a.push_back(word_a);
+      b.push_back(word_b);
+    end
+    $fclose(file);
+    while (a.size() % 4 != 0) begin
+      a.push_back(32'h0);
+      b.push_back(32'h0);
+    end
+    group = 0;
+    for (int first = 0; first < a.size(); first += 32) begin
+      for (int step = 0; step < 2; step++)
+        for (int k = first; k < first + 32 && k < a.size(); k += 4) begin
+          int slot;
+          slot = (k - first) / 4;
+          send(slot % 4, make_beat(24'h00_7000 + 24'(group), 64 * (slot / 4 % 2) + 4 * (group % 16) + slot % 4,
+                                   group / 16 % 2, 4'hF,
+                                   step == 0 ? {a[k + 3], a[k + 2], a[k + 1], a[k]} : {b[k + 3], b[k + 2], b[k + 1], b[k]}));
+        end
+      group++;
+    end
+  endtask
+
   typedef struct {
     longint offer;
     int port;

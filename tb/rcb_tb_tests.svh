@@ -131,22 +131,22 @@
       model.loose[set] = kind[set] == 2;
     end
 
-    for (int phase = 0; phase < 2; phase++) begin
-      for (int k = 0; k < 300; k++) begin
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int k = 0; k < 500; k++) begin
         for (port = 0; port < 4; port++) begin
           int draw;
           beat_t beat;
           draw = random_below(10);
           if (draw < 5 && owned[port].size() > 0) begin
             set = owned[port][random_below(owned[port].size())];
-            beat = make_beat(24'h03_0000 + 24'(random_below(3)), set, random_below(2), random_mask(),
+            beat = make_beat(24'h03_0000 + 24'(random_below(3)), set, random_below(2), any_mask(),
                              random_lanes());
           end else if (draw < 8) begin
             set = shared[random_below(shared.size())];
-            beat = make_beat(24'h04_0000, set, random_below(2), random_mask(), integer_lanes());
+            beat = make_beat(24'h04_0000, set, random_below(2), any_mask(), integer_lanes());
           end else begin
             set = loose[random_below(loose.size())];
-            beat = make_beat(24'h05_0000 + 24'(random_below(2)), set, random_below(2), random_mask(),
+            beat = make_beat(24'h05_0000 + 24'(random_below(2)), set, random_below(2), any_mask(),
                              integer_lanes());
           end
           send(port, beat, random_below(4) == 0 ? random_below(6) : 0);
@@ -159,9 +159,14 @@
         choice = random_below(4);
         u_l2.drain_percent = choice == 0 ? 0 : (choice == 1 ? 15 : (choice == 2 ? 60 : 100));
         clock_cycles(50 + random_below(200));
-        if (phase == 0 && random_below(3) == 0 && !ports_idle()) begin
+        if (phase < 2 && random_below(3) == 0 && !ports_idle()) begin
           u_l2.drain_percent = 100;
           flush("flush under random traffic");
+        end
+        if (random_below(5) == 0) begin
+          set_enable(0);
+          clock_cycles(random_below(80));
+          set_enable(1);
         end
       end
       u_l2.drain_percent = 100;
@@ -269,6 +274,7 @@
     int read_id;
     logic [31:0] status;
     int earlier [4];
+    int waits;
     longint at;
     start_up();
     u_l2.drain_percent = 100;
@@ -289,6 +295,12 @@
       error("a full FIFO took another beat");
     flush("full FIFOs");
     expect_register(CONTROL, 32'h0, 32'h3, "control after a flush with the enable clear");
+    wait_accepted(0, earlier[0] + FIFO_DEPTH + 1, at);
+    clock_cycles(40);
+    read_counter(BEATS0, status, waits);
+    if (status !== 32'(model.beats[0] - 1))
+      error($sformatf("BEATS0 reads %0d after the flush with the enable clear, %0d granted before it", status,
+                      model.beats[0] - 1));
     set_enable(1);
     wait_ports_idle();
 
@@ -297,6 +309,16 @@
     for (int k = 0; k < 4; k++) begin
       clock_cycles(60 + random_below(200));
       flush($sformatf("flush %0d under traffic", k));
+    end
+    wait_ports_idle();
+
+    // Light traffic, so that beats arrive in the last cycles before ingress closes
+    for (int k = 0; k < 16; k++) begin
+      for (int port = 0; port < 4; port++)
+        for (int n = 0; n < 12; n++)
+          send(port, owned_beat(port, 3), 1 + random_below(5));
+      clock_cycles(8 + random_below(30));
+      flush($sformatf("flush %0d under light traffic", k));
     end
     wait_ports_idle();
 
@@ -352,11 +374,12 @@
     expect_register(CONTROL, 32'h1, 32'hFFFF_FFFF, "control");
     expect_register(STATUS, 32'h4, 32'hFFFF_FFFF, "status");
     for (int k = 0; k < 4; k++) begin
+      fabric_cycles(8);
       read_counter(8'(BEATS0 + 4 * k), value, waits);
       if (value !== 32'h0)
         error($sformatf("counter %h reads %h after reset", BEATS0 + 4 * k, value));
-      if (waits == 0)
-        error("a counter read took no wait state");
+      if (waits == 0 || waits > COUNTER_WAITS_ALONE)
+        error($sformatf("a counter read on its own took %0d wait states", waits));
     end
     id = u_ahb.push(1, 0, STATUS, 3'b010, 0);
     u_ahb.wait_for(id);
@@ -384,10 +407,12 @@
                         u_ahb.transfers[ids[k]].address, u_ahb.transfers[ids[k]].response));
     end
     ids.delete();
-    for (int offset = 8; offset < 256; offset += 4) begin
-      if (offset == 8'h10 || offset == 8'h14 || offset == 8'h18 || offset == 8'h1C)
+    for (int offset = 1; offset < 256; offset++) begin
+      if (offset == 8'h04 || offset == 8'h10 || offset == 8'h14 || offset == 8'h18 || offset == 8'h1C)
         continue;
-      ids.push_back(u_ahb.push(1, offset % 8 == 0, 8'(offset), 3'b010, 32'h0));
+      if (offset > 8'h20 && offset % 4 != 0 && offset % 17 != 0)
+        continue;
+      ids.push_back(u_ahb.push(1, offset % 8 < 4, 8'(offset), 3'b010, 32'h0));
     end
     foreach (ids[k]) begin
       u_ahb.wait_for(ids[k]);
@@ -397,6 +422,21 @@
     end
     ids.delete();
     expect_register(CONTROL, 32'h1, 32'hFFFF_FFFF, "control after refused writes");
+
+    // IDLE and BUSY with the slave selected: OKAY at once, nothing taken
+    for (int k = 0; k < 4; k++) begin
+      id = u_ahb.push(1, 1, CONTROL, 3'b010, 32'h0);
+      u_ahb.transfers[id].trans = k % 2 ? 2'b01 : 2'b00;
+      ids.push_back(id);
+    end
+    foreach (ids[k]) begin
+      u_ahb.wait_for(ids[k]);
+      if (u_ahb.transfers[ids[k]].response != OKAY || u_ahb.transfers[ids[k]].waits != 0)
+        error($sformatf("%s transfer answered %0d after %0d wait states", k % 2 ? "BUSY" : "IDLE",
+                        u_ahb.transfers[ids[k]].response, u_ahb.transfers[ids[k]].waits));
+    end
+    ids.delete();
+    expect_register(CONTROL, 32'h1, 32'hFFFF_FFFF, "control after IDLE and BUSY writes");
 
     // Back-to-back transfers, mixed with a second slave that inserts wait states
     for (int k = 0; k < 40; k++) begin
@@ -790,6 +830,7 @@
         wait_quiet(20);
         model.flush_begin();
         id = u_ahb.push(1, 1, CONTROL, 3'b010, 32'h3);
+        expect_ready = 0;
         fabric_cycles(delay);
         reset_case(kind, step % 4);
         if (kind == 1)
@@ -797,6 +838,7 @@
         if (kind == 1)
           model.flush_end_either(what);
         recover(kind, what);
+        expect_ready = 1;
       end
 
       // Counter read
@@ -871,20 +913,44 @@
     vectors = check_adder_vectors();
     $display("%0d adder vectors checked", vectors);
 
-    // The same sums through the block, one port on each entry, including direct writes
-    set = 0;
+    // The same sums in every lane of both banks, one port on each entry, direct writes included
     foreach (corners[k]) begin
-      send(k % 4, make_beat(24'h00_6000, 4 * (set / 2 % 16) + k % 4, set % 2, 4'b0001 << (k / 4 % 4),
+      int bank;
+      bank = k % 2;
+      send(k % 4, make_beat(24'h00_6000 + 24'(k / 8), 64 * bank + 4 * (k / 4 % 16) + k % 4, 0, 4'hF,
                             {4{corners[k].a}}));
-      send(k % 4, make_beat(24'h00_6000, 4 * (set / 2 % 16) + k % 4, set % 2, 4'hF,
+      send(k % 4, make_beat(24'h00_6000 + 24'(k / 8), 64 * bank + 4 * (k / 4 % 16) + k % 4, 0, 4'hF,
                             {4{corners[k].b}}));
-      set++;
+      send((k + 1) % 4, make_beat(24'h00_6000 + 24'(k / 8), 64 * (1 - bank) + 4 * (k / 4 % 16) + (k + 1) % 4, 1,
+                                  4'hF, {4{corners[k].a}}));
+      send((k + 1) % 4, make_beat(24'h00_6000 + 24'(k / 8), 64 * (1 - bank) + 4 * (k / 4 % 16) + (k + 1) % 4, 1,
+                                  4'hF, {4{corners[k].b}}));
     end
+    wait_ports_idle();
+
+    // The model's vectors through the block, four to a pair of beats, each port on its own lines
+    send_adder_vectors();
+    wait_ports_idle();
+
+    // One NaN payload bit, or one exponent bit clear, in every lane
+    for (int k = 0; k < 31; k++) begin
+      logic [31:0] odd;
+      odd = k < 23 ? (32'h7F80_0000 | (32'h1 << k)) : {1'b0, 8'hFF ^ (8'h1 << (k - 23)), 23'h12_3456};
+      for (int bank = 0; bank < 2; bank++) begin
+        send(k % 4, make_beat(24'h00_6200 + 24'(k), 64 * bank + 4 * (k / 4) + k % 4, bank, 4'hF,
+                              {random_value(), odd, random_value(), odd}));
+        send(k % 4, make_beat(24'h00_6200 + 24'(k), 64 * bank + 4 * (k / 4) + k % 4, bank, 4'hF,
+                              {odd, random_value(), odd, {1'b1, odd[30:0]}}));
+      end
+    end
+
+    // Corners and full-range words in random mixes
     for (int k = 0; k < 400; k++) begin
       corner_t pick;
       pick = corners[random_below(corners.size())];
-      send(k % 4, make_beat(24'h00_6100, 64 + 4 * random_below(16) + k % 4, random_below(2), random_mask(),
-                            {pick.a, pick.b, random_value(), corners[random_below(corners.size())].b}));
+      send(k % 4, make_beat(24'h00_6100, 64 * random_below(2) + 4 * random_below(16) + k % 4, random_below(2), random_mask(),
+                            {pick.a, pick.b, 32'(random_below(1 << 30)) << 2 | 32'(random_below(4)),
+                             corners[random_below(corners.size())].b}));
     end
     finish_traffic("fp_corners");
   endtask
