@@ -1,0 +1,49 @@
+# rcb: RTL to hand-off views. `make test` is what CI runs.
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+include tools/tools.mk
+-include scripts/checks.mk
+
+SIGNOFF = signoff run signoff/rcb.toml
+FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
+PLACED_DEF = build/flow/results/asap7/rcb/base/3_place.def
+FINAL_DEF = build/flow/results/asap7/rcb/base/6_final.def
+
+.PHONY: all test ci bench function place route finish equiv-placed early floorplan-check model
+
+all: finish
+
+# CI: sign-off of the function, the flow through global placement, equivalence, early sign-off, floorplan targets
+test: ci
+
+ci: function place equiv-placed early floorplan-check
+
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+place: synth
+	$(FLOW) place
+
+route: synth
+	$(FLOW) route
+
+finish: synth
+	$(FLOW) finish
+
+equiv-placed: place
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=build/flow/results/asap7/rcb/base/3_place.v
+
+early: place
+	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
+
+floorplan-check: place
+	$(FLOW) check
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model model
+
