@@ -257,7 +257,7 @@ module rcb_tb;
     end
   end
 
-  // Stimulus helpers
+  // Beats and values
   function automatic beat_t make_beat(logic [23:0] tag, int set, int half, logic [3:0] mask, logic [127:0] data);
     beat_t beat;
     beat.address = {tag, set[5:0], set[6], half[0], 4'b0000};
@@ -334,7 +334,7 @@ module rcb_tb;
     u_port3.drop();
   endtask
 
-  // Quiet: nothing offered and no L2 request for the given number of cycles
+  // Nothing offered and no L2 request for the given number of cycles
   task automatic wait_quiet(int cycles = 64);
     int calm;
     calm = 0;
@@ -395,7 +395,7 @@ module rcb_tb;
     error($sformatf("status never showed enabled = %0d", value));
   endtask
 
-  // Flush and wait for busy to clear; the read right behind the write must already see busy
+  // Flush and wait for busy to clear. The read right behind the write must already see busy.
   task automatic flush(string where);
     int write_id;
     int read_id;
@@ -435,7 +435,7 @@ module rcb_tb;
       error($sformatf("counter read of %h took %0d wait states", address, waits));
   endtask
 
-  // Counters against the model; evictions only where the model knows them
+  // Counters against the model, evictions only where the model knows them
   task automatic check_counters(string where, bit with_evictions = 1);
     logic [31:0] value;
     int waits;

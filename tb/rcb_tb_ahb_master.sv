@@ -214,7 +214,7 @@ module rcb_tb_ahb_master (
     select_other <= data_valid && !data_to_rcb;
     other_ready <= !(data_valid && !data_to_rcb && other_waits > 0);
 
-    // Fabric reset, synchronous to hclk; what was waiting when it starts is dropped
+    // Fabric reset, synchronous to hclk. Transfers still waiting when it starts are dropped.
     if (reset_cycles > 0 && !in_reset) begin
       foreach (queue[k])
         finish(queue[k], ABORTED);

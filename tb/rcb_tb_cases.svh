@@ -5,7 +5,7 @@
   localparam string GRANTS_CASE = "tests/cases/ports_grants.hex";
   localparam string L2_CASE = "tests/cases/ports_l2.hex";
 
-  // Opens a case file past its first line; a missing file is an error
+  // Opens a case file past its first line. A missing file is an error.
   function automatic int open_case(string name);
     int file;
     string line;

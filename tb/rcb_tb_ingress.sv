@@ -1,4 +1,4 @@
-// One ingress port driver; a beat stays valid until it is taken
+// One ingress port driver, holding each beat until it is taken
 module rcb_tb_ingress
   import rcb_pkg::*;
 (

@@ -8,7 +8,7 @@ module rcb_tb_l2
   output logic l2_credit
 );
 
-  // Queue drain: percent of cycles in which L2 frees one slot, zero holds every slot
+  // Percent of cycles in which L2 frees one slot (zero holds every slot)
   int drain_percent = 100;
   int queue_count = 0;
   int credits_out = 0;
@@ -17,7 +17,7 @@ module rcb_tb_l2
   int most_queued = 0;
   bit checking = 0;
 
-  // Replay mode: one credit a fixed number of cycles after each request
+  // In a replay one credit comes a fixed number of cycles after each request
   int credit_delay = 0;
   longint edges = 0;
   longint credit_due [$];

@@ -14,7 +14,7 @@ package rcb_tb_scoreboard;
 
   class scoreboard;
 
-    // Line model: one entry per bank and index, bank in the top bit
+    // Line model, one entry per bank and index with the bank in the top bit
     bit line_valid [128];
     bit [23:0] line_tag [128];
     bit [7:0] line_touched [128];
@@ -28,12 +28,14 @@ package rcb_tb_scoreboard;
 
     request_t expected [line_address_t][$];
 
-    // Flush: lines valid at the flush write, and evicted lines still on their way then
+    // Lines due at a flush, and evicted lines still on their way when it was written
     bit flushing;
     bit due [128];
     int due_expected [line_address_t];
     int due_count;
     int due_drained;
+    int walked [2];
+    int walks [2];
 
     // Lines that may or may not leave while a core reset takes effect
     bit optional [line_address_t];
@@ -80,6 +82,8 @@ package rcb_tb_scoreboard;
       due_expected.delete();
       due_count = 0;
       due_drained = 0;
+      walked = '{-1, -1};
+      walks = '{1, 1};
     endfunction
 
     static function int set_of(logic [35:0] address);
@@ -177,7 +181,7 @@ package rcb_tb_scoreboard;
         line_touched[set] = 0;
       end
 
-      // Masked lanes; an empty lane is added to minus zero
+      // Masked lanes, an empty lane being added to minus zero
       for (int lane = 0; lane < 4; lane++) begin
         if (accepted.mask[lane]) begin
           if (line_touched[set][4*half + lane])
@@ -247,7 +251,16 @@ package rcb_tb_scoreboard;
         return;
       end
 
+      // Walked lines of a bank leave in index order, and a queued flush walks again
       if (flushing && !loose[set] && line_valid[set] && line_tag[set] == seen.address[30:7]) begin
+        if (int'(seen.address[6:1]) <= walked[seen.address[0]]) begin
+          if (walks[seen.address[0]] > 1)
+            walks[seen.address[0]]--;
+          else
+            error($sformatf("flushed line %h of bank %0d after index %0d", seen.address, seen.address[0],
+                            walked[seen.address[0]]));
+        end
+        walked[seen.address[0]] = int'(seen.address[6:1]);
         push_line(set);
         wanted = expected[seen.address].pop_front();
         expected.delete(seen.address);
@@ -303,7 +316,7 @@ package rcb_tb_scoreboard;
           error($sformatf("%s: line set %0d still valid in the model", where, set));
     endfunction
 
-    // Core reset: what was in flight may leave until the reset takes effect, then nothing
+    // At a core reset, lines in flight may leave until the reset takes effect, and none after
     function void core_reset_begin();
       reset_window = 1;
       foreach (expected[address])

@@ -213,7 +213,7 @@
     start_up();
     u_l2.drain_percent = 100;
 
-    // R16: ports 0 and 1 on one entry, ports 2 and 3 on other lines of that bank
+    // R16, ports 0 and 1 on one entry and ports 2 and 3 on other lines of that bank
     reset_stalls();
     for (int k = 0; k < 100; k++) begin
       send(0, make_beat(24'h00_0A0A, 10, 0, random_mask(), integer_lanes()));
@@ -226,7 +226,7 @@
     wait_ports_idle();
     check_stalls("shared entry", 0, 3);
 
-    // M1: a head on the other half of the line that two ports stream to
+    // M1, a head on the other half of the line that two ports stream to
     reset_stalls();
     for (int k = 0; k < 100; k++) begin
       send(0, make_beat(24'h00_0C0C, 12, 0, random_mask(), integer_lanes()));
@@ -237,8 +237,8 @@
     wait_ports_idle();
     check_stalls("other half of a shared line", 0, 2);
 
-    // R1: a same-entry stream of another tag on the head's line; the allowance covers
-    // the cycles in which evictions keep the bank from granting
+    // R1, a same-entry stream of another tag on the head's line. The allowance covers the
+    // cycles in which evictions keep the bank from granting.
     wait_quiet(16);
     model.loose[14] = 1;
     model.loose[64 + 14] = 1;
@@ -253,7 +253,7 @@
       wait_ports_idle();
     end
 
-    // R2: disjoint masks on one entry at every spacing
+    // R2, disjoint masks on one entry at every spacing
     for (int spacing = 1; spacing <= 8; spacing++) begin
       for (int k = 0; k < 8; k++)
         send(0, make_beat(24'h00_0F0F, 64 * (spacing % 2) + 50, spacing / 2 % 2, 4'b0001 << (k % 4),
@@ -279,7 +279,7 @@
     start_up();
     u_l2.drain_percent = 100;
 
-    // R15: full FIFOs under a clear enable, then a flush
+    // R15, full FIFOs under a clear enable and then a flush
     set_enable(0);
     wait_enabled(0);
     for (int port = 0; port < 4; port++) begin
@@ -312,17 +312,20 @@
     end
     wait_ports_idle();
 
-    // Light traffic, so that beats arrive in the last cycles before ingress closes
-    for (int k = 0; k < 16; k++) begin
+    // Light traffic, so that beats arrive in the last cycles before ingress closes. Half of the
+    // flushes see beats only on the first lines, which the walk reads first.
+    for (int k = 0; k < 24; k++) begin
       for (int port = 0; port < 4; port++)
         for (int n = 0; n < 12; n++)
-          send(port, owned_beat(port, 3), 1 + random_below(5));
+          send(port, k % 2 ? make_beat(24'h00_1200 + 24'(random_below(2)), 64 * random_below(2) + port, random_below(2),
+                                       random_mask(), random_lanes())
+                           : owned_beat(port, 3), 1 + random_below(5));
       clock_cycles(8 + random_below(30));
       flush($sformatf("flush %0d under light traffic", k));
     end
     wait_ports_idle();
 
-    // R8: no credits come back while the flush runs
+    // R8, no credits coming back while the flush runs
     owned_traffic(30, 3);
     wait_ports_idle();
     u_l2.drain_percent = 0;
@@ -343,13 +346,14 @@
     wait_flush_done("starved flush");
     model.flush_end("starved flush");
 
-    // R17: a second flush right behind the first, while beats keep coming
+    // R17, a second flush right behind the first while beats keep coming
     owned_traffic(200, 3, 1);
     clock_cycles(100);
     flush("first of two");
     flush("second of two");
     write_id = u_ahb.push(1, 1, CONTROL, 3'b010, 32'h3);
     model.flush_begin();
+    model.walks = '{2, 2};
     for (int k = 0; k < 3; k++)
       write_id = u_ahb.push(1, 1, CONTROL, 3'b010, 32'h3);
     u_ahb.wait_for(write_id);
@@ -393,7 +397,7 @@
     expect_register(BEATS0, 32'h0, 32'hFFFF_FFFF, "counter after a write");
     expect_register(STATUS, 32'h4, 32'hFFFF_FFFF, "status after a write");
 
-    // R14 and unmapped offsets: two-cycle ERROR, nothing changes
+    // R14 and unmapped offsets get a two-cycle ERROR and change nothing
     ids.push_back(u_ahb.push(1, 1, CONTROL, 3'b000, 32'h0));
     ids.push_back(u_ahb.push(1, 1, CONTROL, 3'b001, 32'h0));
     ids.push_back(u_ahb.push(1, 1, CONTROL, 3'b011, 32'h0));
@@ -423,7 +427,7 @@
     ids.delete();
     expect_register(CONTROL, 32'h1, 32'hFFFF_FFFF, "control after refused writes");
 
-    // IDLE and BUSY with the slave selected: OKAY at once, nothing taken
+    // IDLE and BUSY with the slave selected answer OKAY at once
     for (int k = 0; k < 4; k++) begin
       id = u_ahb.push(1, 1, CONTROL, 3'b010, 32'h0);
       u_ahb.transfers[id].trans = k % 2 ? 2'b01 : 2'b00;
@@ -512,7 +516,7 @@
     u_ahb.drive_in_reset = 0;
     expect_register(CONTROL, 32'h0, 32'hFFFF_FFFF, "control after a write during the fabric reset");
 
-    // R5: write and read in the first cycle after the fabric reset
+    // R5, a write and a read in the first cycle after the fabric reset
     fork
       fabric_reset_minimum();
       begin
@@ -562,7 +566,7 @@
     longint at;
     start_up();
 
-    // In mid-traffic, with L2 slow; the held beats go in at the first ready
+    // In mid-traffic with L2 slow, the held beats going in at the first ready
     u_l2.drain_percent = 50;
     owned_traffic(600, 3, 1);
     clock_cycles(300);
@@ -592,7 +596,7 @@
     drop_beats();
     finish_traffic("core reset in traffic");
 
-    // R18: core reset during a flush
+    // R18, a core reset during a flush
     for (int trial = 0; trial < 4; trial++) begin
       owned_traffic(40, 3);
       wait_ports_idle();
@@ -630,7 +634,7 @@
     owned_traffic(40, 3);
     finish_traffic("after a flush during reset");
 
-    // R19: a counter read at each point of a core reset
+    // R19, a counter read at each point of a core reset
     for (int offset = 0; offset < 10; offset++) begin
       int expected;
       for (int k = 0; k < 3; k++)
@@ -650,7 +654,7 @@
       wait_initialized();
     end
 
-    // R6: core reset with every credit out and lines waiting
+    // R6, a core reset with every credit out and lines waiting
     u_l2.drain_percent = 0;
     owned_traffic(80, 3);
     for (int k = 0; k < 3000 && u_l2.queue_count < L2_CREDITS; k++)
@@ -681,7 +685,7 @@
     start_up();
     u_l2.drain_percent = 100;
 
-    // In mid-traffic: grants stop, the FIFOs fill, nothing is lost
+    // In mid-traffic the grants stop and the FIFOs fill, and nothing is lost
     owned_traffic(300, 3);
     clock_cycles(150);
     fork
@@ -704,7 +708,7 @@
     set_enable(1);
     finish_traffic("fabric reset in traffic");
 
-    // R4: fabric reset at each point of a flush handshake
+    // R4, a fabric reset at each point of a flush handshake
     owned_traffic(10, 1);
     wait_ports_idle();
     flush("timing a flush");
@@ -734,7 +738,7 @@
     end
     finish_traffic("after fabric resets in flushes");
 
-    // R4: fabric reset at each point of a counter read
+    // R4, a fabric reset at each point of a counter read
     for (int k = 0; k < 5; k++)
       send(0, make_beat(24'h00_4000, 4 * k, 0, 4'hF, random_lanes()));
     for (int k = 0; k < 2; k++)
@@ -757,7 +761,7 @@
 
   // Both resets
 
-  // One reset case: kind 0 core, 1 fabric, 2 both together, 3 core then fabric, 4 fabric then core
+  // Reset kinds are 0 core, 1 fabric, 2 both together, 3 core then fabric and 4 fabric then core
   task automatic reset_case(int kind, int gap);
     #(hclk_period * random_below(1000) / 1000.0);
     case (kind)
