@@ -4,12 +4,14 @@ CHECKS_DIR = build/checks
 CHECKS_RESULTS ?= build/flow/results/asap7/rcb/base
 CHECKS_DEF ?= $(CHECKS_RESULTS)/6_final.def
 CHECKS_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
+CHECKS_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+CHECKS_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
 
-.PHONY: checks clock-tree vt-mix check-faults
+.PHONY: checks clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
 
 checks:
 	@status=0; \
-	for check in clock-tree vt-mix; do \
+	for check in clock-tree vt-mix scan-shift xcheck; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	if [ $$status = 0 ]; then echo "CHECKS PASS"; else echo "CHECKS FAIL"; fi; \
@@ -43,6 +45,64 @@ vt-mix:
 	@mkdir -p $(CHECKS_DIR)
 	@tclsh scripts/vt_mix.tcl $(CHECKS_DEF) $(CHECKS_DIR)/vt_mix.txt
 
+# Cell models for gate-level simulation
+# The kit ships models of its RVT cells only. The LVT and SLVT cells behave
+# alike, so their models are copies under the other names, made at run time.
+CELL_MODELS_DIR = $(CHECKS_DIR)/cells
+CELL_MODELS_SOURCE = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS = macros/fakeregfile_128x64.sv macros/fakeregfile_64x64.sv
+
+$(CELL_MODELS_DIR)/done:
+	rm -rf $(CELL_MODELS_DIR)
+	mkdir -p $(CELL_MODELS_DIR)
+	for model in $(CELL_MODELS_SOURCE)/asap7sc7p5t_*.v; do \
+	  for vt in R L SL; do \
+	    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(CELL_MODELS_DIR)/$$(basename $$model .v)_$$vt.v || exit 1; \
+	  done; \
+	done
+	touch $@
+
+# Scan shift through every chain of the final netlist
+SCAN_DIR ?= $(CHECKS_DIR)/scan_shift
+
+scan-shift: $(CELL_MODELS_DIR)/done
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	@echo "Scan chains traced in the final netlist:"
+	@NETLIST=$(CHECKS_NETLIST) CHAINS=$(CHECKS_CHAINS) OUT=$(SCAN_DIR)/chains.txt \
+	  openroad -no_splash -exit scripts/scan_chains.tcl > $(SCAN_DIR)/trace.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(SCAN_DIR)/trace.log || echo "FAIL  scan_chains ended without a result"; \
+	exit $$status
+	@echo "Shift simulation, every chain at once:"
+	@cd $(SCAN_DIR) && $(SIM) -nospecify $(abspath $(CELL_MODELS_DIR))/*.v $(abspath $(CHECKS_NETLIST) $(MACRO_MODELS)) \
+	  $(abspath tb/xcheck/rcb_scan_tb.sv) --top rcb_scan_tb --seed 1 +chains=chains.txt > shift.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL) |passed|error' shift.log; \
+	grep -q '^16 passed, 0 failed' shift.log && exit $$status || exit 1
+
+# Four-state simulation after reset, on the RTL and on the final netlist
+XCHECK_DIR ?= $(CHECKS_DIR)/xcheck
+XCHECK_RTL ?= $(RCB_RTL)
+XCHECK_RUN = --top rcb_xcheck_tb --seed 1 > $(1).log 2>&1; \
+	status=$$?; \
+	grep -E 'PASS|FAIL|error|data outputs|REQS' $(1).log; \
+	grep -q '^PASS  control outputs known' $(1).log && exit $$status || exit 1
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	@mkdir -p $(XCHECK_DIR)
+	@echo "Four-state check on the RTL:"
+	@cd $(XCHECK_DIR) && $(SIM) $(abspath $(XCHECK_RTL) sim/cells/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) tb/xcheck/rcb_xcheck_tb.sv) \
+	  $(call XCHECK_RUN,rtl)
+
+xcheck-netlist: $(CELL_MODELS_DIR)/done
+	@mkdir -p $(XCHECK_DIR)
+	@echo "Four-state check on the final netlist:"
+	@cd $(XCHECK_DIR) && $(SIM) -nospecify $(abspath $(CELL_MODELS_DIR))/*.v $(abspath $(CHECKS_NETLIST) $(MACRO_MODELS) tb/xcheck/rcb_xcheck_tb.sv) \
+	  $(call XCHECK_RUN,netlist)
+
 # Each check on an input that it must reject
 FAULTS_DIR = $(CHECKS_DIR)/faults
 
@@ -50,7 +110,7 @@ define expect_failure
 	@if $(2) > $(FAULTS_DIR)/$(1).log 2>&1; then \
 	  echo "FAIL  $(1) was accepted"; exit 1; \
 	else \
-	  echo "PASS  $(1) rejected: $$(grep -m1 -E '^FAIL' $(FAULTS_DIR)/$(1).log)"; \
+	  echo "PASS  $(1) rejected: $$(grep -m1 -E 'FAIL' $(FAULTS_DIR)/$(1).log)"; \
 	fi
 endef
 
@@ -63,3 +123,12 @@ check-faults:
 	$(call expect_failure,clock_tree_unextracted,$(MAKE) --no-print-directory clock-tree-func-SS CHECKS_SPEF=tests/cases/clock_tree_unextracted.spef CLOCK_TREE_DIR=$(FAULTS_DIR)/clock_tree_unextracted)
 	$(call expect_failure,vt_mix_slvt,tclsh scripts/vt_mix.tcl tests/cases/vt_mix_slvt.def)
 	$(call expect_failure,vt_mix_truncated,tclsh scripts/vt_mix.tcl tests/cases/vt_mix_truncated.def)
+	awk '$$1 != 9' $(CHECKS_CHAINS) > $(FAULTS_DIR)/scan_chain_missing.txt
+	$(call expect_failure,scan_chain_missing,$(MAKE) --no-print-directory scan-shift CHECKS_CHAINS=$(FAULTS_DIR)/scan_chain_missing.txt SCAN_DIR=$(FAULTS_DIR)/scan_chain_missing)
+	awk '/^ *SDFH/ && !done { flop = 1 } flop && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE(1\047b0)"); flop = 0; done = 1 } { print }' \
+	  $(CHECKS_NETLIST) > $(FAULTS_DIR)/scan_enable_tied.v
+	$(call expect_failure,scan_enable_tied,$(MAKE) --no-print-directory scan-shift CHECKS_NETLIST=$(abspath $(FAULTS_DIR))/scan_enable_tied.v SCAN_DIR=$(FAULTS_DIR)/scan_enable_tied)
+	rm -rf $(FAULTS_DIR)/rtl
+	cp -r rtl $(FAULTS_DIR)/rtl
+	patch -s -d $(FAULTS_DIR) -p1 < tests/cases/xcheck_unreset_count.patch
+	$(call expect_failure,xcheck_unreset_count,$(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(addprefix $(FAULTS_DIR)/,$(RCB_RTL))" XCHECK_DIR=$(FAULTS_DIR)/xcheck_unreset_count)
