@@ -1,5 +1,7 @@
 # Checks of the routed block beyond those of the sign-off command, for the main Makefile
 
+include tools/sim_checks.mk
+
 CHECKS_DIR = build/checks
 CHECKS_RESULTS ?= build/flow/results/asap7/rcb/base
 CHECKS_DEF ?= $(CHECKS_RESULTS)/6_final.def
@@ -7,7 +9,19 @@ CHECKS_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
 CHECKS_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 CHECKS_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
 
-.PHONY: checks clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
+.PHONY: signoff checks clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
+
+# Whole sign-off: synthesis, the layout through finish, the hand-off views
+# where the flow has them, the sign-off command, then the checks below. The
+# checks run even when the command fails, so that every miss is seen at once.
+signoff:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory -f flow/flow.mk finish
+	if grep -qE '^handoff[[:space:]]*:' flow/flow.mk; then $(MAKE) --no-print-directory -f flow/flow.mk handoff; fi
+	@status=0; \
+	signoff run signoff/rcb.toml --out build/signoff/rcb || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 checks:
 	@status=0; \
@@ -37,7 +51,9 @@ clock-tree-%:
 	DEF=$(CHECKS_DEF) SPEF=$(CHECKS_SPEF) OUT=$(CLOCK_TREE_DIR) \
 	  openroad -no_splash -exit scripts/clock_tree.tcl > $(CLOCK_TREE_DIR)/$*.log 2>&1; \
 	status=$$?; \
-	grep -E '^(PASS|FAIL|info) ' $(CLOCK_TREE_DIR)/$*.log || echo "FAIL  clock_tree  $* ended without a result"; \
+	if [ $$status != 0 ]; then \
+	  grep -E '^FAIL ' $(CLOCK_TREE_DIR)/$*.log || echo "FAIL  clock_tree  $* ended without a result"; \
+	fi; \
 	exit $$status
 
 # Threshold-voltage mix
@@ -75,8 +91,8 @@ scan-shift: $(CELL_MODELS_DIR)/done
 	grep -E '^(PASS|FAIL) ' $(SCAN_DIR)/trace.log || echo "FAIL  scan_chains ended without a result"; \
 	exit $$status
 	@echo "Shift simulation, every chain at once:"
-	@cd $(SCAN_DIR) && $(SIM) -nospecify $(abspath $(CELL_MODELS_DIR))/*.v $(abspath $(CHECKS_NETLIST) $(MACRO_MODELS)) \
-	  $(abspath tb/xcheck/rcb_scan_tb.sv) --top rcb_scan_tb --seed 1 +chains=chains.txt > shift.log 2>&1; \
+	@cd $(SCAN_DIR) && $(CHECK_GATE_SIM) rcb_scan_tb $(abspath $(CELL_MODELS_DIR))/*.v \
+	  $(abspath $(CHECKS_NETLIST) $(MACRO_MODELS) tb/xcheck/rcb_scan_tb.sv) +chains=chains.txt > shift.log 2>&1; \
 	status=$$?; \
 	grep -E '^(PASS|FAIL) |passed|error' shift.log; \
 	grep -q '^16 passed, 0 failed' shift.log && exit $$status || exit 1
@@ -84,7 +100,7 @@ scan-shift: $(CELL_MODELS_DIR)/done
 # Four-state simulation after reset, on the RTL and on the final netlist
 XCHECK_DIR ?= $(CHECKS_DIR)/xcheck
 XCHECK_RTL ?= $(RCB_RTL)
-XCHECK_RUN = --top rcb_xcheck_tb --seed 1 > $(1).log 2>&1; \
+XCHECK_RUN = > $(1).log 2>&1; \
 	status=$$?; \
 	grep -E 'PASS|FAIL|error|data outputs|REQS' $(1).log; \
 	grep -q '^PASS  control outputs known' $(1).log && exit $$status || exit 1
@@ -94,13 +110,14 @@ xcheck: xcheck-rtl xcheck-netlist
 xcheck-rtl:
 	@mkdir -p $(XCHECK_DIR)
 	@echo "Four-state check on the RTL:"
-	@cd $(XCHECK_DIR) && $(SIM) $(abspath $(XCHECK_RTL) sim/cells/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) tb/xcheck/rcb_xcheck_tb.sv) \
+	@cd $(XCHECK_DIR) && $(CHECK_SIM) rcb_xcheck_tb $(abspath $(XCHECK_RTL) sim/cells/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) tb/xcheck/rcb_xcheck_tb.sv) \
 	  $(call XCHECK_RUN,rtl)
 
 xcheck-netlist: $(CELL_MODELS_DIR)/done
 	@mkdir -p $(XCHECK_DIR)
 	@echo "Four-state check on the final netlist:"
-	@cd $(XCHECK_DIR) && $(SIM) -nospecify $(abspath $(CELL_MODELS_DIR))/*.v $(abspath $(CHECKS_NETLIST) $(MACRO_MODELS) tb/xcheck/rcb_xcheck_tb.sv) \
+	@cd $(XCHECK_DIR) && $(CHECK_GATE_SIM) rcb_xcheck_tb $(abspath $(CELL_MODELS_DIR))/*.v \
+	  $(abspath $(CHECKS_NETLIST) $(MACRO_MODELS) tb/xcheck/rcb_xcheck_tb.sv) \
 	  $(call XCHECK_RUN,netlist)
 
 # Each check on an input that it must reject

@@ -86,7 +86,12 @@ if {$logic_total == 0} {
   stop "$def_path places no standard logic cell"
 }
 
-# SLVT cells by master
+set verdict [expr {$logic_share > $slvt_limit ? "FAIL" : "PASS"}]
+set result [format "%s  SLVT share %.2f%% of %d logic cells (limit %.0f%%)" $verdict $logic_share $logic_total $slvt_limit]
+puts [join $lines \n]
+puts $result
+
+# SLVT cells by master, for the report
 lappend lines "" "SLVT logic cells by master:"
 set slvt_masters {}
 dict for {key number} $masters {
@@ -99,14 +104,11 @@ foreach row [lsort -integer -decreasing -index 0 $slvt_masters] {
   lappend lines [format "  %6d  %s" {*}$row]
 }
 
-set verdict [expr {$logic_share > $slvt_limit ? "FAIL" : "PASS"}]
-lappend lines "" [format "%s  SLVT share %.2f%% of %d logic cells (limit %.0f%%)" $verdict $logic_share $logic_total $slvt_limit]
+lappend lines "" $result
 
-set text [join $lines \n]
-puts $text
 if {[llength $argv] > 1} {
   set report [open [lindex $argv 1] w]
-  puts $report $text
+  puts $report [join $lines \n]
   close $report
 }
 if {$verdict eq "FAIL"} {
