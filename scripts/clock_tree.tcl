@@ -107,7 +107,7 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+    if {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
       lappend tree_cells [$inst getName]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

@@ -73,8 +73,8 @@ proc next_stages {net inversions} {
     set pin [[$iterm getMTerm] getName]
     if {[string match SDFH* $master] && $pin eq "SI"} {
       lappend stages [list flop [plain [$inst getName]] $inversions $inst]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
-      set step [string match INV* $master]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set step [regexp {^(INV|CKINV)} $master]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend stages {*}[next_stages [$output getNet] [expr {$inversions + $step}]]
