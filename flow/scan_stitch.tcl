@@ -107,12 +107,40 @@ set chains [lmap chain $chains {
   concat [lreplace $chain $k $k] [list [lindex $chain $k]]
 }]
 
-# Stitch: scan_in, SI from the flop before, QN of the last one to scan_out
+# Port buffers
+# Each scan port gets a buffer of its own beside its pin, and dont_touch keeps
+# it through the repairs once it is wired. Placement removes the buffers that synthesis put on
+# the tied scan outputs, and a chain's last QN also feeds logic, so without
+# these the port would sit on a functional net.
+proc port_buffer {name port} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  set box [$port getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[[$block getCoreArea] yMin] + [$master getHeight]}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Stitch: scan_in through its buffer, SI from the flop before, QN of the
+# last one through a buffer to scan_out
 set enable_net [port_net scan_en]
+set port_buffers {}
 set order [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $order "# chain position clock instance"
 for {set i 0} {$i < 16} {incr i} {
+  set port [$block findBTerm scan_in\[$i\]]
   set previous [port_net scan_in\[$i\]]
+  if {$previous eq [$port getNet]} {
+    set buffer [port_buffer scan_in_buffer_$i $port]
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block scan_in_buffered_$i]
+    [$buffer findITerm Y] connect $previous
+    lappend port_buffers $buffer
+  }
+
   set position 0
   foreach flop [lindex $chains $i] {
     set inst [lindex $flop 0]
@@ -126,23 +154,29 @@ for {set i 0} {$i < 16} {incr i} {
     incr position
   }
 
-  # The output was tied low in the RTL. The port, or the buffer that port
-  # buffering put in front of it, now takes the last flop's QN.
+  # The output was tied low in the RTL. A buffer that port buffering put in
+  # front of it now takes the last flop's QN, or else a new one drives the port.
   set port [$block findBTerm scan_out\[$i\]]
-  set old_net [$port getNet]
-  lassign [net_driver $old_net] kind driver
+  set port_net [$port getNet]
+  lassign [net_driver $port_net] kind driver
   if {$kind eq "cell" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set input [[$driver getInst] findITerm A]
     set old_net [$input getNet]
     $input disconnect
     $input connect $previous
+    lappend port_buffers [$driver getInst]
   } else {
+    set old_net $port_net
     $port disconnect
-    $port connect $previous
+    set port_net [odb::dbNet_create $block scan_out_buffered_$i]
+    $port connect $port_net
+    set buffer [port_buffer scan_out_buffer_$i $port]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    lappend port_buffers $buffer
   }
-  set leftover [$old_net getITerms]
-  if {[llength [$old_net getBTerms]] == 0 && [llength $leftover] <= 1} {
-    foreach iterm $leftover {
+  if {[llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] <= 1} {
+    foreach iterm [$old_net getITerms] {
       if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
         odb::dbInst_destroy [$iterm getInst]
       }
@@ -151,6 +185,10 @@ for {set i 0} {$i < 16} {incr i} {
   }
 }
 close $order
+foreach buffer $port_buffers {
+  $buffer setDoNotTouch 1
+}
+global_connect
 
 # The tie that held SE and SI low during placement
 set hold_net [$block findNet scan_hold]
