@@ -36,9 +36,9 @@ PLACE_HOOKS = $(RCB_ROOT)/flow/scan_stitch.tcl
 CTS_HOOKS = $(RCB_ROOT)/flow/cts.tcl $(RCB_ROOT)/flow/post_cts.tcl
 FINISH_HOOKS = $(RCB_ROOT)/flow/final.tcl
 
-.PHONY: floorplan place cts route finish outline check timing check-tools
+.PHONY: floorplan place cts route finish outline check timing check-tools place-check-cases
 floorplan: $(RESULTS)/2_floorplan.png
-place: $(RESULTS)/3_place.png
+place: $(RESULTS)/3_place.png $(RESULTS)/3_place_check.log
 cts: $(RESULTS)/4_cts.png
 route: $(RESULTS)/5_route.png
 finish: $(RESULTS)/6_final.png
@@ -65,9 +65,33 @@ $(RESULTS)/2_floorplan.def: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FL
 
 $(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.def $(PLACE_HOOKS)
 	$(ORFS) do-place
-	DESIGN=$(RESULTS)/3_place.odb DEF=$@ $(WRITE_DEF)
+	DESIGN=$(RESULTS)/3_place.odb DEF=$@ VERILOG=$(RESULTS)/3_place.v $(WRITE_DEF)
 
-$(RESULTS)/4_cts.def: $(RESULTS)/3_place.def $(CTS_HOOKS)
+# Placement checks: constraints that match nothing, untimed endpoints,
+# placement and macro faults, supply pins off their nets
+PLACE_CHECK_SDC ?= $(SDC) $(RCB_ROOT)/constraints/rcb_shift.sdc
+PLACE_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILES="$(PLACE_CHECK_SDC)" \
+	$(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/check_place.tcl
+
+$(RESULTS)/3_place_check.log: $(RESULTS)/3_place.def $(PLACE_CHECK_SDC) $(RCB_ROOT)/flow/check_place.tcl
+	DESIGN=$(RESULTS)/3_place.odb $(PLACE_CHECK) > $@.partial 2>&1 || \
+	  { grep -E '^FAULT|^Error|placement check' $@.partial; exit 1; }
+	mv $@.partial $@
+	tail -1 $@
+
+# The check must fail on each bad input in tests/cases/placement
+CASES = $(RCB_ROOT)/tests/cases/placement
+place-check-cases: $(RESULTS)/3_place.def
+	! DESIGN=$(RESULTS)/3_place.odb SDC_FILES=$(CASES)/unmatched.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/check_place.tcl \
+	  > $(RESULTS)/3_place_check_sdc.log 2>&1
+	grep -E '^FAULT|placement check' $(RESULTS)/3_place_check_sdc.log | head -20
+	DESIGN=$(RESULTS)/3_place.odb FAULTY=$(RESULTS)/3_place_faulty.odb \
+	  $(PNR_EXE) -exit -no_init $(CASES)/faulty_layout.tcl
+	! DESIGN=$(RESULTS)/3_place_faulty.odb $(PLACE_CHECK) > $(RESULTS)/3_place_check_layout.log 2>&1
+	grep -E '^FAULT|placement check' $(RESULTS)/3_place_check_layout.log | head -20
+
+$(RESULTS)/4_cts.def: $(RESULTS)/3_place_check.log $(CTS_HOOKS)
 	$(ORFS) do-cts
 	DESIGN=$(RESULTS)/4_cts.odb DEF=$@ $(WRITE_DEF)
 
