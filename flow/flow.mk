@@ -118,3 +118,49 @@ timing: check-tools
 	PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(RESULTS)/$(STAGE).odb SDC=$(RESULTS)/$(STAGE).sdc \
 	  $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/timing.tcl > $(RESULTS)/$(STAGE)_timing.rpt
 	grep -E 'worst slack|tns|slack \(' $(RESULTS)/$(STAGE)_timing.rpt
+
+# Hand-off views of the routed block
+HANDOFF = $(RCB_ROOT)/build/handoff
+CORNER_NAMES = SS TT FF
+HANDOFF_VIEWS = $(HANDOFF)/rcb.gds $(HANDOFF)/rcb.lef $(HANDOFF)/rcb.v $(HANDOFF)/rcb.spef \
+	$(HANDOFF)/rcb_func.sdc $(HANDOFF)/rcb_shift.sdc $(HANDOFF)/rcb_pins.txt \
+	$(foreach corner,$(CORNER_NAMES),$(HANDOFF)/rcb_$(corner).lib)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/rcb.gds: $(RESULTS)/6_final.def
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $@
+
+$(HANDOFF)/rcb.v: $(RESULTS)/6_final.def
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.v $@
+
+$(HANDOFF)/rcb.spef: $(RESULTS)/6_final.def
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.spef $@
+
+$(HANDOFF)/rcb_%.sdc: $(RCB_ROOT)/constraints/rcb_%.sdc
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/rcb.lef: $(RESULTS)/6_final.def $(RCB_ROOT)/flow/abstract.tcl
+	mkdir -p $(HANDOFF)
+	DESIGN=$(RESULTS)/6_final.odb LEF=$@ $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/abstract.tcl
+
+$(HANDOFF)/rcb_pins.txt: $(RESULTS)/6_final.def $(RCB_ROOT)/flow/pin_order.tcl
+	mkdir -p $(HANDOFF)
+	DESIGN=$(RESULTS)/6_final.odb PINS=$@ $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/pin_order.tcl
+
+# The models come from the functional constraints without set_driving_cell,
+# since the model would count the clock port's driver into every arc.
+$(RESULTS)/rcb_model.sdc: $(SDC)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(HANDOFF)/rcb_%.lib: $(RESULTS)/6_final.def $(RESULTS)/rcb_model.sdc $(RCB_ROOT)/flow/timing_model.tcl
+	mkdir -p $(HANDOFF)
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* DESIGN=$(RESULTS)/6_final.odb \
+	  SDC=$(RESULTS)/rcb_model.sdc SPEF=$(RESULTS)/6_final.spef LIB=$@ \
+	  $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/timing_model.tcl > $(RESULTS)/rcb_$*_model.log 2>&1 || \
+	  { tail -20 $(RESULTS)/rcb_$*_model.log; exit 1; }
