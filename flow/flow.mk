@@ -36,7 +36,7 @@ PLACE_HOOKS = $(RCB_ROOT)/flow/scan_stitch.tcl
 CTS_HOOKS = $(RCB_ROOT)/flow/cts.tcl $(RCB_ROOT)/flow/post_cts.tcl
 FINISH_HOOKS = $(RCB_ROOT)/flow/final.tcl
 
-.PHONY: floorplan place cts route finish outline check timing check-tools place-check-cases
+.PHONY: floorplan place cts route finish outline check timing check-tools place-check-cases picture
 floorplan: $(RESULTS)/2_floorplan.png
 place: $(RESULTS)/3_place.png $(RESULTS)/3_place_check.log
 cts: $(RESULTS)/4_cts.png
@@ -105,6 +105,11 @@ $(RESULTS)/6_final.def: $(RESULTS)/5_route.def $(FINISH_HOOKS)
 
 $(RESULTS)/%.png: $(RESULTS)/%.def
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PNG=$@ $(PICTURE)
+
+# Small picture of the final layout for the documents
+picture: $(RESULTS)/layout.png
+$(RESULTS)/layout.png: $(RESULTS)/6_final.def $(RCB_ROOT)/flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PNG=$@ RESOLUTION=0.3 CLOCK_NETS_ONLY=1 $(PICTURE)
 
 # Floorplan and scan targets on the placed design
 check:

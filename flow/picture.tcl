@@ -8,7 +8,12 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(DEF)
 
-save_image -resolution 0.15 \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/*  false} \
-  $::env(PNG)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.15}]
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/*  false}]
+
+# Macros, pins and the clock tree alone, for the small picture of the documents
+if {[info exists ::env(CLOCK_NETS_ONLY)]} {
+  lappend options -display_option {Nets/Signal false}
+}
+save_image -resolution $resolution {*}$options $::env(PNG)
