@@ -1,0 +1,10 @@
+run,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,utilization_pct,timing
+first_floorplan,2002c6a,floorplan,,,,,,,,report not kept; about 1500 barred cells after the floorplan's sizing
+cells_to_avoid_late,2cf9b73,floorplan,,,,,,5803,55,rerun with the cells to avoid set after sizing; 0 barred cells
+first_placement,97d4d80,place,,,,,,,,report not kept
+placement_loops,120a562,place,0.025,0,0.016,,,6058,57,flow; SS; ideal clocks
+hold_margin_20,2cf9b73,cts,0.060,0,0.020,,,6689,61,flow; SS; 6486 hold buffers
+hold_margin_10,120a562,cts,0.050,0,0.010,,,6375,59,flow; SS; 2527 hold buffers
+pins_off_track,2cf9b73,route,0.063,0,0.001,3,444,6499,60,flow; SS; extracted; 444 router markers
+full1,e1418c9,finish,0.023,0,0.002,,37,6352,59.3,sign-off; 3 corners; FAIL (drc; ir 3.77%; port_buffers; equiv; rtl)
+layout2,120a562,finish,0.074,0,0.007,1,0,6381,59.5,sign-off --only; 3 corners; ir 1.05%; 12 checks pass
