@@ -14,10 +14,11 @@ The place target now ends with a check of the placed database
 * a supply pin that is not on a net of its kind, or a supply net whose
   shapes do not all connect.
 
-Its first run, on a placement made with the stitch of commit df0ea0f, found
-64 supply pins off their nets. They were those of the new scan port buffers,
-which the stitch created after the flow's last global connection. The stitch
-now connects them itself, and the check reads 0 faults.
+Its first run, on the first placement with the scan port buffers (before
+commit df0ea0f), found 64 supply pins off their nets. They were those of the
+new buffers, which the stitch created after the flow's last global
+connection. The stitch of commit df0ea0f connects them itself, and the check
+reads 0 faults on the placement of commit 120a562.
 
 It was seen to fail on both bad inputs in ``tests/cases/placement``
 (``make -f flow/flow.mk place-check-cases``):
