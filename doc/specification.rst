@@ -19,6 +19,13 @@ abstract SRAM models (the kit's register files have typical-corner Liberty only)
 too, wherever they appear.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit a2f2846 (the last change to ``rtl/``), with the outline given under
+Floorplan and clocking. From here on an RTL change needs a reason from a report, a review row or a
+failing test, named in its commit, and the outline does not change.
+
 Function
 ========
 
@@ -609,7 +616,21 @@ core at 54%                                            13,410
 
 A 3:2 core of 13,410 um2 is about 142 um wide and 95 um high (est.).
 
-Fixed at RTL freeze from the first synthesis: core width **______ um**, core height **______ um**.
+The first synthesis of the frozen RTL gave 35,454 cells with 8,520 flops, which is 5,728 um2 of
+cells with every flop at SDFHx1 area, plus 1,592 um2 of SRAM. At 54% that is a core of 13,520 um2.
+
+The outline was fixed at RTL freeze from that synthesis:
+
+==========  =====================  ==============================
+item        width x height (um)    note
+==========  =====================  ==============================
+core        143.478 x 94.230       54.1% with scan-flop area
+die         147.825 x 98.550       3:2, core inset 2.16 um
+==========  =====================  ==============================
+
+Measured on the layout, the cell count rose from 35,454 at synthesis to about 42,800 placed cells
+(hold buffers, repair and the clock tree), below the 48,000 of the first estimate, so
+``ADDER_LANES`` stays at 4.
 
 Pins
 ----
