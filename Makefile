@@ -10,14 +10,17 @@ FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 PLACED_DEF = build/flow/results/asap7/rcb/base/3_place.def
 FINAL_DEF = build/flow/results/asap7/rcb/base/6_final.def
 
-.PHONY: all test ci bench function place route finish equiv-placed early floorplan-check model
+.PHONY: all test ci model-test handoff bench function place route finish equiv-placed early floorplan-check model
 
 all: finish
 
 # CI: sign-off of the function, the flow through global placement, equivalence, early sign-off, floorplan targets
 test: ci
 
-ci: function place equiv-placed early floorplan-check
+ci: model-test function place equiv-placed early floorplan-check
+
+model-test:
+	python3 model/test_model.py
 
 function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
@@ -33,6 +36,9 @@ route: synth
 
 finish: synth
 	$(FLOW) finish
+
+handoff: finish
+	$(FLOW) handoff
 
 equiv-placed: place
 	$(MAKE) --no-print-directory equiv EQ_NETLIST=build/flow/results/asap7/rcb/base/3_place.v
