@@ -8,3 +8,4 @@ hold_margin_10,120a562,cts,0.050,0,0.010,,,6375,59,flow; SS; 2527 hold buffers
 pins_off_track,2cf9b73,route,0.063,0,0.001,3,444,6499,60,flow; SS; extracted; 444 router markers
 full1,e1418c9,finish,0.023,0,0.002,,37,6352,59.3,sign-off; 3 corners; FAIL (drc; ir 3.77%; port_buffers; equiv; rtl)
 layout2,120a562,finish,0.074,0,0.007,1,0,6381,59.5,sign-off --only; 3 corners; ir 1.05%; 12 checks pass
+whole_signoff,120a562,finish,0.074,0,0.007,1,0,6381,59.5,sign-off; 2 modes x 3 corners; PASS
