@@ -25,7 +25,7 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
      - A refused head takes a claim on its index, and while a claim stands only the oldest
        claimed head of that index can be granted (grant rule 3).
      - bench run hotline (the other-tag head is granted within 31 cycles), pipeline model
-     - planned
+     - passes, passes at a2f2846 (whole sign-off, runs/ record 008)
    * - R2
      - high
      - Beat A (mask 0001) is in write-behind when beat B (mask 0010) to the same entry reads. A
@@ -34,7 +34,7 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
        and write-behind hold the whole word.
      - bench run hotline (disjoint masks at spacings 4, 5, 6 and 7, SRAM model that returns X on
        a read meeting a write of its address), pipeline model
-     - planned
+     - passes, passes at a2f2846 (whole sign-off, runs/ record 008)
    * - R3
      - high
      - At two lanes an eviction blocks a grant that was not due anyway. S0 is never empty, and a
@@ -42,7 +42,7 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
      - A pending second-half read takes the first cycle with no pass in S0 (rule 4), or the S0
        beat's own read of the other half serves.
      - bench with ``ADDER_LANES`` = 2 and back-to-back evictions, outside sign-off
-     - planned
+     - passes: nine runs at two lanes (vectors left out, it is written for four)
    * - R4
      - high
      - With toggle handshakes a fabric reset sets the flush request back to 0 while the core's
@@ -52,14 +52,14 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
        its own wire, and the fabric withdraws a pending request when it sees the core in reset.
      - bench runs fabric_reset and core_reset (each phase of a flush and of a counter read),
        reset_both, message model
-     - planned
+     - passes, passes at a2f2846 (whole sign-off, runs/ record 008)
    * - R5
      - high
      - ``ahb_hresetn`` through a two-flop synchronizer keeps the slave in reset two cycles after
        the master, so a NONSEQ write in the first cycle after reset gets OKAY and is lost.
      - ``ahb_hresetn`` is synchronous to ``hclk`` and used directly, timed with the AHB budget.
      - bench run registers (write, then read, in the first cycle after the fabric reset)
-     - planned
+     - passes, passes at a2f2846 (whole sign-off, runs/ record 008)
    * - R6
      - high
      - A core reset alone restarts the credit count at 4 while L2 still holds four requests. L2
@@ -68,14 +68,14 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
        falls, and credits during it are dropped.
      - bench run core_reset (all credits out, the L2 model flags overflow, the run must drain
        afterwards), message model
-     - planned
+     - passes, passes at a2f2846 (whole sign-off, runs/ record 008)
    * - R7
      - medium
      - After a flush write the core's busy bit needs about four ``hclk`` cycles to come back, so a
        status poll reads not busy and stops before the flush has started.
      - Flush busy is kept on the fabric side, set by the write and cleared by the acknowledge.
      - bench run flush (status read in the first data phase after the write reads busy)
-     - planned
+     - passes, passes at a2f2846 (whole sign-off, runs/ record 008)
    * - R8
      - medium
      - With credits held at zero, a flushed line sits in the transfer or egress register after
@@ -84,7 +84,7 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
        are empty.
      - bench run flush (credit starvation, busy stays set until the last request leaves),
        message model
-     - planned
+     - passes, passes at a2f2846 (whole sign-off, runs/ record 008)
    * - R9
      - medium
      - The loop from FIFO 3's head to allocator 0 and back to bank 0's S0 crosses about 200 um,
@@ -93,7 +93,7 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
      - Allocators, stage copies and crossbar in one block at the centre, above both S0 registers.
        The budget now has skew and OCV rows (1,015 ps est.).
      - runs/ record of the first placement (worst loop path at SS with scan flops)
-     - planned
+     - met: loops +214 and +196 ps routed at SS (runs/ record 002)
    * - R10
      - high
      - A hand-built trunk with the tree built per net leaves gated branches unbalanced (the ICG
@@ -102,7 +102,7 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
        with its skew bounded.
      - own insertion and skew script on the routed layout, over every sink including SRAM clock
        pins
-     - planned
+     - met: skew 65.1 ps (est.) at SS over 8,469 sinks (runs/ record 008)
    * - R11
      - medium
      - The SRAM clock pins (50 fF a macro) on a leaf that also drives flops push its slew over
@@ -111,14 +111,14 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
      - Each SRAM's clock pins on a buffer of their own, arriving at the early end of the window.
        Hold buffers are counted in the cell estimate.
      - sign-off clock slew at every clock pin, and hold at FF on the SRAM inputs, kept in runs/
-     - planned
+     - met: sign-off clocks pass, hold at FF +7.1 ps (runs/ record 008)
    * - R12
      - medium
      - A core sized at 54% with plain-flop area grows to 58% when the scan swap adds about
        560 um2, failing the utilization target.
      - The 54% counts every flop at scan-flop area.
      - floorplan check script in CI (utilization with scan flops)
-     - planned
+     - met: 54.19% in CI
    * - R13
      - medium
      - A sequential stream past 4 KB evicts on every other beat, and rule 4 costs a grant each
@@ -126,14 +126,14 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
      - The S0 beat that is the other half of the evicted line supplies the old half from its own
        read, and then no cycle is kept free.
      - bench run workload (sequential evicting rate printed beside the other two)
-     - planned
+     - fix in; 0.48 measured, bound by rule 5 (specification, Performance); open
    * - R14
      - low
      - A byte or halfword write to CONTROL takes the enable and flush bits from byte lanes that
        the master need not drive.
      - Accesses other than 32-bit words get an ERROR response.
      - bench run registers (byte and halfword accesses get a two-cycle ERROR and change nothing)
-     - planned
+     - passes, passes at a2f2846 (whole sign-off, runs/ record 008)
    * - R15
      - high
      - A flush completes while beats that the ports had already handed over still wait in the
@@ -141,7 +141,7 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
      - The flush first closes ingress and grants the FIFOs empty (DRAIN phase), whatever the
        enable.
      - bench run flush (flush with full FIFOs and the enable clear)
-     - planned
+     - passes, passes at a2f2846 (whole sign-off, runs/ record 008)
    * - R16
      - high
      - Rule 1 with round robin locks a port out of an entry that two ports use: ports 0 and 1 send to entry A,
@@ -149,13 +149,13 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
      - Claim rule 3 replaces the index reservation: refused heads claim in age order, and every
        head is granted within 31 cycles in which its bank can grant.
      - bench run hotline, pipeline model
-     - planned
+     - passes, passes at a2f2846 (whole sign-off, runs/ record 008)
    * - R17
      - medium
      - A flush written while the previous flush handshake has not returned to zero is lost.
      - The write is queued and requested once the handshake is back at zero. Busy stays set.
      - bench run flush (second flush written during the first)
-     - planned
+     - passes, passes at a2f2846 (whole sign-off, runs/ record 008)
    * - R18
      - medium
      - A core reset during a flush leaves flush busy set for good, since the acknowledge never
@@ -163,17 +163,17 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
      - The fabric clears busy, the queued flush and the request while it sees the core in reset,
        and ignores flush writes then.
      - bench run core_reset (reset during a flush), message model
-     - planned
+     - passes, passes at a2f2846 (whole sign-off, runs/ record 008)
    * - R19
      - medium
      - A core reset changes the counter holding register while the fabric samples it.
      - The holding register has no reset and loads only on a new request.
      - bench run core_reset (reset during a counter read)
-     - planned
+     - passes, passes at a2f2846 (whole sign-off, runs/ record 008)
    * - M1
      - high
      - With claims taken only on rules 1 and 2, ports 0 and 1 streaming to one entry claim in
        turn, and port 2's head on the other half of that line is refused by rule 3 for good.
      - A head refused by rule 3 takes a claim as well.
      - bench run hotline, pipeline model
-     - planned
+     - passes, passes at a2f2846 (whole sign-off, runs/ record 008)
