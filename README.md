@@ -1,0 +1,91 @@
+# Orangutan-RCB
+
+The reduction combining buffer `rcb` of a GPU processing cluster: four ingress ports take
+bulk reduce-stores from the cluster's cores as 16-byte beats of four FP32 values, two
+accumulation banks add beats to the same address in on-chip lines (three SRAMs each), and a
+drain unit sends each combined line to L2 once, as a 256-bit reduction request over a credit
+link. An AHB-Lite slave on the fabric clock holds the enable, the flush command and the
+counters. The block is one flat ASAP7 layout closed at 850 MHz at the slow corner.
+
+<img src="doc/layout.png" alt="Final layout: six register files on the south edge, ingress pins on the north edge" width="420">
+
+*Final layout at 120a562 (RTL a2f2846): 147.8 x 98.6 um, six register files on the south
+edge, ingress pins north, L2 east, AHB west, clock at the south-west corner.*
+
+## Status
+
+The whole sign-off passes: `signoff run signoff/rcb.toml` gave **SIGNOFF PASS** in both modes
+(`func`, `shift`) at SS, TT and FF on the layout of 120a562 with the RTL frozen at a2f2846
+(runs/ record 008). The project's own layout checks (`make checks`) pass on the same layout.
+The RTL is frozen. What is still open is listed below the table.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock at SS (0.63 V, 100 C) | 1.176 ns | met, worst setup slack +73.6 ps | sign-off, 120a562 |
+| hold at FF | 0 ps | +7.1 ps | sign-off, 120a562 |
+| hazard-and-ready loop, SRAM read to forward select | single cycle, no exception | +214 ps and +196 ps (loop), +709 ps (read), routed at SS | runs/ record 002 |
+| distinct-entry rate per bank (4 lanes) | 1 beat per cycle | 1.0 | bench workload, a2f2846 |
+| same-entry rate | at least 1/7 | 0.25 | bench workload, a2f2846 |
+| sequential evicting rate per bank | reported | 0.483 | bench workload, a2f2846 |
+| sum written after S0 | at most 7 cycles | 6 cycles | specification, Bank pipeline |
+| clock insertion delay at SS | at most 350 ps | 283.8 ps | `make checks`, 120a562 |
+| clock skew at SS, SRAM clock pins included | at most 80 ps | 65.1 ps (estimate: SRAM pins rest on typical Liberty) | `make checks`, 120a562 |
+| SLVT share | at most 35% of cells | 2.2% of 42,791 | `make checks`, 120a562 |
+| static IR drop per rail | at most 2% | 0.84% VDD, 1.05% VSS (estimate: SRAM power as stated) | sign-off, 120a562 |
+| utilization at the floorplan, scan-flop area | 54% | 54.19% | CI floorplan check |
+| outline | 3:2 | 147.825 x 98.550 um die | CI floorplan check |
+| signal layers | M1 to M7 | no signal above M7 | sign-off routing, CI check |
+| DRC, LVS | no class beyond a stock block's | pass (36 of 150 windows drawn) | sign-off, 120a562 |
+| scan | full scan, 16 chains | 16 chains flushed in the final netlist | `make checks`, 120a562 |
+| mutants | 85% and 70% | 27 of 30, 18 of 20 | sign-off, a2f2846 |
+| coverage | 90% lines and branches | 99.3% lines, 93.5% branches | sign-off, a2f2846 |
+| cells | about 48,000 placed (est.) | 35,454 synthesized, 42,791 placed | sign-off, 120a562 |
+
+Open items:
+
+* The sequential evicting stream runs at 0.48 beats per cycle per bank, bound by the three-entry
+  line buffer and grant rule 5 (specification, Performance). No requirement sets this rate.
+* Hold at FF has 7.1 ps of margin. No flat run at the cluster level has been made.
+* In the four-state simulator from a random two-state start, assertions in the bank and line
+  buffer judge register contents in the first clock edges, before the core reset has reached
+  them, and fail the `reset_both` run there. The same run passes in Verilator from random starts
+  and in the four-state simulator from its unknown start. The RTL is unchanged for it.
+* Four mutants survive, within the limits: two shorten the flush phases, one changes the walk
+  index's reset value, one a NaN detection bit whose stored operand is never a NaN other than
+  0x7FFFFFFF.
+* DRC is judged on 36 of the die's 150 windows, as the sign-off command draws them.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
+| `macros/` | simulation models of the register files with the pins of their LEF views |
+| `tb/` | the self-checking testbench (ten runs), unit benches, the four-state and scan benches |
+| `model/` | reference model in Python, its self-test, the vector generator and the Murphi models |
+| `tests/cases/` | vectors and bad inputs that the project writes, with their generators |
+| `constraints/` | SDC of the `func` and `shift` modes |
+| `flow/` | layout settings and hooks: floorplan, pins, macros, grid, scan, clock tree, hand-off |
+| `scripts/` | the project's own layout checks |
+| `signoff/` | sign-off configuration and limits |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | table and records of the runs that decided something |
+| `handoff/` | the pin order written from the final layout |
+
+## Building
+
+The tools are those of the machine: the sign-off command `signoff`, OpenROAD-flow-scripts in
+`$FLOW_HOME`, Verilator, Yosys, OpenROAD and KLayout, and the synthesis, layout, simulation and
+equivalence tools named in `tools/README.rst`. `build/` holds every product and is never
+committed.
+
+| command | what it does | time |
+|---|---|---|
+| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets | about 6 min |
+| `make finish` | synthesis and the whole layout to GDS | about 3 min |
+| `make handoff` | GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC and pin order in `build/handoff/` | about 4 min |
+| `make signoff` | rebuilds everything from the checkout, runs the whole sign-off and `make checks` | about 20 min |
+| `make model` | the Murphi protocol models (outside CI) | minutes |
+
+The test command is `make test`.
