@@ -5,7 +5,7 @@ Orangutan-RCB design review
 The design was reviewed before any design work by reviewers who had no part in it and who got only
 the requirements and the first version of the specification. They worked concrete cases through it
 cycle by cycle, recomputed its budgets and reported only faults that they could show with a failing
-case. R15 to R19 were found later, when the module boundaries and timing were settled, and M1 by the
+case. R15 to R19 were found later, when the module boundaries and timing were settled, and M1 to M3 by the
 protocol models. Every fix below is in the Orangutan-RCB specification.
 
 .. list-table::
@@ -177,3 +177,20 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
      - A head refused by rule 3 takes a claim as well.
      - bench run hotline, pipeline model
      - passes, passes at a2f2846 (whole sign-off, runs/ record 008)
+   * - M2
+     - medium
+     - The core acknowledges a flush from its edge detector's copy of the request. A fabric reset
+       withdraws the request after the core has started the flush, the flush ends before the core
+       registers the fall, and the fabric gets an acknowledge that no request asked for.
+     - The core raises an acknowledge only while the synchronized request itself is high.
+     - bench run fabric_reset (fabric reset during a flush, flush written right after), message
+       model
+     - planned
+   * - M3
+     - medium
+     - A flush written just before the fabric sees a core reset reaches the core after the reset
+       has ended, and starts a flush that the fabric has already withdrawn.
+     - A request that rises during the tag initialization is held and dropped if it falls first.
+       The 64-cycle initialization outlasts the withdrawal.
+     - bench run core_reset (flush written just before the fabric sees the reset), message model
+     - planned

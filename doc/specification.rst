@@ -387,7 +387,8 @@ phase    what happens, and when it ends
 =======  ===========================================================================
 IDLE     On a rising synchronized flush request, once the tag initialization is
          done, the core goes to DRAIN. A request that rises during the
-         initialization is held until it ends.
+         initialization is held until it ends, and dropped if the request falls
+         first (M3).
 DRAIN    Ingress is closed (``accept_open`` falls, every ``ready`` falls one cycle
          later). Grants go on under rules 1 to 5 whatever the enable. Ends when
          every FIFO is empty.
@@ -452,9 +453,11 @@ init busy, enabled             to fabric    levels, read in STATUS
 Both handshakes are four-phase: the fabric raises a request only when its request and the
 synchronized acknowledge are both low, the core acts on a rising synchronized request and raises
 the acknowledge when it is done, the fabric drops the request when it sees the acknowledge, and the
-core drops the acknowledge when it sees the request low. The core's edge detectors follow the
-synchronized requests through a core reset, so a request that is still high when the reset ends
-is not taken as new.
+core drops the acknowledge when it sees the request low. The core raises an acknowledge only while
+the synchronized request itself is high, not its edge detector's copy, which may still hold a
+request that a fabric reset has withdrawn (M2). The core's edge detectors follow the synchronized
+requests through a core reset, so a request that is still high when the reset ends is not taken as
+new.
 
 Counter read
   The fabric sets the select and raises the request. On the rising request the core loads the
@@ -760,9 +763,11 @@ flush          flush with full FIFOs (R15), under credit starvation (R8), status
 registers      register map, ERROR responses (R14), counters across the clocks, a transfer in
                the first cycle after the fabric reset (R5)
 core_reset     core reset alone in mid-traffic, during a flush (R18), during a counter read
-               (R19), with all credits out (R6), a beat offered in the first cycle after
+               (R19), with all credits out (R6), a beat offered in the first cycle after, a
+               flush written just before the fabric sees the reset (M3)
 fabric_reset   fabric reset alone in mid-traffic and in each phase of a flush and a counter
-               read (R4)
+               read (R4), a flush written in the first cycles after a fabric reset that hit
+               a running flush (M2)
 reset_both     both resets at minimum length, together and apart, from a random start and in
                each cycle of a crossing
 fp_corners     NaN, infinity, subnormals, signed zeros, ties, overflow, and the adder vectors
@@ -775,33 +780,142 @@ The same bench with ``ADDER_LANES`` = 2 runs outside sign-off for R3.
 Protocol models
 ===============
 
-The bank pipeline reads line state (tag word, touched bits, data) in S1 and writes it three and
-five cycles later, with bypasses in between, and the drain runs a credit protocol across a
-reset. Both are model-checked in Murphi before the RTL of the bank is written. ``make model`` in
-``model/`` builds and runs both models and fails on any violated property or deadlock.
+The bank pipeline reads line state (tag word, touched bits, data) in S1 and writes it one and four
+cycles later, with bypasses in between, and the drain runs a credit protocol across a reset. Both
+are model-checked in Murphi before the RTL of the bank is written. ``make model`` in ``model/``
+builds and runs both models, and fails on any violated property, on a deadlock and on a run of
+more than five minutes.
 
 Message model
 -------------
 
-``model/murphi/messages.m`` models the messages between the units at the smallest size where
-requests collide.
+``model/murphi/messages.m`` models the messages between the units: beats handed to ingress and
+granted into two banks, lines evicted and walked into the line buffers, requests and credits on
+the L2 link, the link reset, and the flush handshake across the two clocks, with a reset of either
+domain at any time. Each line carries a count of its beats, and a ghost count per line address
+follows acceptance. It checks that:
 
-*(This section is completed when the message model has run.)*
+* L2 never receives a request without a credit or beyond its queue, and the core's credit count
+  always equals the credits L2 has given (R6).
+* A flush ends only when no beat is left in ingress (R15) and every accepted beat has reached L2
+  (R8).
+* Flush busy clears only after a flush that started after the last flush write has finished
+  (R7, R17), and is set only while a flush is asked for (R18).
+* The fabric never sees an acknowledge that no request asked for (R4).
+* From every state, every accepted beat can reach L2 and the flush can finish (Murphi liveness,
+  which also excludes deadlock).
 
 Bank pipeline model
 -------------------
 
-``model/murphi/bank_pipeline.m`` models one bank cycle by cycle with its tag and data tables and
-only the stalls and bypasses stated above.
+``model/murphi/bank_pipeline.m`` models one bank cycle by cycle: the heads with claims and round
+robin, rules 1 to 5, S0 to S5 and write-behind with the forward selects made in S0, the tag table
+with forwarding from S2 and S3, eviction with the follower's read or a second-half read, and the
+three-entry line buffer. It checks that:
 
-*(This section is completed when the pipeline model has run.)*
+* Every read in S1 that a sum uses takes its word from the youngest older beat of the same entry,
+  or from an SRAM word that no beat in flight has still to write and that is not written at the
+  edge of the read (so each sum is the sum of its beats in grant order), and that a tag read never
+  meets a tag write at its edge.
+* A line is replaced only when none of its beats is in flight (ownership), with the touched bits
+  of its beats, and its old half is neither overwritten nor read at a write before the line buffer
+  has it. Each line is evicted once, and the line buffer never overflows.
+* A waiting head is passed on its index by at most 2 x (ports - 1) grants, and no head waits more
+  than seven cycles after the last grant in which the bank could grant. Murphi's deadlock check
+  covers the rest.
+
+Results
+-------
+
+==============================================  ==========  ======  ===================
+model and size                                  states      time    result
+==============================================  ==========  ======  ===================
+messages (2 banks, 2 tags, 2 credits)           2,379,012   31 s    no error, liveness
+bank pipeline, 3 ports, 1 index                 2,232,503   26 s    no error
+bank pipeline, 2 ports, 2 indices               16,894,494  178 s   no error
+==============================================  ==========  ======  ===================
+
+Times are with two threads. Each check was seen to fail on a model broken on purpose:
+
+=====================================================  ============================================
+change                                                 property that fails
+=====================================================  ============================================
+claims only on rules 1 and 2 (M1)                      overtake bound
+rule 1 over S0 and S1 only                             stale word used in a sum
+rule 2 over S0 to S3 only                              line replaced with a beat in write-behind
+rule 5 as one free entry                               eviction with a full line buffer
+no forward from write-behind                           stale word used in a sum
+no tag forward from S3                                 tag read meets a write at its edge
+credit count reset to four (R6)                        credits match those L2 has given
+L2 keeps its credits over the link reset               credits match those L2 has given
+flush ends with lines still in the line buffers (R8)   flush done before every beat reached L2
+flush without the DRAIN phase (R15)                    flush done with a beat left in ingress
+second flush write dropped (R17)                       busy cleared before the flush was done
+busy kept over a core reset (R18)                      busy only while a flush is asked for
+=====================================================  ============================================
+
+What the models leave out
+-------------------------
+
+* Data values. A sum is checked by where each read takes its word, which by induction gives the
+  sum in grant order. The FP32 arithmetic is covered by the reference model and the adder vectors.
+* Lanes and masks. A model beat adds into one lane of its half, and a forward carries the whole
+  word by construction. Disjoint masks (R2) are left to the bench run hotline.
+* Four ports, more than two indices, and the two-lane configuration (R3, left to the bench with
+  ``ADDER_LANES`` = 2). The three-port size covers the claims, the two-index size covers the line
+  buffer, rule 5 and the second-half reads, and each was cut to run in under five minutes.
+* Rule 6, the flush walk and the tag initialization in the pipeline model, the drain's exact timing
+  (a nondeterministic take stands for the credits) and the stage copies, which are taken to equal
+  the stage registers.
+* In the message model: the pipeline timing (a grant adds a beat at once), the counter read
+  handshake, the link's one-cycle registers (a request and a credit arrive at once, since both
+  ends are on ``clk``), two credits and two line-buffer entries instead of four and three, and
+  counts modulo 2.
+
+What the writer had to decide
+-----------------------------
+
+* Data is abstracted to "newest writer" rather than counts, because counts in every stage and SRAM
+  word multiplied the pipeline model past 160 million states without finishing.
+* The bound on waits is checked as overtakes of the port that loses every tie (port 2 of 3), and as
+  a stall bound, rather than as the 31-cycle figure, whose counter would multiply the state space.
+  The reference model measures the cycle figure instead.
+* A crossing is a level that the other side takes some steps later. The minimum reset lengths enter
+  as guards: the core's reset ends only after the fabric has seen it, and the fabric's only after
+  the core has seen the enable and the request low and the acknowledge is back at zero. The core's
+  edge detector and the fabric's reaction to the core reset act on every level their synchronizer
+  shows, since both sample it in every cycle.
+* The tag initialization enters the message model as a guard too: it ends only after a request that
+  the fabric raised just before it saw the core reset has been withdrawn, which its 64 cycles
+  allow many times over.
 
 Findings of the models
 ----------------------
 
 M1 (high). Claim rule 3, with claims taken only on a refusal by rule 1 or 2, starves a head. Ports
-0 and 1 stream to entry (index *i*, half 0, tag *T*) and port 2 holds a beat to (index *i*, half 1,
+0 and 1 stream to entry (index *i*, half 1, tag *T*) and port 2 holds a beat to (index *i*, half 0,
 tag *T*). The two streams refuse each other by rule 1 and claim in turn, so a claim on index *i*
 stands in every cycle. Port 2 never meets rule 1 or 2 and so never claims, and rule 3 refuses it
-for good. Fix: a head refused by rule 3 takes a claim as well (section Claims). The bench run
-hotline covers it.
+for good. The pipeline model found it in 21 steps. Fix: a head refused by rule 3 takes a claim as
+well (section Claims). The bench run hotline covers it.
+
+M2 (medium). If the core raises the flush acknowledge from its edge detector's copy of the request,
+a flush that a fabric reset has withdrawn is acknowledged: the fabric writes a flush, the core sees
+the request and starts, a fabric reset drops the request, and the flush ends before the core has
+registered the fall. The acknowledge then arrives with no request. Fix: the core raises the
+acknowledge only while the synchronized request itself is high (section Registers and clock
+crossings). The bench run fabric_reset covers it with a fabric reset during a flush and a flush
+written in the first cycles after the reset.
+
+M3 (medium). A flush written just before the fabric sees a core reset can reach the core only after
+that reset has ended, and would start a flush that the fabric has already withdrawn. The tag
+initialization prevents it: a request that rises during the initialization is held, and dropped
+when the request falls before the initialization ends. The bench run core_reset covers it with a
+flush written in the last ``hclk`` cycles before the fabric sees the reset, after which no flush
+may run and busy must read 0.
+
+M4 (information). At four lanes rule 5 alone already keeps a cycle with S0 empty coming while a
+second-half read is pending, because a pending entry takes a line-buffer entry and rule 5 then
+refuses a grant whenever S0 and S1 both hold a pass. Removing rule 4 broke no property at either
+size. Rule 4 stays, because at two lanes a beat holds S0 for two cycles and rule 5 no longer gives
+the free cycle (R3).
