@@ -576,8 +576,8 @@ figure                                           value                 limit
 ===============================================  ====================  =====================
 distinct entries, beats per cycle per bank       1                     1 (4 lanes)
 same entry, one port, beats per cycle            0.25                  at least 1/7
-sequential evicting stream, per bank             0.48 (bench), 0.67    reported
-                                                 (model)
+sequential evicting stream, per bank             0.67 or 0.50          reported
+                                                 (model, see below)
 beat to SRAM write                               6 cycles after S0     7 cycles
 port to S0, empty FIFO                           2 cycles
 longest wait of a head (bank able to grant)      31 cycles (derived)
@@ -592,16 +592,17 @@ entries free whenever S0 and S1 both hold a pass, and an entry is held for two c
 its eviction. The bank then takes two beats in every three cycles. The reference model gives 0.67
 beats per cycle per bank for this stream (``python3 model/rcb_model.py --figures``, with one port
 writing each bank's lines in address order and a credit returned in the cycle of each request).
-The bench measures 0.48 on the RTL at commit a2f2846 (bench run workload, all four ports
-streaming, L2 freeing a slot every cycle). The difference to the model has not been traced
-cycle by cycle. The likely cause is the time an entry stays allocated, which in the RTL includes
-the transfer register (bank 0), the egress register, the credit loop and the registered free
-count, so that rule 5 lets a bank take a beat only in cycles where S0 or S1 is empty. On that
-reading the rate is bound by rule 5 and the three-entry line buffer, not by rule 4. A deeper line buffer, or a rule 5 that counts only the
-passes that can evict (a beat right behind a beat of its own line and tag cannot), would raise it.
-Neither is done, because no requirement sets this rate. The requirements ask only that it is
-reported. The bench run workload measures all three
-rates and prints them as ``FIGURE distinct_entry_rate``, ``FIGURE same_entry_rate`` and
+The bench measures 0.48 on the RTL at commit a2f2846 (bench run workload), with a different
+stream: all four ports at once, each writing its own region in address order. Given that stream,
+the reference model gives 0.50 per bank. In a bank the four ports' beats interleave, so the pass
+in S0 behind an evicting beat is mostly another port's beat, and about four evictions in five need
+a second-half read. Each read takes a cycle with S0 empty and keeps its line-buffer entry longer,
+and rule 5 then holds the bank to about one beat in two cycles (``--figures`` prints this rate as
+``four_port_sequential_rate``). The remaining 0.02 has not been traced. The bench's earlier phases
+leave lines resident, which the model's stream starts without. A deeper
+line buffer, or a rule 5 that counts only the passes that can evict, would raise the rate. Neither
+is done, because the requirements ask only that it is reported. The bench run workload measures
+all three rates and prints them as ``FIGURE distinct_entry_rate``, ``FIGURE same_entry_rate`` and
 ``FIGURE sequential_rate``, with ``FIGURE adder_lanes``.
 
 

@@ -458,6 +458,17 @@ def sequential_rate(kilobytes=12):
     return rate_of(core, 0, start, end)
 
 
+def four_port_sequential_rate(beats=600):
+    # Every port writes its own region in address order, as the bench's workload run does
+    streams = [[] for _ in range(PORTS)]
+    for number in range(beats):
+        for port in range(PORTS):
+            address = ((0x200000 + port * 0x1000) << 12) + port * 16 * 64 + 16 * number
+            streams[port].append(make_beat(port, number, address))
+    core = Core(streams).run()
+    return rate_of(core, 0, 100, 1100)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--add", nargs=2, metavar="HEX", help="add two FP32 words given in hex")
@@ -471,6 +482,7 @@ def main():
         print("distinct_entry_rate %.3f" % distinct_entry_rate())
         print("same_entry_rate %.3f" % same_entry_rate())
         print("sequential_rate %.3f" % sequential_rate())
+        print("four_port_sequential_rate %.3f" % four_port_sequential_rate())
     return 0
 
 
