@@ -65,6 +65,7 @@ module rcb
 );
 
   logic reset;
+  logic reset_next;
 
   // Ingress FIFOs
   logic [3:0] in_valid;
@@ -90,6 +91,7 @@ module rcb
     rcb_ingress_fifo u_fifo (
       .clk(clk),
       .reset(reset),
+      .reset_next(reset_next),
       .scan_enable(scan_en),
       .in_valid(in_valid[port]),
       .in_ready(in_ready[port]),
@@ -231,6 +233,7 @@ module rcb
     .rst_n(rst_n),
     .scan_enable(scan_en),
     .reset(reset),
+    .reset_next(reset_next),
     .fabric_enable(fabric_enable),
     .fabric_flush_request(fabric_flush_request),
     .fabric_counter_request(fabric_counter_request),

@@ -8,6 +8,7 @@ module rcb_core_control (
   input  logic rst_n,
   input  logic scan_enable,
   output logic reset,
+  output logic reset_next,
 
   input  logic fabric_enable,
   input  logic fabric_flush_request,
@@ -47,6 +48,9 @@ module rcb_core_control (
   always_ff @(posedge clk) begin
     reset <= !rst_n_sync;
   end
+
+  // The ingress ready flops take this, so that they fall at the edge at which reset rises
+  assign reset_next = !rst_n_sync;
 
   assign core_in_reset = reset;
 

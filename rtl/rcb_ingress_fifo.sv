@@ -7,6 +7,7 @@ module rcb_ingress_fifo
 (
   input  logic  clk,
   input  logic  reset,
+  input  logic  reset_next,
   input  logic  scan_enable,
   input  logic  in_valid,
   output logic  in_ready,
@@ -66,7 +67,7 @@ module rcb_ingress_fifo
       if (store_advance) begin
         read_select <= {read_select[STORE_DEPTH-2:0], read_select[STORE_DEPTH-1]};
       end
-      in_ready <= accept_open && stored_next != 2'(STORE_DEPTH);
+      in_ready <= accept_open && !reset_next && stored_next != 2'(STORE_DEPTH);
     end
   end
 

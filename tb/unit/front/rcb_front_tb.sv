@@ -38,6 +38,7 @@ module rcb_front_tb
     rcb_ingress_fifo u_fifo (
       .clk(clk),
       .reset(reset),
+      .reset_next(reset),
       .scan_enable(1'b0),
       .in_valid(in_valid[p]),
       .in_ready(in_ready[p]),
