@@ -26,6 +26,14 @@ The RTL is frozen at commit a2f2846 (the last change to ``rtl/``), with the outl
 Floorplan and clocking. From here on an RTL change needs a reason from a report, a review row or a
 failing test, named in its commit, and the outline does not change.
 
+===========  ===================================================================================
+commit       change after the freeze, and its reason
+===========  ===================================================================================
+33191f6      Ingress ready falls at the edge at which ``reset`` rises. Reason: Core reset alone
+             requires ready low in every cycle with ``reset`` high, and ready stayed high in the
+             first one.
+===========  ===================================================================================
+
 Function
 ========
 
