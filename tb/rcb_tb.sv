@@ -257,6 +257,61 @@ module rcb_tb;
     end
   end
 
+  // Ingress closed while the core is in reset: from the third clk edge that samples rst_n low,
+  // every ready is low at the next edge, for as long as rst_n stays low
+  localparam int RESET_EDGES = 3;
+  realtime rst_n_changed_at = 0.0;
+  int rst_n_low_edges = 0;
+  bit ingress_closed = 0;
+  bit assertion_judged = 0;
+  bit assertion_took = 0;
+  bit assertion_offered = 0;
+  int reset_assertions = 0;
+  int reset_judged = 0;
+  int reset_closed_cycles = 0;
+  int reset_exercised = 0;
+
+  always @(rst_n)
+    rst_n_changed_at = $realtime;
+
+  always @(posedge clk) begin
+    // The cycle that ends at this edge
+    if (ingress_closed) begin
+      reset_closed_cycles++;
+      if (!assertion_judged) begin
+        assertion_judged = 1;
+        reset_judged++;
+      end
+      if (ingress_ready !== 4'b0000)
+        error($sformatf("ingress ready %b at clk edge %0d of a core reset, reset set at edge %0d",
+                        ingress_ready, rst_n_low_edges + 1, RESET_EDGES));
+      for (int port = 0; port < 4; port++)
+        if (ingress_valid[port] === 1'b1 && ingress_ready[port] === 1'b1)
+          error($sformatf("port %0d handshake at clk edge %0d of a core reset", port, rst_n_low_edges + 1));
+      if (ingress_valid !== 4'b0000 && !assertion_offered) begin
+        assertion_offered = 1;
+        if (assertion_took)
+          reset_exercised++;
+      end
+    end
+
+    // This edge, counted only if rst_n was low before it
+    if (rst_n === 1'b0 && rst_n_changed_at < $realtime) begin
+      if (rst_n_low_edges == 0) begin
+        reset_assertions++;
+        assertion_judged = 0;
+        assertion_took = 0;
+        assertion_offered = 0;
+      end
+      rst_n_low_edges++;
+      if (rst_n_low_edges <= RESET_EDGES && (ingress_valid & ingress_ready) !== 4'b0000)
+        assertion_took = 1;
+    end else begin
+      rst_n_low_edges = 0;
+    end
+    ingress_closed = rst_n_low_edges >= RESET_EDGES;
+  end
+
   // Beats and values
   function automatic beat_t make_beat(logic [23:0] tag, int set, int half, logic [3:0] mask, logic [127:0] data);
     beat_t beat;
@@ -577,6 +632,8 @@ module rcb_tb;
 
   task automatic finish();
     errors += model.errors + u_l2.errors + u_ahb.errors;
+    $display("reset ready check: %0d assertions of rst_n, %0d judged over %0d cycles, %0d with beats taken before and offered during the reset",
+             reset_assertions, reset_judged, reset_closed_cycles, reset_exercised);
     $display("cycles %0d, beats %0d %0d %0d %0d, L2 requests %0d, matched %0d, loose %0d, optional %0d",
              cycle, accepted[0], accepted[1], accepted[2], accepted[3], u_l2.requests, model.matched,
              model.loose_requests, model.optional_requests);

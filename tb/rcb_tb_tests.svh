@@ -558,6 +558,17 @@
 
   // Core reset alone
 
+  // Every port offering and beats taken in the cycle now running
+  task automatic wait_flowing(string where, int limit = 2000);
+    for (int waited = 0; waited < limit; waited++) begin
+      @(posedge clk);
+      #(clk_period / 4);
+      if (ingress_valid === 4'b1111 && (ingress_valid & ingress_ready) !== 4'b0000)
+        return;
+    end
+    error($sformatf("%s: no cycle with every port offering and a beat taken", where));
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     int waits;
@@ -595,6 +606,25 @@
     clock_cycles(200);
     drop_beats();
     finish_traffic("core reset in traffic");
+
+    // Beats taken up to the reset, at points spread over the clock period
+    for (int trial = 0; trial < 8; trial++) begin
+      int exercised;
+      for (int k = 0; k < 150; k++)
+        for (int port = 0; port < 4; port++)
+          send(port, make_beat(24'h00_0404, 64 * (port / 2) + 32 * (port % 2) + (k / 2) % 32, k % 2,
+                               random_mask(), random_lanes()));
+      wait_flowing("core reset with beats flowing");
+      exercised = reset_exercised;
+      #(clk_period * (trial + 0.5) / 8.0);
+      core_reset(core_reset_length);
+      if (reset_exercised == exercised)
+        error($sformatf("core reset %0d did not meet beats taken and offered", trial));
+      wait_initialized();
+      clock_cycles(20);
+      drop_beats();
+    end
+    finish_traffic("core reset with beats flowing");
 
     // R18, a core reset during a flush
     for (int trial = 0; trial < 4; trial++) begin
