@@ -39,7 +39,9 @@ Port timing
 ===========
 
 Every budget below counts from the mean clock arrival at the block's registers, so the timing
-models already contain the tree.
+models already contain the tree. Note that the input hold times in the models are large for the
+same reason (for example 158 ps at SS on an ingress input): they include the block's clock
+insertion, which the spine's own delay to the pin offsets.
 
 ==================  =============  ===========================================
 ports               clock          budget outside the block
