@@ -33,6 +33,6 @@ SLVT share                 2.2%                3.2%
 placed cells               42,791              42,538
 =========================  ==================  ==================
 
-The setup slack fell by 49 ps with the new pins and the ready change. The worst path is now
+The setup slack fell by 49 ps between the two layouts, which we have not traced. The worst path is
 inside bank 0's adder, from ``addend[1][0]`` to the first stage's aligned fraction, and not in the
 loops or the ports, so we left it. ``make checks`` passed on the same layout.

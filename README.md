@@ -9,50 +9,51 @@ counters. The block is one flat ASAP7 layout closed at 850 MHz at the slow corne
 
 <img src="doc/layout.png" alt="Final layout: six register files on the south edge, ingress pins on the north edge" width="420">
 
-*Final layout at 120a562 (RTL a2f2846): 147.8 x 98.6 um, six register files on the south
+*Final layout at 120a562 (RTL a2f2846, pins as frozen since): 147.8 x 98.6 um, six register files on the south
 edge, ingress pins north, L2 east, AHB west, clock at the south-west corner.*
 
 ## Status
 
 The whole sign-off passes: `signoff run signoff/rcb.toml` gave **SIGNOFF PASS** in both modes
-(`func`, `shift`) at SS, TT and FF on the layout of 120a562 with the RTL frozen at a2f2846
-(runs/ record 008). The project's own layout checks (`make checks`) pass on the same layout.
+(`func`, `shift`) at SS, TT and FF on the layout of 5ebbe20, with the RTL frozen at a2f2846 and
+changed once after the freeze (33191f6, ingress ready in the first reset cycle; runs/ record 009).
+`make signoff` from a clean checkout also gave SIGNOFF PASS (at a2f2846). The project's own layout checks (`make checks`) pass on the same layout.
 The RTL is frozen. What is still open is listed below the table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 1.176 ns | met, worst setup slack +73.6 ps | sign-off, 120a562 |
-| hold at FF | 0 ps | +7.1 ps | sign-off, 120a562 |
+| core clock at SS (0.63 V, 100 C) | 1.176 ns | met, worst setup slack +24.4 ps | sign-off, 5ebbe20 |
+| hold at FF | 0 ps | +8.3 ps | sign-off, 5ebbe20 |
 | hazard-and-ready loop, SRAM read to forward select | single cycle, no exception | +214 ps and +196 ps (loop), +709 ps (read), routed at SS | runs/ record 002 |
-| distinct-entry rate per bank (4 lanes) | 1 beat per cycle | 1.0 | bench workload, a2f2846 |
-| same-entry rate | at least 1/7 | 0.25 | bench workload, a2f2846 |
-| sequential evicting rate per bank | reported | 0.483 | bench workload, a2f2846 |
+| distinct-entry rate per bank (4 lanes) | 1 beat per cycle | 1.0 | bench workload, 33191f6 |
+| same-entry rate | at least 1/7 | 0.25 | bench workload, 33191f6 |
+| sequential evicting rate per bank | reported | 0.483 | bench workload, 33191f6 |
 | sum written after S0 | at most 7 cycles | 6 cycles | specification, Bank pipeline |
-| clock insertion delay at SS | at most 350 ps | 283.8 ps | `make checks`, 120a562 |
-| clock skew at SS, SRAM clock pins included | at most 80 ps | 65.1 ps (estimate: SRAM pins rest on typical Liberty) | `make checks`, 120a562 |
-| SLVT share | at most 35% of cells | 2.2% of 42,791 | `make checks`, 120a562 |
-| static IR drop per rail | at most 2% | 0.84% VDD, 1.05% VSS (estimate: SRAM power as stated) | sign-off, 120a562 |
+| clock insertion delay at SS | at most 350 ps | 269.4 ps | `make checks`, 5ebbe20 |
+| clock skew at SS, SRAM clock pins included | at most 80 ps | 47.4 ps (estimate: SRAM pins rest on typical Liberty) | `make checks`, 5ebbe20 |
+| SLVT share | at most 35% of cells | 3.2% of 42,538 | `make checks`, 5ebbe20 |
+| static IR drop per rail | at most 2% | 0.80% VDD, 0.90% VSS (estimate: SRAM power as stated) | sign-off, 5ebbe20 |
 | utilization at the floorplan, scan-flop area | 54% | 54.19% | CI floorplan check |
 | outline | 3:2 | 147.825 x 98.550 um die | CI floorplan check |
 | signal layers | M1 to M7 | no signal above M7 | sign-off routing, CI check |
-| DRC, LVS | no class beyond a stock block's | pass (36 of 150 windows drawn) | sign-off, 120a562 |
-| scan | full scan, 16 chains | 16 chains flushed in the final netlist | `make checks`, 120a562 |
-| mutants | 85% and 70% | 27 of 30, 18 of 20 | sign-off, a2f2846 |
-| coverage | 90% lines and branches | 99.3% lines, 93.5% branches | sign-off, a2f2846 |
-| cells | about 48,000 placed (est.) | 35,454 synthesized, 42,791 placed | sign-off, 120a562 |
+| DRC, LVS | no class beyond a stock block's | pass (36 of 150 windows drawn) | sign-off, 5ebbe20 |
+| scan | full scan, 16 chains | 16 chains flushed in the final netlist | `make checks`, 5ebbe20 |
+| mutants | 85% and 70% | 28 of 30, 18 of 20 | sign-off, 33191f6 |
+| coverage | 90% lines and branches | 99.3% lines, 93.5% branches | sign-off, 33191f6 |
+| cells | about 48,000 placed (est.) | 35,627 synthesized, 42,538 placed | sign-off, 5ebbe20 |
 
 Open items:
 
 * The sequential evicting stream runs at 0.48 beats per cycle per bank, bound by the three-entry
   line buffer and grant rule 5 (specification, Performance). No requirement sets this rate.
-* Hold at FF has 7.1 ps of margin. No flat run at the cluster level has been made.
+* Hold at FF has 8.3 ps of margin. No flat run at the cluster level has been made.
 * In the four-state simulator from a random two-state start, assertions in the bank and line
   buffer judge register contents in the first clock edges, before the core reset has reached
   them, and fail the `reset_both` run there. The same run passes in Verilator from random starts
   and in the four-state simulator from its unknown start. The RTL is unchanged for it.
-* Four mutants survive, within the limits: two shorten the flush phases, one changes the walk
-  index's reset value, one a NaN detection bit whose stored operand is never a NaN other than
-  0x7FFFFFFF.
+* Two mutants of thirty survive, within the limits (two more were proved equivalent); survivors
+  seen across runs shorten the flush phases, change the walk index's reset value, or change a NaN
+  detection bit whose stored operand is never a NaN other than 0x7FFFFFFF.
 * DRC is judged on 36 of the die's 150 windows, as the sign-off command draws them.
 
 ## Layout of the repository
