@@ -51,5 +51,6 @@ floorplan-check: place
 
 # Protocol models, outside CI
 model:
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	$(MAKE) -C model model
 

@@ -87,7 +87,7 @@ var
   stall: 0..STALL_BOUND+1;
 
 
--- Helpers
+-- Functions
 
 function other(half: half_t): half_t;
 var result: half_t;
