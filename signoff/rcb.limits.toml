@@ -75,3 +75,10 @@ min = 0.99
 [[goal]]
 figure = "bench_same_entry_rate"
 min = 0.1428
+
+# Outline fixed at RTL freeze: a 3:2 die of 147.825 x 98.550 um, sized for 54% starting
+# utilization with every flop counted at its scan flop's area.
+[[goal]]
+figure = "die_area_um2"
+min = 14568.0
+max = 14568.4
