@@ -9,7 +9,7 @@ CHECKS_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
 CHECKS_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 CHECKS_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
 
-.PHONY: signoff checks clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
+.PHONY: signoff checks paths clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
 
 # Whole sign-off: synthesis, the layout through finish, the hand-off views
 # where the flow has them, the sign-off command, then the checks below. The
@@ -60,6 +60,31 @@ clock-tree-%:
 vt-mix:
 	@mkdir -p $(CHECKS_DIR)
 	@tclsh scripts/vt_mix.tcl $(CHECKS_DEF) $(CHECKS_DIR)/vt_mix.txt
+
+# Worst paths by group on the signed-off layout: setup at SS, hold at FF
+PATHS_SIGNOFF ?= build/signoff/rcb
+PATHS_DIR ?= $(CHECKS_DIR)/paths
+SETUP_GROUPS = adder allocator sram_read port_input port_output crossing_to_core crossing_to_fabric core
+HOLD_CLASSES = sram_input scan port_ingress_input port_ingress_output port_l2_input port_l2_output \
+	port_ahb_input port_ahb_output synchronizer core fabric
+PATHS_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ODB=$(PATHS_SIGNOFF)/layout/final.odb
+
+paths:
+	rm -rf $(PATHS_DIR)
+	mkdir -p $(PATHS_DIR)
+	$(PATHS_RUN) SPEF=$(PATHS_SIGNOFF)/parasitics/SS.spef SDC=constraints/rcb_func.sdc OUT=$(PATHS_DIR)/setup_func_SS \
+	  openroad -no_splash -exit scripts/setup_groups.tcl > $(PATHS_DIR)/setup_func_SS.log 2>&1
+	for mode in func shift; do \
+	  $(PATHS_RUN) CORNER=FF SPEF=$(PATHS_SIGNOFF)/parasitics/FF.spef SDC=constraints/rcb_$$mode.sdc \
+	    OUT=$(PATHS_DIR)/hold_$${mode}_FF openroad -no_splash -exit scripts/hold_classes.tcl \
+	    > $(PATHS_DIR)/hold_$${mode}_FF.log 2>&1 || exit 1; \
+	done
+	@echo "Setup at SS, func (ps):"
+	@python3 scripts/path_groups.py $(PATHS_DIR)/setup_func_SS $(SETUP_GROUPS)
+	@for mode in func shift; do \
+	  echo "Hold at FF, $$mode (ps):"; \
+	  python3 scripts/path_groups.py $(PATHS_DIR)/hold_$${mode}_FF $(HOLD_CLASSES) || exit 1; \
+	done
 
 # Cell models for gate-level simulation
 # The kit ships models of its RVT cells only. The LVT and SLVT cells behave
@@ -140,6 +165,10 @@ check-faults:
 	$(call expect_failure,clock_tree_unextracted,$(MAKE) --no-print-directory clock-tree-func-SS CHECKS_SPEF=tests/cases/clock_tree_unextracted.spef CLOCK_TREE_DIR=$(FAULTS_DIR)/clock_tree_unextracted)
 	$(call expect_failure,vt_mix_slvt,tclsh scripts/vt_mix.tcl tests/cases/vt_mix_slvt.def)
 	$(call expect_failure,vt_mix_truncated,tclsh scripts/vt_mix.tcl tests/cases/vt_mix_truncated.def)
+	mkdir -p $(FAULTS_DIR)/paths_empty
+	echo '{"checks": []}' > $(FAULTS_DIR)/paths_empty/adder.json
+	$(call expect_failure,paths_empty,python3 scripts/path_groups.py $(FAULTS_DIR)/paths_empty adder)
+	$(call expect_failure,paths_missing,python3 scripts/path_groups.py $(FAULTS_DIR)/paths_empty allocator)
 	awk '$$1 != 9' $(CHECKS_CHAINS) > $(FAULTS_DIR)/scan_chain_missing.txt
 	$(call expect_failure,scan_chain_missing,$(MAKE) --no-print-directory scan-shift CHECKS_CHAINS=$(FAULTS_DIR)/scan_chain_missing.txt SCAN_DIR=$(FAULTS_DIR)/scan_chain_missing)
 	awk '/^ *SDFH/ && !done { flop = 1 } flop && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE(1\047b0)"); flop = 0; done = 1 } { print }' \
