@@ -58,7 +58,10 @@ export POST_CTS_TCL = $(RCB_FLOW)/post_cts.tcl
 # Hold in the block reads 4 to 6 ps better than in flat timing at the top,
 # so 10 ps are kept in hand; 20 ps nearly tripled the hold buffers (6,621)
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# The repair after global routing trades the slack of paths that meet for
+# area, down to this margin. At 0 it took the adder from +58 to +11 ps in its
+# own estimate, and sign-off read +24 ps after routing.
+export SETUP_SLACK_MARGIN = 50
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(RCB_FLOW)/final.tcl
