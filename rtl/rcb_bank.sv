@@ -607,18 +607,36 @@ module rcb_bank
       stale_read = 1'b1;
   end
 
+`ifndef SYNTHESIS
+  // The core registers are defined from the first edge at which reset is sampled high, since each
+  // one clears at that edge (specification, Resets; Minimum reset lengths). Before it, from a random
+  // start, reset itself may be a random 0 while rst_n is still in the synchronizer, so no invariant
+  // is judged until reset has been seen high. A disable condition takes current values, in which
+  // reset may already have fallen at the very edge that first samples it high, so reset_seen rises
+  // one edge after reset_sampled: at the first edge whose sampled state that reset has cleared.
+  // Both flags are for the assertions alone and are no registers of the design.
+  bit reset_sampled = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      reset_sampled <= 1'b1;
+    reset_seen <= reset_sampled;
+  end
+
   lanes_supported : assert property (@(posedge clk) ADDER_LANES == 2 || ADDER_LANES == 4);
-  load_in_bank : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  load_in_bank : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     load |-> int'(bank_of(beat.address)) == BANK);
-  load_when_open : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  load_when_open : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     load |-> !init_busy && !walk_busy && !(second_half_pending && s0_valid) && !(TWO_PASS && s0_valid && !s0_pass));
-  walk_when_empty : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  walk_when_empty : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     walk_start |-> pipeline_empty && !walk_busy && !init_busy);
-  tag_collision_forwarded : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  tag_collision_forwarded : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     tag_read_enable && tag_write_enable && tag_read_index == tag_write_index |-> tag_from_s2_next || tag_from_s3_next);
-  line_buffer_never_stale : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  line_buffer_never_stale : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     data_read_enable && stale_read |=> !line_allocate && !fill_valid);
-  tag_port_one_writer : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  tag_port_one_writer : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !(stage_valid[2] && (init_busy || walk_clear)));
+`endif
 
 endmodule

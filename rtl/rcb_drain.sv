@@ -173,7 +173,26 @@ module rcb_drain
   assign empty = !transfer_valid && !l2_req_valid;
   assign request_sent = l2_req_valid;
 
+  // Invariant
+`ifndef SYNTHESIS
+  // The core registers are defined from the first edge at which reset is sampled high, since each
+  // one clears at that edge (specification, Resets; Minimum reset lengths). Before it, from a random
+  // start, reset itself may be a random 0 while rst_n is still in the synchronizer, so no invariant
+  // is judged until reset has been seen high. A disable condition takes current values, in which
+  // reset may already have fallen at the very edge that first samples it high, so reset_seen rises
+  // one edge after reset_sampled: at the first edge whose sampled state that reset has cleared.
+  // Both flags are for the assertions alone and are no registers of the design.
+  bit reset_sampled = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      reset_sampled <= 1'b1;
+    reset_seen <= reset_sampled;
+  end
+
   // L2 holds at most its own credits
-  credits_bounded : assert property (@(posedge clk) disable iff (reset !== 1'b0) credits <= 3'(L2_CREDITS));
+  credits_bounded : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) credits <= 3'(L2_CREDITS));
+`endif
 
 endmodule

@@ -174,20 +174,38 @@ module rcb_line_buffer
   assign line_valid = (occupied & ~missing & head) != '0;
 
   // Invariants
-  never_overflows : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+`ifndef SYNTHESIS
+  // The core registers are defined from the first edge at which reset is sampled high, since each
+  // one clears at that edge (specification, Resets; Minimum reset lengths). Before it, from a random
+  // start, reset itself may be a random 0 while rst_n is still in the synchronizer, so no invariant
+  // is judged until reset has been seen high. A disable condition takes current values, in which
+  // reset may already have fallen at the very edge that first samples it high, so reset_seen rises
+  // one edge after reset_sampled: at the first edge whose sampled state that reset has cleared.
+  // Both flags are for the assertions alone and are no registers of the design.
+  bit reset_sampled = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      reset_sampled <= 1'b1;
+    reset_seen <= reset_sampled;
+  end
+
+  never_overflows : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     allocate |-> free != 2'd0);
-  allocation_clocked : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  allocation_clocked : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     allocate |-> allocate_open);
-  tail_free_when_open : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  tail_free_when_open : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     allocate_open |-> free != 2'd0 && (occupied & tail) == '0);
-  one_write_per_cycle : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  one_write_per_cycle : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !(allocate && fill));
-  fill_completes_entry : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  fill_completes_entry : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     fill |-> $onehot(fill_entry) && (occupied & missing & fill_entry) != '0
              && (entry_kept_half & fill_entry) == (fill_half ? '0 : fill_entry));
-  pop_only_complete : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  pop_only_complete : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     line_pop |-> line_valid);
-  read_only_wanted : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  read_only_wanted : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     read_started |-> read_pending && (wanted & read_entry) != '0);
+`endif
 
 endmodule
