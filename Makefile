@@ -15,10 +15,11 @@ FINAL_DEF = build/flow/results/asap7/rcb/base/6_final.def
 
 all: finish
 
-# CI: sign-off of the function, the flow through global placement, equivalence, early sign-off, floorplan targets
+# CI: sign-off of the function, the bench from random starts, the flow through global placement,
+# equivalence, early sign-off, floorplan targets
 test: ci
 
-ci: model-test function place equiv-placed early floorplan-check
+ci: model-test function bench-random-start place equiv-placed early floorplan-check
 
 model-test:
 	python3 model/test_model.py
