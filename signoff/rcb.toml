@@ -69,3 +69,11 @@ reason = "ahb_htrans[0] only tells SEQ from NONSEQ, which the slave treats alike
 [[rebuilt]]
 committed = "handoff/rcb_pins.txt"
 built = "build/handoff/rcb_pins.txt"
+
+# Faults of this project
+# The line buffer's wanted bits left out of the core reset: from a random start the assertions,
+# which wait until reset has been sampled high, must still judge what the reset missed.
+[[fault]]
+patch = "tests/faults/line_buffer_wanted_unreset.patch"
+command = "make bench-random-start"
+says = "RANDOM START FAIL"
