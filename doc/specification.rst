@@ -32,6 +32,11 @@ commit       change after the freeze, and its reason
 33191f6      Ingress ready falls at the edge at which ``reset`` rises. Reason: Core reset alone
              requires ready low in every cycle with ``reset`` high, and ready stayed high in the
              first one.
+3863886      Assertions only, no logic (the synthesized netlist is byte for byte the same): the
+             assertions of the bank, the line buffer and the drain wait until ``reset`` has been
+             sampled high, through flags that exist in simulation alone. Reason: a failing test,
+             ``make bench-random-start``, in which they judged registers that no reset had yet
+             defined (Resets) and failed every run from a random start.
 ===========  ===================================================================================
 
 Function
@@ -783,7 +788,10 @@ fp_corners     NaN, infinity, subnormals, signed zeros, ties, overflow, and the 
 vectors        the model's port-level case, L2 requests and grant cycles compared
 =============  ================================================================================
 
-The same bench with ``ADDER_LANES`` = 2 runs outside sign-off for R3.
+The same bench with ``ADDER_LANES`` = 2 runs outside sign-off for R3. ``make bench-random-start``
+(in CI) runs all ten in the four-state simulator from three random two-state starts of the block,
+as after power-up. The assertions judge no register before ``reset`` has been sampled high, since
+from such a start ``reset`` itself is random until ``rst_n`` has passed the synchronizer (Resets).
 
 
 Protocol models

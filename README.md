@@ -17,6 +17,8 @@ edge, ingress pins north, L2 east, AHB west, clock at the south-west corner.*
 The whole sign-off passes: `signoff run signoff/rcb.toml` gave **SIGNOFF PASS** in both modes
 (`func`, `shift`) at SS, TT and FF on the layout of 5ebbe20, with the RTL frozen at a2f2846 and
 changed once after the freeze (33191f6, ingress ready in the first reset cycle; runs/ record 009).
+Its assertions changed once more since, with the synthesized netlist byte for byte the same
+(3863886, they wait for the first reset; runs/ record 011).
 `make signoff` from a clean checkout also gave SIGNOFF PASS (at a2f2846). The project's own layout checks (`make checks`) pass on the same layout.
 The RTL is frozen. What is still open is listed below the table.
 
@@ -47,10 +49,6 @@ Open items:
 * The sequential evicting stream runs at 0.48 beats per cycle per bank, bound by the three-entry
   line buffer and grant rule 5 (specification, Performance). No requirement sets this rate.
 * Hold at FF has 8.3 ps of margin. No flat run at the cluster level has been made.
-* In the four-state simulator from a random two-state start, assertions in the bank and line
-  buffer judge register contents in the first clock edges, before the core reset has reached
-  them, and fail the `reset_both` run there. The same run passes in Verilator from random starts
-  and in the four-state simulator from its unknown start. The RTL is unchanged for it.
 * Two mutants of thirty survive, within the limits (two more were proved equivalent); survivors
   seen across runs shorten the flush phases, change the walk index's reset value, or change a NaN
   detection bit whose stored operand is never a NaN other than 0x7FFFFFFF.
@@ -65,6 +63,7 @@ Open items:
 | `tb/` | the self-checking testbench (ten runs), unit benches, the four-state and scan benches |
 | `model/` | reference model in Python, its self-test, the vector generator and the Murphi models |
 | `tests/cases/` | vectors and bad inputs that the project writes, with their generators |
+| `tests/faults/` | deliberate test bugs that the sign-off's `[[fault]]` entries plant |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | layout settings and hooks: floorplan, pins, macros, grid, scan, clock tree, hand-off |
 | `scripts/` | the project's own layout checks |
@@ -83,7 +82,8 @@ committed.
 
 | command | what it does | time |
 |---|---|---|
-| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets | about 6 min |
+| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), the bench from random starts, synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets | about 6 min |
+| `make bench-random-start` | the ten bench runs in the four-state simulator from three random two-state starts of the block (part of `make test`) | about 15 s |
 | `make finish` | synthesis and the whole layout to GDS | about 3 min |
 | `make handoff` | GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC and pin order in `build/handoff/` | about 4 min |
 | `make signoff` | rebuilds everything from the checkout, runs the whole sign-off and `make checks` | about 20 min |
