@@ -175,13 +175,9 @@ module rcb_drain
 
   // Invariant
 `ifndef SYNTHESIS
-  // The core registers are defined from the first edge at which reset is sampled high, since each
-  // one clears at that edge (specification, Resets; Minimum reset lengths). Before it, from a random
-  // start, reset itself may be a random 0 while rst_n is still in the synchronizer, so no invariant
-  // is judged until reset has been seen high. A disable condition takes current values, in which
-  // reset may already have fallen at the very edge that first samples it high, so reset_seen rises
-  // one edge after reset_sampled: at the first edge whose sampled state that reset has cleared.
-  // Both flags are for the assertions alone and are no registers of the design.
+  // Assertions judge nothing until an edge has sampled reset high and one more
+  // edge has passed. From a random start, reset is itself a random 0 until
+  // rst_n leaves the synchronizer, and before that edge no register is defined.
   bit reset_sampled = 1'b0;
   bit reset_seen = 1'b0;
 
