@@ -1,9 +1,9 @@
 Assertions from a random four-state start
 =========================================
 
-The bench passed in Verilator from random starts and in the four-state simulator (Poppy) from its
-unknown start, but not in Poppy from a random two-state start of the block
-(``--two-state=random:N --two-state-module rcb``). The new target ``make bench-random-start``
+The bench passed in Verilator from random starts and in the four-state simulator from its
+unknown start, but not in the four-state simulator from a random two-state start of the block,
+in which every register of ``rcb`` starts at 0s and 1s drawn from a seed. The new target ``make bench-random-start``
 runs all ten bench runs of ``design.json`` that way from the seeds 1, 2 and 3, and fails unless
 every run exits 0 and ends in BENCH PASS. The simulator's options are ``RANDOM_START_SIM`` in
 ``tools/sim_checks.mk`` (f33b7ce). The target came first (74655f2), and on the RTL of 45edccc it
@@ -44,7 +44,7 @@ flag in the netlist. After the fix::
     RANDOM START PASS: 30 runs from seeds 1 2 3
 
 The target took 13 to 16 s of wall time in each of its runs here. It also passed 120 of 120
-runs from the seeds 4 to 15, and all ten runs passed in Poppy from the unknown start.
+runs from the seeds 4 to 15, and all ten runs passed in the four-state simulator from the unknown start.
 ``signoff run signoff/rcb.toml --only lock,design,bench`` passed (bench 14 of 14 in Verilator,
 the same four figures). ``--only coverage`` passed with 99.33% of lines and 93.65% of branches.
 The flags' lines and branches are all covered. ``--only mutants`` passed with 28 of 30 and 18 of
