@@ -11,3 +11,4 @@ layout2,120a562,finish,0.074,0,0.007,1,0,6381,59.5,sign-off --only; 3 corners; i
 whole_signoff,120a562,finish,0.074,0,0.007,1,0,6381,59.5,sign-off; 2 modes x 3 corners; PASS
 reset_ready_fixed_pins,5ebbe20,finish,0.024,0,0.008,,0,6387,59.5,sign-off; 2 modes x 3 corners; PASS
 four_state_start,3863886,synth,,,,,,6673,,make synth before and after: netlist byte-identical; make bench-random-start 30 of 30 pass (all 30 failed before)
+setup_margin_50,e7449a5,finish,0.0745,0,0.0089,,,,,sign-off --only slack; SS and FF; the repair keeps 50 ps of setup slack in hand (5ebbe20 read 0.024)
