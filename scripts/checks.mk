@@ -12,15 +12,17 @@ CHECKS_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
 .PHONY: signoff checks paths clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
 
 # Whole sign-off: synthesis, the layout through finish, the hand-off views
-# where the flow has them, the sign-off command, then the checks below. The
-# checks run even when the command fails, so that every miss is seen at once.
+# where the flow has them, the sign-off command, then the checks and the path
+# report below. The checks run even when the command fails, so that every miss
+# is seen at once. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory -f flow/flow.mk finish
 	if grep -qE '^handoff[[:space:]]*:' flow/flow.mk; then $(MAKE) --no-print-directory -f flow/flow.mk handoff; fi
 	@status=0; \
-	signoff run signoff/rcb.toml --out build/signoff/rcb || status=1; \
+	signoff run signoff/rcb.toml --out build/signoff/rcb $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory paths || status=1; \
 	exit $$status
 
 checks:
