@@ -141,11 +141,20 @@ three-entry line buffer in each bank and the drain unit, which sends them to L2 
      - SRAMs, clock gates, two-flop synchronizers
      - 300
 
-This comes to about 40,000 cells at synthesis. Clock tree, repair and hold buffers bring it to
-about 48,000 placed cells (est.). Hold buffers on the SRAM inputs alone may take 2,500, since the
-macros ask for 50 ps of hold at the fast corner. ``ADDER_LANES`` (FP32 adders per bank) is 4, and
-2 is accepted if the first synthesis lands far above the estimate. With 2 lanes a beat takes two
-passes (see Two-lane configuration).
+The unit estimates came to about 40,000 cells at synthesis and 48,000 placed. The block as built
+is smaller:
+
+======================================  ===========  ==========================================
+count                                   cells        run
+======================================  ===========  ==========================================
+synthesized netlist                     35,627       whole sign-off on the layout of e7449a5
+placed, with tree and repair buffers    42,628       whole sign-off on the layout of e7449a5
+registers                               8,512        same
+======================================  ===========  ==========================================
+
+``ADDER_LANES`` (FP32 adders per bank) is 4, its largest allowed value, and 2 would have been
+taken only if synthesis had landed far above the estimate. With 2 lanes a beat takes two passes
+(see Two-lane configuration). Nothing was added to or removed from the design to meet a count.
 
 Memories
 --------
@@ -654,9 +663,7 @@ core        143.478 x 94.230       54.1% with scan-flop area
 die         147.825 x 98.550       3:2, core inset 2.16 um
 ==========  =====================  ==============================
 
-Measured on the layout, the cell count rose from 35,454 at synthesis to about 42,800 placed cells
-(hold buffers, repair and the clock tree), below the 48,000 of the first estimate, so
-``ADDER_LANES`` stays at 4.
+The synthesized count of the final RTL and the placed count are given under Units and data flow.
 
 Pins
 ----
