@@ -64,6 +64,7 @@
       "+test=random +seed=1",
       "+test=hotline",
       "+test=flush",
+      "+test=flush_phases",
       "+test=registers",
       "+test=core_reset",
       "+test=fabric_reset",

@@ -25,6 +25,7 @@ module rcb_tb;
   localparam int INIT_CYCLES = 66;
   localparam int READY_AFTER_RESET = 72;
   localparam int GRANT_BOUND = 31;
+  localparam int IDLE_FLUSH_CYCLES = 206;
   localparam int COUNTER_WAITS = 10;
   localparam int COUNTER_WAITS_ALONE = 7;
 
@@ -619,6 +620,7 @@ module rcb_tb;
       "random": test_random();
       "hotline": test_hotline();
       "flush": test_flush();
+      "flush_phases": test_flush_phases();
       "registers": test_registers();
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();

@@ -363,6 +363,118 @@
     finish_traffic("flush");
   endtask
 
+  // Flush phases
+
+  // Cycles with every ready low, from the flush write until ingress opens again. Full FIFOs can
+  // close all four ports for a few cycles as well, so only a run of eight or more counts as the
+  // flush. The model takes its snapshot of due lines at the first edge of that run, since every
+  // beat handed over before it must reach L2 with this flush.
+  task automatic closed_flush(string where, output int closed);
+    int write_id;
+    int waited;
+    closed = 0;
+    write_id = u_ahb.push(1, 1, CONTROL, 3'b010, {30'b0, 1'b1, enable_bit});
+    for (waited = 0; waited < 400 && closed < 8; waited++) begin
+      @(posedge clk);
+      if (ingress_ready !== 4'b0000) begin
+        closed = 0;
+      end else begin
+        if (closed == 0)
+          model.flush_begin();
+        closed++;
+      end
+    end
+    if (closed < 8) begin
+      error($sformatf("%s: ingress not closed %0d cycles after the flush write", where, waited));
+      return;
+    end
+
+    while (closed < 20000) begin
+      @(posedge clk);
+      if (ingress_ready !== 4'b0000)
+        break;
+      closed++;
+    end
+    u_ahb.wait_for(write_id);
+    wait_flush_done(where);
+    model.flush_end(where);
+  endtask
+
+  task automatic expect_closed(string where, int closed, bit exact);
+    $display("%s: ingress closed for %0d cycles", where, closed);
+    if (closed < IDLE_FLUSH_CYCLES || (exact && closed != IDLE_FLUSH_CYCLES))
+      error($sformatf("%s: ingress closed for %0d cycles, an idle flush takes %0d", where, closed,
+                      IDLE_FLUSH_CYCLES));
+  endtask
+
+  // Lines at the first and the last index of both banks, in both halves
+  task automatic end_lines(logic [23:0] tag);
+    for (int k = 0; k < 3; k++)
+      for (int port = 0; port < 4; port++)
+        send(port, make_beat(tag, 64 * (port % 2) + 63 * (port / 2), k % 2, random_mask(), random_lanes()));
+  endtask
+
+  task automatic test_flush_phases();
+    int closed;
+    start_up();
+    u_l2.drain_percent = 100;
+
+    // Idle block: DRAIN, SETTLE and EMPTY at their four-cycle minimum
+    wait_quiet(64);
+    for (int trial = 0; trial < 3; trial++) begin
+      closed_flush($sformatf("idle flush %0d", trial), closed);
+      expect_closed($sformatf("idle flush %0d", trial), closed, 1);
+      fabric_cycles(1 + trial);
+    end
+
+    // First walks after a core reset, with lines at index 0 and 63 only
+    owned_traffic(20, 3);
+    wait_ports_idle();
+    core_reset_minimum();
+    wait_initialized();
+    end_lines(24'h00_8800);
+    wait_ports_idle();
+    wait_quiet(32);
+    closed_flush("walk after a core reset", closed);
+    expect_closed("walk after a core reset", closed, 1);
+    end_lines(24'h00_8801);
+    wait_ports_idle();
+    wait_quiet(32);
+    closed_flush("second walk after a core reset", closed);
+    expect_closed("second walk after a core reset", closed, 1);
+    wait_quiet(16);
+    model.check_drained("walks after a core reset");
+
+    // Flush written at every offset into a burst that evicts resident lines and adds to one entry
+    // of each port, so that the flush starts with beats in the FIFOs, in the adder stages and in
+    // the line buffers. Every other offset runs with L2 slow.
+    for (int offset = 0; offset < 28; offset++) begin
+      string where;
+      where = $sformatf("flush at %0d into a burst", offset);
+      for (int port = 0; port < 4; port++)
+        for (int k = 0; k < 2; k++)
+          send(port, make_beat(24'h00_8900, 64 * (port % 2) + 8 + 4 * k + port, k, 4'hF, random_lanes()));
+      wait_ports_idle();
+      wait_quiet(16);
+      u_l2.drain_percent = offset % 2 ? 25 : 100;
+      for (int k = 0; k < 12; k++)
+        for (int port = 0; port < 4; port++)
+          if (k % 2)
+            send(port, make_beat(24'h00_8A00, 64 * (port % 2) + 20 + port, 1, random_mask(), random_lanes()), 1);
+          else
+            send(port, make_beat(24'h00_8A01, 64 * (port % 2) + 8 + 4 * (k / 2 % 2) + port, k / 4 % 2, random_mask(),
+                                 random_lanes()), 1);
+      clock_cycles(offset);
+      closed_flush(where, closed);
+      expect_closed(where, closed, 0);
+      wait_ports_idle();
+      u_l2.drain_percent = 100;
+      wait_quiet(16);
+    end
+
+    finish_traffic("flush_phases");
+  endtask
+
   // Registers
 
   task automatic test_registers();
