@@ -416,6 +416,13 @@ started are therefore added into their lines and sent by the flush (review case 
 only when the last line has left the egress register, so the acknowledge means that every line is
 at L2, even under credit starvation (R8).
 
+A flush of an idle block (nothing in the FIFOs, the pipelines, the line buffers or the drain)
+takes 206 cycles from DRAIN back to IDLE, and ``ready`` is low for as many. DRAIN, SETTLE and
+EMPTY take their four cycles each. The walk takes 194: one cycle for the start to reach the banks,
+three for each of the 64 lines (tag word and first half read, second half read, tag word cleared)
+and one in which the core sees both walks done. Valid lines at index 0 and 63 alone leave within
+the same 206 cycles when L2 returns its credits at once. No flush is shorter.
+
 A flush request that rises while a flush is running gets a flush of its own afterwards. Lines
 reach L2 in this order within a bank: lines already in the line buffer, then the walked lines in
 index order.
@@ -769,6 +776,11 @@ hotline        lock-out cases R1 and R16 and model case M1, each head within 31 
                same-entry beats with disjoint masks at spacings 4 to 7 (R2)
 flush          flush with full FIFOs (R15), under credit starvation (R8), status poll right
                after the write (R7), a second flush during the first (R17)
+flush_phases   idle flushes with ``ready`` low for exactly 206 cycles, the first walks after a
+               core reset with lines at index 0 and 63, and a flush written at 28 offsets into
+               a burst that leaves beats in the FIFOs, the adder stages and the line buffers,
+               after which every beat taken before ``ready`` fell must be at L2 when busy
+               reads clear
 registers      register map, ERROR responses (R14), counters across the clocks, a transfer in
                the first cycle after the fabric reset (R5)
 core_reset     core reset alone in mid-traffic, during a flush (R18), during a counter read
