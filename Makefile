@@ -10,7 +10,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 PLACED_DEF = build/flow/results/asap7/rcb/base/3_place.def
 FINAL_DEF = build/flow/results/asap7/rcb/base/6_final.def
 
-.PHONY: all test ci model-test handoff bench function place route finish equiv-placed early floorplan-check model
+.PHONY: all test ci model-test handoff bench function place route finish equiv-placed early floorplan-check model formal
 
 all: finish
 
@@ -54,3 +54,7 @@ model:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	$(MAKE) -C model model
 
+# Formal check of the adder's outputs with an all-ones exponent, outside CI
+formal:
+	mkdir -p build/formal
+	sby -f tb/formal/rcb_fp32_add_nan.sby -d build/formal/rcb_fp32_add_nan
