@@ -200,3 +200,55 @@ the message model in 2,379,012 states (31 s), the bank pipeline model in 2,232,5
 three ports on one index (26 s) and in 16,894,494 states with two ports on two indices (178 s).
 What the models leave out is listed in the Orangutan-RCB specification, section What the models
 leave out.
+
+Mutants
+-------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic. At
+5ac35d5 the bench catches 29 and 19 of them, and three more are proved equivalent by the check
+itself. The rows below are the four that survived the runs before flush_phases. Two of them no
+input can show. The sign-off's own proof cuts the register files out, so it can't settle those
+two, and they stay survivors in its count, within the limits (26 of 30, 14 of 20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 36 22 12
+
+   * - mutant
+     - change
+     - what it does at the ports
+     - test or check
+     - state
+   * - 3
+     - ``phase_cycles[1]`` stuck at 1 in ``rcb_core_control``
+     - Every flush phase ends after two cycles instead of four. The status that the phases read
+       shows a push, a grant or a walk start within one cycle, so no beat or line is lost and the
+       data checks pass. The flush is six cycles shorter (200 cycles for an idle block).
+     - bench run flush_phases (an idle flush keeps ``ready`` low for 206 cycles)
+     - caught at 5ac35d5
+   * - 100
+     - bit 0 of ``phase_cycles + 2'd1`` stuck at 1
+     - The count goes 0, 1, 3, so every phase ends after three cycles. As for mutant 3 nothing
+       is lost, and an idle flush takes 203 cycles.
+     - bench run flush_phases
+     - caught at 5ac35d5
+   * - 22
+     - bit 5 of ``a`` dropped from the NaN test of ``a`` in lane 1 of bank 1
+     - None. The NaN test changes only for ``a`` = 0x7F800020 or 0xFF800020. Port ``a`` is the
+       stored operand, which is -0.0 for an untouched lane, an empty line or an eviction, and
+       otherwise an earlier sum of the same lane from S5, write-behind or the data SRAM. The
+       data SRAMs are written only from the sums, and a touched bit is set only by a beat whose
+       S5 writes that lane. A sum with an all-ones exponent is an infinity or 0x7FFFFFFF. The
+       beat's own value enters as ``b``.
+     - ``make formal`` (the adder's output, any inputs), and the pipeline model for where each
+       stored word comes from
+     - survives, no input shows it
+   * - 97
+     - reset value of bank 0's ``walk_index`` 32 instead of 0
+     - None. ``walk_index`` is read only while ``walk_busy`` is high (walk read address, line
+       buffer index, tag clear) and as the tag read address while the tag read enable is low.
+       ``walk_busy`` rises only at ``walk_start``, which loads ``walk_index`` with 0 at the same
+       edge, so the reset value is overwritten before any walk uses it.
+     - bench run flush_phases (first walks after a core reset, lines at index 0 and 63) passes
+       on the mutant as on the RTL
+     - survives, no input shows it
