@@ -10,3 +10,4 @@ full1,e1418c9,finish,0.023,0,0.002,,37,6352,59.3,sign-off; 3 corners; FAIL (drc;
 layout2,120a562,finish,0.074,0,0.007,1,0,6381,59.5,sign-off --only; 3 corners; ir 1.05%; 12 checks pass
 whole_signoff,120a562,finish,0.074,0,0.007,1,0,6381,59.5,sign-off; 2 modes x 3 corners; PASS
 reset_ready_fixed_pins,5ebbe20,finish,0.024,0,0.008,,0,6387,59.5,sign-off; 2 modes x 3 corners; PASS
+mutant_survivors,5ac35d5,bench,,,,,,,,sign-off --only mutants; 29 of 30 and 19 of 20 caught; survivors 22 and 97 change no port (design review)

@@ -38,7 +38,7 @@ The RTL is frozen. What is still open is listed below the table.
 | signal layers | M1 to M7 | no signal above M7 | sign-off routing, CI check |
 | DRC, LVS | no class beyond a stock block's | pass (36 of 150 windows drawn) | sign-off, 5ebbe20 |
 | scan | full scan, 16 chains | 16 chains flushed in the final netlist | `make checks`, 5ebbe20 |
-| mutants | 85% and 70% | 28 of 30, 18 of 20 | sign-off, 33191f6 |
+| mutants | 85% and 70% | 29 of 30, 19 of 20 | sign-off mutants check, 5ac35d5 (runs/ record 012) |
 | coverage | 90% lines and branches | 99.3% lines, 93.5% branches | sign-off, 33191f6 |
 | cells | about 48,000 placed (est.) | 35,627 synthesized, 42,538 placed | sign-off, 5ebbe20 |
 
@@ -51,9 +51,12 @@ Open items:
   buffer judge register contents in the first clock edges, before the core reset has reached
   them, and fail the `reset_both` run there. The same run passes in Verilator from random starts
   and in the four-state simulator from its unknown start. The RTL is unchanged for it.
-* Two mutants of thirty survive, within the limits (two more were proved equivalent); survivors
-  seen across runs shorten the flush phases, change the walk index's reset value, or change a NaN
-  detection bit whose stored operand is never a NaN other than 0x7FFFFFFF.
+* One mutant of thirty and one of twenty in control logic survive, within the limits (three more
+  were proved equivalent by the check). Neither can be shown at the ports: one changes the reset
+  value of bank 0's walk index, which every walk start overwrites, and one drops a payload bit from
+  the NaN test of a stored operand, which is never a NaN other than 0x7FFFFFFF (`make formal`).
+  The sign-off's proof leaves the register files out and can't settle them (design review, section
+  Mutants).
 * DRC is judged on 36 of the die's 150 windows, as the sign-off command draws them.
 
 ## Layout of the repository
@@ -62,7 +65,7 @@ Open items:
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `macros/` | simulation models of the register files with the pins of their LEF views |
-| `tb/` | the self-checking testbench (ten runs), unit benches, the four-state and scan benches |
+| `tb/` | the self-checking testbench (eleven runs), unit benches, the four-state and scan benches, the adder's formal check |
 | `model/` | reference model in Python, its self-test, the vector generator and the Murphi models |
 | `tests/cases/` | vectors and bad inputs that the project writes, with their generators |
 | `constraints/` | SDC of the `func` and `shift` modes |
@@ -88,5 +91,6 @@ committed.
 | `make handoff` | GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC and pin order in `build/handoff/` | about 4 min |
 | `make signoff` | rebuilds everything from the checkout, runs the whole sign-off and `make checks` | about 20 min |
 | `make model` | the Murphi protocol models (outside CI) | minutes |
+| `make formal` | the formal check of the adder's outputs with an all-ones exponent (outside CI) | seconds |
 
 The test command is `make test`.
