@@ -42,7 +42,7 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
      - A pending second-half read takes the first cycle with no pass in S0 (rule 4), or the S0
        beat's own read of the other half serves.
      - bench with ``ADDER_LANES`` = 2 and back-to-back evictions, outside sign-off
-     - passes: nine runs at two lanes (vectors left out, it is written for four)
+     - passes: ten runs at two lanes (vectors left out, it is written for four), 5ac35d5
    * - R4
      - high
      - With toggle handshakes a fabric reset sets the flush request back to 0 while the core's
