@@ -414,8 +414,9 @@ IDLE     On a rising synchronized flush request, once the tag initialization is
 DRAIN    Ingress is closed (``accept_open`` falls, every ``ready`` falls one cycle
          later). Grants go on under rules 1 to 5 whatever the enable. Ends when
          every FIFO is empty.
-SETTLE   No grants. Ends when both pipelines are empty (no pass in S0 to S5 or
-         write-behind) and no second-half read is pending.
+SETTLE   No grants. Ends when both pipelines are empty (no pass in S0 to S5)
+         and no second-half read is pending. The write-behind word is already
+         in the SRAM, so the walk may start while it is held.
 WALK     Each bank walks lines 0 to 63. A valid line is read (tag word and both
          halves) into a line-buffer entry, waiting for a free one, and its tag word is
          written to zero. Ends when both walks are done.
