@@ -66,7 +66,7 @@ vt-mix:
 # Worst paths by group on the signed-off layout: setup at SS, hold at FF
 PATHS_SIGNOFF ?= build/signoff/rcb
 PATHS_DIR ?= $(CHECKS_DIR)/paths
-SETUP_GROUPS = adder allocator sram_read port_input port_output crossing_to_core crossing_to_fabric core
+SETUP_GROUPS = adder allocator_to_bank allocator_to_heads data_read tag_read port_input port_output crossing_to_core crossing_to_fabric core
 HOLD_CLASSES = sram_input scan port_ingress_input port_ingress_output port_l2_input port_l2_output \
 	port_ahb_input port_ahb_output synchronizer core fabric
 PATHS_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ODB=$(PATHS_SIGNOFF)/layout/final.odb

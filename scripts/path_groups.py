@@ -4,7 +4,7 @@ import json
 import sys
 from pathlib import Path
 
-GROUPS = ["adder", "allocator", "sram_read", "port_input", "port_output",
+GROUPS = ["adder", "allocator_to_bank", "allocator_to_heads", "data_read", "tag_read", "port_input", "port_output",
           "crossing_to_core", "crossing_to_fabric", "core"]
 
 

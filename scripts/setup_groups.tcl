@@ -25,16 +25,20 @@ set adder [get_cells -hierarchical *u_add.*]
 report_checks -path_delay max -to $adder -group_path_count 3 -endpoint_path_count 1 \
   -format json > $out/adder.json
 
-# Allocator loop: ingress heads and stage copies into the bank inputs and back
+# Allocator loop: ingress heads and stage copies into the bank inputs, and
+# back through ready to the heads
 set heads [get_cells -hierarchical *u_fifo*head_*]
 set copies [get_cells -hierarchical *u_allocator*entry*]
-report_checks -path_delay max -from [concat $heads $copies] \
-  -to [concat [get_cells -hierarchical *u_bank*s0_*] [get_cells -hierarchical *u_fifo*]] \
-  -group_path_count 3 -endpoint_path_count 1 -format json > $out/allocator.json
+report_checks -path_delay max -from [concat $heads $copies] -to [get_cells -hierarchical *u_bank*s0_*] \
+  -group_path_count 3 -endpoint_path_count 1 -format json > $out/allocator_to_bank.json
+report_checks -path_delay max -from [concat $heads $copies] -to [get_cells -hierarchical *u_fifo*] \
+  -group_path_count 3 -endpoint_path_count 1 -format json > $out/allocator_to_heads.json
 
-# Register file reads
-report_checks -path_delay max -through [get_pins -hierarchical *u_ram/rdata_out*] \
-  -group_path_count 3 -endpoint_path_count 1 -format json > $out/sram_read.json
+# Register file reads into S1
+report_checks -path_delay max -through [get_pins -hierarchical *u_data_*u_ram/rdata_out*] \
+  -group_path_count 3 -endpoint_path_count 1 -format json > $out/data_read.json
+report_checks -path_delay max -through [get_pins -hierarchical *u_tag*u_ram/rdata_out*] \
+  -group_path_count 3 -endpoint_path_count 1 -format json > $out/tag_read.json
 
 # Ports
 report_checks -path_delay max -from [all_inputs -no_clocks] -group_path_count 3 -endpoint_path_count 1 \
