@@ -125,47 +125,72 @@ timing: check-tools
 	grep -E 'worst slack|tns|slack \(' $(RESULTS)/$(STAGE)_timing.rpt
 
 # Hand-off views of the routed block
+# They take the final layout as it stands and never rebuild it: the main
+# Makefile's handoff target runs finish first.
 HANDOFF = $(RCB_ROOT)/build/handoff
 CORNER_NAMES = SS TT FF
+MODE_NAMES = func shift
+HANDOFF_SDC = $(foreach mode,$(MODE_NAMES),$(foreach corner,$(CORNER_NAMES),$(HANDOFF)/rcb_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS = $(HANDOFF)/rcb.gds $(HANDOFF)/rcb.lef $(HANDOFF)/rcb.v $(HANDOFF)/rcb.spef \
-	$(HANDOFF)/rcb_func.sdc $(HANDOFF)/rcb_shift.sdc $(HANDOFF)/rcb_pins.txt \
+	$(HANDOFF)/rcb_pins.txt $(HANDOFF_SDC) \
 	$(foreach corner,$(CORNER_NAMES),$(HANDOFF)/rcb_$(corner).lib)
 
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF)/rcb.gds: $(RESULTS)/6_final.def
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $@
-
-$(HANDOFF)/rcb.v: $(RESULTS)/6_final.def
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.v $@
-
-$(HANDOFF)/rcb.spef: $(RESULTS)/6_final.def
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.spef $@
-
-$(HANDOFF)/rcb_%.sdc: $(RCB_ROOT)/constraints/rcb_%.sdc
+$(HANDOFF)/rcb.gds: $(RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/rcb.lef: $(RESULTS)/6_final.def $(RCB_ROOT)/flow/abstract.tcl
+$(HANDOFF)/rcb.v: $(RESULTS)/6_final.v
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/rcb.spef: $(RESULTS)/6_final.spef
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/rcb.lef: $(RESULTS)/6_final.odb $(RCB_ROOT)/flow/abstract.tcl
 	mkdir -p $(HANDOFF)
 	DESIGN=$(RESULTS)/6_final.odb LEF=$@ $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/abstract.tcl
 
-$(HANDOFF)/rcb_pins.txt: $(RESULTS)/6_final.def $(RCB_ROOT)/flow/pin_order.tcl
+$(HANDOFF)/rcb_pins.txt: $(RESULTS)/6_final.odb $(RCB_ROOT)/flow/pin_order.tcl
 	mkdir -p $(HANDOFF)
 	DESIGN=$(RESULTS)/6_final.odb PINS=$@ $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/pin_order.tcl
+
+# Constraints of each mode and corner, with the port budgets as numbers.
+# The budgets count from the mean clock arrival, which differs by corner
+# (on this layout 94 ps apart between SS and FF), so no single file serves
+# every corner.
+# They are written in OpenSTA, sign-off's timer: the router's own picks
+# another reference register, and its slacks differ by up to 2 ps.
+CORNER_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(RCB_ROOT)/flow \
+	NETLIST=$(HANDOFF)/rcb.v SPEF=$(HANDOFF)/rcb.spef
+HANDOFF_CHECK = $(RCB_ROOT)/build/handoff_check
+mode_of = $(firstword $(subst _, ,$(1)))
+corner_of = $(lastword $(subst _, ,$(1)))
+
+$(HANDOFF)/rcb_%.sdc: $(HANDOFF)/rcb.v $(HANDOFF)/rcb.spef $(RCB_ROOT)/constraints/rcb_func.sdc \
+		$(RCB_ROOT)/constraints/rcb_shift.sdc $(RCB_ROOT)/flow/handoff_sdc.tcl $(RCB_ROOT)/flow/read_corner.tcl
+	mkdir -p $(HANDOFF_CHECK)
+	$(CORNER_SESSION) MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) \
+	  SDC=$(RCB_ROOT)/constraints/rcb_$(call mode_of,$*).sdc OUTPUT=$@.partial \
+	  openroad -no_splash -exit $(RCB_ROOT)/flow/handoff_sdc.tcl > $(HANDOFF_CHECK)/sdc_$*.log 2>&1 || \
+	  { tail -20 $(HANDOFF_CHECK)/sdc_$*.log; rm -f $@.partial; exit 1; }
+	mv $@.partial $@
+	grep -E '^$(call mode_of,$*) $(call corner_of,$*): ' $(HANDOFF_CHECK)/sdc_$*.log
 
 # The models come from the functional constraints without set_driving_cell,
 # since the model would count the clock port's driver into every arc.
 $(RESULTS)/rcb_model.sdc: $(SDC)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(HANDOFF)/rcb_%.lib: $(RESULTS)/6_final.def $(RESULTS)/rcb_model.sdc $(RCB_ROOT)/flow/timing_model.tcl
+$(HANDOFF)/rcb_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/rcb_model.sdc $(RCB_ROOT)/flow/timing_model.tcl
 	mkdir -p $(HANDOFF)
 	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* DESIGN=$(RESULTS)/6_final.odb \
 	  SDC=$(RESULTS)/rcb_model.sdc SPEF=$(RESULTS)/6_final.spef LIB=$@ \
 	  $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/timing_model.tcl > $(RESULTS)/rcb_$*_model.log 2>&1 || \
 	  { tail -20 $(RESULTS)/rcb_$*_model.log; exit 1; }
+
+# Views no longer written are taken out of the hand-off
+handoff: $(HANDOFF_VIEWS)
+	rm -f $(filter-out $(HANDOFF_VIEWS),$(wildcard $(HANDOFF)/*))
