@@ -134,6 +134,7 @@ HANDOFF_SDC = $(foreach mode,$(MODE_NAMES),$(foreach corner,$(CORNER_NAMES),$(HA
 HANDOFF_VIEWS = $(HANDOFF)/rcb.gds $(HANDOFF)/rcb.lef $(HANDOFF)/rcb.v $(HANDOFF)/rcb.spef \
 	$(HANDOFF)/rcb_pins.txt $(HANDOFF_SDC) \
 	$(foreach corner,$(CORNER_NAMES),$(HANDOFF)/rcb_$(corner).lib)
+PYTHON_EXE ?= python3
 
 .PHONY: handoff
 
@@ -149,9 +150,11 @@ $(HANDOFF)/rcb.spef: $(RESULTS)/6_final.spef
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/rcb.lef: $(RESULTS)/6_final.odb $(RCB_ROOT)/flow/abstract.tcl
+# The supply pins are cut out of the abstract's M9 blockage for the parent's straps
+$(HANDOFF)/rcb.lef: $(RESULTS)/6_final.odb $(RCB_ROOT)/flow/abstract.tcl $(RCB_ROOT)/flow/abstract_supplies.py
 	mkdir -p $(HANDOFF)
-	DESIGN=$(RESULTS)/6_final.odb LEF=$@ $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/abstract.tcl
+	DESIGN=$(RESULTS)/6_final.odb LEF=$(RESULTS)/6_final_abstract.lef $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/abstract.tcl
+	$(PYTHON_EXE) $(RCB_ROOT)/flow/abstract_supplies.py $(RESULTS)/6_final_abstract.lef $@
 
 $(HANDOFF)/rcb_pins.txt: $(RESULTS)/6_final.odb $(RCB_ROOT)/flow/pin_order.tcl
 	mkdir -p $(HANDOFF)
