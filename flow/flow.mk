@@ -136,7 +136,8 @@ HANDOFF_VIEWS = $(HANDOFF)/rcb.gds $(HANDOFF)/rcb.lef $(HANDOFF)/rcb.v $(HANDOFF
 	$(foreach corner,$(CORNER_NAMES),$(HANDOFF)/rcb_$(corner).lib)
 PYTHON_EXE ?= python3
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-check-cases handoff-figures
+handoff: handoff-check
 
 $(HANDOFF)/rcb.gds: $(RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF)
@@ -194,6 +195,84 @@ $(HANDOFF)/rcb_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/
 	  $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/timing_model.tcl > $(RESULTS)/rcb_$*_model.log 2>&1 || \
 	  { tail -20 $(RESULTS)/rcb_$*_model.log; exit 1; }
 
+# Check of the views
+# Slacks under the project's and the hand-off constraints, port timing of the
+# netlist and of each model, then the views against the layout and each other
+HANDOFF_TIMING = $(RCB_ROOT)/scripts/handoff_timing.tcl
+HANDOFF_FIGURES = \
+	$(foreach mode,$(MODE_NAMES),$(foreach corner,$(CORNER_NAMES), \
+	  $(HANDOFF_CHECK)/timing/slacks_project_$(mode)_$(corner).txt \
+	  $(HANDOFF_CHECK)/timing/slacks_handoff_$(mode)_$(corner).txt)) \
+	$(foreach corner,$(CORNER_NAMES),$(HANDOFF_CHECK)/timing/flat_$(corner).txt $(HANDOFF_CHECK)/timing/model_$(corner).txt)
+SIGNOFF_REPORT ?= $(RCB_ROOT)/build/signoff/rcb/report.json
+CHECK_HANDOFF = $(PYTHON_EXE) $(RCB_ROOT)/scripts/check_handoff.py --def $(RESULTS)/6_final.def \
+	--pins $(RCB_ROOT)/handoff/rcb_pins.txt --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--modes '$(MODE_NAMES)' --corners '$(CORNER_NAMES)'
+
+# One line a session's failure, with the end of its log
+define timing_session
+	@mkdir -p $(dir $@)
+	@$(1) OUTPUT=$@.partial $(2) $(HANDOFF_TIMING) > $@.log 2>&1 || \
+	  { echo "FAIL  $(notdir $@) ended without a result:"; tail -5 $@.log; rm -f $@.partial; exit 1; }
+	@mv $@.partial $@
+endef
+
+$(HANDOFF_CHECK)/timing/slacks_project_%.txt: $(HANDOFF)/rcb.v $(HANDOFF)/rcb.spef $(HANDOFF_TIMING) \
+		$(RCB_ROOT)/constraints/rcb_func.sdc $(RCB_ROOT)/constraints/rcb_shift.sdc
+	$(call timing_session,$(CORNER_SESSION) ROLE=slacks MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) \
+	  SDC=$(RCB_ROOT)/constraints/rcb_$(call mode_of,$*).sdc,openroad -no_splash -exit)
+
+$(HANDOFF_CHECK)/timing/slacks_handoff_%.txt: $(HANDOFF)/rcb_%.sdc $(HANDOFF_TIMING)
+	$(call timing_session,$(CORNER_SESSION) ROLE=slacks MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) \
+	  SDC=$<,openroad -no_splash -exit)
+
+$(HANDOFF_CHECK)/timing/flat_%.txt: $(HANDOFF)/rcb_func_%.sdc $(HANDOFF_TIMING)
+	$(call timing_session,$(CORNER_SESSION) ROLE=flat CORNER=$* SDC=$<,openroad -no_splash -exit)
+
+$(HANDOFF_CHECK)/timing/model_%.txt: $(HANDOFF)/rcb_%.lib $(HANDOFF)/rcb_func_%.sdc $(HANDOFF)/rcb.v $(HANDOFF_TIMING)
+	$(call timing_session,ROLE=model CORNER=$* LIB=$< SDC=$(HANDOFF)/rcb_func_$*.sdc NETLIST=$(HANDOFF)/rcb.v,sta -no_splash -exit)
+
 # Views no longer written are taken out of the hand-off
-handoff: $(HANDOFF_VIEWS)
+handoff-check:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j4 $(HANDOFF_VIEWS) $(HANDOFF_FIGURES)
 	rm -f $(filter-out $(HANDOFF_VIEWS),$(wildcard $(HANDOFF)/*))
+	$(CHECK_HANDOFF) --views $(HANDOFF) --timing $(HANDOFF_CHECK)/timing \
+	  --signoff-report $(SIGNOFF_REPORT) > $(HANDOFF_CHECK)/check.log; \
+	status=$$?; cat $(HANDOFF_CHECK)/check.log; exit $$status
+
+# The check must fail on each bad input of tests/cases/handoff, at its own item
+HANDOFF_CASES = lef_pin_moved lef_m5_open lef_supplies_blocked gds_renamed lib_ff_slow sdc_ss_at_ff sdc_helper view_missing
+MAKE_FAULTS = RAW_ABSTRACT=$(RESULTS)/6_final_abstract.lef PROJECT_SDC=$(RCB_ROOT)/constraints/rcb_func.sdc \
+	$(PYTHON_EXE) $(RCB_ROOT)/tests/cases/handoff/make_faults.py
+
+handoff-check-cases: handoff-check
+	@status=0; \
+	for case in $(HANDOFF_CASES); do \
+	  folder=$(HANDOFF_CHECK)/cases/$$case; \
+	  $(MAKE_FAULTS) $$case $(HANDOFF) $(HANDOFF_CHECK)/timing $$folder > /dev/null || exit 1; \
+	  case $$case in \
+	  lib_ff_slow) \
+	    rm $$folder/timing/model_FF.txt; \
+	    ROLE=model CORNER=FF LIB=$$folder/views/rcb_FF.lib SDC=$(HANDOFF)/rcb_func_FF.sdc NETLIST=$(HANDOFF)/rcb.v \
+	      OUTPUT=$$folder/timing/model_FF.txt sta -no_splash -exit $(HANDOFF_TIMING) > $$folder/session.log 2>&1 || exit 1;; \
+	  sdc_ss_at_ff) \
+	    rm $$folder/timing/slacks_handoff_func_FF.txt; \
+	    $(CORNER_SESSION) ROLE=slacks MODE=func CORNER=FF SDC=$$folder/views/rcb_func_FF.sdc \
+	      OUTPUT=$$folder/timing/slacks_handoff_func_FF.txt openroad -no_splash -exit $(HANDOFF_TIMING) \
+	      > $$folder/session.log 2>&1 || exit 1;; \
+	  esac; \
+	  expected="FAIL  $$(cat $$folder/expected)"; \
+	  if $(CHECK_HANDOFF) --views $$folder/views --timing $$folder/timing > $$folder/check.log 2>&1; then \
+	    echo "FAIL  $$case was accepted"; status=1; \
+	  elif grep -q "^$$expected" $$folder/check.log; then \
+	    echo "PASS  $$case rejected: $$(grep -m1 "^$$expected" $$folder/check.log)"; \
+	  else \
+	    echo "FAIL  $$case was rejected elsewhere: $$(grep -m1 -E '^FAIL|Error' $$folder/check.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Figures of the integration notes, from the views in build/handoff
+handoff-figures: $(HANDOFF_VIEWS)
+	$(PYTHON_EXE) $(RCB_ROOT)/scripts/handoff_figures.py --views $(HANDOFF) \
+	  --chains $(RESULTS)/scan_chains.txt --corners '$(CORNER_NAMES)'
