@@ -24,7 +24,52 @@ south       35      ``clk`` and ``rst_n`` at the south-west corner, ``scan_en``,
 ==========  ======  ==========================================================================
 
 The hand-off carries a pin-order table written from the placed pins (edge, position along the
-edge, name, layer and centre). The abstract LEF has the same pins.
+edge, name, layer and centre). The abstract LEF has the same pins. Every pin sits on the die's
+edge and reaches 0.084 um into it, on every second track of its layer (0.096 um apart).
+
+The clocks and the reset enter at these pins (centres, die coordinates from the south-west corner):
+
+=========  =====  =====  ========  ========
+pin        edge   layer  x (um)    y (um)
+=========  =====  =====  ========  ========
+``clk``    south  M5     1.068     0.096
+``rst_n``  south  M5     1.452     0.096
+``hclk``   west   M4     0.042     48.780
+=========  =====  =====  ========  ========
+
+Each interface takes one stretch of its edge. The span runs from the first to the last pin centre:
+
+==============  =====  =====  ====  =====================
+interface       edge   layer  pins  span (um)
+==============  =====  =====  ====  =====================
+ingress port 0  north  M5     170   x 20.172 to 36.396
+ingress port 1  north  M5     170   x 57.132 to 73.356
+ingress port 2  north  M5     170   x 74.508 to 90.732
+ingress port 3  north  M5     170   x 111.372 to 127.596
+L2              east   M4     298   y 3.948 to 67.020
+AHB             west   M4     83    y 0.780 to 97.740
+scan            south  M5     33    x 58.956 to 88.812
+==============  =====  =====  ====  =====================
+
+Keep-out
+--------
+
+The LEF blocks M1 to M8 over the whole die, so the cluster places nothing over the block and
+reaches every pin on its own track from outside. We ask for a placement keep-out of 2.16 um on
+every side, eight rows of 0.27 um and the same inset that the block keeps between its die and its
+own rows. It is needed for two things:
+
+* Pin access. The router turns each wire from the pin's layer onto the next one just outside the
+  block. The 170 pins of one ingress port lie on every second M5 track over 16.2 um, and a bus of
+  that width turned all at once takes about 4.7 um of M4 and M6 tracks (170 tracks at 0.048 and
+  0.064 um). The keep-out holds the vias and the first turns, and the rest of the fan-out should
+  run straight out: ingress north on M5, L2 east and AHB west on M4.
+* The grid. The cluster's M8 straps must end outside the block, and the block's M9 pins stop
+  2.151 um short of the north and south edges. A cluster M8 strap of 1.6 um fits into the keep-out
+  there and joins the cluster's M9 straps that run on over the block (see Power).
+
+The platform's default row halo around a macro is 2 um, so 2.16 um is no more than a stock
+parent would leave.
 
 Clock
 =====
@@ -34,6 +79,30 @@ tree is built from that pin. Its insertion delay is at most 350 ps at the slow c
 matches the neighbouring blocks, and its skew is at most 80 ps over every sink, SRAM clock pins
 included. The integrator balances the spine to the pin and takes the block's latency from its
 timing model. ``hclk`` enters on the west edge and is asynchronous to ``clk``.
+
+The models give the latency from the pin to the registers as a clock tree path, early (min) and
+late (max), against the transition at the pin. The mean register arrival is the figure that the
+port budgets count from, as sign-off measured it on the same layout. It includes the BUFx4 that
+our constraints put in front of the pin, which the models leave out, so it reads a few ps above
+the models' latency at 0 ps.
+
+======  =====  ===============  ===============  ================  ================  ============
+corner  clock  min at 0 ps      max at 0 ps      min at 20 ps      max at 20 ps      mean arrival
+======  =====  ===============  ===============  ================  ================  ============
+SS      clk    194.5            246.1            200.3             251.9             232.0
+SS      hclk   49.9             53.0             55.7              58.9              59.2
+TT      clk    144.3            180.8            149.8             186.2             171.8
+TT      hclk   37.6             40.0             43.0              45.4              43.6
+FF      clk    116.0            143.7            120.7             148.4             138.0
+FF      hclk   30.6             32.5             35.3              37.2              35.0
+======  =====  ===============  ===============  ================  ================  ============
+
+All times are in ps. The spine must deliver the rising edge of ``clk`` at the pin earlier than at
+the neighbouring blocks' registers by the block's latency, so that the registers on both sides of
+a port see it together. For example, if the cluster's registers see ``clk`` 300 ps after the
+spine's root at SS, the spine must reach the ``clk`` pin of ``rcb`` about 232 ps earlier, at
+68 ps. The latency grows by about 0.3 ps per ps of transition at the pin. A cluster tree builder
+that reads the models' clock tree paths does this balancing itself.
 
 Port timing
 ===========
@@ -53,11 +122,34 @@ scan ports          both           half the period (shift at 100 MHz)
 ``rst_n``           none           asynchronous, synchronized inside
 ==================  =============  ===========================================
 
+The project's own constraints find the mean arrival through a helper of the sign-off
+installation. The hand-off constraints need no such helper: they hold the budgets as plain
+numbers, with the arrival of one reference register (the one nearest the mean) added to each.
+That arrival differs by corner (232 ps at SS and 138 ps at FF on ``clk``), so there is one file
+for each mode and corner, ``rcb_func_SS.sdc`` to ``rcb_shift_FF.sdc``, and each is to be used
+with the model and the parasitics of its own corner. A single file would put the ports of one
+corner about 90 ps off. Each file gives its reference registers and their arrivals in its first
+lines. For example, ``rcb_func_SS.sdc`` sets the ingress inputs to 780.836 ps late and
+212.732 ps early against ``clk`` (530 ps and 0 ps plus the late and early arrival).
+
+In the ``shift`` mode ``scan_en`` is held high, and OpenSTA then drops the rising arc of the
+clock gates whose enable it cannot evaluate, leaving their registers unclocked. Our timing reads
+the gates' Liberty without the ``when`` condition of that arc. An integrator who times the block's
+netlist in the ``shift`` mode should do the same.
+
 Resets
 ======
 
 ``rst_n`` may be asserted and released at any time. It must stay low for the minimum length
-that the specification gives (section Resets), with ``clk`` and ``hclk`` running.
+that the specification gives (section Minimum reset lengths), with ``clk`` and ``hclk`` running:
+
+=================  ================================  ==========================
+reset              low for at least                  at 850 MHz and 400 MHz
+=================  ================================  ==========================
+``rst_n``          6 ``clk`` or 3 ``hclk`` cycles    7.1 ns
+``ahb_hresetn``    6 ``hclk`` cycles                 15 ns (13 ``clk`` cycles)
+=================  ================================  ==========================
+
 ``ahb_hresetn`` must be released on a rising edge of ``hclk``, as the fabric's reset controller
 does. While the core domain is in reset the block holds ``l2_link_reset`` high, and L2 must not
 count credits until it falls.
@@ -65,27 +157,67 @@ count credits until it falls.
 Power
 =====
 
-The supplies ``VDD`` and ``VSS`` are pins on M9. M8 and M9 carry only the grid, and no signal
-wire lies above M7, so the cluster's M8 and M9 straps can cross the block. The block's own
-static IR drop stays within 2% of the supply. Note that at the cluster level the drops of the
-levels add, so the cluster's budget has to allow for the block's share.
+The supplies ``VDD`` and ``VSS`` are pins on M9, the vertical straps of the block's own grid.
+No signal wire lies above M7, and M8 carries the block's horizontal straps.
+
+===  =======  ==========  ==========  =========================  ================
+net  stripes  width (um)  pitch (um)  first stripe, x (um)       y (um)
+===  =======  ==========  ==========  =========================  ================
+VDD  13       2.4         10.8        8.56 to 10.96              2.151 to 96.399
+VSS  13       2.4         10.8        4.96 to 7.36               2.151 to 96.399
+===  =======  ==========  ==========  =========================  ================
+
+The stripes repeat every 10.8 um, a VSS stripe 1.2 um west of each VDD stripe. The LEF leaves
+exactly these stripes open on M9 and blocks the rest of M9 and all of M8. So the cluster's
+straps land on the block as follows:
+
+* The cluster's M9 straps may cross the block only on top of the block's pins, at most 2.4 um
+  wide and of the same net. The cluster's M9 grid must therefore run at 10.8 um (or a multiple)
+  with the block placed so that its stripes line up, that is, the block's x origin is the
+  cluster's VDD stripe edge less 8.56 um, modulo 10.8 um.
+* The cluster's M8 straps stop at the keep-out. The M9 straps over the block are joined to them
+  north and south of the block, in the keep-out or beyond.
+
+The block's own static IR drop stays within 2% of the supply. Note that at the cluster level the
+drops of the levels add, so the cluster's budget has to allow for the block's share.
 
 Views
 =====
 
-``make handoff`` writes every view from the checkout. No view is committed.
+``make handoff`` writes every view from the checkout and checks them. No view is committed.
 
 ==============================  ===================================================
 view                            contents
 ==============================  ===================================================
 GDS                             the block with the kit's cells and the SRAM boxes
-LEF                             abstract: size, pins on their layers, obstructions
+LEF                             abstract: size, pins on their layers, M1 to M9
+                                blocked except the M9 supply pins
 Liberty, one per corner         SS, TT and FF timing models, each written alone
 netlist                         the final Verilog netlist
 SPEF                            parasitics of the final layout
-SDC                             the ``func`` and ``shift`` constraints
+SDC, one per mode and corner    the ``func`` and ``shift`` constraints with the
+                                port budgets as numbers
 pin order                       edge, order, name, layer and centre of every pin
 ==============================  ===================================================
+
+The check of ``make handoff`` holds each model to flat timing of the netlist at its corner,
+within 3 ps or 2%, for one register input of each interface and for the latest and earliest
+clock to output of each output group. Three things about the models are worth knowing:
+
+* The clock-to-output arcs leave out the block's 5% on-chip derate, while the setup and hold
+  arcs include it. Timed with the same derates as the block (``set_timing_derate`` 0.95 and
+  1.05 on cell delays, as in our constraints), the models give the flat figures. Without them
+  the latest clock to output reads about 5% early.
+* A few ports read more pessimistic in the models than flat, because the router's delay
+  calculation, which writes the models, times some cells faster than OpenSTA does (on the hold
+  path of ``ingress0_valid`` an AO33x2 by 7 ps). At SS the hold time of ``ingress0_valid`` and
+  ``ingress1_valid`` is 8 to 9 ps larger, of ``ahb_hresetn`` 8 ps and of ``ahb_hwdata[1]``
+  15 ps. At FF ``ingress0_valid``, ``ingress1_valid`` and ``ahb_hwdata[1]`` read 4 to 9.5 ps
+  larger, and the latest clock to output of
+  ``ahb_hrdata[1]`` and ``ahb_hrdata[2]`` 4.5 ps later. Every other port agrees within 3 ps or
+  2% at SS and FF. TT was not compared port by port.
+* The ``rst_n`` arcs carry no bound, since the models leave out its path exceptions. Time
+  ``rst_n`` as the asynchronous input it is.
 
 The register files are the kit's abstract ``fakeregfile`` macros. They have no layout, and their
 Liberty is typical only, so every figure that rests on them is an estimate.
@@ -95,5 +227,21 @@ Scan
 
 Sixteen chains of mux-D scan flops: chains 0 to 14 on ``clk`` and chain 15 on ``hclk``. Each
 chain runs from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have only an inverted output,
-so a chain inverts its data once for each flop. The chain lengths and orders are written by the
-flow. Clock gates open during shift because their test enable is tied to ``scan_en``.
+so a chain inverts its data once for each flop. Clock gates open during shift because their test
+enable is tied to ``scan_en``. The flow writes the chain orders (``scan_chains.txt``), and
+their lengths are:
+
+==========  ========  ==============================================
+chains      clock     flops
+==========  ========  ==============================================
+0 to 14     ``clk``   563 (chains 0, 5 and 10) or 564 (the others)
+15          ``hclk``  55
+==========  ========  ==============================================
+
+Figures
+=======
+
+The figures in the tables come from the layout of commit 5ebbe20, with the sign-off of that layout
+for the mean arrivals. They change with each layout, and ``make -f flow/flow.mk handoff-figures``
+prints the tables of pins, spans, latencies, supply pins and scan chains again from the views in
+``build/handoff``.
