@@ -55,6 +55,9 @@ Open items:
   seen across runs shorten the flush phases, change the walk index's reset value, or change a NaN
   detection bit whose stored operand is never a NaN other than 0x7FFFFFFF.
 * DRC is judged on 36 of the die's 150 windows, as the sign-off command draws them.
+* The timing models read up to 15 ps more hold than flat timing on four inputs, and 4.5 ps more
+  clock to output on two AHB outputs at FF (integration notes, Views). How the cluster's straps
+  land on the M9 supply pins has not been tried in a parent grid.
 
 ## Layout of the repository
 
@@ -85,8 +88,13 @@ committed.
 |---|---|---|
 | `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets | about 6 min |
 | `make finish` | synthesis and the whole layout to GDS | about 3 min |
-| `make handoff` | GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC and pin order in `build/handoff/` | about 4 min |
+| `make handoff` | after `finish`, the views in `build/handoff/` (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC for each mode and corner, pin order) and their check, which ends in `HANDOFF CHECK PASS` or fails | about 7 min, 3.5 of it the views and check |
 | `make signoff` | rebuilds everything from the checkout, runs the whole sign-off and `make checks` | about 20 min |
 | `make model` | the Murphi protocol models (outside CI) | minutes |
+
+`make -f flow/flow.mk handoff` writes and checks the views of the layout already in `build/`
+without rebuilding it. `make -f flow/flow.mk handoff-check-cases` runs the check on the broken
+views of `tests/cases/handoff` and expects each to fail, and `make -f flow/flow.mk handoff-figures`
+prints the figures of the integration notes.
 
 The test command is `make test`.
