@@ -122,8 +122,8 @@ scan ports          both           half the period (shift at 100 MHz)
 ``rst_n``           none           asynchronous, synchronized inside
 ==================  =============  ===========================================
 
-The project's own constraints find the mean arrival through a helper of the sign-off
-installation. The hand-off constraints need no such helper: they hold the budgets as plain
+The project's own constraints find the mean arrival through a script of the sign-off
+installation. The hand-off constraints need no such script: they hold the budgets as plain
 numbers, with the arrival of one reference register (the one nearest the mean) added to each.
 That arrival differs by corner (232 ps at SS and 138 ps at FF on ``clk``), so there is one file
 for each mode and corner, ``rcb_func_SS.sdc`` to ``rcb_shift_FF.sdc``, and each is to be used

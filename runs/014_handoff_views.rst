@@ -2,8 +2,8 @@ Hand-off views that stand alone, and their check
 ================================================
 
 The hand-off constraints were copies of ``constraints/rcb_func.sdc`` and ``rcb_shift.sdc``, which
-source the sign-off helper to count the port budgets from the mean clock arrival. An integrator
-does not have that helper. ``make handoff`` now writes one SDC for each mode and corner
+source a script of the sign-off installation to count the port budgets from the mean clock
+arrival. An integrator does not have that script. ``make handoff`` now writes one SDC for each mode and corner
 (``rcb_func_SS.sdc`` to ``rcb_shift_FF.sdc``): OpenSTA reads the project's constraints with the
 tree built, ``write_sdc`` writes them out, and each budget that counts from a reference register
 becomes a number, the budget plus the register's late arrival for ``-max`` and its early arrival
@@ -45,7 +45,7 @@ sessions of ``scripts/handoff_timing.tcl``), 81 items on this layout. Some lines
 ==================================  =======================  ==========================
 views of the layout of 5ebbe20      before                   after
 ==================================  =======================  ==========================
-SDC                                 two, source the helper   six, stand alone
+SDC                                 two, source a script     six, stand alone
 M9 supply pins                      under the blockage       open
 check                               none                     81 items, PASS
 ``make -f flow/flow.mk handoff``    views only               3 min 33 s, 4 jobs
@@ -82,7 +82,7 @@ lef_supplies_blocked    ``lef supply access M9`` 5881.0752 um2 of 26 supply shap
 gds_renamed             ``gds top cell`` rcb_final, LEF macro rcb
 lib_ff_slow             ``lib FF ingress0_data[0] setup`` 31.26 ps, flat 5.41 ps (17 items)
 sdc_ss_at_ff            ``sdc func FF`` setup 261.825 ps (project 364.420), hold -31.848 ps
-sdc_helper              ``sdc stand-alone func SS`` 33 lines need scripts or variables
+sdc_sourced             ``sdc stand-alone func SS`` 33 lines need scripts or variables
 view_missing            ``views`` 13 of 14 files, missing or empty: rcb_TT.lib
 ======================  ===================================================================
 

@@ -14,7 +14,7 @@ CASES = {
     "gds_renamed": ("gds top cell", "top cell rcb_final and no label on ahb_hwrite"),
     "lib_ff_slow": ("lib FF", "the SS model in place of the FF model"),
     "sdc_ss_at_ff": ("sdc func FF", "the SS budgets in the FF constraints"),
-    "sdc_helper": ("sdc stand-alone func SS", "the project's constraints, which source the helper, as the SS ones"),
+    "sdc_sourced": ("sdc stand-alone func SS", "the project's constraints, which source the sign-off arrival script, as the SS ones"),
     "view_missing": ("views", "no TT model"),
 }
 
@@ -69,7 +69,7 @@ def main(case, views, timing, out):
         fresh("rcb_FF.lib", os.path.join(views, "rcb_SS.lib"))
     elif case == "sdc_ss_at_ff":
         fresh("rcb_func_FF.sdc", os.path.join(views, "rcb_func_SS.sdc"))
-    elif case == "sdc_helper":
+    elif case == "sdc_sourced":
         fresh("rcb_func_SS.sdc", os.environ["PROJECT_SDC"])
     elif case == "view_missing":
         os.remove(os.path.join(case_views, "rcb_TT.lib"))
