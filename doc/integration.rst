@@ -137,6 +137,31 @@ clock gates whose enable it cannot evaluate, leaving their registers unclocked. 
 the gates' Liberty without the ``when`` condition of that arc. An integrator who times the block's
 netlist in the ``shift`` mode should do the same.
 
+Hold at the ports
+=================
+
+Every port has a minimum delay of 0 ps outside the block, counted from the same mean clock arrival
+as the budgets. The table gives the worst hold slack at each interface's port registers against
+that minimum, in the ``func`` mode on the final layout with the sign-off's extraction. An input
+slack of 10 ps means that the parent's data may reach the pin up to 10 ps before that minimum. An
+output slack is how long after it the block's output still holds its old value.
+
+=================  ======  ======  ======
+interface          SS      TT      FF
+=================  ======  ======  ======
+ingress inputs     44.0    24.1    10.7
+``l2_credit``      61.4    31.9    17.3
+AHB inputs         38.2    19.6    12.5
+ingress outputs    152.1   100.3   69.6
+L2 outputs         134.6   86.8    58.5
+AHB outputs        111.3   73.1    51.0
+=================  ======  ======  ======
+
+All times are in ps, from the whole sign-off on the layout of e7449a5 (``make paths`` prints the
+FF column, and record 013 of the runs gives the others). Flat timing of a block inside its parent
+has read hold 4 to 6 ps worse than the block alone, so the inputs at FF keep about 5 ps of real
+margin. The parent should not count on more.
+
 Resets
 ======
 

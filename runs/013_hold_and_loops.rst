@@ -24,13 +24,16 @@ Worst hold slack at FF by endpoint class (ps)::
 The worst class is the scan path from one flop's QN to the next flop's SI, which the shift mode
 uses and the functional mode still times, since the mux is inside the scan flop. The SRAM inputs
 rest on the register files' typical-only Liberty, so their figure is an estimate. The hold at the
-port registers of each interface, which the integration notes give to the parent, was read at
-every corner in the ``func`` mode (ps)::
+port registers of each interface, which the integration notes give to the parent, was read with
+``scripts/hold_classes.tcl`` at every corner in the ``func`` mode (ps)::
 
     interface          SS      TT      FF
     ingress inputs    44.0    24.1    10.7
     L2 input          61.4    31.9    17.3
     AHB inputs        38.2    19.6    12.5
+    ingress outputs  152.1   100.3    69.6
+    L2 outputs       134.6    86.8    58.5
+    AHB outputs      111.3    73.1    51.0
 
 The two loops of the requirements were measured on the same routed and extracted layout at SS,
 with no exception on either (ps)::
