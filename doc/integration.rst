@@ -89,19 +89,19 @@ the models' latency at 0 ps.
 ======  =====  ===============  ===============  ================  ================  ============
 corner  clock  min at 0 ps      max at 0 ps      min at 20 ps      max at 20 ps      mean arrival
 ======  =====  ===============  ===============  ================  ================  ============
-SS      clk    194.5            246.1            200.3             251.9             232.0
-SS      hclk   49.9             53.0             55.7              58.9              59.2
-TT      clk    144.3            180.8            149.8             186.2             171.8
-TT      hclk   37.6             40.0             43.0              45.4              43.6
-FF      clk    116.0            143.7            120.7             148.4             138.0
-FF      hclk   30.6             32.5             35.3              37.2              35.0
+SS      clk    194.4            246.9            200.2             252.7             231.3
+SS      hclk   49.7             52.8             55.5              58.6              59.0
+TT      clk    144.3            181.3            149.7             186.8             171.3
+TT      hclk   37.5             39.7             42.9              45.2              43.5
+FF      clk    116.0            144.1            120.7             148.7             137.6
+FF      hclk   30.6             32.4             35.3              37.1              34.8
 ======  =====  ===============  ===============  ================  ================  ============
 
 All times are in ps. The spine must deliver the rising edge of ``clk`` at the pin earlier than at
 the neighbouring blocks' registers by the block's latency, so that the registers on both sides of
 a port see it together. For example, if the cluster's registers see ``clk`` 300 ps after the
-spine's root at SS, the spine must reach the ``clk`` pin of ``rcb`` about 232 ps earlier, at
-68 ps. The latency grows by about 0.3 ps per ps of transition at the pin. A cluster tree builder
+spine's root at SS, the spine must reach the ``clk`` pin of ``rcb`` about 231 ps earlier, at
+69 ps. The latency grows by about 0.3 ps per ps of transition at the pin. A cluster tree builder
 that reads the models' clock tree paths does this balancing itself.
 
 Port timing
@@ -125,12 +125,12 @@ scan ports          both           half the period (shift at 100 MHz)
 The project's own constraints find the mean arrival through a script of the sign-off
 installation. The hand-off constraints need no such script: they hold the budgets as plain
 numbers, with the arrival of one reference register (the one nearest the mean) added to each.
-That arrival differs by corner (232 ps at SS and 138 ps at FF on ``clk``), so there is one file
+That arrival differs by corner (231 ps at SS and 138 ps at FF on ``clk``), so there is one file
 for each mode and corner, ``rcb_func_SS.sdc`` to ``rcb_shift_FF.sdc``, and each is to be used
 with the model and the parasitics of its own corner. A single file would put the ports of one
 corner about 90 ps off. Each file gives its reference registers and their arrivals in its first
-lines. For example, ``rcb_func_SS.sdc`` sets the ingress inputs to 780.836 ps late and
-212.732 ps early against ``clk`` (530 ps and 0 ps plus the late and early arrival).
+lines. For example, ``rcb_func_SS.sdc`` sets the ingress inputs to 780.165 ps late and
+212.689 ps early against ``clk`` (530 ps and 0 ps plus the late and early arrival).
 
 In the ``shift`` mode ``scan_en`` is held high, and OpenSTA then drops the rising arc of the
 clock gates whose enable it cannot evaluate, leaving their registers unclocked. Our timing reads
@@ -266,7 +266,8 @@ chains      clock     flops
 Figures
 =======
 
-The figures in the tables come from the layout of commit 5ebbe20, with the sign-off of that layout
-for the mean arrivals. They change with each layout, and ``make -f flow/flow.mk handoff-figures``
+The figures in the tables come from the layout of commit e7449a5, with the whole sign-off of that
+layout for the mean arrivals. The port-by-port comparison of the models above was made once, on
+the layout of 5ebbe20, and was not repeated. They change with each layout, and ``make -f flow/flow.mk handoff-figures``
 prints the tables of pins, spans, latencies, supply pins and scan chains again from the views in
 ``build/handoff``.
