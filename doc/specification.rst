@@ -741,6 +741,11 @@ The read path runs from the SRAM clock through the 218 ps read (240 ps with the 
 forward multiplexer and about 20 um of wire to the S1 operand registers: about 370 ps (est.),
 plus any skew between the SRAM clock pin and those registers.
 
+On the final layout, routed and extracted at SS (whole sign-off of the layout of e7449a5, runs/
+record 013), the loop meets with +177.1 ps into S0 and +162.9 ps back to the heads. The data
+read into the S1 forward select meets with +621.7 ps and the tag read with +211.2 ps. The two
+read figures are estimates, because the register files' Liberty is typical only.
+
 Clock tree
 ----------
 
