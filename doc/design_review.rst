@@ -25,7 +25,7 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
      - A refused head takes a claim on its index, and while a claim stands only the oldest
        claimed head of that index can be granted (grant rule 3).
      - bench run hotline (the other-tag head is granted within 31 cycles), pipeline model
-     - passes at a2f2846 (whole sign-off, runs/ record 008)
+     - passes at a5788e1 (whole sign-off, runs/ record 015)
    * - R2
      - high
      - Beat A (mask 0001) is in write-behind when beat B (mask 0010) to the same entry reads. A
@@ -34,7 +34,7 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
        and write-behind hold the whole word.
      - bench run hotline (disjoint masks at spacings 4, 5, 6 and 7, SRAM model that returns X on
        a read meeting a write of its address), pipeline model
-     - passes at a2f2846 (whole sign-off, runs/ record 008)
+     - passes at a5788e1 (whole sign-off, runs/ record 015)
    * - R3
      - high
      - At two lanes an eviction blocks a grant that was not due anyway. S0 is never empty, and a
@@ -52,14 +52,14 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
        its own wire, and the fabric withdraws a pending request when it sees the core in reset.
      - bench runs fabric_reset and core_reset (each phase of a flush and of a counter read),
        reset_both, message model
-     - passes at a2f2846 (whole sign-off, runs/ record 008)
+     - passes at a5788e1 (whole sign-off, runs/ record 015)
    * - R5
      - high
      - ``ahb_hresetn`` through a two-flop synchronizer keeps the slave in reset two cycles after
        the master, so a NONSEQ write in the first cycle after reset gets OKAY and is lost.
      - ``ahb_hresetn`` is synchronous to ``hclk`` and used directly, timed with the AHB budget.
      - bench run registers (write, then read, in the first cycle after the fabric reset)
-     - passes at a2f2846 (whole sign-off, runs/ record 008)
+     - passes at a5788e1 (whole sign-off, runs/ record 015)
    * - R6
      - high
      - A core reset alone restarts the credit count at 4 while L2 still holds four requests. L2
@@ -68,14 +68,14 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
        falls, and credits during it are dropped.
      - bench run core_reset (all credits out, the L2 model flags overflow, the run must drain
        afterwards), message model
-     - passes at a2f2846 (whole sign-off, runs/ record 008)
+     - passes at a5788e1 (whole sign-off, runs/ record 015)
    * - R7
      - medium
      - After a flush write the core's busy bit needs about four ``hclk`` cycles to come back, so a
        status poll reads not busy and stops before the flush has started.
      - Flush busy is kept on the fabric side, set by the write and cleared by the acknowledge.
      - bench run flush (status read in the first data phase after the write reads busy)
-     - passes at a2f2846 (whole sign-off, runs/ record 008)
+     - passes at a5788e1 (whole sign-off, runs/ record 015)
    * - R8
      - medium
      - With credits held at zero, a flushed line sits in the transfer or egress register after
@@ -84,7 +84,7 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
        are empty.
      - bench run flush (credit starvation, busy stays set until the last request leaves),
        message model
-     - passes at a2f2846 (whole sign-off, runs/ record 008)
+     - passes at a5788e1 (whole sign-off, runs/ record 015)
    * - R9
      - medium
      - The loop from FIFO 3's head to allocator 0 and back to bank 0's S0 crosses about 200 um,
@@ -93,7 +93,8 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
      - Allocators, stage copies and crossbar in one block at the centre, above both S0 registers.
        The budget now has skew and OCV rows (1,015 ps est.).
      - runs/ record of the first placement (worst loop path at SS with scan flops)
-     - met: loops +214 and +196 ps routed at SS (runs/ record 002)
+     - met: loops +177.1 and +162.9 ps routed and extracted at SS on the final layout (runs/
+       record 013)
    * - R10
      - high
      - A hand-built trunk with the tree built per net leaves gated branches unbalanced (the ICG
@@ -102,7 +103,8 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
        with its skew bounded.
      - own insertion and skew script on the routed layout, over every sink including SRAM clock
        pins
-     - met: skew 65.1 ps (est.) at SS over 8,469 sinks (runs/ record 008)
+     - met: skew 48.2 ps (est.) at SS over 8,469 sinks, whole sign-off of a5788e1 (runs/
+       record 015)
    * - R11
      - medium
      - The SRAM clock pins (50 fF a macro) on a leaf that also drives flops push its slew over
@@ -111,7 +113,8 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
      - Each SRAM's clock pins on a buffer of their own, arriving at the early end of the window.
        Hold buffers are counted in the cell estimate.
      - sign-off clock slew at every clock pin, and hold at FF on the SRAM inputs, kept in runs/
-     - met: sign-off clocks pass, hold at FF +7.1 ps (runs/ record 008)
+     - met: sign-off clocks pass, hold at FF +8.9 ps, +13.1 ps (est.) on the SRAM inputs
+       (runs/ records 013 and 015)
    * - R12
      - medium
      - A core sized at 54% with plain-flop area grows to 58% when the scan swap adds about
@@ -133,7 +136,7 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
        the master need not drive.
      - Accesses other than 32-bit words get an ERROR response.
      - bench run registers (byte and halfword accesses get a two-cycle ERROR and change nothing)
-     - passes at a2f2846 (whole sign-off, runs/ record 008)
+     - passes at a5788e1 (whole sign-off, runs/ record 015)
    * - R15
      - high
      - A flush completes while beats that the ports had already handed over still wait in the
@@ -141,7 +144,7 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
      - The flush first closes ingress and grants the FIFOs empty (DRAIN phase), whatever the
        enable.
      - bench run flush (flush with full FIFOs and the enable clear)
-     - passes at a2f2846 (whole sign-off, runs/ record 008)
+     - passes at a5788e1 (whole sign-off, runs/ record 015)
    * - R16
      - high
      - Rule 1 with round robin locks a port out of an entry that two ports use: ports 0 and 1 send to entry A,
@@ -149,13 +152,13 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
      - Claim rule 3 replaces the index reservation: refused heads claim in age order, and every
        head is granted within 31 cycles in which its bank can grant.
      - bench run hotline, pipeline model
-     - passes at a2f2846 (whole sign-off, runs/ record 008)
+     - passes at a5788e1 (whole sign-off, runs/ record 015)
    * - R17
      - medium
      - A flush written while the previous flush handshake has not returned to zero is lost.
      - The write is queued and requested once the handshake is back at zero. Busy stays set.
      - bench run flush (second flush written during the first)
-     - passes at a2f2846 (whole sign-off, runs/ record 008)
+     - passes at a5788e1 (whole sign-off, runs/ record 015)
    * - R18
      - medium
      - A core reset during a flush leaves flush busy set for good, since the acknowledge never
@@ -163,20 +166,20 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
      - The fabric clears busy, the queued flush and the request while it sees the core in reset,
        and ignores flush writes then.
      - bench run core_reset (reset during a flush), message model
-     - passes at a2f2846 (whole sign-off, runs/ record 008)
+     - passes at a5788e1 (whole sign-off, runs/ record 015)
    * - R19
      - medium
      - A core reset changes the counter holding register while the fabric samples it.
      - The holding register has no reset and loads only on a new request.
      - bench run core_reset (reset during a counter read)
-     - passes at a2f2846 (whole sign-off, runs/ record 008)
+     - passes at a5788e1 (whole sign-off, runs/ record 015)
    * - M1
      - high
      - With claims taken only on rules 1 and 2, ports 0 and 1 streaming to one entry claim in
        turn, and port 2's head on the other half of that line is refused by rule 3 for good.
      - A head refused by rule 3 takes a claim as well.
      - bench run hotline, pipeline model
-     - passes at a2f2846 (whole sign-off, runs/ record 008)
+     - passes at a5788e1 (whole sign-off, runs/ record 015)
    * - M2
      - medium
      - The core acknowledges a flush from its edge detector's copy of the request. A fabric reset
@@ -185,7 +188,7 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
      - The core raises an acknowledge only while the synchronized request itself is high.
      - bench run fabric_reset (fabric reset during a flush, flush written right after), message
        model
-     - passes at a2f2846 (whole sign-off, runs/ record 008)
+     - passes at a5788e1 (whole sign-off, runs/ record 015)
    * - M3
      - medium
      - A flush written just before the fabric sees a core reset reaches the core after the reset
@@ -193,7 +196,7 @@ protocol models. Every fix below is in the Orangutan-RCB specification.
      - A request that rises during the tag initialization is held and dropped if it falls first.
        The 64-cycle initialization outlasts the withdrawal.
      - bench run core_reset (flush written just before the fabric sees the reset), message model
-     - passes at a2f2846 (whole sign-off, runs/ record 008)
+     - passes at a5788e1 (whole sign-off, runs/ record 015)
 
 The rows that name a model are also covered by the protocol models (``make model``), which pass:
 the message model in 2,379,012 states (31 s), the bank pipeline model in 2,232,503 states with

@@ -14,3 +14,4 @@ four_state_start,3863886,synth,,,,,,6673,,make synth before and after: netlist b
 setup_margin_50,e7449a5,finish,0.0745,0,0.0089,,,,,sign-off --only slack; SS and FF; the repair keeps 50 ps of setup slack in hand (5ebbe20 read 0.024)
 mutant_survivors,5ac35d5,bench,,,,,,,,sign-off --only mutants; 29 of 30 and 19 of 20 caught; survivors 22 and 97 change no port (design review)
 hold_and_loops,e7449a5,finish,0.0745,0,0.0089,,0,6357,59.3,sign-off (whole; record fails until renewed); make paths: loops +177.1 and +162.9 ps at SS; hold by class at FF
+closure_signoff,a5788e1,finish,0.0745,0,0.0089,,0,6357,59.3,make signoff from a clean checkout with --record; SIGNOFF PASS 30 passed; CHECKS PASS; 22 min 44 s
