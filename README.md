@@ -9,46 +9,58 @@ counters. The block is one flat ASAP7 layout closed at 850 MHz at the slow corne
 
 <img src="doc/layout.png" alt="Final layout: six register files on the south edge, ingress pins on the north edge" width="420">
 
-*Final layout at 120a562 (RTL a2f2846, pins as frozen since): 147.8 x 98.6 um, six register files on the south
-edge, ingress pins north, L2 east, AHB west, clock at the south-west corner.*
+*Final layout, built from a clean checkout of a5788e1 (the layout of e7449a5, pins as frozen
+since 5ebbe20), with its clock nets drawn: 147.8 x 98.6 um, six register files on the south edge,
+ingress pins north, L2 east, AHB west, clock at the south-west corner.*
 
-## Status
+## Status: Release 1.0
 
-The whole sign-off passes: `signoff run signoff/rcb.toml` gave **SIGNOFF PASS** in both modes
-(`func`, `shift`) at SS, TT and FF on the layout of 5ebbe20, with the RTL frozen at a2f2846 and
-changed once after the freeze (33191f6, ingress ready in the first reset cycle; runs/ record 009).
-Its assertions changed once more since, with the synthesized netlist byte for byte the same
-(3863886, they wait for the first reset; runs/ record 011).
-`make signoff` from a clean checkout also gave SIGNOFF PASS (at a2f2846). The project's own layout checks (`make checks`) pass on the same layout.
-The RTL is frozen. What is still open is listed below the table.
+Release 1.0 of `rcb` is tagged `v1.0`. Every figure below comes from one checkout, a5788e1, built
+from an empty `build/`: `make signoff SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** in both modes
+(`func`, `shift`) at SS, TT and FF on the locked limits, with `CHECKS PASS` and
+`HANDOFF CHECK PASS` (runs/ record 015). In the same checkout `signoff run signoff/rcb.toml
+--release` then gave **SIGNOFF PASS** with nothing pending, and `make handoff` passed its view
+check again (runs/ record 016). The RTL is frozen; it changed after the freeze once in logic
+(33191f6, ingress ready in the first reset cycle, record 009) and once in its assertions, with the
+same netlist (3863886, record 011).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 1.176 ns | met, worst setup slack +24.4 ps | sign-off, 5ebbe20 |
-| hold at FF | 0 ps | +8.3 ps | sign-off, 5ebbe20 |
-| hazard-and-ready loop, SRAM read to forward select | single cycle, no exception | +214 ps and +196 ps (loop), +709 ps (read), routed at SS | runs/ record 002 |
-| distinct-entry rate per bank (4 lanes) | 1 beat per cycle | 1.0 | bench workload, 33191f6 |
-| same-entry rate | at least 1/7 | 0.25 | bench workload, 33191f6 |
-| sequential evicting rate per bank | reported | 0.483 | bench workload, 33191f6 |
+| core clock at SS (0.63 V, 100 C) | 1.176 ns | met, worst setup slack +74.5 ps | sign-off, a5788e1 |
+| hold at FF | 0 ps | +8.9 ps; +13.1 ps at the SRAM inputs (estimate) | sign-off and `make paths`, a5788e1 |
+| hazard-and-ready loop, routed at SS | single cycle, no exception | +177.1 ps into S0, +162.9 ps back to the heads | `make paths`, a5788e1 (record 013) |
+| SRAM read into the forward select, routed at SS | single cycle, no exception | +621.7 ps data, +211.2 ps tag (estimate: typical SRAM Liberty) | `make paths`, a5788e1 (record 013) |
+| distinct-entry rate per bank (4 lanes) | 1 beat per cycle | 1.0 | sign-off bench, a5788e1 |
+| same-entry rate | at least 1/7 | 0.25 | sign-off bench, a5788e1 |
+| sequential evicting rate per bank | reported | 0.483 | sign-off bench, a5788e1 |
 | sum written after S0 | at most 7 cycles | 6 cycles | specification, Bank pipeline |
-| clock insertion delay at SS | at most 350 ps | 269.4 ps | `make checks`, 5ebbe20 |
-| clock skew at SS, SRAM clock pins included | at most 80 ps | 47.4 ps (estimate: SRAM pins rest on typical Liberty) | `make checks`, 5ebbe20 |
-| SLVT share | at most 35% of cells | 3.2% of 42,538 | `make checks`, 5ebbe20 |
-| static IR drop per rail | at most 2% | 0.80% VDD, 0.90% VSS (estimate: SRAM power as stated) | sign-off, 5ebbe20 |
+| clock insertion delay at SS | at most 350 ps | 270.2 ps | `make checks`, a5788e1 |
+| clock skew at SS, SRAM clock pins included | at most 80 ps | 48.2 ps (estimate: SRAM pins rest on typical Liberty) | `make checks`, a5788e1 |
+| SLVT share | at most 35% of cells | 3.7% of 42,628 | `make checks`, a5788e1 |
+| static IR drop per rail | at most 2% | 0.76% VDD, 0.90% VSS (estimate: SRAM power as stated) | sign-off, a5788e1 |
+| die area (locked goal) | 14,568.0 to 14,568.4 um2 | 14,568.15 um2 (147.825 x 98.550 um) | sign-off goals, a5788e1 |
 | utilization at the floorplan, scan-flop area | 54% | 54.19% | CI floorplan check |
-| outline | 3:2 | 147.825 x 98.550 um die | CI floorplan check |
-| signal layers | M1 to M7 | no signal above M7 | sign-off routing, CI check |
-| DRC, LVS | no class beyond a stock block's | pass (36 of 150 windows drawn) | sign-off, 5ebbe20 |
-| scan | full scan, 16 chains | 16 chains flushed in the final netlist | `make checks`, 5ebbe20 |
-| mutants | 85% and 70% | 29 of 30, 19 of 20 | sign-off mutants check, 5ac35d5 (runs/ record 012) |
-| coverage | 90% lines and branches | 99.3% lines, 93.5% branches | sign-off, 33191f6 |
-| cells | about 48,000 placed (est.) | 35,627 synthesized, 42,538 placed | sign-off, 5ebbe20 |
+| signal layers | M1 to M7 | no signal above M7 | sign-off routing, a5788e1 |
+| DRC, LVS | no class beyond a stock block's | pass (36 of 150 windows drawn) | sign-off, a5788e1 |
+| scan | full scan, 16 chains | 16 chains flushed in the final netlist | `make checks`, a5788e1 |
+| mutants | 85% and 70% | 29 of 30, 19 of 20 | sign-off, a5788e1 (record 012) |
+| coverage | 90% lines and branches | 99.3% lines, 93.7% branches | sign-off, a5788e1 |
+| cells | about 48,000 placed (est.) | 35,627 synthesized, 42,628 placed | sign-off, a5788e1 |
+| hand-off views | GDS, LEF, Liberty per corner, pin order | all written and checked, constraints per mode and corner | `make handoff`, a5788e1 (record 014) |
+
+Closed in this release: the outline goal in the locked limits, the setup margin traced to the
+repair after global routing and restored (record 010), hold listed by endpoint class and by
+interface (record 013, integration notes), the two loops measured on the final layout, the bench
+from random four-state starts (record 011), tests for the flush-phase mutants (record 012), the
+measured cell counts in the specification, and hand-off views that an integrator can use on their
+own (record 014).
 
 Open items:
 
 * The sequential evicting stream runs at 0.48 beats per cycle per bank, bound by the three-entry
   line buffer and grant rule 5 (specification, Performance). No requirement sets this rate.
-* Hold at FF has 8.3 ps of margin. No flat run at the cluster level has been made.
+* Hold at FF has 8.9 ps of margin in the block. No flat run at the cluster level has been made,
+  and flat timing has read hold 4 to 6 ps worse than a block alone.
 * One mutant of thirty and one of twenty in control logic survive, within the limits (three more
   were proved equivalent by the check). Neither can be shown at the ports: one changes the reset
   value of bank 0's walk index, which every walk start overwrites, and one drops a payload bit from
@@ -57,8 +69,11 @@ Open items:
   Mutants).
 * DRC is judged on 36 of the die's 150 windows, as the sign-off command draws them.
 * The timing models read up to 15 ps more hold than flat timing on four inputs, and 4.5 ps more
-  clock to output on two AHB outputs at FF (integration notes, Views). How the cluster's straps
-  land on the M9 supply pins has not been tried in a parent grid.
+  clock to output on two AHB outputs at FF, as compared on the layout of 5ebbe20 (integration
+  notes, Views). How the cluster's straps land on the M9 supply pins has not been tried in a
+  parent grid.
+* Figures that rest on the register files' typical-only Liberty or stated power are estimates:
+  the SRAM read paths, the hold at the SRAM inputs, the clock skew and the IR drop.
 
 ## Layout of the repository
 
@@ -92,7 +107,8 @@ committed.
 | `make bench-random-start` | the ten bench runs in the four-state simulator from three random two-state starts of the block (part of `make test`) | about 15 s |
 | `make finish` | synthesis and the whole layout to GDS | about 3 min |
 | `make handoff` | after `finish`, the views in `build/handoff/` (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC for each mode and corner, pin order) and their check, which ends in `HANDOFF CHECK PASS` or fails | about 7 min, 3.5 of it the views and check |
-| `make signoff` | rebuilds everything from the checkout, runs the whole sign-off and `make checks` | about 20 min |
+| `make signoff` | rebuilds everything from the checkout, runs the whole sign-off, `make checks` and `make paths` (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) | about 23 min |
+| `make paths` | the worst setup path at SS and hold path at FF by group, from the last whole sign-off's database and extraction | about 3 min |
 | `make model` | the Murphi protocol models (outside CI) | minutes |
 | `make formal` | the formal check of the adder's outputs with an all-ones exponent (outside CI) | seconds |
 
