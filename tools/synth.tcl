@@ -1,5 +1,6 @@
 # Synthesis of rcb for the ASAP7 slow corner
 # Run from the repository root: gatesyn tools/synth.tcl [top [output folder [sources..]]]
+# RCB_SYNTH_SDC names the constraints (default: the base design's functional mode)
 
 set top [expr {[llength $argv] > 0 ? [lindex $argv 0] : "rcb"}]
 set out [expr {[llength $argv] > 1 ? [lindex $argv 1] : "build/synth"}]
@@ -52,7 +53,8 @@ set_design_rules -same_polarity -no_loops
 set_reset_inputs {rst_n ahb_hresetn}
 
 read_rtl -top $top $sources
-read_sdc -read_dir /opt/signoff constraints/rcb_func.sdc
+set sdc [expr {[info exists ::env(RCB_SYNTH_SDC)] ? $::env(RCB_SYNTH_SDC) : "constraints/rcb_func.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc
 
 # Synchronizers keep both flops, and the first one feeds only the second
 set_dont_touch [get_cells *first_stage*]

@@ -21,8 +21,20 @@ $(SYNTH_DIR)/rcb.v: tools/synth.tcl constraints/rcb_func.sdc $(RCB_RTL)
 	$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|FLOW-046' $(SYNTH_DIR)/synth.log
 
-.PHONY: synth
+.PHONY: synth synth-g1000
 synth: $(SYNTH_DIR)/rcb.v
+
+# The 1.0 GHz grade: the same script and RTL under the grade's constraints
+SYNTH_G1000_DIR = build/synth_g1000
+SYNTH_G1000_SDC = constraints/rcb_g1000_func.sdc
+
+$(SYNTH_G1000_DIR)/rcb.v: tools/synth.tcl $(SYNTH_G1000_SDC) $(RCB_RTL)
+	mkdir -p $(SYNTH_G1000_DIR)
+	RCB_SYNTH_SDC=$(SYNTH_G1000_SDC) $(GATESYN) tools/synth.tcl rcb $(SYNTH_G1000_DIR) $(RCB_RTL) \
+	  > $(SYNTH_G1000_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_G1000_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|FLOW-046' $(SYNTH_G1000_DIR)/synth.log
+
+synth-g1000: $(SYNTH_G1000_DIR)/rcb.v
 
 # Place and route
 # The stock flow runs on laypnr as its OPENROAD_EXE
