@@ -11,3 +11,7 @@ CHECK_GATE_SIM = $(SIM) -nospecify --seed 1 --top
 # memory and variable inside rcb starts at 0s and 1s drawn from SEED, as after
 # power-up, while the bench's own variables start at x.
 RANDOM_START_SIM = $(SIM) --seed 1 --timescale 1ns/1ps --two-state=random:$(1) --two-state-module rcb
+
+# Bench runs in four states from x, as sign-off's bench starts them:
+# $(BENCH_SIM) -f FILES --top TOP PLUSARGS
+BENCH_SIM = $(SIM) --seed 1 --timescale 1ns/1ps
