@@ -16,10 +16,11 @@ FINAL_DEF = build/flow/results/asap7/rcb/base/6_final.def
 all: finish
 
 # CI: sign-off of the function, the bench from random starts, the flow through global placement,
-# equivalence, early sign-off, floorplan targets
+# equivalence, early sign-off, floorplan targets; for the 1.0 GHz grade, its bench
+# (also at 1.002 ns) and its early sign-off on the layout that its flow placed
 test: ci
 
-ci: model-test function bench-random-start place equiv-placed early floorplan-check
+ci: model-test function bench-random-start place equiv-placed early floorplan-check bench-g1000 bench-g1000-offset early-g1000
 
 model-test:
 	python3 model/test_model.py
@@ -101,3 +102,68 @@ model:
 formal:
 	mkdir -p build/formal
 	sby -f tb/formal/rcb_fp32_add_nan.sby -d build/formal/rcb_fp32_add_nan
+
+# The 1.0 GHz grade rcb-g1000: the same RTL and bench, its own synthesis,
+# layout (build/flow/results/asap7/rcb/g1000), hand-off and sign-off
+G1000_FLOW = $(FLOW) FLOW_VARIANT=g1000 NETLIST=$(CURDIR)/build/synth_g1000/rcb.v \
+	CONSTRAINTS=$(CURDIR)/constraints/rcb_g1000 FLOW_CONFIG=$(CURDIR)/flow/config_g1000.mk \
+	HANDOFF=$(CURDIR)/build/handoff_g1000 HANDOFF_CHECK=$(CURDIR)/build/handoff_check_g1000 \
+	SIGNOFF_REPORT=$(CURDIR)/build/signoff/rcb_g1000/report.json
+SIGNOFF_G1000 = signoff run signoff/rcb_g1000.toml
+G1000_PLACED_DEF = build/flow/results/asap7/rcb/g1000/3_place.def
+
+.PHONY: place-g1000 route-g1000 finish-g1000 handoff-g1000 slice-g1000 early-g1000 bench-g1000 bench-g1000-offset
+
+place-g1000: synth-g1000
+	$(G1000_FLOW) place
+
+route-g1000: synth-g1000
+	$(G1000_FLOW) route
+
+finish-g1000: synth-g1000
+	$(G1000_FLOW) finish
+
+handoff-g1000: finish-g1000
+	$(G1000_FLOW) handoff
+
+# The grade's constraints and taps on its own placed layout, and its bench
+early-g1000: place-g1000
+	$(SIGNOFF_G1000) --early $(G1000_PLACED_DEF) --out build/signoff/early_g1000
+
+bench-g1000:
+	$(SIGNOFF_G1000) --only lock,design,bench --out build/signoff/bench_g1000
+
+# The grade's crossing runs at 1.002 ns: the runs of the [[extra_bench]] of
+# signoff/rcb_g1000.toml, which sign-off's bench check doesn't run. A run
+# passes when the simulator exits 0, its last line is BENCH PASS and it ran
+# the core clock at 1.002 ns.
+OFFSET_DIR = build/bench_g1000_offset
+OFFSET_PERIOD = 1.002
+OFFSET_RUNS_FILE = $(OFFSET_DIR)/runs
+
+bench-g1000-offset:
+	rm -rf $(OFFSET_DIR)
+	mkdir -p $(OFFSET_DIR)
+	python3 -c 'import json; d = json.load(open("design_g1000.json")); print("\n".join(d["files"] + "$(RANDOM_START_MODELS)".split() + d["bench"]["files"]))' \
+	  > $(OFFSET_DIR)/files.f
+	if [ -n "$(OFFSET_RUNS)" ]; then echo "$(OFFSET_RUNS)" > $(OFFSET_RUNS_FILE); else \
+	  python3 -c 'import tomllib; print("\n".join(tomllib.load(open("signoff/rcb_g1000.toml", "rb"))["extra_bench"][0]["plusargs"]))' \
+	    > $(OFFSET_RUNS_FILE); fi
+	@runs=0; failed=0; \
+	while read -r run; do \
+	  runs=$$((runs + 1)); \
+	  log=$(OFFSET_DIR)/$$(echo "$$run" | sed -E 's/\+period_ns=[0-9.]+ //; s/^\+test=//; s/[^a-z0-9_]+/_/g').log; \
+	  $(BENCH_SIM) -f $(OFFSET_DIR)/files.f -Itb --top rcb_tb $$run > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status = 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && \
+	     grep -q "clk period $(OFFSET_PERIOD) ns" $$log; then \
+	    echo "pass  $$run"; \
+	  else \
+	    echo "FAIL  $$run  (exit $$status, $$log)"; \
+	    grep -E -A1 'ERROR|FAIL|[Ee]rror|clk period' $$log | grep -v '^--' | head -8 | sed 's/^/      /'; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done < $(OFFSET_RUNS_FILE); \
+	if [ $$runs = 0 ]; then echo "OFFSET BENCH FAIL: no run"; exit 1; fi; \
+	if [ $$failed = 0 ]; then echo "OFFSET BENCH PASS: $$runs runs at $(OFFSET_PERIOD) ns"; \
+	else echo "OFFSET BENCH FAIL: $$failed of $$runs runs"; exit 1; fi

@@ -7,7 +7,11 @@ RCB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 NETLIST ?= $(RCB_ROOT)/build/synth/rcb.v
-SDC ?= $(RCB_ROOT)/constraints/rcb_func.sdc
+# Constraints of each mode: $(CONSTRAINTS)_func.sdc and $(CONSTRAINTS)_shift.sdc
+CONSTRAINTS ?= $(RCB_ROOT)/constraints/rcb
+SDC ?= $(CONSTRAINTS)_func.sdc
+# Layout settings: the base design's, or a grade's file that includes them
+FLOW_CONFIG ?= $(RCB_ROOT)/flow/config.mk
 RCB_OUTLINE ?= $(RCB_ROOT)/flow/outline.mk
 
 WORK = $(RCB_ROOT)/build/flow
@@ -20,7 +24,7 @@ export RCB_OUTLINE
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(RCB_ROOT)/flow/config.mk \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=8 \
@@ -31,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 WRITE_DEF = $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/write_def.tcl
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(RCB_ROOT)/flow/picture.tcl
 
-FLOORPLAN_HOOKS = $(addprefix $(RCB_ROOT)/flow/,config.mk pre_floorplan.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl) $(RCB_OUTLINE)
+FLOORPLAN_HOOKS = $(FLOW_CONFIG) $(addprefix $(RCB_ROOT)/flow/,config.mk pre_floorplan.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl) $(RCB_OUTLINE)
 PLACE_HOOKS = $(RCB_ROOT)/flow/scan_stitch.tcl
 CTS_HOOKS = $(RCB_ROOT)/flow/cts.tcl $(RCB_ROOT)/flow/post_cts.tcl
 FINISH_HOOKS = $(RCB_ROOT)/flow/final.tcl
@@ -69,7 +73,7 @@ $(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.def $(PLACE_HOOKS)
 
 # Placement checks: constraints that match nothing, untimed endpoints,
 # placement and macro faults, supply pins off their nets
-PLACE_CHECK_SDC ?= $(SDC) $(RCB_ROOT)/constraints/rcb_shift.sdc
+PLACE_CHECK_SDC ?= $(SDC) $(CONSTRAINTS)_shift.sdc
 PLACE_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILES="$(PLACE_CHECK_SDC)" \
 	$(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/check_place.tcl
 
@@ -127,7 +131,7 @@ timing: check-tools
 # Hand-off views of the routed block
 # They take the final layout as it stands and never rebuild it: the main
 # Makefile's handoff target runs finish first.
-HANDOFF = $(RCB_ROOT)/build/handoff
+HANDOFF ?= $(RCB_ROOT)/build/handoff
 CORNER_NAMES = SS TT FF
 MODE_NAMES = func shift
 HANDOFF_SDC = $(foreach mode,$(MODE_NAMES),$(foreach corner,$(CORNER_NAMES),$(HANDOFF)/rcb_$(mode)_$(corner).sdc))
@@ -169,15 +173,15 @@ $(HANDOFF)/rcb_pins.txt: $(RESULTS)/6_final.odb $(RCB_ROOT)/flow/pin_order.tcl
 # another reference register, and its slacks differ by up to 2 ps.
 CORNER_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(RCB_ROOT)/flow \
 	NETLIST=$(HANDOFF)/rcb.v SPEF=$(HANDOFF)/rcb.spef
-HANDOFF_CHECK = $(RCB_ROOT)/build/handoff_check
+HANDOFF_CHECK ?= $(RCB_ROOT)/build/handoff_check
 mode_of = $(firstword $(subst _, ,$(1)))
 corner_of = $(lastword $(subst _, ,$(1)))
 
-$(HANDOFF)/rcb_%.sdc: $(HANDOFF)/rcb.v $(HANDOFF)/rcb.spef $(RCB_ROOT)/constraints/rcb_func.sdc \
-		$(RCB_ROOT)/constraints/rcb_shift.sdc $(RCB_ROOT)/flow/handoff_sdc.tcl $(RCB_ROOT)/flow/read_corner.tcl
+$(HANDOFF)/rcb_%.sdc: $(HANDOFF)/rcb.v $(HANDOFF)/rcb.spef $(CONSTRAINTS)_func.sdc \
+		$(CONSTRAINTS)_shift.sdc $(RCB_ROOT)/flow/handoff_sdc.tcl $(RCB_ROOT)/flow/read_corner.tcl
 	mkdir -p $(HANDOFF_CHECK)
 	$(CORNER_SESSION) MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) \
-	  SDC=$(RCB_ROOT)/constraints/rcb_$(call mode_of,$*).sdc OUTPUT=$@.partial \
+	  SDC=$(CONSTRAINTS)_$(call mode_of,$*).sdc OUTPUT=$@.partial \
 	  openroad -no_splash -exit $(RCB_ROOT)/flow/handoff_sdc.tcl > $(HANDOFF_CHECK)/sdc_$*.log 2>&1 || \
 	  { tail -20 $(HANDOFF_CHECK)/sdc_$*.log; rm -f $@.partial; exit 1; }
 	mv $@.partial $@
@@ -218,9 +222,9 @@ define timing_session
 endef
 
 $(HANDOFF_CHECK)/timing/slacks_project_%.txt: $(HANDOFF)/rcb.v $(HANDOFF)/rcb.spef $(HANDOFF_TIMING) \
-		$(RCB_ROOT)/constraints/rcb_func.sdc $(RCB_ROOT)/constraints/rcb_shift.sdc
+		$(CONSTRAINTS)_func.sdc $(CONSTRAINTS)_shift.sdc
 	$(call timing_session,$(CORNER_SESSION) ROLE=slacks MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) \
-	  SDC=$(RCB_ROOT)/constraints/rcb_$(call mode_of,$*).sdc,openroad -no_splash -exit)
+	  SDC=$(CONSTRAINTS)_$(call mode_of,$*).sdc,openroad -no_splash -exit)
 
 $(HANDOFF_CHECK)/timing/slacks_handoff_%.txt: $(HANDOFF)/rcb_%.sdc $(HANDOFF_TIMING)
 	$(call timing_session,$(CORNER_SESSION) ROLE=slacks MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) \
@@ -242,7 +246,7 @@ handoff-check:
 
 # The check must fail on each bad input of tests/cases/handoff, at its own item
 HANDOFF_CASES = lef_pin_moved lef_m5_open lef_supplies_blocked lef_supply_ends_blocked gds_m9_in_column gds_renamed lib_ff_slow sdc_ss_at_ff sdc_sourced view_missing
-MAKE_FAULTS = RAW_ABSTRACT=$(RESULTS)/6_final_abstract.lef PROJECT_SDC=$(RCB_ROOT)/constraints/rcb_func.sdc \
+MAKE_FAULTS = RAW_ABSTRACT=$(RESULTS)/6_final_abstract.lef PROJECT_SDC=$(SDC) \
 	$(PYTHON_EXE) $(RCB_ROOT)/tests/cases/handoff/make_faults.py
 
 handoff-check-cases: handoff-check

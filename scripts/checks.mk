@@ -2,14 +2,16 @@
 
 include tools/sim_checks.mk
 
-CHECKS_DIR = build/checks
+CHECKS_DIR ?= build/checks
+# Constraints of each mode: $(CHECKS_CONSTRAINTS)_func.sdc and _shift.sdc
+CHECKS_CONSTRAINTS ?= constraints/rcb
 CHECKS_RESULTS ?= build/flow/results/asap7/rcb/base
 CHECKS_DEF ?= $(CHECKS_RESULTS)/6_final.def
 CHECKS_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
 CHECKS_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 CHECKS_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
 
-.PHONY: signoff checks paths clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
+.PHONY: signoff signoff-g1000 checks paths clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
 
 # Whole sign-off: synthesis, the layout through finish, the hand-off views
 # where the flow has them, the sign-off command, then the checks and the path
@@ -23,6 +25,22 @@ signoff:
 	signoff run signoff/rcb.toml --out build/signoff/rcb $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory paths || status=1; \
+	exit $$status
+
+# The same for the 1.0 GHz grade. The base layout is built first: the grade's
+# sign-off holds its outline, pins and pin order to it.
+G1000_CHECKS = CHECKS_DIR=build/checks_g1000 CHECKS_RESULTS=build/flow/results/asap7/rcb/g1000 \
+	CHECKS_CONSTRAINTS=constraints/rcb_g1000 PATHS_SIGNOFF=build/signoff/rcb_g1000
+
+signoff-g1000:
+	$(MAKE) --no-print-directory synth-g1000
+	$(MAKE) --no-print-directory finish
+	$(G1000_FLOW) finish
+	$(G1000_FLOW) handoff
+	@status=0; \
+	signoff run signoff/rcb_g1000.toml --out build/signoff/rcb_g1000 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks $(G1000_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory paths $(G1000_CHECKS) || status=1; \
 	exit $$status
 
 checks:
@@ -49,7 +67,7 @@ clock-tree:
 clock-tree-%:
 	@mkdir -p $(CLOCK_TREE_DIR)
 	@CORNER=$(lastword $(subst -, ,$*)) MODE=$(firstword $(subst -, ,$*)) \
-	SDC="constraints/rcb_$(firstword $(subst -, ,$*)).sdc" \
+	SDC="$(CHECKS_CONSTRAINTS)_$(firstword $(subst -, ,$*)).sdc" \
 	DEF=$(CHECKS_DEF) SPEF=$(CHECKS_SPEF) OUT=$(CLOCK_TREE_DIR) \
 	  openroad -no_splash -exit scripts/clock_tree.tcl > $(CLOCK_TREE_DIR)/$*.log 2>&1; \
 	status=$$?; \
@@ -74,10 +92,10 @@ PATHS_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ODB=$(PATHS_SIGNOFF)/layou
 paths:
 	rm -rf $(PATHS_DIR)
 	mkdir -p $(PATHS_DIR)
-	$(PATHS_RUN) SPEF=$(PATHS_SIGNOFF)/parasitics/SS.spef SDC=constraints/rcb_func.sdc OUT=$(PATHS_DIR)/setup_func_SS \
+	$(PATHS_RUN) SPEF=$(PATHS_SIGNOFF)/parasitics/SS.spef SDC=$(CHECKS_CONSTRAINTS)_func.sdc OUT=$(PATHS_DIR)/setup_func_SS \
 	  openroad -no_splash -exit scripts/setup_groups.tcl > $(PATHS_DIR)/setup_func_SS.log 2>&1
 	for mode in func shift; do \
-	  $(PATHS_RUN) CORNER=FF SPEF=$(PATHS_SIGNOFF)/parasitics/FF.spef SDC=constraints/rcb_$$mode.sdc \
+	  $(PATHS_RUN) CORNER=FF SPEF=$(PATHS_SIGNOFF)/parasitics/FF.spef SDC=$(CHECKS_CONSTRAINTS)_$$mode.sdc \
 	    OUT=$(PATHS_DIR)/hold_$${mode}_FF openroad -no_splash -exit scripts/hold_classes.tcl \
 	    > $(PATHS_DIR)/hold_$${mode}_FF.log 2>&1 || exit 1; \
 	done
