@@ -112,7 +112,7 @@ G1000_FLOW = $(FLOW) FLOW_VARIANT=g1000 NETLIST=$(CURDIR)/build/synth_g1000/rcb.
 SIGNOFF_G1000 = signoff run signoff/rcb_g1000.toml
 G1000_PLACED_DEF = build/flow/results/asap7/rcb/g1000/3_place.def
 
-.PHONY: place-g1000 route-g1000 finish-g1000 handoff-g1000 slice-g1000 early-g1000 bench-g1000 bench-g1000-offset
+.PHONY: place-g1000 route-g1000 finish-g1000 handoff-g1000 picture-g1000 slice-g1000 early-g1000 bench-g1000 bench-g1000-offset g1000-period-case
 
 place-g1000: synth-g1000
 	$(G1000_FLOW) place
@@ -125,6 +125,16 @@ finish-g1000: synth-g1000
 
 handoff-g1000: finish-g1000
 	$(G1000_FLOW) handoff
+
+# The grade's layout with its clock nets, for the documents
+picture-g1000: finish-g1000
+	$(G1000_FLOW) picture
+
+# Trial slice of the grade's views, its core clock at 1.0 GHz, outside CI
+slice-g1000: handoff-g1000
+	$(MAKE) --no-print-directory -f slice/slice.mk slice HANDOFF=$(CURDIR)/build/handoff_g1000 \
+	  REFERENCE=$(CURDIR)/build/handoff_g1000 SLICE_BUILD=$(CURDIR)/build/slice_g1000 \
+	  SLICE_CONSTRAINTS=$(CURDIR)/slice/constraints/rcb_slice_g1000 CASES=$(CURDIR)/build/slice_cases_g1000
 
 # The grade's constraints and taps on its own placed layout, and its bench
 early-g1000: place-g1000
@@ -167,3 +177,16 @@ bench-g1000-offset:
 	if [ $$runs = 0 ]; then echo "OFFSET BENCH FAIL: no run"; exit 1; fi; \
 	if [ $$failed = 0 ]; then echo "OFFSET BENCH PASS: $$runs runs at $(OFFSET_PERIOD) ns"; \
 	else echo "OFFSET BENCH FAIL: $$failed of $$runs runs"; exit 1; fi
+
+# The grade's period goal must reject constraints with a 1.05 ns core clock
+# (tests/cases/g1000), at the goal's own item; outside CI
+PERIOD_CASE_LOG = build/signoff/g1000_period_case.log
+
+g1000-period-case: finish-g1000
+	$(SIGNOFF_G1000) --only slack,goals -D func_sdc=tests/cases/g1000/rcb_func_1050.sdc \
+	  --out build/signoff/g1000_period_case > $(PERIOD_CASE_LOG) 2>&1; \
+	if grep -E '^ +fail period_ns: 1.05 ' $(PERIOD_CASE_LOG); then \
+	  echo "PASS  the period goal rejects a 1.05 ns core clock"; \
+	else \
+	  echo "FAIL  the period goal did not reject a 1.05 ns core clock ($(PERIOD_CASE_LOG))"; exit 1; \
+	fi

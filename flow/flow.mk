@@ -55,13 +55,19 @@ outline: check-tools
 	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) OUTLINE=$(RCB_OUTLINE) \
 	  $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/floorplan.tcl
 
-$(RESULTS)/1_2_yosys.v: $(NETLIST)
-	mkdir -p $(RESULTS)
-	cp $< $@
+# The netlist and constraints are compared by content on every call, and
+# copied only when they differ, so that the stages after them are redone when
+# a variant is given another netlist even if that file is older
+.PHONY: FORCE
+FORCE:
 
-$(RESULTS)/1_2_yosys.sdc: $(SDC)
+$(RESULTS)/1_2_yosys.v: $(NETLIST) FORCE
 	mkdir -p $(RESULTS)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
+
+$(RESULTS)/1_2_yosys.sdc: $(SDC) FORCE
+	mkdir -p $(RESULTS)
+	cmp -s $< $@ || cp $< $@
 
 $(RESULTS)/2_floorplan.def: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOORPLAN_HOOKS) | check-tools
 	$(ORFS) do-1_synth do-floorplan
