@@ -10,9 +10,11 @@ RCB_ROOT := $(abspath $(SLICE_ROOT)/..)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 HANDOFF ?= $(RCB_ROOT)/build/handoff
-SLICE_BUILD = $(RCB_ROOT)/build/slice
+SLICE_BUILD ?= $(RCB_ROOT)/build/slice
+# Constraints of each mode: $(SLICE_CONSTRAINTS)_func.sdc and _shift.sdc
+SLICE_CONSTRAINTS ?= $(SLICE_ROOT)/constraints/rcb_slice
 NETLIST = $(SLICE_BUILD)/rcb_slice.v
-SDC = $(SLICE_ROOT)/constraints/rcb_slice_func.sdc
+SDC = $(SLICE_CONSTRAINTS)_func.sdc
 WORK = $(SLICE_BUILD)/flow
 RESULTS = $(WORK)/results/asap7/rcb_slice/base
 export HANDOFF
@@ -101,11 +103,11 @@ $(SLICE_BUILD)/rcb_slice_north.png: $(RESULTS)/6_final.def $(SLICE_ROOT)/picture
 
 # Physical checks of the routed slice
 #
-# The block's pins and abstract are held to the hand-off views in build/handoff
-# even where HANDOFF names other views, so that a slice built from other views
-# fails. The router's own check of the wiring is named in tools/ as
+# The block's pins and abstract are held to the hand-off views in REFERENCE
+# (build/handoff, or build/handoff_g1000 for the 1.0 GHz grade) even where
+# HANDOFF names other views, so that a slice built from other views fails. The router's own check of the wiring is named in tools/ as
 # ROUTER_WIRING_CHECK, and the pins check fails without it.
-REFERENCE = $(RCB_ROOT)/build/handoff
+REFERENCE ?= $(RCB_ROOT)/build/handoff
 CHECKS = $(SLICE_BUILD)/checks
 LOGS = $(WORK)/logs/asap7/rcb_slice/base
 REPORTS = $(WORK)/reports/asap7/rcb_slice/base
@@ -148,7 +150,7 @@ checks: $(CHECKS)/facts.txt
 
 # Bad inputs, each of which must fail at its item. The two LEF cases build a
 # slice of their own from the hand-off views with that LEF.
-CASES = $(RCB_ROOT)/build/slice_cases
+CASES ?= $(RCB_ROOT)/build/slice_cases
 MAKE_CASE = python3 $(RCB_ROOT)/tests/cases/slice/make_cases.py
 SLICE_MAKE = $(MAKE) --no-print-directory -f $(SLICE_ROOT)/slice.mk
 case_run = $(CASES)/$(1)/flow/$(2)/asap7/rcb_slice/base
@@ -209,7 +211,7 @@ STA_model = openroad -no_splash -exit -threads 4
 STA_flat = sta -no_splash -exit -threads 4
 PYTHON_EXE ?= python3
 TIMING_SCRIPT = $(SLICE_ROOT)/timing.tcl
-SLICE_SDC = $(SLICE_ROOT)/constraints/rcb_slice_func.sdc $(SLICE_ROOT)/constraints/rcb_slice_shift.sdc
+SLICE_SDC = $(SLICE_CONSTRAINTS)_func.sdc $(SLICE_CONSTRAINTS)_shift.sdc
 MODELS = $(foreach corner,$(CORNERS),$(HANDOFF)/rcb_$(corner).lib)
 mode_of = $(firstword $(subst _, ,$(1)))
 corner_of = $(lastword $(subst _, ,$(1)))
@@ -219,7 +221,7 @@ figures_in = $(foreach way,model flat,$(foreach mode,$(MODES),$(foreach corner,$
 define timing_session
 	@mkdir -p $(dir $@)
 	@$(4) WAY=$(1) MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  HANDOFF=$(HANDOFF) NETLIST=$(2) SPEF=$(3) SDC=$(SLICE_ROOT)/constraints/rcb_slice_$(call mode_of,$*).sdc \
+	  HANDOFF=$(HANDOFF) NETLIST=$(2) SPEF=$(3) SDC=$(SLICE_CONSTRAINTS)_$(call mode_of,$*).sdc \
 	  OUTPUT=$@ REPORT=$(@:.txt=.rpt) $(STA_$(1)) $(TIMING_SCRIPT) > $(@:.txt=.log) 2>&1 || \
 	  { echo "FAIL  $(notdir $@) ended without a result:"; tail -5 $(@:.txt=.log); exit 1; }
 	@echo "timing: $@"
