@@ -11,7 +11,7 @@ CHECKS_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
 CHECKS_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 CHECKS_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
 
-.PHONY: signoff signoff-g1000 checks paths clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
+.PHONY: signoff signoff-g1000 reading-g1000 checks paths clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
 
 # Whole sign-off: synthesis, the layout through finish, the hand-off views
 # where the flow has them, the sign-off command, then the checks and the path
@@ -42,6 +42,26 @@ signoff-g1000:
 	$(MAKE) --no-print-directory checks $(G1000_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory paths $(G1000_CHECKS) || status=1; \
 	exit $$status
+
+# The base layout (release 1.1's, byte for byte) timed at the grade's clock:
+# the sign-off's timing checks under the grade's constraints, then the worst
+# path of each setup group with its cells, from the sign-off's extraction
+READING_DIR = build/checks_g1000/reading
+READING_SIGNOFF = build/signoff/g1000_reading
+
+reading-g1000:
+	$(MAKE) --no-print-directory finish
+	rm -rf $(READING_DIR)
+	mkdir -p $(READING_DIR)
+	signoff run signoff/rcb_g1000.toml --only timing -D layout=build/flow/results/asap7/rcb/base \
+	  --out $(READING_SIGNOFF) > $(READING_DIR)/signoff.log 2>&1 || true
+	grep -E '^(PASS|FAIL|SIGNOFF)|^ +fail' $(READING_DIR)/signoff.log
+	grep -q '^SIGNOFF' $(READING_DIR)/signoff.log
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ODB=$(READING_SIGNOFF)/layout/final.odb \
+	  SPEF=$(READING_SIGNOFF)/parasitics/SS.spef SDC=constraints/rcb_g1000_func.sdc OUT=$(READING_DIR)/setup_func_SS \
+	  openroad -no_splash -exit scripts/setup_groups.tcl > $(READING_DIR)/setup_func_SS.log 2>&1
+	python3 scripts/path_groups.py $(READING_DIR)/setup_func_SS $(SETUP_GROUPS)
+	python3 scripts/path_detail.py $(READING_DIR)/setup_func_SS $(SETUP_GROUPS)
 
 checks:
 	@status=0; \
