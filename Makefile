@@ -123,8 +123,28 @@ route-g1000: synth-g1000
 finish-g1000: synth-g1000
 	$(G1000_FLOW) finish
 
-handoff-g1000: finish-g1000
+# The grade's views, then their pins against the base's: every PIN section of
+# the LEF and the pin order file must be equal, and the comparison must reject
+# a moved pin and a swapped pin order
+PIN_CASES = build/handoff_g1000_cases
+COMPARE_PINS = python3 scripts/compare_pins.py
+
+handoff-g1000: finish-g1000 handoff
 	$(G1000_FLOW) handoff
+	$(G1000_FLOW) handoff-check-cases
+	$(COMPARE_PINS) --lef build/handoff/rcb.lef build/handoff_g1000/rcb.lef \
+	  --pins build/handoff/rcb_pins.txt build/handoff_g1000/rcb_pins.txt
+	python3 tests/cases/g1000/pin_faults.py build/handoff $(PIN_CASES)
+	@if $(COMPARE_PINS) --lef build/handoff/rcb.lef $(PIN_CASES)/pin_moved.lef \
+	    --pins build/handoff/rcb_pins.txt build/handoff_g1000/rcb_pins.txt > $(PIN_CASES)/pin_moved.log; then \
+	  echo "FAIL  a moved pin was accepted"; exit 1; fi; \
+	grep -q '^FAIL  lef pins .*ingress0_data\[0\]' $(PIN_CASES)/pin_moved.log && \
+	  echo "PASS  pin_moved rejected: $$(grep '^FAIL' $(PIN_CASES)/pin_moved.log)"
+	@if $(COMPARE_PINS) --lef build/handoff/rcb.lef build/handoff_g1000/rcb.lef \
+	    --pins build/handoff/rcb_pins.txt $(PIN_CASES)/pins_swapped.txt > $(PIN_CASES)/pins_swapped.log; then \
+	  echo "FAIL  a swapped pin order was accepted"; exit 1; fi; \
+	grep -q '^FAIL  pin order' $(PIN_CASES)/pins_swapped.log && \
+	  echo "PASS  pins_swapped rejected: $$(grep '^FAIL' $(PIN_CASES)/pins_swapped.log)"
 
 # The grade's layout with its clock nets, for the documents
 picture-g1000: finish-g1000
@@ -134,7 +154,8 @@ picture-g1000: finish-g1000
 slice-g1000: handoff-g1000
 	$(MAKE) --no-print-directory -f slice/slice.mk slice HANDOFF=$(CURDIR)/build/handoff_g1000 \
 	  REFERENCE=$(CURDIR)/build/handoff_g1000 SLICE_BUILD=$(CURDIR)/build/slice_g1000 \
-	  SLICE_CONSTRAINTS=$(CURDIR)/slice/constraints/rcb_slice_g1000 CASES=$(CURDIR)/build/slice_cases_g1000
+	  SLICE_CONSTRAINTS=$(CURDIR)/slice/constraints/rcb_slice_g1000 CASES=$(CURDIR)/build/slice_cases_g1000 \
+	  SLICE_DESIGN=rcb-g1000
 
 # The grade's constraints and taps on its own placed layout, and its bench
 early-g1000: place-g1000

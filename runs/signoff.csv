@@ -17,3 +17,21 @@ rcb,setup_slack_ns,0.074548
 rcb,synth_cells,35627
 rcb,timed_endpoints,36192
 rcb,wire_length_um,262611
+rcb-g1000,bench_adder_lanes,4
+rcb-g1000,bench_distinct_entry_rate,1
+rcb-g1000,bench_same_entry_rate,0.25
+rcb-g1000,bench_sequential_rate,0.483
+rcb-g1000,cell_area_um2,6452.03
+rcb-g1000,core_area_um2,13519.9
+rcb-g1000,die_area_um2,14568.2
+rcb-g1000,distinct_entry_rate_per_four_lanes,1
+rcb-g1000,excepted_endpoints,292
+rcb-g1000,exceptions,14
+rcb-g1000,hold_slack_ns,0.008929
+rcb-g1000,max_delays_ns,1
+rcb-g1000,period_ns,1
+rcb-g1000,power_mw,61.9364
+rcb-g1000,setup_slack_ns,0.066726
+rcb-g1000,synth_cells,36071
+rcb-g1000,timed_endpoints,36192
+rcb-g1000,wire_length_um,269338

@@ -9,23 +9,28 @@ from figures import CHECKS, Unreadable, read_session
 TOLERANCE = (3.0, 0.02)
 
 # An optimistic model fails beyond the tolerance. A pessimistic one fails
-# beyond the tolerance too, or beyond what the integration notes (section
-# Views) allow the port, in ps by check, port and corner.
+# beyond the tolerance too, or beyond what the integration notes allow the
+# port, in ps by check, port and corner: for the base rcb in section Views,
+# for the 1.0 GHz grade rcb-g1000 in section Speed grade rcb-g1000.
 ALLOWED = {
-    ("hold", "ahb_hwdata[1]"): {"SS": 17.0, "TT": 13.5, "FF": 10.0},
-    ("hold", "ahb_hresetn"): {"SS": 9.0, "TT": 6.5, "FF": 3.0},
-    ("hold", "ingress0_valid"): {"SS": 9.0, "TT": 6.0, "FF": 4.5},
-    ("hold", "ingress1_valid"): {"SS": 7.0, "TT": 5.0, "FF": 4.5},
-    ("hold", "ingress3_valid"): {"SS": 9.0, "TT": 6.0, "FF": 4.5},
-    ("setup", "ahb_hrdata[1]"): {"SS": 5.5, "TT": 6.5, "FF": 5.0},
-    ("setup", "ahb_hrdata[2]"): {"SS": 5.5, "TT": 6.5, "FF": 5.0},
-    ("setup", "ingress3_valid"): {"SS": 3.0, "TT": 3.0, "FF": 4.5},
+    "rcb": {
+        ("hold", "ahb_hwdata[1]"): {"SS": 17.0, "TT": 13.5, "FF": 10.0},
+        ("hold", "ahb_hresetn"): {"SS": 9.0, "TT": 6.5, "FF": 3.0},
+        ("hold", "ingress0_valid"): {"SS": 9.0, "TT": 6.0, "FF": 4.5},
+        ("hold", "ingress1_valid"): {"SS": 7.0, "TT": 5.0, "FF": 4.5},
+        ("hold", "ingress3_valid"): {"SS": 9.0, "TT": 6.0, "FF": 4.5},
+        ("setup", "ahb_hrdata[1]"): {"SS": 5.5, "TT": 6.5, "FF": 5.0},
+        ("setup", "ahb_hrdata[2]"): {"SS": 5.5, "TT": 6.5, "FF": 5.0},
+        ("setup", "ingress3_valid"): {"SS": 3.0, "TT": 3.0, "FF": 4.5},
+    },
+    "rcb-g1000": {
+    },
 }
 
 TOP = 10
 
 
-def compare(folder, mode, corner):
+def compare(folder, mode, corner, allowances):
     """Failures, notes and differences of one mode and corner."""
     model = read_session(folder, "model", mode, corner)
     flat = read_session(folder, "flat", mode, corner)
@@ -48,7 +53,7 @@ def compare(folder, mode, corner):
                 continue
             difference = ours[0] - theirs[0]
             limit = max(TOLERANCE[0], TOLERANCE[1] * abs(theirs[1]))
-            allowed = max(limit, ALLOWED.get((check, name), {}).get(corner, 0.0))
+            allowed = max(limit, allowances.get((check, name), {}).get(corner, 0.0))
             differences.append((difference, name, check, ours[0], theirs[0], limit))
             text = (f"{name} {check}: model {ours[0]:.2f} ps, flat {theirs[0]:.2f} ps, "
                     f"difference {difference:+.2f}")
@@ -66,6 +71,8 @@ def main():
     parser.add_argument("--timing", required=True, help="folder of the figure files")
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--corners", default="SS TT FF")
+    parser.add_argument("--design", default="rcb", choices=sorted(ALLOWED),
+                        help="whose allowances of the integration notes apply")
     args = parser.parse_args()
 
     total = 0
@@ -73,7 +80,7 @@ def main():
     for mode in args.modes.split():
         for corner in args.corners.split():
             try:
-                failures, notes, differences, untimed = compare(args.timing, mode, corner)
+                failures, notes, differences, untimed = compare(args.timing, mode, corner, ALLOWED[args.design])
             except Unreadable as error:
                 print(f"FAIL  {mode} {corner}  {error}")
                 failed += 1

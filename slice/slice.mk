@@ -239,7 +239,9 @@ endef
 $(eval $(call timing_rules,$(TIMING),$(RESULTS)/6_final.v,$(RESULTS)/6_final.spef))
 
 TABLES = $(PYTHON_EXE) $(SLICE_ROOT)/timing_tables.py
-COMPARE = $(PYTHON_EXE) $(SLICE_ROOT)/compare_timing.py
+# Whose model allowances of the integration notes apply: rcb or rcb-g1000
+SLICE_DESIGN ?= rcb
+COMPARE = $(PYTHON_EXE) $(SLICE_ROOT)/compare_timing.py --design $(SLICE_DESIGN)
 
 .PHONY: timing timing-check timing-check-cases hold-repair
 timing: $(RESULTS)/6_final.def
