@@ -112,7 +112,7 @@ G1000_FLOW = $(FLOW) FLOW_VARIANT=g1000 NETLIST=$(CURDIR)/build/synth_g1000/rcb.
 SIGNOFF_G1000 = signoff run signoff/rcb_g1000.toml
 G1000_PLACED_DEF = build/flow/results/asap7/rcb/g1000/3_place.def
 
-.PHONY: place-g1000 route-g1000 finish-g1000 handoff-g1000 picture-g1000 slice-g1000 early-g1000 bench-g1000 bench-g1000-offset g1000-period-case
+.PHONY: place-g1000 route-g1000 finish-g1000 handoff-g1000 picture-g1000 slice-g1000 early-g1000 bench-g1000 bench-g1000-offset g1000-period-case studies-g1000
 
 place-g1000: synth-g1000
 	$(G1000_FLOW) place
@@ -211,3 +211,19 @@ g1000-period-case: finish-g1000
 	else \
 	  echo "FAIL  the period goal did not reject a 1.05 ns core clock ($(PERIOD_CASE_LOG))"; exit 1; \
 	fi
+
+# Studies of the grade beside the base, outside CI: power with the leakage at
+# SS for both designs (their sign-off takes TT), and the grade's static IR drop
+# with the register files' power scaled to 1.0 GHz (an estimate)
+STUDIES = rcb_power_ss:power rcb_g1000_power_ss:power rcb_g1000_ir_scaled:ir
+
+studies-g1000: finish finish-g1000
+	@status=0; \
+	for study in $(STUDIES); do \
+	  name=$${study%%:*}; check=$${study##*:}; \
+	  signoff run signoff/study/$$name.toml --only $$check --out build/signoff/study_$$name \
+	    > build/signoff/study_$$name.log 2>&1; \
+	  grep -E '^(PASS|FAIL|ERROR)  |^figures' build/signoff/study_$$name.log | sed "s/^/$$name: /"; \
+	  grep -q "^PASS  $$check " build/signoff/study_$$name.log || status=1; \
+	done; \
+	exit $$status

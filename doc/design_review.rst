@@ -7,7 +7,8 @@ the requirements and the first version of the specification. They worked concret
 cycle by cycle, recomputed its budgets and reported only faults that they could show with a failing
 case. R15 to R19 were found later, when the module boundaries and timing were settled, M1 to M3 by the
 protocol models, and I1 and I2 by the trial integration in a cluster slice. Every fix below is in
-the Orangutan-RCB specification, and those of I1 and I2 in the integration notes.
+the Orangutan-RCB specification, and those of I1 and I2 in the integration notes. The rows of the
+1.0 GHz grade rcb-g1000 stand in a table of their own, section Speed grade rcb-g1000.
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +224,120 @@ the message model in 2,379,012 states (31 s), the bank pipeline model in 2,232,5
 three ports on one index (26 s) and in 16,894,494 states with two ports on two indices (178 s).
 What the models leave out is listed in the Orangutan-RCB specification, section What the models
 leave out.
+
+Speed grade rcb-g1000
+---------------------
+
+The grade is the same RTL at a 1.000 ns core clock (``signoff/rcb_g1000.toml``). G1 to G5 came
+from a reading of the plan for the grade against its budgets and limits, the sign-off command's
+rules and the released records, hunting faults at mode changes. G6 to G9 are the grade's own
+risks: what a faster clock and more SLVT cells could break. Each row's run is named with its
+commit; runs/ records 020 to 023 hold the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 22 8
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run that covers it
+     - state
+   * - G1
+     - high
+     - A fallback release at a slower clock would loosen the grade's own period goal, so a pending
+       row for 1.0 GHz would have nothing failing under it, or the release run would fail on it.
+     - The target stays 1.000 ns: the grade's configuration sets a goal on ``period_ns`` at most
+       1.000, which a slower clock fails. The grade met it at the first run, so no fallback and
+       no pending row exist.
+     - ``make g1000-period-case``: the constraints of ``tests/cases/g1000`` with a 1.05 ns clock
+       fail the goal's own item (``fail period_ns: 1.05 (at most 1)``); the grade's sign-off
+       passes the goal at 1.000 ns
+     - passes at 8af8aae (records 022, 023)
+   * - G2
+     - medium
+     - At exactly 1.000 and 2.500 ns the clocks repeat every 5 ns, so each run sees only two
+       alignments of ``hclk`` against ``clk``, and the crossing handshakes are barely exercised
+       at the new ratio. The core reset's 2 Th + Tc minimum equals the bench's six cycles at
+       1.0 GHz.
+     - The crossing runs also run at 1.002 ns, where the alignment moves through hundreds of
+       positions. The integration notes give the reset lengths for the grade.
+     - ``make bench-g1000-offset`` (in CI): registers, flush phases, core, fabric and both
+       resets, random with seeds 1 and 2 at 1.002 ns, 7 of 7 pass; each run's log is checked for
+       the 1.002 ns period. Bad inputs: a run at the bench's default period and a run of an
+       unknown test both fail it
+     - passes at ae30332
+   * - G3
+     - medium
+     - The clocks check holds port registers to 5% of the period, 50 ps at 1.000 ns against
+       58.8 ps at 1.176 ns. Useful skew at the ingress registers to save the ``ingress2_valid``
+       path would fail it while the 80 ps skew target still passes.
+     - Port registers within 50 ps of the mean arrival at every corner is a target of the grade.
+       No useful skew was used: the ingress inputs met at the first run.
+     - reading of the released layout (record 020: 8.7 ps at most); the grade's sign-off
+       ``port_skew`` items: 10.1 ps at SS, 7.6 ps at TT, 7.3 ps at FF, 0 of 2,987 port
+       registers over
+     - passes at 8af8aae (record 022)
+   * - G4
+     - medium
+     - CI only read the grade's configuration, so a broken constraint file of the grade (a name
+       that matches nothing, a missing derate) would pass CI and fail twenty minutes into the
+       grade's sign-off.
+     - CI runs the grade's ``--early`` sign-off on the layout that its own flow placed, and its
+       ``--only lock,design,bench``.
+     - CI (``make test``: ``early-g1000``, ``bench-g1000``)
+     - passes at ae30332
+   * - G5
+     - low
+     - The 985 ps of cell delay cited for the worst adder path belongs to 5ebbe20, not to the
+       released layout.
+     - The figure is labelled with its layout, and the grade's breakdown comes from its own
+       first reading.
+     - runs/ record 020: on the released layout the worst adder path has 958.1 ps of cells and
+       3.0 ps of wire in 39 cells
+     - done at 82b638b
+   * - G6
+     - medium
+     - Faster cells at the grade's clock shorten hold paths at FF, and the repair's hold buffers
+       can land on setup paths (the reading found a hold buffer on the worst loop path and on
+       ``ingress2_valid``).
+     - None needed: the grade's synthesis took little SLVT (4.39% of logic cells against 3.71%),
+       and the repair held the base's hold margin.
+     - the grade's sign-off: hold +8.9 ps at FF in both modes; ``make paths-g1000`` by class
+       (SRAM inputs +14.0, ingress inputs +12.7, AHB inputs +10.5 ps); 4,076 hold buffers
+       against the base's 3,569
+     - passes at 8af8aae (record 022)
+   * - G7
+     - medium
+     - More SLVT cells and a faster clock raise leakage and the supply current, and with it the
+       static IR drop toward its 2% limit.
+     - None needed: leakage and the drop stay well inside the limits.
+     - the grade's sign-off (leakage at TT 0.816 mW against 0.804, IR 1.16% worst rail against
+       0.90%), the power study at SS and the IR study with the register files' power scaled to
+       1.0 GHz (record 023)
+     - passes at 8af8aae (record 023)
+   * - G8
+     - medium
+     - The ingress budget stays 530 ps outside the block in absolute time, so at 1.000 ns the
+       block keeps 176 ps less for its input paths: on the released layout ``ingress2_valid``
+       missed by 19.6 ps.
+     - Synthesis at the grade's clock; the budgets are not eased.
+     - the grade's sign-off setup at SS (all ports within their locked budgets); ``make paths``
+       input ports +78.0 ps (``ingress3_valid`` to its head's clock gate), output ports
+       +134.1 ps
+     - passes at 8af8aae (record 022)
+   * - G9
+     - medium
+     - The clock ratio at the crossings moves from 2.13 to 2.5 ``clk`` cycles per ``hclk`` cycle,
+       and the crossing bounds follow the core period (1.000 ns): the four-phase handshakes and
+       the counter's holding register must still settle within them.
+     - The crossing bounds of both modes are one core period, 1.000 ns, in the grade's
+       constraints; the handshakes are the base's, counted in cycles of each side.
+     - the grade's sign-off (crossings, constrained, slack): crossing paths +585.9 ps into
+       ``clk`` and +724.8 ps into ``hclk`` under the 1.000 ns bound; bench runs flush_phases and
+       registers at 1.000 and 1.002 ns
+     - passes at 8af8aae (record 022)
 
 Mutants
 -------

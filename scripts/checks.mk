@@ -11,7 +11,7 @@ CHECKS_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
 CHECKS_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 CHECKS_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
 
-.PHONY: signoff signoff-g1000 reading-g1000 checks paths clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
+.PHONY: signoff signoff-g1000 reading-g1000 checks-g1000 paths-g1000 checks paths clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
 
 # Whole sign-off: synthesis, the layout through finish, the hand-off views
 # where the flow has them, the sign-off command, then the checks and the path
@@ -42,6 +42,13 @@ signoff-g1000:
 	$(MAKE) --no-print-directory checks $(G1000_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory paths $(G1000_CHECKS) || status=1; \
 	exit $$status
+
+# The grade's own checks and worst paths, from its last whole sign-off
+checks-g1000:
+	$(MAKE) --no-print-directory checks $(G1000_CHECKS)
+
+paths-g1000:
+	$(MAKE) --no-print-directory paths $(G1000_CHECKS)
 
 # The base layout (release 1.1's, byte for byte) timed at the grade's clock:
 # the sign-off's timing checks under the grade's constraints, then the worst

@@ -1,6 +1,7 @@
 """Check of the block's models against flat timing at every boundary path of the slice."""
 
 import argparse
+import re
 import sys
 
 from figures import CHECKS, Unreadable, read_session
@@ -24,8 +25,32 @@ ALLOWED = {
         ("setup", "ingress3_valid"): {"SS": 3.0, "TT": 3.0, "FF": 4.5},
     },
     "rcb-g1000": {
+        ("hold", "ingress*_data[*]"): {"SS": 16.5, "TT": 11.5, "FF": 8.5},
+        ("hold", "ingress*_addr[*]"): {"SS": 13.5, "TT": 9.5, "FF": 7.5},
+        ("hold", "ingress*_mask[*]"): {"SS": 13.5, "TT": 10.0, "FF": 8.0},
+        ("hold", "ingress*_valid"): {"SS": 6.5, "TT": 6.5, "FF": 4.5},
+        ("hold", "ahb_hwdata[1]"): {"SS": 17.5, "TT": 13.0, "FF": 8.0},
+        ("hold", "ahb_hrdata[0]"): {"SS": 8.0, "TT": 5.5, "FF": 4.0},
+        ("setup", "ingress*_addr[*]"): {"SS": 12.0, "TT": 8.5, "FF": 6.5},
+        ("setup", "ingress*_data[*]"): {"SS": 10.0, "TT": 6.5, "FF": 5.0},
+        ("setup", "ingress*_mask[*]"): {"SS": 3.0, "TT": 3.0, "FF": 3.5},
+        ("setup", "ingress*_valid"): {"SS": 6.5, "TT": 4.5, "FF": 3.5},
+        ("setup", "ahb_hrdata[1]"): {"SS": 3.0, "TT": 5.0, "FF": 5.0},
+        ("setup", "ahb_hrdata[2]"): {"SS": 3.0, "TT": 5.0, "FF": 5.0},
     },
 }
+
+
+def allowance(allowances, check, name, corner):
+    """The notes' allowance of one port: its own entry, else the first whose
+    name, with * for any characters and everything else literal, matches."""
+    if (check, name) in allowances:
+        return allowances[(check, name)].get(corner, 0.0)
+    for (entry_check, pattern), corners in allowances.items():
+        regex = ".*".join(re.escape(part) for part in pattern.split("*"))
+        if entry_check == check and re.fullmatch(regex, name):
+            return corners.get(corner, 0.0)
+    return 0.0
 
 TOP = 10
 
@@ -53,7 +78,7 @@ def compare(folder, mode, corner, allowances):
                 continue
             difference = ours[0] - theirs[0]
             limit = max(TOLERANCE[0], TOLERANCE[1] * abs(theirs[1]))
-            allowed = max(limit, allowances.get((check, name), {}).get(corner, 0.0))
+            allowed = max(limit, allowance(allowances, check, name, corner))
             differences.append((difference, name, check, ours[0], theirs[0], limit))
             text = (f"{name} {check}: model {ours[0]:.2f} ps, flat {theirs[0]:.2f} ps, "
                     f"difference {difference:+.2f}")
