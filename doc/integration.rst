@@ -361,11 +361,138 @@ The trial found these faults in the notes and views of release 1.0, now mended:
 * A tree builder that reads the clock tree paths balances against the early path, not the mean.
 * The model differences were those of the layout of 5ebbe20 (section Views).
 
+Speed grade rcb-g1000
+=====================
+
+The grade ``rcb-g1000`` is the same block for a cluster whose core clock runs at 1.0 GHz:
+``clk`` 1.000 ns at SS, ``hclk`` 2.5 ns, both 10 ns in ``shift``. It has the same RTL, function,
+outline, pins and pin order; synthesis and layout are its own (``make finish-g1000``), and
+``make handoff-g1000`` writes its views to ``build/handoff_g1000`` and checks them as the base's.
+Its figures come from the layout of run 1 (runs/ records 021 to 023) and the trial slice on its
+views.
+
+What is the same
+----------------
+
+* Outline, keep-out, pin shapes, pin layers and pin order. The grade's abstract LEF is byte for
+  byte the base's (sha256 6410b4ba42e0), and its pin order file is equal to ``handoff/rcb_pins.txt``;
+  ``make handoff-g1000`` compares both and rejects a moved pin and a swapped order. The
+  sign-off of the grade holds pins, pin order and outline to the base's final layout.
+* Supply pins and the grid: the section Power holds as written.
+* Port budgets, in absolute time: ingress 530 ps, L2 590 ps, AHB 1.0 ns on ``hclk``, counted
+  from the mean clock arrival at the block's registers. Scan ports in ``func`` take half the
+  core period, 500 ps.
+* The scan chains: sixteen, of 563 or 564 flops on ``clk`` and 55 on ``hclk``.
+* The views' forms and the check of section Views, and the register files' estimates.
+
+What differs
+------------
+
+Clock latency in the grade's models and the sign-off's mean register arrival (ps):
+
+======  =====  ===============  ===============  ================  ================  ============
+corner  clock  min at 0 ps      max at 0 ps      min at 20 ps      max at 20 ps      mean arrival
+======  =====  ===============  ===============  ================  ================  ============
+SS      clk    187.8            236.1            193.6             241.9             227.9
+SS      hclk   49.8             53.1             55.6              58.9              58.6
+TT      clk    140.9            175.6            146.4             181.0             168.4
+TT      hclk   37.3             39.9             42.8              45.4              43.1
+FF      clk    114.1            141.4            118.8             146.1             135.0
+FF      hclk   30.3             32.4             35.0              37.1              34.5
+======  =====  ===============  ===============  ================  ================  ============
+
+The mean arrival of ``clk`` is 3.4 ps earlier at SS than the base's and the spread from early to
+late is 48 ps at SS (the base's 53). The hand-off constraints give the grade's own reference
+registers; at SS in ``func`` ``clk`` counts from ``u_drain.l2_req_data[66]`` (late 247.3 ps,
+early 208.1 ps), so the ingress inputs are 777.266 ps late and 208.087 ps early. Use the grade's
+files with the grade's models only.
+
+Hold at the ports at FF, ``func``, against the zero delay outside (``make paths-g1000``, ps):
+
+=================  ======  ======
+interface          grade   base
+=================  ======  ======
+ingress inputs     12.7    10.7
+``l2_credit``      19.7    17.3
+AHB inputs         10.5    12.5
+ingress outputs    70.1    69.6
+L2 outputs         52.8    58.5
+AHB outputs        52.3    51.0
+=================  ======  ======
+
+Resets at 1.0 GHz and 400 MHz, by the rules of the specification (section Minimum reset
+lengths) with *Tc* = 1.000 ns:
+
+=================  ================================  ==========================
+reset              low for at least                  at 1.0 GHz and 400 MHz
+=================  ================================  ==========================
+``rst_n``          6 ``clk`` or 3 ``hclk`` cycles    6.0 ns (2 *Th* + *Tc*)
+``ahb_hresetn``    6 ``hclk`` cycles                 15 ns (15 ``clk`` cycles)
+=================  ================================  ==========================
+
+At 1.0 GHz six ``clk`` cycles are exactly 2 *Th* + *Tc*, with no time to spare: count the
+``rst_n`` length in ``clk`` cycles at the block's pin, or take the three ``hclk`` cycles. The
+bench's core_reset and reset_both runs apply six cycles at 1.000 and at 1.002 ns.
+
+Model differences. The grade's models read more pessimistic than flat timing on many more ports
+than the base's, most of them ingress inputs. The table gives the largest difference of slack
+(model less flat) for each group of ports over every boundary path of the trial slice, with the
+number of ports beyond 3 ps at SS. No model reads more than 0.55 ps optimistic. The cause is not
+traced; the base's came from the router's delay calculation, which writes the models.
+
+=======================  =====  =====  =====  =====  ==============
+ports                    check  SS     TT     FF     beyond 3 ps, SS
+=======================  =====  =====  =====  =====  ==============
+``ahb_hwdata[1]``        hold   17.0   12.9   7.7    1
+``ingress*_data[*]``     hold   16.1   11.4   8.2    156
+``ingress*_mask[*]``     hold   13.4   9.6    7.7    10
+``ingress*_addr[*]``     hold   13.2   9.4    7.4    22
+``ahb_hrdata[0]``        hold   8.0    5.2    3.6    1
+``ingress*_valid``       hold   6.4    6.2    4.2    2
+``ingress*_addr[*]``     setup  11.9   8.0    6.1    24
+``ingress*_data[*]``     setup  9.7    6.3    4.6    31
+``ingress*_valid``       setup  6.2    4.1    3.2    2
+``ahb_hrdata[1:2]``      setup  3.0    4.9    4.8    0
+``ingress*_mask[*]``     setup  3.0    3.0    3.0    0
+=======================  =====  =====  =====  =====  ==============
+
+Power on the sign-off's workload: 61.94 mW at TT against the base's 55.19 mW (register files
+49.44 mW), leakage 0.816 mW at TT and 1.101 mW at SS (base 0.804 and 1.019). Static IR drop
+1.16% of the supply on the worst rail with the stated SRAM power, 1.17% with it scaled to
+1.0 GHz (an estimate). SLVT is 4.39% of the logic cells (base 3.71%).
+
+Trial slice at 1.0 GHz
+----------------------
+
+``make slice-g1000`` builds the trial slice of section Trial integration from the grade's views,
+with the slice's core clock at 1.000 ns and its scan and crossing bounds to match, and ends in
+``SLICE TRIAL PASS``: all 1,097 signal pins and both supplies connected, no overflow, no
+violation, 26 of 26 straps landed and joined, and the models within the table above. Flat,
+before the parent's repair (ps):
+
+=================  ============  =======  =======
+interface          setup at SS   hold TT  hold FF
+=================  ============  =======  =======
+ingress inputs     545.9         55.5     33.2
+ingress outputs    701.5         71.0     47.3
+``l2_credit``      703.7         76.2     48.7
+L2 outputs         664.2         47.7     29.7
+AHB inputs         1875.4        61.0     38.2
+AHB outputs        2152.4        44.6     28.9
+=================  ============  =======  =======
+
+Flat hold at FF is positive on all 1,014 boundary paths in both modes, the worst 28.85 ps at
+``ahb_hresp``. The tree builder, balancing against the early clock path, left the neighbours'
+registers 30.7 ps ahead of the block's mean arrival at SS, 21.3 ps at TT and 16.3 ps at FF (the
+base: 20.9, 14.8 and 11.7 ps), which the hold figures include. The parent's hold repair at FF
+added one buffer, on a path from a slice pin, and moved no boundary slack.
+
 Figures
 =======
 
 The figures in the tables come from the layout of commit e7449a5, with the whole sign-off of that
 layout for the mean arrivals. The model differences and the figures of section Trial integration
-come from the trial slice built on the views of release 1.1, whose layout is the same. They change
+come from the trial slice built on the views of release 1.1, whose layout is the same; those of
+section Speed grade rcb-g1000 from the grade's layout and slice. They change
 with each layout, and ``make -f flow/flow.mk handoff-figures`` prints the tables of pins, spans,
 latencies, supply pins and scan chains again from the views in ``build/handoff``.
