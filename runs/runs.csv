@@ -19,3 +19,7 @@ release_1_0,a5788e1,finish,0.0745,0,0.0089,,0,6357,59.3,sign-off --release after
 slice_physical_checks,ef32b7f,finish,,,,0,0,,,make -f slice/slice.mk checks and check-cases; pins and route and straps pass; the release 1.0 abstract gives 104 M9 shorts with all 26 straps on the blockage
 slice_timing,85ebe44,finish,,,0.0225,0,0,,,make -f slice/slice.mk timing timing-check hold-repair; flat hold at FF 22.5 ps worst over 1014 boundary paths; models at most 1.11 ps optimistic; spine 20.9 ps early at SS; repair adds nothing
 release_1_1,85ebe44,finish,0.0745,0,0.0089,,0,6357,59.3,clean checkout: make signoff --record SIGNOFF PASS 30 passed (20 min 3 s); --release SIGNOFF PASS 31 passed; make handoff HANDOFF CHECK PASS 83 items; make slice SLICE TRIAL PASS
+g1000_reading,ae30332,finish,-0.1015,-13.05,0.0089,,,6357,59.3,release 1.1 layout under the grade's constraints (signoff --only timing); 279 of 17745 endpoints miss at SS; adder a ripple chain of 16 FAx1
+g1000_run1,ae30332,finish,0.0667,0,0.0089,,0,6452,60.0,synthesis at the grade's clock and nothing else; signoff --only slack and clocks; port registers within 10.1 ps of the mean; global route left 2 gcell edges over the adjusted capacity with free tracks
+g1000_signoff,82b638b,finish,0.0667,0,0.0089,,0,6452,60.0,make signoff-g1000 --record SIGNOFF PASS 31 passed (26 min 54 s); CHECKS PASS; hand-off check pass; slice-g1000 SLICE TRIAL PASS
+g1000_power_vt,040ddcd,finish,,,,,,,,studies: power at SS 59.74 mW (base 53.27); leakage at SS 1.101 mW (base 1.019); IR with scaled SRAM power 1.17%; SLVT 4.39% (base 3.71%)
