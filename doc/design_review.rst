@@ -254,7 +254,7 @@ commit; runs/ records 020 to 023 hold the figures.
      - ``make g1000-period-case``: the constraints of ``tests/cases/g1000`` with a 1.05 ns clock
        fail the goal's own item (``fail period_ns: 1.05 (at most 1)``); the grade's sign-off
        passes the goal at 1.000 ns
-     - passes at 8af8aae (records 022, 023)
+     - passes at c14be8c (records 022 to 024)
    * - G2
      - medium
      - At exactly 1.000 and 2.500 ns the clocks repeat every 5 ns, so each run sees only two
@@ -267,7 +267,7 @@ commit; runs/ records 020 to 023 hold the figures.
        resets, random with seeds 1 and 2 at 1.002 ns, 7 of 7 pass; each run's log is checked for
        the 1.002 ns period. Bad inputs: a run at the bench's default period and a run of an
        unknown test both fail it
-     - passes at ae30332
+     - passes at ae30332 and c14be8c (record 024)
    * - G3
      - medium
      - The clocks check holds port registers to 5% of the period, 50 ps at 1.000 ns against
@@ -278,7 +278,7 @@ commit; runs/ records 020 to 023 hold the figures.
      - reading of the released layout (record 020: 8.7 ps at most); the grade's sign-off
        ``port_skew`` items: 10.1 ps at SS, 7.6 ps at TT, 7.3 ps at FF, 0 of 2,987 port
        registers over
-     - passes at 8af8aae (record 022)
+     - passes at c14be8c (records 022, 024)
    * - G4
      - medium
      - CI only read the grade's configuration, so a broken constraint file of the grade (a name
@@ -287,7 +287,7 @@ commit; runs/ records 020 to 023 hold the figures.
      - CI runs the grade's ``--early`` sign-off on the layout that its own flow placed, and its
        ``--only lock,design,bench``.
      - CI (``make test``: ``early-g1000``, ``bench-g1000``)
-     - passes at ae30332
+     - passes at ae30332 and c14be8c (record 024)
    * - G5
      - low
      - The 985 ps of cell delay cited for the worst adder path belongs to 5ebbe20, not to the
@@ -296,7 +296,7 @@ commit; runs/ records 020 to 023 hold the figures.
        first reading.
      - runs/ record 020: on the released layout the worst adder path has 958.1 ps of cells and
        3.0 ps of wire in 39 cells
-     - done at 82b638b
+     - done at 82b638b (record 020)
    * - G6
      - medium
      - Faster cells at the grade's clock shorten hold paths at FF, and the repair's hold buffers
@@ -307,7 +307,7 @@ commit; runs/ records 020 to 023 hold the figures.
      - the grade's sign-off: hold +8.9 ps at FF in both modes; ``make paths-g1000`` by class
        (SRAM inputs +14.0, ingress inputs +12.7, AHB inputs +10.5 ps); 4,076 hold buffers
        against the base's 3,569
-     - passes at 8af8aae (record 022)
+     - passes at c14be8c (records 022, 024)
    * - G7
      - medium
      - More SLVT cells and a faster clock raise leakage and the supply current, and with it the
@@ -316,7 +316,7 @@ commit; runs/ records 020 to 023 hold the figures.
      - the grade's sign-off (leakage at TT 0.816 mW against 0.804, IR 1.16% worst rail against
        0.90%), the power study at SS and the IR study with the register files' power scaled to
        1.0 GHz (record 023)
-     - passes at 8af8aae (record 023)
+     - passes at c14be8c (records 023, 024)
    * - G8
      - medium
      - The ingress budget stays 530 ps outside the block in absolute time, so at 1.000 ns the
@@ -326,7 +326,7 @@ commit; runs/ records 020 to 023 hold the figures.
      - the grade's sign-off setup at SS (all ports within their locked budgets); ``make paths``
        input ports +78.0 ps (``ingress3_valid`` to its head's clock gate), output ports
        +134.1 ps
-     - passes at 8af8aae (record 022)
+     - passes at c14be8c (records 022, 024)
    * - G9
      - medium
      - The clock ratio at the crossings moves from 2.13 to 2.5 ``clk`` cycles per ``hclk`` cycle,
@@ -337,7 +337,7 @@ commit; runs/ records 020 to 023 hold the figures.
      - the grade's sign-off (crossings, constrained, slack): crossing paths +585.9 ps into
        ``clk`` and +724.8 ps into ``hclk`` under the 1.000 ns bound; bench runs flush_phases and
        registers at 1.000 and 1.002 ns
-     - passes at 8af8aae (record 022)
+     - passes at c14be8c (records 022, 024)
 
 Mutants
 -------

@@ -1,5 +1,5 @@
 Grade rcb-g1000, run 1: synthesis at the grade's clock
-=====================================================
+======================================================
 
 What changed, and why
 ---------------------
@@ -19,23 +19,33 @@ missed 1,000 ps by 11 ps on an L2 output (``u_drain.l2_req_data[142]``), which t
 Figures by stage
 ----------------
 
-=====================================  =======================  ==========================
-stage                                  grade (1.000 ns)         base (1.176 ns), same flow
-=====================================  =======================  ==========================
-placement, ideal clocks, SS (flow's    +48.3 ps setup,          +20.9 ps setup,
-``timing`` target, estimated wires)    +16.4 ps hold            +15.6 ps hold
-after the tree and its repair         +71.9 ps setup,          +90.1 ps setup,
-(``post_cts.tcl``, placement wires)    +9.9 ps hold             +10.0 ps hold
-after global routing and its repair    +58.8 ps setup,          +61.8 ps setup,
-(the router's own estimate)            +10.1 ps hold            +10.2 ps hold
-global route                           2 gcell edges 1 track    3 gcell edges 1 track
-                                       over the adjusted        over the adjusted
-                                       capacity, with free      capacity, with free
-                                       tracks                   tracks
-detailed route                         0 violations             0 violations
-sign-off, setup at SS, ``func``        +66.7 ps                 +74.5 ps
-sign-off, hold at FF                   +8.9 ps                  +8.9 ps
-=====================================  =======================  ==========================
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - grade (1.000 ns)
+     - base (1.176 ns), same flow
+   * - placement, ideal clocks, SS (flow's ``timing`` target, estimated wires)
+     - +48.3 ps setup, +16.4 ps hold
+     - +20.9 ps setup, +15.6 ps hold
+   * - after the tree and its repair (``post_cts.tcl``, placement wires)
+     - +71.9 ps setup, +9.9 ps hold
+     - +90.1 ps setup, +10.0 ps hold
+   * - after global routing and its repair (the router's own estimate)
+     - +58.8 ps setup, +10.1 ps hold
+     - +61.8 ps setup, +10.2 ps hold
+   * - global route
+     - 2 gcell edges 1 track over the adjusted capacity, with free tracks
+     - 3 gcell edges 1 track over the adjusted capacity, with free tracks
+   * - detailed route
+     - 0 violations
+     - 0 violations
+   * - sign-off, setup at SS, ``func``
+     - +66.7 ps
+     - +74.5 ps
+   * - sign-off, hold at FF
+     - +8.9 ps
+     - +8.9 ps
 
 The repair after the tree resized 14,181 cells, inserted 443 buffers and removed 288, and added
 2,779 hold buffers; the one after global routing resized 1,380 cells for area and added 1,136 hold

@@ -23,3 +23,4 @@ g1000_reading,ae30332,finish,-0.1015,-13.05,0.0089,,,6357,59.3,release 1.1 layou
 g1000_run1,ae30332,finish,0.0667,0,0.0089,,0,6452,60.0,synthesis at the grade's clock and nothing else; signoff --only slack and clocks; port registers within 10.1 ps of the mean; global route left 2 gcell edges over the adjusted capacity with free tracks
 g1000_signoff,82b638b,finish,0.0667,0,0.0089,,0,6452,60.0,make signoff-g1000 --record SIGNOFF PASS 31 passed (26 min 54 s); CHECKS PASS; hand-off check pass; slice-g1000 SLICE TRIAL PASS
 g1000_power_vt,040ddcd,finish,,,,,,,,studies: power at SS 59.74 mW (base 53.27); leakage at SS 1.101 mW (base 1.019); IR with scaled SRAM power 1.17%; SLVT 4.39% (base 3.71%)
+release_1_2,c14be8c,finish,0.0667,0,0.0089,,0,6452,60.0,clean checkout: make signoff SIGNOFF PASS rcb (figures of 1.1); make signoff-g1000 --record SIGNOFF PASS rcb-g1000 31 passed; --release PASS both (31 and 32 passed); handoff both HANDOFF CHECK PASS; slice-g1000 SLICE TRIAL PASS
