@@ -18,7 +18,7 @@ ingress pins north, L2 east, AHB west, clock at the south-west corner.*
 
 ## Status: Release 1.2
 
-Release 1.2 is the commit that records its runs (runs/ record 024). It adds the 1.0 GHz speed grade `rcb-g1000` beside the base
+Release 1.2 is commit 713c498. It adds the 1.0 GHz speed grade `rcb-g1000` beside the base
 design, which stays as released in 1.1 (commit 4812b27): its RTL, netlist, layout and views are
 byte for byte those of release 1.1, but for the time stamps in the GDS, and its rows in
 `runs/signoff.csv` did not move. Every figure
