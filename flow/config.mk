@@ -46,7 +46,25 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(RCB_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(RCB_FLOW)/post_global_place.tcl
+
+# Spare cells, added after the scan stitch (flow/spares.tcl)
+# Each cluster holds one cell of each kind below. The inputs of AND-like
+# gates are tied high, so that lifting one input leaves a buffer or an
+# inverter of the other, and every other input is tied low.
+export SPARE_PREFIX = spare_
+export SPARE_CELLS = tielo:TIELOx1_ASAP7_75t_L tiehi:TIEHIx1_ASAP7_75t_L \
+	inv1:INVx1_ASAP7_75t_R inv2:INVx2_ASAP7_75t_R buf2:BUFx2_ASAP7_75t_R buf4:BUFx4_ASAP7_75t_R \
+	nand2:NAND2x1_ASAP7_75t_R nor2:NOR2x1_ASAP7_75t_R and2:AND2x2_ASAP7_75t_R or2:OR2x2_ASAP7_75t_R \
+	xor2:XOR2x2_ASAP7_75t_R ao21:AO21x1_ASAP7_75t_R oa21:OA21x2_ASAP7_75t_R ao22:AO22x1_ASAP7_75t_R \
+	flop0:SDFHx1_ASAP7_75t_R flop1:SDFHx1_ASAP7_75t_R
+export SPARE_TIE_HIGH = nand2:A,B and2:A,B ao21:A1,A2 oa21:A1,A2 ao22:A1,A2
+# Columns and rows of clusters above the register files; two rows beside them
+export SPARE_TOP_GRID = 8 5
+export SPARE_BAND_ROWS_FRACTION = 0.25 0.75
+# Distance of a column from a pin edge, and from a back edge or the core edge (um)
+export SPARE_PIN_EDGE_CLEARANCE = 7.0
+export SPARE_BACK_EDGE_OFFSET = 3.5
 
 # Clock tree
 export PRE_CTS_TCL = $(RCB_FLOW)/cts.tcl

@@ -17,3 +17,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+
+# Spare flops are no sinks of the tree either: a lone spare on a lightly
+# loaded leaf would become the earliest register, which the register files'
+# clock buffers follow. post_cts.tcl hangs them on the nearest leaf.
+set ::spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend ::spare_flops $inst
+    $inst setDoNotTouch 0
+    [$inst findITerm CLK] disconnect
+    $inst setDoNotTouch 1
+  }
+}
+puts "spare flops off the clock: [llength $::spare_flops]"

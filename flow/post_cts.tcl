@@ -26,7 +26,9 @@ proc clock_port {net} {
 # Register window of the core clock
 set early ""
 foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin is_register_clock] && [get_name [get_property $pin clocks]] eq "clk"} {
+  # A spare flop's pin is off the clock here and has none
+  set clocks [get_property $pin clocks]
+  if {[get_property $pin is_register_clock] && [llength $clocks] == 1 && [get_name $clocks] eq "clk"} {
     set arrival [get_property $pin arrival_max_rise]
     if {$early eq "" || $arrival < $early} {
       set early $arrival
@@ -98,6 +100,45 @@ foreach inst_name [lsort -unique [lmap pin $::memory_clock_pins {lindex $pin 0}]
   $buffer setPlacementStatus PLACED
   puts [format "%s: clock from %s, %.1f ps expected" [$memory getName] [$source getName] [lindex $best 1]]
 }
+
+# Each spare flop joins the free-running leaf whose driver is nearest. A
+# leaf clocks registers alone; nets into clock gates or buffers lie higher
+# in the tree and are clocked earlier.
+set leaves {}
+foreach tap $taps {
+  set net [lindex $tap 0]
+  set registers 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      incr registers
+    } else {
+      incr others
+    }
+  }
+  if {$registers > 0 && $others == 0} {
+    lappend leaves $tap
+  }
+}
+foreach flop $::spare_flops {
+  lassign [$flop getLocation] flop_x flop_y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  $flop setDoNotTouch 0
+  [$flop findITerm CLK] connect [lindex $best 0]
+  $flop setDoNotTouch 1
+}
+puts "spare flops on leaves: [llength $::spare_flops] of [llength $leaves] free-running leaves"
 global_connect
 
 # Constraints again, now with the tree in place

@@ -348,9 +348,20 @@ proc scan_loads {net} {
   return $found
 }
 
+# Spare flops are counted apart: off every chain, with SE on a tie-low
+if {![dict exists $config SPARE_PREFIX]} {
+  stop "$::env(CONFIG) has no SPARE_PREFIX"
+}
+set spare_prefix [dict get $config SPARE_PREFIX]
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match $spare_prefix* [$inst getName]]} {
+    lappend spare_flops $inst
+  } else {
     lappend scan_flops $inst
   }
 }
@@ -407,6 +418,12 @@ foreach inst $scan_flops {
     incr enable_missing
   }
 }
+set spares_misplaced 0
+foreach inst $spare_flops {
+  if {[info exists chain_of($inst)] || ![string match "cell TIELO*" [driver_port [[$inst findITerm SE] getNet]]]} {
+    incr spares_misplaced
+  }
+}
 set clk_lengths {}
 foreach length $lengths domain $domains {
   if {$domain eq "clk"} {
@@ -418,6 +435,8 @@ set balanced [expr {[llength $clk_lengths] == 15 && [lindex $clk_lengths end] - 
 set hclk_chains [llength [lsearch -all $domains hclk]]
 report scan_chains [expr {[llength $problems] == 0 && $off_chain == 0 && $enable_missing == 0 && $balanced && $hclk_chains == 1}] \
   "16 chains of [join $lengths { }] flops ([join [lsort -unique $domains] {, }]), $off_chain scan flops off any chain, $enable_missing SE pins not on scan_en [lrange $problems 0 3]"
+report spare_flops [expr {[llength $spare_flops] > 0 && $spares_misplaced == 0}] \
+  "[llength $spare_flops] spare flops apart from the chains, $spares_misplaced on a chain or with SE off a tie-low"
 
 if {$failures} {
   puts "check_floorplan: $failures item(s) failed"

@@ -80,6 +80,7 @@ checks:
 
 # Clock insertion delay and skew, every mode at every corner
 CLOCK_TREE_DIR ?= $(CHECKS_DIR)/clock_tree
+SPARE_PREFIX = $(shell sed -n -E 's/^export SPARE_PREFIX = //p' flow/config.mk)
 CLOCK_TREE_RUNS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)-$(corner)))
 
 clock-tree:
@@ -95,7 +96,7 @@ clock-tree-%:
 	@mkdir -p $(CLOCK_TREE_DIR)
 	@CORNER=$(lastword $(subst -, ,$*)) MODE=$(firstword $(subst -, ,$*)) \
 	SDC="$(CHECKS_CONSTRAINTS)_$(firstword $(subst -, ,$*)).sdc" \
-	DEF=$(CHECKS_DEF) SPEF=$(CHECKS_SPEF) OUT=$(CLOCK_TREE_DIR) \
+	DEF=$(CHECKS_DEF) SPEF=$(CHECKS_SPEF) OUT=$(CLOCK_TREE_DIR) SPARE_PREFIX=$(SPARE_PREFIX) \
 	  openroad -no_splash -exit scripts/clock_tree.tcl > $(CLOCK_TREE_DIR)/$*.log 2>&1; \
 	status=$$?; \
 	if [ $$status != 0 ]; then \

@@ -12,7 +12,7 @@ proc stop {message} {
   exit 1
 }
 
-foreach name {CORNER MODE SDC DEF SPEF OUT} {
+foreach name {CORNER MODE SDC DEF SPEF OUT SPARE_PREFIX} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
@@ -207,10 +207,16 @@ proc basis {args} {
   return measured
 }
 
+# The same without the spare flops
+set functional [lsearch -all -inline -not -glob -index 1 $arrivals $::env(SPARE_PREFIX)*]
+set spare_sinks [expr {[llength $arrivals] - [llength $functional]}]
+set functional_latest [lindex $functional end 0]
+set functional_skew [expr {$functional_latest - [lindex $functional 0 0]}]
+
 set verdict info
 if {$corner eq $judged_corner} {
   set verdict PASS
-  if {$latest > $insertion_limit || $skew > $skew_limit} {
+  if {$latest > $insertion_limit || $skew > $skew_limit || $functional_skew > $skew_limit} {
     set verdict FAIL
   }
 }
@@ -218,6 +224,8 @@ set summary [format "%-5s %-6s %-3s insertion %6.1f ps (%s)  skew %5.1f ps (%s) 
   $verdict $mode $corner $latest [basis $latest_master] $skew [basis $latest_master $earliest_master] \
   [llength $arrivals] $register_files [lindex $macro_arrivals 0] [lindex $macro_arrivals end] \
   [lindex $register_arrivals 0] [lindex $register_arrivals end] $early_skew]
+append summary [format "  without the %d spare flops: insertion %.1f ps  skew %.1f ps" \
+  $spare_sinks $functional_latest $functional_skew]
 puts $summary
 puts "      latest   $latest_pin"
 puts "      earliest $earliest_pin"
