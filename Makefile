@@ -11,7 +11,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 PLACED_DEF = build/flow/results/asap7/rcb/base/3_place.def
 FINAL_DEF = build/flow/results/asap7/rcb/base/6_final.def
 
-.PHONY: all test ci model-test handoff slice bench bench-random-start function place route finish equiv-placed early floorplan-check model formal
+.PHONY: all test ci model-test handoff slice bench bench-random-start function place route finish equiv-placed early floorplan-check spares model formal
 
 all: finish
 
@@ -20,7 +20,7 @@ all: finish
 # (also at 1.002 ns) and its early sign-off on the layout that its flow placed
 test: ci
 
-ci: model-test function bench-random-start place equiv-placed early floorplan-check bench-g1000 bench-g1000-offset early-g1000
+ci: model-test function bench-random-start place equiv-placed early floorplan-check spares bench-g1000 bench-g1000-offset early-g1000 spares-g1000
 
 model-test:
 	python3 model/test_model.py
@@ -93,6 +93,52 @@ early: place
 floorplan-check: place
 	$(FLOW) check
 
+# The frozen outline and pins of release 1.2: the reference is written from
+# that release's final layout, built from its own checkout, and the base's
+# sign-off must reject a final layout with one pin moved by one M5 track
+FROZEN_RELEASE = 713c498
+FROZEN_RELEASE_DIR = build/release_1_2
+FROZEN_REFERENCE = signoff/frozen/rcb_release_1_2.def
+FROZEN_CASE = build/cases/frozen_pin_moved
+
+.PHONY: frozen-reference frozen-pin-case
+frozen-reference:
+	rm -rf $(FROZEN_RELEASE_DIR)
+	mkdir -p $(FROZEN_RELEASE_DIR)
+	git archive $(FROZEN_RELEASE) | tar -x -C $(FROZEN_RELEASE_DIR)
+	$(MAKE) --no-print-directory -C $(FROZEN_RELEASE_DIR) finish > $(FROZEN_RELEASE_DIR)/finish.log 2>&1 || \
+	  { tail -20 $(FROZEN_RELEASE_DIR)/finish.log; exit 1; }
+	python3 scripts/frozen_reference.py $(FROZEN_RELEASE_DIR)/$(FINAL_DEF) $(FROZEN_REFERENCE) \
+	  "Release 1.2 of rcb ($(FROZEN_RELEASE)), final layout" fakeregfile_128x64 fakeregfile_64x64
+
+frozen-pin-case: finish
+	rm -rf $(FROZEN_CASE)
+	mkdir -p $(FROZEN_CASE)
+	python3 tests/cases/frozen/move_pin.py $(FINAL_DEF) $(FROZEN_CASE)/6_final.def 'ingress0_data[0]' 0.144
+	$(SIGNOFF) --only frozen -D layout=$(FROZEN_CASE) --out build/signoff/frozen_pin_case > $(FROZEN_CASE)/signoff.log 2>&1; \
+	if grep -E '^ +fail pins' $(FROZEN_CASE)/signoff.log; then \
+	  echo "PASS  the base's sign-off rejects a moved pin"; \
+	else \
+	  echo "FAIL  a moved pin was not rejected at frozen pins ($(FROZEN_CASE)/signoff.log)"; exit 1; \
+	fi
+
+# Trial of a metal-only change on each design's routed layout, in a layout
+# of its own (eco_base, eco_g1000) that is never released
+ECO_BASE = $(FLOW) eco ECO_START=base FLOW_VARIANT=eco_base
+ECO_G1000 = $(G1000_FLOW) eco ECO_START=g1000 FLOW_VARIANT=eco_g1000
+
+.PHONY: eco-trial eco-trial-g1000
+eco-trial: finish
+	$(ECO_BASE) ECO_PATCH=eco/rcb_trial.eco
+
+eco-trial-g1000: finish-g1000
+	$(ECO_G1000) ECO_PATCH=eco/rcb_g1000_trial.eco
+
+# Spare cells on the placed layout, and the check's bad inputs
+spares: place
+	$(FLOW) spares-placed
+	$(FLOW) spare-cases
+
 # Protocol models, outside CI
 model:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
@@ -112,7 +158,7 @@ G1000_FLOW = $(FLOW) FLOW_VARIANT=g1000 NETLIST=$(CURDIR)/build/synth_g1000/rcb.
 SIGNOFF_G1000 = signoff run signoff/rcb_g1000.toml
 G1000_PLACED_DEF = build/flow/results/asap7/rcb/g1000/3_place.def
 
-.PHONY: place-g1000 route-g1000 finish-g1000 handoff-g1000 picture-g1000 slice-g1000 early-g1000 bench-g1000 bench-g1000-offset g1000-period-case studies-g1000
+.PHONY: place-g1000 route-g1000 finish-g1000 handoff-g1000 picture-g1000 slice-g1000 early-g1000 spares-g1000 bench-g1000 bench-g1000-offset g1000-period-case studies-g1000
 
 place-g1000: synth-g1000
 	$(G1000_FLOW) place
@@ -156,6 +202,9 @@ slice-g1000: handoff-g1000
 	  REFERENCE=$(CURDIR)/build/handoff_g1000 SLICE_BUILD=$(CURDIR)/build/slice_g1000 \
 	  SLICE_CONSTRAINTS=$(CURDIR)/slice/constraints/rcb_slice_g1000 CASES=$(CURDIR)/build/slice_cases_g1000 \
 	  SLICE_DESIGN=rcb-g1000
+
+spares-g1000: place-g1000
+	$(G1000_FLOW) spares-placed
 
 # The grade's constraints and taps on its own placed layout, and its bench
 early-g1000: place-g1000

@@ -36,7 +36,7 @@ WRITE_DEF = $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/write_def.tcl
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(RCB_ROOT)/flow/picture.tcl
 
 FLOORPLAN_HOOKS = $(FLOW_CONFIG) $(addprefix $(RCB_ROOT)/flow/,config.mk pre_floorplan.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl) $(RCB_OUTLINE)
-PLACE_HOOKS = $(RCB_ROOT)/flow/scan_stitch.tcl
+PLACE_HOOKS = $(addprefix $(RCB_ROOT)/flow/,post_global_place.tcl scan_stitch.tcl spares.tcl)
 CTS_HOOKS = $(RCB_ROOT)/flow/cts.tcl $(RCB_ROOT)/flow/post_cts.tcl
 FINISH_HOOKS = $(RCB_ROOT)/flow/final.tcl
 
@@ -109,9 +109,38 @@ $(RESULTS)/5_route.def: $(RESULTS)/4_cts.def
 	$(ORFS) do-route
 	DESIGN=$(RESULTS)/5_route.odb DEF=$@ $(WRITE_DEF)
 
+ifndef ECO_START
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.def $(FINISH_HOOKS)
 	$(ORFS) do-finish gds
 	DESIGN=$(RESULTS)/6_final.odb DEF=$@ $(WRITE_DEF)
+else
+# Metal-only change on the routed layout of the variant ECO_START, in a
+# variant of its own: make -f flow/flow.mk eco ECO_START=base
+# FLOW_VARIANT=eco_base ECO_PATCH=eco/rcb_trial.eco. The patched layout is
+# finished and streamed as the stock flow does, from its fill step on.
+START_RESULTS = $(WORK)/results/asap7/rcb/$(ECO_START)
+setting = $(shell sed -n -E 's/^export $(1) = //p' $(RCB_ROOT)/flow/config.mk)
+ECO_LOG = $(WORK)/logs/asap7/rcb/$(FLOW_VARIANT)/5_eco.log
+
+$(RESULTS)/5_route.def: $(START_RESULTS)/6_final.odb $(START_RESULTS)/6_final.sdc $(ECO_PATCH) \
+		$(RCB_ROOT)/flow/eco.tcl | check-tools
+	mkdir -p $(RESULTS) $(dir $(ECO_LOG))
+	cp $(START_RESULTS)/6_final.sdc $(RESULTS)/5_route.sdc
+	PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(START_RESULTS)/6_final.odb SDC=$(START_RESULTS)/6_final.sdc \
+	  PATCH=$(abspath $(ECO_PATCH)) OUTPUT=$(RESULTS)/5_route.odb REPORT_DIR=$(RESULTS) NUM_CORES=8 \
+	  $(foreach name,SPARE_PREFIX MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER,$(name)=$(call setting,$(name))) \
+	  $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/eco.tcl > $(ECO_LOG) 2>&1 || \
+	  { grep -E '^eco|ECO FAIL|Error|ERROR' $(ECO_LOG) | tail -20; exit 1; }
+	grep -E '^eco' $(ECO_LOG)
+	DESIGN=$(RESULTS)/5_route.odb DEF=$@ $(WRITE_DEF)
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.def $(FINISH_HOOKS)
+	$(ORFS) do-finish do-gds
+	DESIGN=$(RESULTS)/6_final.odb DEF=$@ $(WRITE_DEF)
+endif
+
+.PHONY: eco
+eco: $(RESULTS)/6_final.def
 
 $(RESULTS)/%.png: $(RESULTS)/%.def
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PNG=$@ $(PICTURE)
@@ -120,6 +149,35 @@ $(RESULTS)/%.png: $(RESULTS)/%.def
 picture: $(RESULTS)/layout.png
 $(RESULTS)/layout.png: $(RESULTS)/6_final.def $(RCB_ROOT)/flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PNG=$@ RESOLUTION=0.3 CLOCK_NETS_ONLY=1 $(PICTURE)
+
+# Spare cells: count, mix, reach, ties and clocks, on the placed or the final
+# layout; the cases must each fail at their own item
+SPARE_CHECK = $(PYTHON_EXE) $(RCB_ROOT)/scripts/check_spares.py --lef-dir $(PLATFORM_DIR)/lef \
+	--config $(RCB_ROOT)/flow/config.mk
+SPARE_CASES = $(RESULTS)/spare_cases
+
+.PHONY: spares-placed spares-final spare-cases
+spares-placed: $(RESULTS)/3_place.def
+	$(SPARE_CHECK) --def $< --stage placed
+
+spares-final: $(RESULTS)/6_final.def
+	$(SPARE_CHECK) --def $< --stage final
+
+spare-cases: $(RESULTS)/3_place.def
+	rm -rf $(SPARE_CASES)
+	$(PYTHON_EXE) $(RCB_ROOT)/tests/cases/spares/make_cases.py $< $(SPARE_CASES)
+	@status=0; \
+	for case in cluster_removed output_connected flop_clock_gated; do \
+	  item=$$(cat $(SPARE_CASES)/$$case.expected); \
+	  if $(SPARE_CHECK) --def $(SPARE_CASES)/$$case.def --stage placed > $(SPARE_CASES)/$$case.log 2>&1; then \
+	    echo "FAIL  $$case was accepted"; status=1; \
+	  elif grep -q "^FAIL  $$item " $(SPARE_CASES)/$$case.log; then \
+	    echo "PASS  $$case rejected: $$(grep -m1 "^FAIL  $$item " $(SPARE_CASES)/$$case.log)"; \
+	  else \
+	    echo "FAIL  $$case was rejected elsewhere: $$(grep -m1 '^FAIL' $(SPARE_CASES)/$$case.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Floorplan and scan targets on the placed design
 check:
@@ -142,7 +200,7 @@ CORNER_NAMES = SS TT FF
 MODE_NAMES = func shift
 HANDOFF_SDC = $(foreach mode,$(MODE_NAMES),$(foreach corner,$(CORNER_NAMES),$(HANDOFF)/rcb_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS = $(HANDOFF)/rcb.gds $(HANDOFF)/rcb.lef $(HANDOFF)/rcb.v $(HANDOFF)/rcb.spef \
-	$(HANDOFF)/rcb_pins.txt $(HANDOFF_SDC) \
+	$(HANDOFF)/rcb_pins.txt $(HANDOFF)/rcb_spares.csv $(HANDOFF_SDC) \
 	$(foreach corner,$(CORNER_NAMES),$(HANDOFF)/rcb_$(corner).lib)
 PYTHON_EXE ?= python3
 
@@ -166,6 +224,15 @@ $(HANDOFF)/rcb.lef: $(RESULTS)/6_final.odb $(RCB_ROOT)/flow/abstract.tcl $(RCB_R
 	mkdir -p $(HANDOFF)
 	DESIGN=$(RESULTS)/6_final.odb LEF=$(RESULTS)/6_final_abstract.lef $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/abstract.tcl
 	$(PYTHON_EXE) $(RCB_ROOT)/flow/abstract_supplies.py $(RESULTS)/6_final_abstract.lef $@
+
+# Spare map, written by the spare check of the final layout
+SPARE_MAP_DESIGN = $(if $(filter base,$(FLOW_VARIANT)),rcb,rcb-$(FLOW_VARIANT))
+
+$(HANDOFF)/rcb_spares.csv: $(RESULTS)/6_final.def $(RCB_ROOT)/scripts/check_spares.py
+	mkdir -p $(HANDOFF)
+	$(SPARE_CHECK) --def $< --stage final --name $(SPARE_MAP_DESIGN) --map $@.partial > $(RESULTS)/spares_final.log || \
+	  { grep -E '^FAIL' $(RESULTS)/spares_final.log; rm -f $@.partial; exit 1; }
+	mv $@.partial $@
 
 $(HANDOFF)/rcb_pins.txt: $(RESULTS)/6_final.odb $(RCB_ROOT)/flow/pin_order.tcl
 	mkdir -p $(HANDOFF)

@@ -321,7 +321,7 @@ def check_gds(path, layer_map_path, lef):
 
 
 def check_views(views, modes, corners):
-    names = ["rcb.gds", "rcb.lef", "rcb.v", "rcb.spef", "rcb_pins.txt"]
+    names = ["rcb.gds", "rcb.lef", "rcb.v", "rcb.spef", "rcb_pins.txt", "rcb_spares.csv"]
     names += [f"rcb_{corner}.lib" for corner in corners]
     names += [f"rcb_{mode}_{corner}.sdc" for mode in modes for corner in corners]
     absent = [name for name in names

@@ -2,10 +2,21 @@ include = "signoff/rcb.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow/results/asap7/rcb/base"
+
 [files]
 synth = "build/synth/rcb.v"
-def = "build/flow/results/asap7/rcb/base/6_final.def"
-gds = "build/flow/results/asap7/rcb/base/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# Outline, pin shapes and pin order as in release 1.2 (713c498). The
+# reference holds only these, written from that release's final layout by
+# scripts/frozen_reference.py (make frozen-reference).
+[frozen]
+start = "signoff/frozen/rcb_release_1_2.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the spare cells and any later change of the base layers keep the released outline, pin shapes and pin order, on which the cluster's floorplan rests"
 
 # Own models: the shipped ones lack the LEF's pins
 [[macro]]
@@ -65,10 +76,14 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "ingress0_addr[0]", "ingress0_addr[1]", "ingress0_addr[2]", "ingress0_addr[3]", "ingress1_addr[0]", "ingress1_addr[1]", "ingress1_addr[2]", "ingress1_addr[3]", "ingress2_addr[0]", "ingress2_addr[1]", "ingress2_addr[2]", "ingress2_addr[3]", "ingress3_addr[0]", "ingress3_addr[1]", "ingress3_addr[2]", "ingress3_addr[3]"]
 reason = "ahb_htrans[0] only tells SEQ from NONSEQ, which the slave treats alike; the control register has two bits, so write data bits 31:2 are unused; ingress address bits 3:0 are zero for aligned half-sector beats"
 
-# Committed pin order against the one written from the final layout
+# Committed pin order and spare map against those written from the final layout
 [[rebuilt]]
 committed = "handoff/rcb_pins.txt"
 built = "build/handoff/rcb_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/rcb_spares.csv"
+built = "build/handoff/rcb_spares.csv"
 
 # Faults of this project
 # The line buffer's wanted bits left out of the core reset: from a random start the assertions,

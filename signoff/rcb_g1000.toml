@@ -23,8 +23,10 @@ figure = "period_ns"
 max = 1.000
 
 # Die, pins and pin order are those of the base design's final layout
+# Outline, pin shapes and pin order as in release 1.2 (713c498), which the
+# base design keeps too (see signoff/rcb.toml)
 [frozen]
-start = "build/flow/results/asap7/rcb/base/6_final.def"
+start = "signoff/frozen/rcb_release_1_2.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the grade keeps the base design's outline, pin shapes and pin order, so that one cluster floorplan takes either"
 
@@ -108,6 +110,10 @@ reason = "ahb_htrans[0] only tells SEQ from NONSEQ, which the slave treats alike
 [[rebuilt]]
 committed = "handoff/rcb_pins.txt"
 built = "build/handoff_g1000/rcb_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/rcb_g1000_spares.csv"
+built = "build/handoff_g1000/rcb_spares.csv"
 
 # Faults of this project
 # The line buffer's wanted bits left out of the core reset: from a random start the assertions,
