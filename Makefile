@@ -134,6 +134,28 @@ eco-trial: finish
 eco-trial-g1000: finish-g1000
 	$(ECO_G1000) ECO_PATCH=eco/rcb_g1000_trial.eco
 
+# Bad inputs of the metal-only change on the base layout: a lifted input
+# left floating must stop the stage, and a moved cell must fail the trial
+# sign-off's frozen check at base_layers
+ECO_CASES = build/cases/eco
+
+.PHONY: eco-cases
+eco-cases: finish
+	mkdir -p $(ECO_CASES)
+	@if $(ECO_BASE) FLOW_VARIANT=eco_case_floating ECO_PATCH=tests/cases/eco/floating_input.eco \
+	    > $(ECO_CASES)/floating_input.log 2>&1; then \
+	  echo "FAIL  a floating input was routed"; exit 1; fi; \
+	grep '^ECO FAIL: lifted inputs left floating' $(ECO_CASES)/floating_input.log && \
+	  echo "PASS  floating_input rejected by the stage"
+	$(ECO_BASE) FLOW_VARIANT=eco_case_moved ECO_PATCH=tests/cases/eco/moved_cell.eco > $(ECO_CASES)/moved_cell.log 2>&1
+	signoff run signoff/rcb_eco_trial.toml --only frozen -D layout=build/flow/results/asap7/rcb/eco_case_moved \
+	  --out build/signoff/eco_case_moved > $(ECO_CASES)/moved_cell_signoff.log 2>&1; \
+	if grep -E '^ +fail base_layers' $(ECO_CASES)/moved_cell_signoff.log; then \
+	  echo "PASS  moved_cell rejected at frozen base_layers"; \
+	else \
+	  echo "FAIL  moved_cell was not rejected at frozen base_layers ($(ECO_CASES)/moved_cell_signoff.log)"; exit 1; \
+	fi
+
 # Spare cells on the placed layout, and the check's bad inputs
 spares: place
 	$(FLOW) spares-placed
