@@ -161,11 +161,12 @@ foreach net $::touched_nets {
 puts "eco: [llength $::used_spares] spares used, [llength $touched_names] nets touched: $touched_names"
 global_route -end_incremental
 
-# Detailed route of the touched nets. Antennas are mended by metal alone,
-# since a diode or repeater would add a cell.
+# Detailed route of the touched nets. Antennas must be mended by metal
+# alone, since a diode or repeater would add a cell: the router's options
+# for that come from ROUTE_OPTIONS.
 proc route {} {
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -bridge_antennas -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -verbose 1
+    -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -verbose 1 {*}$::env(ROUTE_OPTIONS)
 }
 
 # A routed layout can stop on a pin without access (DRT-1231) on nets that
@@ -183,7 +184,8 @@ if {[catch route message]} {
   }
   route
 }
-set violations [finish_route]
+# The router's own count of what is left, after it has mended what it can
+set violations [{*}$::env(ROUTE_MARKER_COUNT)]
 puts "eco: $violations markers after routing"
 if {$violations > 0} {
   exit 1

@@ -40,7 +40,7 @@ PLACE_HOOKS = $(addprefix $(RCB_ROOT)/flow/,post_global_place.tcl scan_stitch.tc
 CTS_HOOKS = $(RCB_ROOT)/flow/cts.tcl $(RCB_ROOT)/flow/post_cts.tcl
 FINISH_HOOKS = $(RCB_ROOT)/flow/final.tcl
 
-.PHONY: floorplan place cts route finish outline check timing check-tools place-check-cases picture
+.PHONY: floorplan place cts route finish outline check timing check-tools check-eco-tools place-check-cases picture
 floorplan: $(RESULTS)/2_floorplan.png
 place: $(RESULTS)/3_place.png $(RESULTS)/3_place_check.log
 cts: $(RESULTS)/4_cts.png
@@ -49,6 +49,9 @@ finish: $(RESULTS)/6_final.png
 
 check-tools:
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set: tools/tools.mk is missing"; exit 1; }
+
+check-eco-tools:
+	@test -n "$(ECO_ROUTE_MARKER_COUNT)" || { echo "ECO_ROUTE_MARKER_COUNT is not set: tools/tools.mk is missing"; exit 1; }
 
 # Outline, once at RTL freeze
 outline: check-tools
@@ -123,11 +126,12 @@ setting = $(shell sed -n -E 's/^export $(1) = //p' $(RCB_ROOT)/flow/config.mk)
 ECO_LOG = $(WORK)/logs/asap7/rcb/$(FLOW_VARIANT)/5_eco.log
 
 $(RESULTS)/5_route.def: $(START_RESULTS)/6_final.odb $(START_RESULTS)/6_final.sdc $(ECO_PATCH) \
-		$(RCB_ROOT)/flow/eco.tcl | check-tools
+		$(RCB_ROOT)/flow/eco.tcl | check-tools check-eco-tools
 	mkdir -p $(RESULTS) $(dir $(ECO_LOG))
 	cp $(START_RESULTS)/6_final.sdc $(RESULTS)/5_route.sdc
 	PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(START_RESULTS)/6_final.odb SDC=$(START_RESULTS)/6_final.sdc \
 	  PATCH=$(abspath $(ECO_PATCH)) OUTPUT=$(RESULTS)/5_route.odb REPORT_DIR=$(RESULTS) NUM_CORES=8 \
+	  ROUTE_OPTIONS='$(ECO_ROUTE_OPTIONS)' ROUTE_MARKER_COUNT='$(ECO_ROUTE_MARKER_COUNT)' \
 	  $(foreach name,SPARE_PREFIX MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER,$(name)=$(call setting,$(name))) \
 	  $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/eco.tcl > $(ECO_LOG) 2>&1 || \
 	  { grep -E '^eco|ECO FAIL|Error|ERROR' $(ECO_LOG) | tail -20; exit 1; }

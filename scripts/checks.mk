@@ -11,7 +11,7 @@ CHECKS_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
 CHECKS_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 CHECKS_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
 
-.PHONY: signoff signoff-g1000 reading-g1000 checks-g1000 paths-g1000 checks paths clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
+.PHONY: signoff signoff-g1000 signoff-eco-trial signoff-eco-trial-g1000 reading-g1000 checks-g1000 paths-g1000 checks paths clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
 
 # Whole sign-off: synthesis, the layout through finish, the hand-off views
 # where the flow has them, the sign-off command, then the checks and the path
@@ -42,6 +42,16 @@ signoff-g1000:
 	$(MAKE) --no-print-directory checks $(G1000_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory paths $(G1000_CHECKS) || status=1; \
 	exit $$status
+
+# Whole sign-off of each design's metal-only trial, outside the designs' own:
+# the trial's layout is never released
+signoff-eco-trial:
+	$(MAKE) --no-print-directory eco-trial
+	signoff run signoff/rcb_eco_trial.toml --out build/signoff/rcb_eco_trial $(SIGNOFF_FLAGS)
+
+signoff-eco-trial-g1000:
+	$(MAKE) --no-print-directory eco-trial-g1000
+	signoff run signoff/rcb_g1000_eco_trial.toml --out build/signoff/rcb_g1000_eco_trial $(SIGNOFF_FLAGS)
 
 # The grade's own checks and worst paths, from its last whole sign-off
 checks-g1000:
