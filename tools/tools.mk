@@ -48,6 +48,12 @@ ROUTER_WIRING_CHECK ?= check_wiring
 # where they meet it; the slice's hold repair takes these options
 HOLD_REPAIR_OPTIONS ?= -hold_missed_only
 
+# Metal-only change (flow/eco.tcl): laypnr's detailed_route mends antennas
+# with metal bridges alone under -bridge_antennas, where it would otherwise add
+# repeaters, and its finish_route mends the markers left and returns their count
+ECO_ROUTE_OPTIONS ?= -bridge_antennas
+ECO_ROUTE_MARKER_COUNT ?= finish_route
+
 # Simulation
 SIM = $(POPPY) sim
 VERILATE = $(POPPY) verilate
