@@ -6,6 +6,18 @@ RCB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
+
+# The 1.0 GHz grade's own netlist, constraints, settings and views, so that a
+# call that names only its variant never lays it out from the base netlist
+ifeq ($(FLOW_VARIANT),g1000)
+NETLIST ?= $(RCB_ROOT)/build/synth_g1000/rcb.v
+CONSTRAINTS ?= $(RCB_ROOT)/constraints/rcb_g1000
+FLOW_CONFIG ?= $(RCB_ROOT)/flow/config_g1000.mk
+HANDOFF ?= $(RCB_ROOT)/build/handoff_g1000
+HANDOFF_CHECK ?= $(RCB_ROOT)/build/handoff_check_g1000
+SIGNOFF_REPORT ?= $(RCB_ROOT)/build/signoff/rcb_g1000/report.json
+endif
+
 NETLIST ?= $(RCB_ROOT)/build/synth/rcb.v
 # Constraints of each mode: $(CONSTRAINTS)_func.sdc and $(CONSTRAINTS)_shift.sdc
 CONSTRAINTS ?= $(RCB_ROOT)/constraints/rcb
