@@ -12,6 +12,10 @@ SIGNAL_LAYERS = [f"M{number}" for number in range(1, 8)]
 SDC_KEYS = ["setup", "hold", "setup_inputs", "hold_inputs", "setup_outputs", "hold_outputs"]
 SDC_TOLERANCE = 1.0  # ps
 MODEL_TOLERANCE = (3.0, 0.02)  # ps, or this share of the flat figure if larger
+# Pessimism of the models beyond the tolerance, accepted only where the
+# integration notes list it (section Views): the latest clock to output of
+# ahb_hrdata[1:2] reads up to 6.3 ps late in the models
+LISTED_PESSIMISM = {"late:ahb_outputs": 6.3}  # ps
 FAST_RATIO = 0.8  # FF over SS clock-to-output of the models, at most
 WIDE_SPACING = 1.0  # um, M9 beside a wire of 1 um or more over 1.8 um
 
@@ -401,9 +405,12 @@ def check_models(folder, corners):
             difference = model[key] - flat[key]
             what = {"setup": "setup", "hold": "hold", "late": "clock to output, late",
                     "early": "clock to output, early"}[kind]
-            report(abs(difference) <= limit, f"lib {corner} {name} {kind}",
+            pessimism = -difference if kind == "early" else difference
+            listed = pessimism > limit and pessimism <= LISTED_PESSIMISM.get(key, 0.0)
+            report(abs(difference) <= limit or listed, f"lib {corner} {name} {kind}",
                    f"{what} {model[key]:.2f} ps, flat {flat[key]:.2f} ps, "
-                   f"difference {difference:+.2f} (at most {limit:.2f})")
+                   f"difference {difference:+.2f} (at most {limit:.2f}"
+                   + (f"; pessimism up to {LISTED_PESSIMISM[key]:g} listed)" if listed else ")"))
     if "SS" in models and "FF" in models:
         ratios = [models["FF"][key] / models["SS"][key] for key in models["SS"]
                   if key.startswith("late:") and key in models["FF"] and models["SS"][key] > 0]
