@@ -228,6 +228,12 @@ slice-g1000: handoff-g1000
 spares-g1000: place-g1000
 	$(G1000_FLOW) spares-placed
 
+# Final layouts with their spare cells marked, for the documents
+.PHONY: pictures-spares
+pictures-spares: finish finish-g1000
+	$(FLOW) picture-spares
+	$(G1000_FLOW) picture-spares
+
 # The grade's constraints and taps on its own placed layout, and its bench
 early-g1000: place-g1000
 	$(SIGNOFF_G1000) --early $(G1000_PLACED_DEF) --out build/signoff/early_g1000

@@ -195,6 +195,13 @@ spare-cases: $(RESULTS)/3_place.def
 	done; \
 	exit $$status
 
+# The final layout with its spare cells marked, for the documents
+.PHONY: picture-spares
+picture-spares: $(RESULTS)/spares.png
+$(RESULTS)/spares.png: $(RESULTS)/6_final.def $(RCB_ROOT)/scripts/spare_picture.py
+	$(PYTHON_EXE) $(RCB_ROOT)/scripts/spare_picture.py --def $< --lef-dir $(PLATFORM_DIR)/lef \
+	  --config $(RCB_ROOT)/flow/config.mk --png $@
+
 # Floorplan and scan targets on the placed design
 check:
 	FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(RESULTS)/3_place.def \
