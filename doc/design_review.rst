@@ -8,7 +8,8 @@ cycle by cycle, recomputed its budgets and reported only faults that they could 
 case. R15 to R19 were found later, when the module boundaries and timing were settled, M1 to M3 by the
 protocol models, and I1 and I2 by the trial integration in a cluster slice. Every fix below is in
 the Orangutan-RCB specification, and those of I1 and I2 in the integration notes. The rows of the
-1.0 GHz grade rcb-g1000 stand in a table of their own, section Speed grade rcb-g1000.
+1.0 GHz grade rcb-g1000 stand in a table of their own, section Speed grade rcb-g1000, and those
+of the spare cells in section Spare cells and metal-only changes.
 
 .. list-table::
    :header-rows: 1
@@ -338,6 +339,129 @@ commit; runs/ records 020 to 023 hold the figures.
        ``clk`` and +724.8 ps into ``hclk`` under the 1.000 ns bound; bench runs flush_phases and
        registers at 1.000 and 1.002 ns
      - passes at c14be8c (records 022, 024)
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.3 puts spare cells into the base layers of both designs and proves a metal-only change
+on each (``flow/spares.tcl``, ``flow/eco.tcl``). S1 to S5 came from a reading of the plan for
+this work against the flow as built, at mode changes and against the budgets. S6 to S10 are the
+faults and risks found while it was done. Runs/ records 025 to 027 hold the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 22 8
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run that covers it
+     - state
+   * - S1
+     - high
+     - Spare scan flops added before the scan stitch would be taken into chains 0 to 14 with their
+       SE and SI rewired. Added after it, the floorplan check counts them as scan flops off every
+       chain with SE away from ``scan_en`` and fails CI, and the placed equivalence has never met
+       registers that the RTL lacks.
+     - Spares are added after the stitch under the prefix ``spare_``. The floorplan check counts
+       spare flops apart from the chains and wants SE on a tie-low, and the spare check wants D, SI
+       and SE on the cluster's tie-low. The placed equivalence and the early sign-off ran with the
+       spares in before any other layout work.
+     - CI's floorplan check (``spare_flops``: 108 apart from the 16 chains), placed equivalence and
+       early sign-off on both designs; the spare check's flop item
+     - @STATE@
+   * - S2
+     - high
+     - A patch that edits the routed database before ``global_route -start_incremental`` leaves the
+       router no changed nets and stale guides. odb refuses to connect a pin of a ``dont_touch``
+       cell. An ECO's detailed route can stop on a pin without access (DRT-1231) on nets that it did
+       not touch.
+     - The stage opens the incremental route before the first edit, clears ``dont_touch`` on the
+       spares and tie nets that it uses and sets it again, destroys the wires of every touched net
+       and closes the incremental route before the detailed route. On DRT-1231 it destroys the named
+       nets' wires and routes again. ``[frozen]`` starts from the DEF of the routed database, and
+       fillers stay.
+     - the trials on both designs (runs/ record 026): 13 nets touched, 0 markers after the detailed
+       route; DRT-1231 did not occur, so its retry is untried
+     - @STATE@
+   * - S3
+     - medium
+     - An inverter pair passes equivalence and ``[frozen] logic`` by definition, so a trial of one
+       alone would not show that a spare flop can be clocked and meet hold at FF, that one input of
+       a gate can be lifted from its tie, or that an existing net can be driven from a spare. A
+       trial allowed to end with listed misses proves nothing.
+     - The trial patch also clones a register of high fanout onto a spare flop that takes about half
+       its loads, and uses an AND2 with one input lifted. ``logic`` is not kept, so equivalence with
+       the start netlist proves the patch. The trial must end in SIGNOFF PASS with nothing pending.
+     - the trials' whole sign-offs, with nets rerouted, setup at SS and hold at FF beside the
+       start's; bad inputs ``floating_input`` (stopped by the stage) and ``moved_cell`` (fails
+       ``frozen`` at ``base_layers``)
+     - @STATE@
+   * - S4
+     - medium
+     - The register files' clock buffers are placed to match the earliest register clock arrival
+       over every CLK pin. Spare flops alone on lightly loaded leaves would become that earliest
+       sink, pull the register files' clocks early and widen the skew.
+     - Spare flops are taken off the clock before the tree is built and join the nearest free-
+       running leaf after the tree and after the earliest-register search, as the register files'
+       pins do. Insertion and skew are reported with and without them.
+     - ``make checks`` of both designs (clock check, both ways)
+     - @STATE@
+   * - S5
+     - low
+     - A plain 8 by 5 grid puts eight of its forty points inside the data register files and some in
+       the tag files' halos, and legalization spreads a cluster over several rows, so the 20 um rule
+       fails near the register files.
+     - 54 clusters: 8 by 5 above the register files and two rows in each free column beside them,
+       off the pin edges. The rule is measured on the final DEF from every point of the rows.
+     - the spare check (``reach``) on both final layouts: worst 17.7 um (base) and 18.1 um (grade)
+     - @STATE@
+   * - S6
+     - medium
+     - Spare flops hung on the nearest net of the tree that had any sequential clock pin landed on
+       nets into clock gates and on trunk nets: at SS they were clocked at 154 ps against 220 ps for
+       the first functional register, and the skew over all sinks rose to 117.7 ps (limit 80).
+     - A leaf is a net of the free-running tree that clocks registers alone (no clock gate, no
+       buffer). Found on the first layout with spares and mended before any sign-off.
+     - the spare check's ``clock`` item on both final layouts; the clock check with and without the
+       spares (base at SS 51.4 and 50.6 ps)
+     - @STATE@
+   * - S7
+     - medium
+     - A call of the layout flow that named only the grade's variant laid the grade out from the
+       base netlist, which was then read as the grade's: its setup at SS fell to -94.5 ps on a
+       ripple adder of 17 full adders. It happened once here, when the grade's spare map was
+       written.
+     - The flow gives the variant ``g1000`` its own netlist, constraints, settings and view folders,
+       so a call that names only the variant builds the grade.
+     - the grade's sign-off (``slack``); its netlist checked unchanged by content after such a call
+     - @STATE@
+   * - S8
+     - medium
+     - The router may cure an antenna on a rerouted net with a repeater, and a cell added that way
+       breaks ``base_layers``.
+     - The stage routes with antenna cures by metal alone (the router's option in ``tools/``), and
+       the trial's goals allow no added, removed or moved cell.
+     - the trials' sign-offs (``frozen``, ``goals``, ``antenna``)
+     - @STATE@
+   * - S9
+     - low
+     - With the spares in, the FF model read the latest clock to output of the AHB outputs 4.2 ps
+       late against flat timing (at most 3.78 ps): ``ahb_hrdata[1]`` and ``[2]``, whose pessimism
+       the notes already list, set the group's figure.
+     - The hand-off check accepts pessimism beyond its tolerance only where the notes list it, up to
+       the listed figure. The cause in the model writer's delay calculation is not traced.
+     - ``make handoff`` of both designs, and its bad views
+     - @STATE@
+   * - S10
+     - low
+     - A spare flop used as a register stays off the scan chains, so the test can neither load nor
+       read it.
+     - The integration notes say how to insert a used spare into a chain with metal alone, and what
+       must be written again. The trials leave their clones off the chains.
+     - none: scan coverage is not measured by the project
+     - open, documented
 
 Mutants
 -------

@@ -250,26 +250,32 @@ clock to output of each output group. Three things about the models are worth kn
   1.05 on cell delays, as in our constraints), the models give the flat figures. Without them
   the latest clock to output reads about 5% early.
 * A few ports read more pessimistic in the models than flat, because the router's delay
-  calculation, which writes the models, times some cells faster than OpenSTA does (on the hold
-  path of ``ingress0_valid`` an AO33x2 by 7 ps). The table gives the largest difference of slack
-  in each corner, model less flat, on every boundary path of the trial slice. Every other port
-  agrees within 3 ps or 2%, and no model reads more than 1.1 ps optimistic (``l2_credit`` hold).
+  calculation, which writes the models, times some cells differently from OpenSTA (on release
+  1.1's layout, an AO33x2 on the hold path of ``ingress0_valid`` by 7 ps). The table gives the
+  largest difference of slack in each corner, model less flat, on every boundary path of the
+  trial slice built on release 1.3's views. Every other port agrees within 3 ps or 2%, and no
+  model reads more than 1.0 ps optimistic (``l2_credit`` hold).
 
   ==================  =====  =====  =====  =====
   port                check  SS     TT     FF
   ==================  =====  =====  =====  =====
-  ``ahb_hwdata[1]``   hold   16.7   13.0   9.5
-  ``ahb_hresetn``     hold   8.7    6.2    1.7
-  ``ingress0_valid``  hold   8.7    5.9    4.0
-  ``ingress3_valid``  hold   8.5    5.7    4.0
-  ``ingress1_valid``  hold   6.8    4.9    3.9
-  ``ahb_hrdata[1]``   setup  5.1    6.3    4.8
-  ``ahb_hrdata[2]``   setup  5.1    6.2    4.8
-  ``ingress3_valid``  setup  1.7    1.9    4.1
+  ``ahb_hwdata[1]``   hold   16.1   12.7   9.4
+  ``ingress0_valid``  hold   9.0    6.6    4.4
+  ``ingress1_valid``  hold   9.0    6.4    4.3
+  ``ahb_hresetn``     hold   8.5    6.1    1.0
+  ``ingress3_valid``  setup  6.6    4.3    1.6
+  ``ahb_hrdata[2]``   setup  5.2    6.2    4.7
+  ``ingress0_valid``  setup  6.0    4.0    3.0
+  ``ahb_hrdata[1]``   setup  4.9    6.0    4.6
+  ``ingress2_valid``  setup  0.0    4.9    3.9
+  ``ingress1_valid``  setup  0.6    4.5    3.4
   ==================  =====  =====  =====  =====
 
-  Release 1.0 gave a shorter list from the layout of 5ebbe20, which left out ``ingress3_valid``
-  and put ``ahb_hwdata[1]`` at 15 ps.
+  The list follows the layout. Release 1.2's, from the layout without spare cells, had
+  ``ingress3_valid`` on hold at 8.5 ps and no setup rows for ``ingress0_valid`` to
+  ``ingress2_valid``; release 1.0's, from the layout of 5ebbe20, was shorter still. The
+  hand-off check takes the latest clock to output of ``ahb_hrdata[1:2]`` at up to 6.3 ps late,
+  and the slice's model check every row of the table, each rounded up by at most 0.5 ps.
 * The ``rst_n`` arcs carry no bound, since the models leave out its path exceptions. Time
   ``rst_n`` as the asynchronous input it is.
 
@@ -486,6 +492,130 @@ Flat hold at FF is positive on all 1,014 boundary paths in both modes, the worst
 registers 30.7 ps ahead of the block's mean arrival at SS, 21.3 ps at TT and 16.3 ps at FF (the
 base: 20.9, 14.8 and 11.7 ps), which the hold figures include. The parent's hold repair at FF
 added one buffer, on a path from a slice pin, and moved no boundary slack.
+
+Spare cells and metal-only changes
+==================================
+
+From release 1.3 on, both designs carry spare cells in their base layers, so that a fault found
+after the base layers are made can be mended by a change of the metal layers alone. The spares
+do nothing until a change uses them: every input is tied inside its cluster, no output is
+connected, and the flops are clocked but hold a constant 0. They are ``dont_touch``, so the
+flow's repairs neither use nor remove them.
+
+Map and mix
+-----------
+
+``make handoff`` writes the spare map, ``rcb_spares.csv``, with the other views: one row for each
+spare cell with its instance, master, cluster and the lower-left corner of its placed cell in um.
+Each design has 54 clusters of the same 16 cells, 864 cells in all, about 2% of the placed logic
+cells (1.97% in the base, 1.96% in the grade). Every name starts with ``spare_``, then the
+cluster (``c00`` to ``c53``) and the kind, for example ``spare_c13_flop0``.
+
+=========  ======================  ============================================================
+kind       master                  inputs tied to
+=========  ======================  ============================================================
+``inv1``   ``INVx1_ASAP7_75t_R``   low
+``inv2``   ``INVx2_ASAP7_75t_R``   low
+``buf2``   ``BUFx2_ASAP7_75t_R``   low
+``buf4``   ``BUFx4_ASAP7_75t_R``   low
+``nand2``  ``NAND2x1_ASAP7_75t_R`` high (A, B)
+``nor2``   ``NOR2x1_ASAP7_75t_R``  low
+``and2``   ``AND2x2_ASAP7_75t_R``  high (A, B)
+``or2``    ``OR2x2_ASAP7_75t_R``   low
+``xor2``   ``XOR2x2_ASAP7_75t_R``  low
+``ao21``   ``AO21x1_ASAP7_75t_R``  high (A1, A2), low (B)
+``oa21``   ``OA21x2_ASAP7_75t_R``  high (A1, A2), low (B)
+``ao22``   ``AO22x1_ASAP7_75t_R``  high (A1, A2), low (B1, B2)
+``flop0``  ``SDFHx1_ASAP7_75t_R``  low (D, SI, SE); CLK on a leaf of ``clk``
+``flop1``  ``SDFHx1_ASAP7_75t_R``  low (D, SI, SE); CLK on a leaf of ``clk``
+``tiehi``  ``TIEHIx1_ASAP7_75t_L`` drives the cluster's net ``spare_cNN_high``
+``tielo``  ``TIELOx1_ASAP7_75t_L`` drives the cluster's net ``spare_cNN_low``
+=========  ======================  ============================================================
+
+The inputs of the AND-like gates are tied high, so that lifting one input from its tie leaves a
+buffer (AND2, AO21 on A1, OA21 on B) or an inverter (NAND2) of that input. A NOR2, OR2 or XOR2
+with one input lifted is an inverter or a buffer too, since its other input stays low. The AO22
+with all four inputs lifted and the inverter of the same cluster on the select makes a 2:1
+multiplexer.
+
+The clusters stand on a grid of 8 by 5 above the register files and in two rows in each free
+column beside them, kept off the register files' pin edges: a narrow channel gets its column
+3.5 um from the back of the next register file, and the wide gap in the middle keeps 7 um from
+both pin edges. Every point of the standard-cell rows lies within 20 um (Manhattan) of a spare of
+each kind. The worst point is on the west core edge, 17.7 um from a spare flop in the base and
+18.1 um in the grade.
+
+What a change may touch
+-----------------------
+
+A metal-only change may add, remove and reroute signal wires and vias on M1 to M7 (signals are
+routed on M2 to M7; M1 only inside the cells' pins), and connect or disconnect the pins of any
+cell, spare or not. It must not add, remove, move, resize or flip any cell, filler or tap, or
+touch the supply grid (the M1 rails and the straps on M5 to M9), the pins or the outline. The
+trial's sign-off holds exactly this with its ``[frozen]`` table (``base_layers``, ``pins``,
+``pin_order``, ``outline``), and its goals allow no added, removed or moved cell. A change that
+alters the logic is proved by equivalence with the netlist it starts from.
+
+The stage is ``flow/eco.tcl``, run on the routed database of either design (``make eco-trial``
+and ``make eco-trial-g1000`` for the trials). The patch in ``eco/`` lists the edits:
+``eco_net`` makes a net, ``eco_connect`` moves a pin onto a net (taking a spare's input off its
+tie), and ``eco_lift`` takes a pin off its net. The stage stops before routing if a lifted input
+is left floating.
+
+Drive over long wires
+---------------------
+
+The spares are small cells. A spare that must drive a long wire should be the BUFx4, or a
+chain of spares from clusters along the way, because the slew of the small ones grows fast with
+the load. Driving the capacitance of a wire on M4 plus 1.5 fF of pins, at SS with a 20 ps input
+slew (lumped load, so the wire's own resistance adds about 19 ps at 100 um):
+
+========  ===================  ===================  ===================
+kind      20 um, delay / slew  50 um, delay / slew  100 um, delay / slew
+========  ===================  ===================  ===================
+INVx1     45 / 78              81 / 158             141 / 291
+INVx2     27 / 41              45 / 80              76 / 147
+BUFx2     44 / 43              62 / 83              92 / 149
+BUFx4     50 / 29              59 / 49              71 / 81
+AND2x2    47 / 45              66 / 84              96 / 151
+========  ===================  ===================  ===================
+
+All times are in ps. Note that the INVx1 passes 150 ps of slew at about 50 um.
+
+Spare flops
+-----------
+
+Each spare flop is clocked from the nearest free-running leaf of ``clk``, that is, a leaf net of
+the tree that clocks registers only and lies behind no clock gate. The flops join their leaves
+after the tree is built and after the register files' clock buffers are placed against the
+earliest register arrival, so they never set that arrival. Their clock pins add a little load to
+43 leaves in the base and 30 in the grade. At SS the base's skew is 51.4 ps with the spare flops
+and 50.6 ps without them.
+
+A change that uses a spare flop for a register on ``clk`` can take the CLK pin to the leaf of
+the register it joins, as the trials do, or leave it on its own leaf. A register on ``hclk`` or
+behind a clock gate needs its CLK pin moved to that clock's net, which is a change of metal too.
+
+The spare flops are on no scan chain: D, SI and SE are tied low. A used spare stays off the
+chains unless the change inserts it. To do so, take SI from the QN of a flop of a chain on the
+same clock, SE from that flop's SE net (``scan_en`` behind its buffers), and move the next flop's
+SI to the spare's QN. The chain is then one flop longer, its data inverts once more (each flop
+has only QN), and the chain order and the test patterns must be written again. A spare flop left off the
+chains is not scanned: the test can neither load nor read it directly, so faults on its own
+inputs are found only through the logic that it drives.
+
+Trials
+------
+
+The trial patches, ``eco/rcb_trial.eco`` and ``eco/rcb_g1000_trial.eco``, keep the function and
+use what a real fix needs: an inverter pair from spares inserted in one net, an AND2 with one
+input lifted from its tie acting as a buffer in another, and a spare flop that clones a register
+of high fanout, with the same D and clock, and takes about half of its loads. In the base the
+clone is of ``u_bank1.g_lane[3].u_add.s4_leading_zeros[4]`` (24 loads, 12 moved), in the grade of
+``u_bank1.g_lane[1].u_add.s4_leading_zeros[0]`` (34 loads, 16 moved). The scan load of the
+original stays on it.
+
+@TRIAL_FIGURES@
 
 Figures
 =======

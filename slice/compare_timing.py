@@ -15,14 +15,13 @@ TOLERANCE = (3.0, 0.02)
 # for the 1.0 GHz grade rcb-g1000 in section Speed grade rcb-g1000.
 ALLOWED = {
     "rcb": {
-        ("hold", "ahb_hwdata[1]"): {"SS": 17.0, "TT": 13.5, "FF": 10.0},
+        ("hold", "ahb_hwdata[1]"): {"SS": 16.5, "TT": 13.0, "FF": 9.5},
         ("hold", "ahb_hresetn"): {"SS": 9.0, "TT": 6.5, "FF": 3.0},
-        ("hold", "ingress0_valid"): {"SS": 9.0, "TT": 6.0, "FF": 4.5},
-        ("hold", "ingress1_valid"): {"SS": 7.0, "TT": 5.0, "FF": 4.5},
-        ("hold", "ingress3_valid"): {"SS": 9.0, "TT": 6.0, "FF": 4.5},
-        ("setup", "ahb_hrdata[1]"): {"SS": 5.5, "TT": 6.5, "FF": 5.0},
-        ("setup", "ahb_hrdata[2]"): {"SS": 5.5, "TT": 6.5, "FF": 5.0},
-        ("setup", "ingress3_valid"): {"SS": 3.0, "TT": 3.0, "FF": 4.5},
+        ("hold", "ingress0_valid"): {"SS": 9.5, "TT": 7.0, "FF": 4.5},
+        ("hold", "ingress1_valid"): {"SS": 9.5, "TT": 7.0, "FF": 4.5},
+        ("setup", "ahb_hrdata[1]"): {"SS": 5.0, "TT": 6.5, "FF": 5.0},
+        ("setup", "ahb_hrdata[2]"): {"SS": 5.0, "TT": 6.5, "FF": 5.0},
+        ("setup", "ingress*_valid"): {"SS": 7.0, "TT": 5.0, "FF": 4.0},
     },
     "rcb-g1000": {
         ("hold", "ingress*_data[*]"): {"SS": 16.5, "TT": 11.5, "FF": 8.5},
