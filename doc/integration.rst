@@ -442,25 +442,32 @@ bench's core_reset and reset_both runs apply six cycles at 1.000 and at 1.002 ns
 
 Model differences. The grade's models read more pessimistic than flat timing on many more ports
 than the base's, most of them ingress inputs. The table gives the largest difference of slack
-(model less flat) for each group of ports over every boundary path of the trial slice, with the
-number of ports beyond 3 ps at SS. No model reads more than 0.55 ps optimistic. The cause is not
-traced; the base's came from the router's delay calculation, which writes the models.
+(model less flat) for each group of ports over every boundary path of the trial slice built on
+release 1.3's views, with the number of ports beyond 3 ps at SS. No model reads more than
+0.9 ps optimistic. The cause is not traced; the base's came from the router's delay
+calculation, which writes the models. The slice's model check takes each row, rounded up by at
+most 0.5 ps, as the allowance of its ports.
 
 =======================  =====  =====  =====  =====  ==============
 ports                    check  SS     TT     FF     beyond 3 ps, SS
 =======================  =====  =====  =====  =====  ==============
-``ahb_hwdata[1]``        hold   17.0   12.9   7.7    1
-``ingress*_data[*]``     hold   16.1   11.4   8.2    156
-``ingress*_mask[*]``     hold   13.4   9.6    7.7    10
-``ingress*_addr[*]``     hold   13.2   9.4    7.4    22
-``ahb_hrdata[0]``        hold   8.0    5.2    3.6    1
-``ingress*_valid``       hold   6.4    6.2    4.2    2
-``ingress*_addr[*]``     setup  11.9   8.0    6.1    24
-``ingress*_data[*]``     setup  9.7    6.3    4.6    31
-``ingress*_valid``       setup  6.2    4.1    3.2    2
-``ahb_hrdata[1:2]``      setup  3.0    4.9    4.8    0
-``ingress*_mask[*]``     setup  3.0    3.0    3.0    0
+``ahb_hwdata[1]``        hold   19.3   13.0   9.6    1
+``ingress*_data[*]``     hold   15.4   11.1   8.0    183
+``ingress*_mask[*]``     hold   13.8   10.0   7.8    11
+``ingress*_addr[*]``     hold   13.2   9.5    7.5    32
+``ingress*_valid``       hold   8.2    5.6    4.3    3
+``ahb_hresetn``          hold   4.1    3.2    2.5    1
+``ingress*_addr[*]``     setup  12.9   8.5    6.2    23
+``ingress*_data[*]``     setup  9.0    5.7    4.7    28
+``ingress*_valid``       setup  9.0    5.7    4.5    3
+``ahb_hwdata[1]``        setup  5.8    3.7    2.7    1
+``ahb_hrdata[1:2]``      setup  4.9    3.4    4.7    2
+``ingress*_mask[*]``     setup  0.6    3.4    2.6    0
 =======================  =====  =====  =====  =====  ==============
+
+Release 1.2's table, from the layout without spare cells, had 249 ports beyond 3 ps at SS (288
+now), ``ahb_hrdata[0]`` on hold at 8.0 ps and no rows for ``ahb_hresetn`` or the setup of
+``ahb_hwdata[1]``.
 
 Power on the sign-off's workload: 61.94 mW at TT against the base's 55.19 mW (register files
 49.44 mW), leakage 0.816 mW at TT and 1.101 mW at SS (base 0.804 and 1.019). Static IR drop
