@@ -345,7 +345,7 @@ Spare cells and metal-only changes
 
 Release 1.3 puts spare cells into the base layers of both designs and proves a metal-only change
 on each (``flow/spares.tcl``, ``flow/eco.tcl``). S1 to S5 came from a reading of the plan for
-this work against the flow as built, at mode changes and against the budgets. S6 to S10 are the
+this work against the flow as built, at mode changes and against the budgets. S6 to S11 are the
 faults and risks found while it was done. Runs/ records 025 to 027 hold the figures.
 
 .. list-table::
@@ -462,6 +462,19 @@ faults and risks found while it was done. Runs/ records 025 to 027 hold the figu
        must be written again. The trials leave their clones off the chains.
      - none: scan coverage is not measured by the project
      - open, documented
+   * - S11
+     - low
+     - Near bank 1's tag file and in the north-east corner the clusters are far from every
+       free-running leaf: the leaves that spares c39, c52 and c53 join are driven from 33 to 48 um
+       away, and their nearest registers lie 31 to 46 um away. The added branches give the spare
+       flops the worst clock slew of the block, 52.2 ps at TT against 60 ps allowed (release 1.2:
+       26.3 ps at a register).
+     - None. Taking the leaf with the nearest register instead of the nearest driver left c52 46 um
+       away, and hanging such spares on the register files' clock nets, whose own slew is higher,
+       raised their slew to 54.6 ps in OpenSTA. A spare flop that is used there should take the
+       clock of the register it joins.
+     - the sign-off's ``clocks`` check (slew) on both designs
+     - @STATE@
 
 Mutants
 -------
