@@ -370,7 +370,7 @@ faults and risks found while it was done. Runs/ records 025 to 027 hold the figu
        spares in before any other layout work.
      - CI's floorplan check (``spare_flops``: 108 apart from the 16 chains), placed equivalence and
        early sign-off on both designs; the spare check's flop item
-     - @STATE@
+     - passes at a22fcaf (records 025, 027)
    * - S2
      - high
      - A patch that edits the routed database before ``global_route -start_incremental`` leaves the
@@ -384,7 +384,7 @@ faults and risks found while it was done. Runs/ records 025 to 027 hold the figu
        fillers stay.
      - the trials on both designs (runs/ record 026): 13 nets touched, 0 markers after the detailed
        route; DRT-1231 did not occur, so its retry is untried
-     - @STATE@
+     - passes at a22fcaf (record 026); the DRT-1231 retry untried
    * - S3
      - medium
      - An inverter pair passes equivalence and ``[frozen] logic`` by definition, so a trial of one
@@ -397,7 +397,7 @@ faults and risks found while it was done. Runs/ records 025 to 027 hold the figu
      - the trials' whole sign-offs, with nets rerouted, setup at SS and hold at FF beside the
        start's; bad inputs ``floating_input`` (stopped by the stage) and ``moved_cell`` (fails
        ``frozen`` at ``base_layers``)
-     - @STATE@
+     - passes at a22fcaf (records 026, 027)
    * - S4
      - medium
      - The register files' clock buffers are placed to match the earliest register clock arrival
@@ -407,7 +407,7 @@ faults and risks found while it was done. Runs/ records 025 to 027 hold the figu
        running leaf after the tree and after the earliest-register search, as the register files'
        pins do. Insertion and skew are reported with and without them.
      - ``make checks`` of both designs (clock check, both ways)
-     - @STATE@
+     - passes at a22fcaf (record 025)
    * - S5
      - low
      - A plain 8 by 5 grid puts eight of its forty points inside the data register files and some in
@@ -416,7 +416,7 @@ faults and risks found while it was done. Runs/ records 025 to 027 hold the figu
      - 54 clusters: 8 by 5 above the register files and two rows in each free column beside them,
        off the pin edges. The rule is measured on the final DEF from every point of the rows.
      - the spare check (``reach``) on both final layouts: worst 17.7 um (base) and 18.1 um (grade)
-     - @STATE@
+     - passes at a22fcaf (record 025)
    * - S6
      - medium
      - Spare flops hung on the nearest net of the tree that had any sequential clock pin landed on
@@ -426,7 +426,7 @@ faults and risks found while it was done. Runs/ records 025 to 027 hold the figu
        buffer). Found on the first layout with spares and mended before any sign-off.
      - the spare check's ``clock`` item on both final layouts; the clock check with and without the
        spares (base at SS 51.4 and 50.6 ps)
-     - @STATE@
+     - mended; passes at a22fcaf (record 025)
    * - S7
      - medium
      - A call of the layout flow that named only the grade's variant laid the grade out from the
@@ -436,7 +436,7 @@ faults and risks found while it was done. Runs/ records 025 to 027 hold the figu
      - The flow gives the variant ``g1000`` its own netlist, constraints, settings and view folders,
        so a call that names only the variant builds the grade.
      - the grade's sign-off (``slack``); its netlist checked unchanged by content after such a call
-     - @STATE@
+     - mended; passes at a22fcaf (record 025)
    * - S8
      - medium
      - The router may cure an antenna on a rerouted net with a repeater, and a cell added that way
@@ -444,7 +444,7 @@ faults and risks found while it was done. Runs/ records 025 to 027 hold the figu
      - The stage routes with antenna cures by metal alone (the router's option in ``tools/``), and
        the trial's goals allow no added, removed or moved cell.
      - the trials' sign-offs (``frozen``, ``goals``, ``antenna``)
-     - @STATE@
+     - passes at a22fcaf (record 026)
    * - S9
      - low
      - With the spares in, the FF model read the latest clock to output of the AHB outputs 4.2 ps
@@ -453,7 +453,7 @@ faults and risks found while it was done. Runs/ records 025 to 027 hold the figu
      - The hand-off check accepts pessimism beyond its tolerance only where the notes list it, up to
        the listed figure. The cause in the model writer's delay calculation is not traced.
      - ``make handoff`` of both designs, and its bad views
-     - @STATE@
+     - passes at a22fcaf (record 027); cause not traced
    * - S10
      - low
      - A spare flop used as a register stays off the scan chains, so the test can neither load nor
@@ -474,7 +474,7 @@ faults and risks found while it was done. Runs/ records 025 to 027 hold the figu
        raised their slew to 54.6 ps in OpenSTA. A spare flop that is used there should take the
        clock of the register it joins.
      - the sign-off's ``clocks`` check (slew) on both designs
-     - @STATE@
+     - open; within the limit at a22fcaf (record 025)
 
 Mutants
 -------

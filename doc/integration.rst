@@ -92,12 +92,12 @@ the models' latency at 0 ps.
 ======  =====  ===============  ===============  ================  ================  ============
 corner  clock  min at 0 ps      max at 0 ps      min at 20 ps      max at 20 ps      mean arrival
 ======  =====  ===============  ===============  ================  ================  ============
-SS      clk    194.4            246.9            200.2             252.7             231.3
-SS      hclk   49.7             52.8             55.5              58.6              59.0
-TT      clk    144.3            181.3            149.7             186.8             171.3
-TT      hclk   37.5             39.7             42.9              45.2              43.5
-FF      clk    116.0            144.1            120.7             148.7             137.6
-FF      hclk   30.6             32.4             35.3              37.1              34.8
+SS      clk    203.6            245.7            209.4             251.5             231.4
+SS      hclk   49.8             54.0             55.6              59.8              58.3
+TT      clk    148.4            182.2            153.9             187.7             169.8
+TT      hclk   37.2             40.4             42.7              45.9              42.7
+FF      clk    116.9            146.2            121.7             150.9             135.3
+FF      hclk   30.1             32.8             34.8              37.5              34.1
 ======  =====  ===============  ===============  ================  ================  ============
 
 All times are in ps. The spine must deliver the rising edge of ``clk`` at the pin earlier than at
@@ -108,10 +108,10 @@ spine's root at SS, the spine must reach the ``clk`` pin of ``rcb`` about 231 ps
 
 A cluster tree builder that reads the models' clock tree paths balances the neighbours against
 the early (min) path, not the mean arrival. In the trial slice the neighbours' registers saw
-``clk`` 20.9 ps before the block's mean register arrival at SS and 11.7 ps before it at FF
-(3.3 and 3.6 ps on ``hclk``). Such a spine takes that much from the hold margin of the block's
-inputs and adds it to that of its outputs. The flat hold figures of section Trial integration
-include it.
+``clk`` 15.6 ps before the block's mean register arrival at SS and 9.3 ps before it at FF (on
+``hclk`` they saw it 5.0 and 3.3 ps after it). Such a spine takes that much from the hold margin
+of the block's inputs and adds it to that of its outputs. The flat hold figures of section Trial
+integration include it.
 
 Port timing
 ===========
@@ -134,12 +134,12 @@ scan ports          both           half the period (shift at 100 MHz)
 The project's own constraints find the mean arrival through a script of the sign-off
 installation. The hand-off constraints need no such script: they hold the budgets as plain
 numbers, with the arrival of one reference register (the one nearest the mean) added to each.
-That arrival differs by corner (231 ps at SS and 138 ps at FF on ``clk``), so there is one file
+That arrival differs by corner (231 ps at SS and 135 ps at FF on ``clk``), so there is one file
 for each mode and corner, ``rcb_func_SS.sdc`` to ``rcb_shift_FF.sdc``, and each is to be used
 with the model and the parasitics of its own corner. A single file would put the ports of one
-corner about 90 ps off. Each file gives its reference registers and their arrivals in its first
-lines. For example, ``rcb_func_SS.sdc`` sets the ingress inputs to 780.165 ps late and
-212.689 ps early against ``clk`` (530 ps and 0 ps plus the late and early arrival).
+corner about 96 ps off. Each file gives its reference registers and their arrivals in its first
+lines. For example, ``rcb_func_SS.sdc`` sets the ingress inputs to 777.897 ps late and
+212.499 ps early against ``clk`` (530 ps and 0 ps plus the late and early arrival).
 
 In the ``shift`` mode ``scan_en`` is held high, and OpenSTA then drops the rising arc of the
 clock gates whose enable it cannot evaluate, leaving their registers unclocked. Our timing reads
@@ -158,19 +158,19 @@ output slack is how long after it the block's output still holds its old value.
 =================  ======  ======  ======
 interface          SS      TT      FF
 =================  ======  ======  ======
-ingress inputs     44.0    24.1    10.7
-``l2_credit``      61.4    31.9    17.3
-AHB inputs         38.2    19.6    12.5
-ingress outputs    152.1   100.3   69.6
-L2 outputs         134.6   86.8    58.5
-AHB outputs        111.3   73.1    51.0
+ingress inputs     23.9    12.3    4.5
+``l2_credit``      58.1    32.5    19.0
+AHB inputs         38.8    20.2    13.3
+ingress outputs    157.6   104.4   73.2
+L2 outputs         139.5   91.0    62.9
+AHB outputs        110.9   72.8    50.6
 =================  ======  ======  ======
 
-All times are in ps, from the whole sign-off on the layout of e7449a5 (``make paths`` prints the
-FF column, and record 013 of the runs gives the others). These figures count from a zero delay
-outside the block. With a neighbour's register wired straight to each pin, as in the trial slice,
-the clock-to-output of that register adds to the input margins, and the spine's balance moves
-them too. Section Trial integration gives the margins measured that way.
+All times are in ps, from the whole sign-off of the clean checkout of a22fcaf (``make paths``
+prints the FF column, and record 027 of the runs gives the others). These figures count from a
+zero delay outside the block. With a neighbour's register wired straight to each pin, as in the
+trial slice, the clock-to-output of that register adds to the input margins, and the spine's
+balance moves them too. Section Trial integration gives the margins measured that way.
 
 Resets
 ======
@@ -302,9 +302,9 @@ Trial integration
 =================
 
 We built a small parent, ``rcb_slice``, from the views of ``make handoff`` alone, as a cluster
-integrator would, and timed and routed it (``make slice``, runs/ record 017 and 018). The slice
-is a trial of the views and not a product. The sign-off command does not run on it, and the
-router's own design rule count stands for DRC.
+integrator would, and timed and routed it (``make slice``, runs/ record 017 and 018, and record
+027 for the clean checkout of a22fcaf). The slice is a trial of the views and not a product.
+The sign-off command does not run on it, and the router's own design rule count stands for DRC.
 
 The integrator's steps were these:
 
@@ -345,17 +345,17 @@ before the repair, which changed nothing, and include the spine's imbalance (sec
 =================  ============  =======  =======
 interface          setup at SS   hold TT  hold FF
 =================  ============  =======  =======
-ingress inputs     618.1         62.4     36.8
-ingress outputs    840.3         66.9     43.8
-``l2_credit``      856.6         88.4     58.7
-L2 outputs         815.7         43.8     22.5
-AHB inputs         1839.0        56.9     38.8
-AHB outputs        2126.5        41.5     28.2
+ingress inputs     652.5         57.7     36.9
+ingress outputs    778.7         64.1     42.4
+``l2_credit``      857.6         91.2     62.0
+L2 outputs         823.3         45.0     26.9
+AHB inputs         1831.5        69.5     48.9
+AHB outputs        2139.2        33.5     20.6
 =================  ============  =======  =======
 
 The ``shift`` mode gives the same hold figures. The inputs gain the clock to output of the
-neighbour's register over the zero delay of section Hold at the ports and lose the spine's 11.7 ps
-at FF, so they keep 36.8 ps. This replaces the estimate of release 1.0, which took hold in flat
+neighbour's register over the zero delay of section Hold at the ports and lose the spine's 9.3 ps
+at FF, so they keep 36.9 ps. This replaces the estimate of release 1.0, which took hold in flat
 timing as 4 to 6 ps worse than the block alone.
 
 The trial found these faults in the notes and views of release 1.0, now mended:
@@ -374,8 +374,8 @@ The grade ``rcb-g1000`` is the same block for a cluster whose core clock runs at
 ``clk`` 1.000 ns at SS, ``hclk`` 2.5 ns, both 10 ns in ``shift``. It has the same RTL, function,
 outline, pins and pin order; synthesis and layout are its own (``make finish-g1000``), and
 ``make handoff-g1000`` writes its views to ``build/handoff_g1000`` and checks them as the base's.
-Its figures come from the layout of run 1 (runs/ records 021 to 023) and the trial slice on its
-views.
+Its figures come from the grade's layout in the clean checkout of a22fcaf (runs/ record 027) and
+the trial slice on its views.
 
 What is the same
 ----------------
@@ -399,31 +399,31 @@ Clock latency in the grade's models and the sign-off's mean register arrival (ps
 ======  =====  ===============  ===============  ================  ================  ============
 corner  clock  min at 0 ps      max at 0 ps      min at 20 ps      max at 20 ps      mean arrival
 ======  =====  ===============  ===============  ================  ================  ============
-SS      clk    187.8            236.1            193.6             241.9             227.9
-SS      hclk   49.8             53.1             55.6              58.9              58.6
-TT      clk    140.9            175.6            146.4             181.0             168.4
-TT      hclk   37.3             39.9             42.8              45.4              43.1
-FF      clk    114.1            141.4            118.8             146.1             135.0
-FF      hclk   30.3             32.4             35.0              37.1              34.5
+SS      clk    202.3            242.5            208.1             248.3             228.9
+SS      hclk   50.4             54.0             56.2              59.8              58.6
+TT      clk    149.2            180.0            154.6             185.5             168.3
+TT      hclk   37.9             40.5             43.4              46.0              43.2
+FF      clk    117.4            144.5            122.1             149.2             134.3
+FF      hclk   30.7             32.8             35.4              37.5              34.6
 ======  =====  ===============  ===============  ================  ================  ============
 
-The mean arrival of ``clk`` is 3.4 ps earlier at SS than the base's and the spread from early to
-late is 48 ps at SS (the base's 53). The hand-off constraints give the grade's own reference
-registers; at SS in ``func`` ``clk`` counts from ``u_drain.l2_req_data[66]`` (late 247.3 ps,
-early 208.1 ps), so the ingress inputs are 777.266 ps late and 208.087 ps early. Use the grade's
-files with the grade's models only.
+The mean arrival of ``clk`` is 2.5 ps earlier at SS than the base's and the spread from early to
+late is 40 ps at SS (the base's 42). The hand-off constraints give the grade's own reference
+registers; at SS in ``func`` ``clk`` counts from ``u_bank0.g_lane[0].u_add.s3_invalid`` (late
+248.2 ps, early 211.1 ps), so the ingress inputs are 778.176 ps late and 211.074 ps early. Use
+the grade's files with the grade's models only.
 
 Hold at the ports at FF, ``func``, against the zero delay outside (``make paths-g1000``, ps):
 
 =================  ======  ======
 interface          grade   base
 =================  ======  ======
-ingress inputs     12.7    10.7
-``l2_credit``      19.7    17.3
-AHB inputs         10.5    12.5
-ingress outputs    70.1    69.6
-L2 outputs         52.8    58.5
-AHB outputs        52.3    51.0
+ingress inputs     11.6    4.5
+``l2_credit``      20.7    19.0
+AHB inputs         15.5    13.3
+ingress outputs    70.5    73.2
+L2 outputs         59.6    62.9
+AHB outputs        46.4    50.6
 =================  ======  ======
 
 Resets at 1.0 GHz and 400 MHz, by the rules of the specification (section Minimum reset
@@ -469,10 +469,10 @@ Release 1.2's table, from the layout without spare cells, had 249 ports beyond 3
 now), ``ahb_hrdata[0]`` on hold at 8.0 ps and no rows for ``ahb_hresetn`` or the setup of
 ``ahb_hwdata[1]``.
 
-Power on the sign-off's workload: 61.94 mW at TT against the base's 55.19 mW (register files
-49.44 mW), leakage 0.816 mW at TT and 1.101 mW at SS (base 0.804 and 1.019). Static IR drop
-1.16% of the supply on the worst rail with the stated SRAM power, 1.17% with it scaled to
-1.0 GHz (an estimate). SLVT is 4.39% of the logic cells (base 3.71%).
+Power on the sign-off's workload: 62.12 mW at TT against the base's 55.31 mW (register files
+49.44 mW), leakage 0.816 mW at TT and 1.107 mW at SS (base 0.802 and 1.002). Static IR drop
+1.01% of the supply on the worst rail with the stated SRAM power, 1.05% with it scaled to
+1.0 GHz (an estimate). SLVT is 3.37% of the logic cells (base 3.49%).
 
 Trial slice at 1.0 GHz
 ----------------------
@@ -486,19 +486,19 @@ before the parent's repair (ps):
 =================  ============  =======  =======
 interface          setup at SS   hold TT  hold FF
 =================  ============  =======  =======
-ingress inputs     545.9         55.5     33.2
-ingress outputs    701.5         71.0     47.3
-``l2_credit``      703.7         76.2     48.7
-L2 outputs         664.2         47.7     29.7
-AHB inputs         1875.4        61.0     38.2
-AHB outputs        2152.4        44.6     28.9
+ingress inputs     545.7         60.2     34.4
+ingress outputs    711.5         62.1     43.1
+``l2_credit``      677.5         90.1     58.4
+L2 outputs         679.3         46.9     28.9
+AHB inputs         1859.1        64.0     41.7
+AHB outputs        2150.5        36.3     24.8
 =================  ============  =======  =======
 
-Flat hold at FF is positive on all 1,014 boundary paths in both modes, the worst 28.85 ps at
+Flat hold at FF is positive on all 1,014 boundary paths in both modes, the worst 24.84 ps at
 ``ahb_hresp``. The tree builder, balancing against the early clock path, left the neighbours'
-registers 30.7 ps ahead of the block's mean arrival at SS, 21.3 ps at TT and 16.3 ps at FF (the
-base: 20.9, 14.8 and 11.7 ps), which the hold figures include. The parent's hold repair at FF
-added one buffer, on a path from a slice pin, and moved no boundary slack.
+registers 18.8 ps ahead of the block's mean arrival at SS, 13.9 ps at TT and 11.6 ps at FF (the
+base: 15.6, 11.3 and 9.3 ps), which the hold figures include. The parent's hold repair at FF
+added no cell and moved no boundary slack.
 
 Spare cells and metal-only changes
 ==================================
@@ -515,29 +515,29 @@ Map and mix
 ``make handoff`` writes the spare map, ``rcb_spares.csv``, with the other views: one row for each
 spare cell with its instance, master, cluster and the lower-left corner of its placed cell in um.
 Each design has 54 clusters of the same 16 cells, 864 cells in all, about 2% of the placed logic
-cells (1.97% in the base, 1.96% in the grade). Every name starts with ``spare_``, then the
+cells (1.98% in the base, 1.96% in the grade). Every name starts with ``spare_``, then the
 cluster (``c00`` to ``c53``) and the kind, for example ``spare_c13_flop0``.
 
-=========  ======================  ============================================================
-kind       master                  inputs tied to
-=========  ======================  ============================================================
-``inv1``   ``INVx1_ASAP7_75t_R``   low
-``inv2``   ``INVx2_ASAP7_75t_R``   low
-``buf2``   ``BUFx2_ASAP7_75t_R``   low
-``buf4``   ``BUFx4_ASAP7_75t_R``   low
-``nand2``  ``NAND2x1_ASAP7_75t_R`` high (A, B)
-``nor2``   ``NOR2x1_ASAP7_75t_R``  low
-``and2``   ``AND2x2_ASAP7_75t_R``  high (A, B)
-``or2``    ``OR2x2_ASAP7_75t_R``   low
-``xor2``   ``XOR2x2_ASAP7_75t_R``  low
-``ao21``   ``AO21x1_ASAP7_75t_R``  high (A1, A2), low (B)
-``oa21``   ``OA21x2_ASAP7_75t_R``  high (A1, A2), low (B)
-``ao22``   ``AO22x1_ASAP7_75t_R``  high (A1, A2), low (B1, B2)
-``flop0``  ``SDFHx1_ASAP7_75t_R``  low (D, SI, SE); CLK on a leaf of ``clk``
-``flop1``  ``SDFHx1_ASAP7_75t_R``  low (D, SI, SE); CLK on a leaf of ``clk``
-``tiehi``  ``TIEHIx1_ASAP7_75t_L`` drives the cluster's net ``spare_cNN_high``
-``tielo``  ``TIELOx1_ASAP7_75t_L`` drives the cluster's net ``spare_cNN_low``
-=========  ======================  ============================================================
+=========  ========================  ============================================================
+kind       master                    inputs tied to
+=========  ========================  ============================================================
+``inv1``   ``INVx1_ASAP7_75t_R``     low
+``inv2``   ``INVx2_ASAP7_75t_R``     low
+``buf2``   ``BUFx2_ASAP7_75t_R``     low
+``buf4``   ``BUFx4_ASAP7_75t_R``     low
+``nand2``  ``NAND2x1_ASAP7_75t_R``   high (A, B)
+``nor2``   ``NOR2x1_ASAP7_75t_R``    low
+``and2``   ``AND2x2_ASAP7_75t_R``    high (A, B)
+``or2``    ``OR2x2_ASAP7_75t_R``     low
+``xor2``   ``XOR2x2_ASAP7_75t_R``    low
+``ao21``   ``AO21x1_ASAP7_75t_R``    high (A1, A2), low (B)
+``oa21``   ``OA21x2_ASAP7_75t_R``    high (A1, A2), low (B)
+``ao22``   ``AO22x1_ASAP7_75t_R``    high (A1, A2), low (B1, B2)
+``flop0``  ``SDFHx1_ASAP7_75t_R``    low (D, SI, SE); CLK on a leaf of ``clk``
+``flop1``  ``SDFHx1_ASAP7_75t_R``    low (D, SI, SE); CLK on a leaf of ``clk``
+``tiehi``  ``TIEHIx1_ASAP7_75t_L``   drives the cluster's net ``spare_cNN_high``
+``tielo``  ``TIELOx1_ASAP7_75t_L``   drives the cluster's net ``spare_cNN_low``
+=========  ========================  ============================================================
 
 The inputs of the AND-like gates are tied high, so that lifting one input from its tie leaves a
 buffer (AND2, AO21 on A1, OA21 on B) or an inverter (NAND2) of that input. A NOR2, OR2 or XOR2
@@ -596,8 +596,8 @@ Each spare flop is clocked from the nearest free-running leaf of ``clk``, that i
 the tree that clocks registers only and lies behind no clock gate. The flops join their leaves
 after the tree is built and after the register files' clock buffers are placed against the
 earliest register arrival, so they never set that arrival. Their clock pins add a little load to
-43 leaves in the base and 30 in the grade. At SS the base's skew is 51.4 ps with the spare flops
-and 50.6 ps without them.
+43 leaves in the base and 30 in the grade. At SS the base's skew is 34.3 ps with the spare flops
+and 29.9 ps without them, the grade's 36.7 and 34.4 ps.
 
 A change that uses a spare flop for a register on ``clk`` can take the CLK pin to the leaf of
 the register it joins, as the trials do, or leave it on its own leaf. A register on ``hclk`` or
@@ -622,14 +622,21 @@ clone is of ``u_bank1.g_lane[3].u_add.s4_leading_zeros[4]`` (24 loads, 12 moved)
 ``u_bank1.g_lane[1].u_add.s4_leading_zeros[0]`` (34 loads, 16 moved). The scan load of the
 original stays on it.
 
-@TRIAL_FIGURES@
+Both trials end in SIGNOFF PASS with nothing pending, on the designs' locked limits: no cell
+added, removed or moved, base layers, pins, pin order and outline unchanged, 14 nets rerouted in
+the base and 13 in the grade, and every register and output proved equal to the start's netlist.
+The worst setup at SS and hold at FF stay those of the start (+81.5 and +4.5 ps in the base;
++72.5 against +73.0 and +8.2 ps in the grade). Where the spares were put in, they cost 24 to
+32 ps of setup at SS and give 4 to 14 ps more hold at FF. The D input of a cloned register loses
+13 to 15 ps of setup at SS, because its net now also drives the clone's D pin, and the clone's
+D meets hold at FF with 72 ps (base) and 79 ps (grade). Runs/ record 026 gives the figures.
 
 Figures
 =======
 
-The figures in the tables come from the layout of commit e7449a5, with the whole sign-off of that
-layout for the mean arrivals. The model differences and the figures of section Trial integration
-come from the trial slice built on the views of release 1.1, whose layout is the same; those of
+The figures in the tables come from the layout of the clean checkout of a22fcaf, with the whole
+sign-off of that layout for the mean arrivals. The model differences and the figures of section
+Trial integration come from the trial slice built on the views of that checkout; those of
 section Speed grade rcb-g1000 from the grade's layout and slice. They change
 with each layout, and ``make -f flow/flow.mk handoff-figures`` prints the tables of pins, spans,
 latencies, supply pins and scan chains again from the views in ``build/handoff``.

@@ -144,13 +144,13 @@ three-entry line buffer in each bank and the drain unit, which sends them to L2 
 The unit estimates came to about 40,000 cells at synthesis and 48,000 placed. The block as built
 is smaller:
 
-======================================  ===========  ==========================================
+======================================  ===========  ===============================================
 count                                   cells        run
-======================================  ===========  ==========================================
-synthesized netlist                     35,627       whole sign-off on the layout of e7449a5
-placed, with tree and repair buffers    42,628       whole sign-off on the layout of e7449a5
+======================================  ===========  ===============================================
+synthesized netlist                     35,627       whole sign-off of the clean checkout of a22fcaf
+placed, with tree, repair and spares    43,568       whole sign-off of the clean checkout of a22fcaf
 registers                               8,512        same
-======================================  ===========  ==========================================
+======================================  ===========  ===============================================
 
 ``ADDER_LANES`` (FP32 adders per bank) is 4, its largest allowed value, and 2 would have been
 taken only if synthesis had landed far above the estimate. With 2 lanes a beat takes two passes
@@ -711,6 +711,13 @@ crossings at the west edge.
     +------------------------------------------------------------------+
      clk, rst_n (south-west corner)      scan ports (south)
 
+Spare cells for metal-only changes sit in 54 clusters of 16 cells: an 8 by 5 grid above the SRAMs
+and two rows in each free column beside them, kept off the SRAMs' pin edges, so that every point
+of the rows lies within 20 um of a spare of each kind. Each cluster has two inverters, two
+buffers, NAND2, NOR2, AND2, OR2, XOR2, AO21, OA21, AO22, two scan flops and its own tie cells.
+The 864 cells are about 2% of the placed cells. The integration notes give the mix and the rules
+for a change (section Spare cells and metal-only changes).
+
 Single-cycle loop budget
 ------------------------
 
@@ -741,10 +748,10 @@ The read path runs from the SRAM clock through the 218 ps read (240 ps with the 
 forward multiplexer and about 20 um of wire to the S1 operand registers: about 370 ps (est.),
 plus any skew between the SRAM clock pin and those registers.
 
-On the final layout, routed and extracted at SS (whole sign-off of the layout of e7449a5, runs/
-record 013), the loop meets with +177.1 ps into S0 and +162.9 ps back to the heads. The data
-read into the S1 forward select meets with +621.7 ps and the tag read with +211.2 ps. The two
-read figures are estimates, because the register files' Liberty is typical only.
+On the final layout, routed and extracted at SS (whole sign-off of the clean checkout of a22fcaf,
+runs/ record 027), the loop meets with +197.8 ps into S0 and +219.3 ps back to the heads. The
+data read into the S1 forward select meets with +645.9 ps and the tag read with +180.0 ps. The
+two read figures are estimates, because the register files' Liberty is typical only.
 
 Clock tree
 ----------

@@ -24,3 +24,9 @@ g1000_run1,ae30332,finish,0.0667,0,0.0089,,0,6452,60.0,synthesis at the grade's 
 g1000_signoff,82b638b,finish,0.0667,0,0.0089,,0,6452,60.0,make signoff-g1000 --record SIGNOFF PASS 31 passed (26 min 54 s); CHECKS PASS; hand-off check pass; slice-g1000 SLICE TRIAL PASS
 g1000_power_vt,040ddcd,finish,,,,,,,,studies: power at SS 59.74 mW (base 53.27); leakage at SS 1.101 mW (base 1.019); IR with scaled SRAM power 1.17%; SLVT 4.39% (base 3.71%)
 release_1_2,c14be8c,finish,0.0667,0,0.0089,,0,6452,60.0,clean checkout: make signoff SIGNOFF PASS rcb (figures of 1.1); make signoff-g1000 --record SIGNOFF PASS rcb-g1000 31 passed; --release PASS both (31 and 32 passed); handoff both HANDOFF CHECK PASS; slice-g1000 SLICE TRIAL PASS
+spares_first_layout,95da89a,finish,,,,,,,,first layouts with spare cells: post_cts stopped on a spare flop's clock pin with no clock; spare flops on nets into clock gates clocked at 154 ps against 220 ps and skew 117.7 ps; both mended before any sign-off
+spares_grade_wrong_netlist,5c226b9,finish,-0.0945,-15.87,,,,,,the grade laid out from the base netlist by a flow call that named only its variant (signoff --only slack); 360 of 17745 endpoints missed; mended in 9c2cfe2 (the variant takes its own netlist)
+release_1_3_base,a22fcaf,finish,0.0815,0,0.0045,,0,6484,60.2,clean checkout: make signoff --record SIGNOFF PASS rcb 31 passed (29 min); CHECKS PASS; --release PASS 32; 864 spares in 54 clusters; hand-off and slice PASS
+release_1_3_grade,a22fcaf,finish,0.0730,0,0.0082,,0,6573,60.9,clean checkout: make signoff-g1000 --record SIGNOFF PASS rcb-g1000 31 passed (30 min); CHECKS PASS; --release PASS 32; 864 spares; hand-off and slice PASS
+eco_trial_base,a22fcaf,eco,0.0815,0,0.0045,,0,6484,60.2,metal-only trial: 14 nets rerouted, no cell added, removed or moved; SIGNOFF PASS rcb-eco-trial 29 passed (with --record)
+eco_trial_grade,a22fcaf,eco,0.0725,0,0.0082,,0,6573,60.9,metal-only trial: 13 nets rerouted, no cell added, removed or moved; SIGNOFF PASS rcb-g1000-eco-trial 29 passed (with --record)

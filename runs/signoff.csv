@@ -3,35 +3,71 @@ rcb,bench_adder_lanes,4
 rcb,bench_distinct_entry_rate,1
 rcb,bench_same_entry_rate,0.25
 rcb,bench_sequential_rate,0.483
-rcb,cell_area_um2,6357
+rcb,cell_area_um2,6483.61
 rcb,core_area_um2,13519.9
 rcb,die_area_um2,14568.2
 rcb,distinct_entry_rate_per_four_lanes,1
 rcb,excepted_endpoints,292
 rcb,exceptions,14
-rcb,hold_slack_ns,0.008912
+rcb,hold_slack_ns,0.004513
 rcb,max_delays_ns,1.176
 rcb,period_ns,1.176
-rcb,power_mw,55.1895
-rcb,setup_slack_ns,0.074548
+rcb,power_mw,55.3058
+rcb,setup_slack_ns,0.081525
 rcb,synth_cells,35627
 rcb,timed_endpoints,36192
-rcb,wire_length_um,262611
+rcb,wire_length_um,263929
+rcb-eco-trial,bench_adder_lanes,4
+rcb-eco-trial,bench_distinct_entry_rate,1
+rcb-eco-trial,bench_same_entry_rate,0.25
+rcb-eco-trial,bench_sequential_rate,0.483
+rcb-eco-trial,cell_area_um2,6483.61
+rcb-eco-trial,core_area_um2,13519.9
+rcb-eco-trial,die_area_um2,14568.2
+rcb-eco-trial,distinct_entry_rate_per_four_lanes,1
+rcb-eco-trial,excepted_endpoints,292
+rcb-eco-trial,exceptions,14
+rcb-eco-trial,hold_slack_ns,0.004513
+rcb-eco-trial,max_delays_ns,1.176
+rcb-eco-trial,period_ns,1.176
+rcb-eco-trial,power_mw,55.3064
+rcb-eco-trial,setup_slack_ns,0.081525
+rcb-eco-trial,synth_cells,43568
+rcb-eco-trial,timed_endpoints,36194
+rcb-eco-trial,wire_length_um,263953
 rcb-g1000,bench_adder_lanes,4
 rcb-g1000,bench_distinct_entry_rate,1
 rcb-g1000,bench_same_entry_rate,0.25
 rcb-g1000,bench_sequential_rate,0.483
-rcb-g1000,cell_area_um2,6452.03
+rcb-g1000,cell_area_um2,6573.47
 rcb-g1000,core_area_um2,13519.9
 rcb-g1000,die_area_um2,14568.2
 rcb-g1000,distinct_entry_rate_per_four_lanes,1
 rcb-g1000,excepted_endpoints,292
 rcb-g1000,exceptions,14
-rcb-g1000,hold_slack_ns,0.008929
+rcb-g1000,hold_slack_ns,0.008216
 rcb-g1000,max_delays_ns,1
 rcb-g1000,period_ns,1
-rcb-g1000,power_mw,61.9364
-rcb-g1000,setup_slack_ns,0.066726
+rcb-g1000,power_mw,62.1249
+rcb-g1000,setup_slack_ns,0.073023
 rcb-g1000,synth_cells,36071
 rcb-g1000,timed_endpoints,36192
-rcb-g1000,wire_length_um,269338
+rcb-g1000,wire_length_um,269327
+rcb-g1000-eco-trial,bench_adder_lanes,4
+rcb-g1000-eco-trial,bench_distinct_entry_rate,1
+rcb-g1000-eco-trial,bench_same_entry_rate,0.25
+rcb-g1000-eco-trial,bench_sequential_rate,0.483
+rcb-g1000-eco-trial,cell_area_um2,6573.47
+rcb-g1000-eco-trial,core_area_um2,13519.9
+rcb-g1000-eco-trial,die_area_um2,14568.2
+rcb-g1000-eco-trial,distinct_entry_rate_per_four_lanes,1
+rcb-g1000-eco-trial,excepted_endpoints,292
+rcb-g1000-eco-trial,exceptions,14
+rcb-g1000-eco-trial,hold_slack_ns,0.008216
+rcb-g1000-eco-trial,max_delays_ns,1
+rcb-g1000-eco-trial,period_ns,1
+rcb-g1000-eco-trial,power_mw,62.1255
+rcb-g1000-eco-trial,setup_slack_ns,0.072463
+rcb-g1000-eco-trial,synth_cells,44128
+rcb-g1000-eco-trial,timed_endpoints,36194
+rcb-g1000-eco-trial,wire_length_um,269350

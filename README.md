@@ -7,67 +7,83 @@ drain unit sends each combined line to L2 once, as a 256-bit reduction request o
 link. An AHB-Lite slave on the fabric clock holds the enable, the flush command and the
 counters. The block is one flat ASAP7 layout. Two designs stand side by side: the base `rcb`,
 closed at 850 MHz at the slow corner, and the speed grade `rcb-g1000`, the same RTL, outline and
-pins closed at 1.0 GHz.
+pins closed at 1.0 GHz. Both carry spare cells in their base layers for metal-only changes.
 
-<img src="doc/layout.png" alt="Final layout of the base design: six register files on the south edge, ingress pins on the north edge" width="420"> <img src="doc/layout_g1000.png" alt="Final layout of the 1.0 GHz grade, the same outline, register files and pins" width="420">
+<img src="doc/layout.png" alt="Final layout of the base design: six register files on the south edge, ingress pins on the north edge" width="420"> <img src="doc/layout_spares.png" alt="The same layout with its 54 clusters of spare cells marked" width="420">
 
-*Final layouts with their clock nets drawn, 147.8 x 98.6 um: left the base `rcb` (built from a
-clean checkout of a5788e1, the layout of e7449a5, pins as frozen since 5ebbe20), right the grade
-`rcb-g1000` (built from the clean checkout of c14be8c). Six register files on the south edge,
-ingress pins north, L2 east, AHB west, clock at the south-west corner.*
+*Final layout of the base `rcb` from the clean checkout of a22fcaf, 147.8 x 98.6 um: left with
+its clock nets, right with the 54 spare clusters marked (gates blue, flops red, ties yellow).
+Six register files on the south edge, ingress pins north, L2 east, AHB west, clock at the
+south-west corner. The grade's pictures are `doc/layout_g1000.png` and
+`doc/layout_spares_g1000.png`.*
 
-## Status: Release 1.2
+## Status: Release 1.3
 
-Release 1.2 is commit 713c498. It adds the 1.0 GHz speed grade `rcb-g1000` beside the base
-design, which stays as released in 1.1 (commit 4812b27): its RTL, netlist, layout and views are
-byte for byte those of release 1.1, but for the time stamps in the GDS, and its rows in
-`runs/signoff.csv` did not move. Every figure
-below comes from one clean checkout of c14be8c with an empty `build/` (runs/ record 024):
+Release 1.3 is commit @RELEASE@. It puts 54 clusters of spare cells (864 cells, about 2% of the
+placed cells) into the base layers of both designs, closes and signs both off again, and proves
+on each that a metal-only change can be scripted, routed and signed off. RTL, function and
+testbench are those of release 1.2 (713c498). Every figure below comes from one clean checkout of
+a22fcaf with an empty `build/` (runs/ record 027):
 
-* `make signoff`: **SIGNOFF PASS** for the base in both modes (`func`, `shift`) at SS, TT and FF
-  on the locked limits, with `CHECKS PASS`, figures as in release 1.1.
-* `make signoff-g1000 SIGNOFF_FLAGS=--record`: **SIGNOFF PASS** for the grade on the same locked
-  limits, with its own constraints at 1.0 GHz and a goal of `period_ns` at most 1.000, with
-  `CHECKS PASS`.
+* `make signoff SIGNOFF_FLAGS=--record` and `make signoff-g1000 SIGNOFF_FLAGS=--record`:
+  **SIGNOFF PASS** for each (31 passed) on the locked limits, with `CHECKS PASS`.
 * `signoff run signoff/rcb.toml --release` and `signoff run signoff/rcb_g1000.toml --release`:
-  both **SIGNOFF PASS** (31 and 32 passed), with nothing pending.
-* `make handoff` and `make handoff-g1000`: `HANDOFF CHECK PASS` for each, every bad view rejected,
-  and the grade's LEF pin sections and pin order equal to the base's.
-* `make slice-g1000`: `SLICE TRIAL PASS` with the slice's core clock at 1.0 GHz.
+  both **SIGNOFF PASS** (32 passed), with nothing pending.
+* `make signoff-eco-trial SIGNOFF_FLAGS=--record` and `make signoff-eco-trial-g1000
+  SIGNOFF_FLAGS=--record`: the metal-only trials, **SIGNOFF PASS** for each (29 passed) with
+  nothing pending, no cell added, removed or moved, and equivalence with the start's netlist.
+* `make handoff` and `make handoff-g1000`: `HANDOFF CHECK PASS` for each, every bad view
+  rejected; the grade's LEF pin sections and pin order equal to the base's, and both sign-offs
+  hold outline, pins and pin order to release 1.2's (`signoff/frozen/`).
+* `make slice` and `make slice-g1000`: `SLICE TRIAL PASS` for each.
+* The bad inputs: the spare check rejects a removed cluster, a loaded spare output and a gated
+  spare clock; the base's sign-off rejects a moved pin; the metal-only stage stops on a floating
+  lifted input, and the trial's sign-off rejects a moved cell.
 
-The RTL is frozen; it changed after the freeze once in logic (33191f6, ingress ready in the
-first reset cycle, record 009) and once in its assertions, with the same netlist (3863886,
-record 011). The testbench is locked as released.
+The trial layouts are not products and are never released: `make signoff` of each design builds
+its layout with the spares unused.
 
-| target | limit, base / grade | base `rcb`, 850 MHz | grade `rcb-g1000`, 1.0 GHz | run |
+| target | limit, base / grade | base `rcb`, 1.3 (1.2) | grade `rcb-g1000`, 1.3 (1.2) | run |
 |---|---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 1.176 ns / 1.000 ns | met, setup +74.5 ps | met, setup +66.7 ps | sign-off, c14be8c |
-| hold at FF | 0 ps | +8.9 ps | +8.9 ps | sign-off, c14be8c |
-| hazard-and-ready loop, routed at SS | single cycle, no exception | +177.1 ps into S0, +162.9 ps back to the heads | +129.8 ps into S0, +130.3 ps back to the heads | `make paths`, `make paths-g1000`, c14be8c |
-| SRAM read into the forward select, routed at SS | single cycle, no exception | +621.7 ps data, +211.2 ps tag (est.) | +446.4 ps data, +188.6 ps tag (est.) | `make paths`, `make paths-g1000`, c14be8c |
-| distinct-entry rate per bank (4 lanes) | 1 beat per cycle | 1.0 | 1.0 | sign-off bench, c14be8c |
-| same-entry rate | at least 1/7 | 0.25 | 0.25 | sign-off bench, c14be8c |
-| sequential evicting rate per bank | reported | 0.483 | 0.483 | sign-off bench, c14be8c |
-| crossing runs at an offset period | the grade: 1.002 ns | - | 7 of 7 pass | `make bench-g1000-offset`, c14be8c |
-| clock insertion delay at SS | at most 350 ps | 270.2 ps | 258.9 ps | `make checks`, c14be8c |
-| clock skew at SS, SRAM clock pins included | at most 80 ps | 48.2 ps (est.) | 37.3 ps (est.) | `make checks`, c14be8c |
-| port registers from the mean clock arrival | 5% of the period: 58.8 / 50 ps | 8.7 ps | 10.1 ps | sign-off `clocks`, c14be8c |
-| SLVT share | at most 35% of cells | 3.7% of 42,628 | 4.4% of 43,537 | `make checks`, c14be8c |
-| static IR drop per rail | at most 2% | 0.90% worst rail (est.) | 1.16% worst rail (est.); 1.17% with the SRAM power scaled to 1.0 GHz | sign-off, c14be8c; study, record 023 |
-| power on the workload, TT | reported | 55.19 mW, leakage 0.804 mW | 61.94 mW, leakage 0.816 mW | sign-off, c14be8c |
-| leakage at SS | reported | 1.019 mW | 1.101 mW | `make studies-g1000`, record 023 |
-| die area (locked goal) | 14,568.0 to 14,568.4 um2 | 14,568.15 um2 | 14,568.15 um2 | sign-off goals, c14be8c |
-| outline, pins and pin order | the grade: the base's | - | equal (sign-off `frozen`; LEF byte for byte) | sign-off, `make handoff-g1000`, c14be8c |
-| signal layers | M1 to M7 | no signal above M7 | no signal above M7 | sign-off routing, c14be8c |
-| DRC, LVS | no class beyond a stock block's | pass (36 of 150 windows drawn) | pass (36 of 150 windows drawn) | sign-off, c14be8c |
-| scan | full scan, 16 chains | 16 chains flushed in the final netlist | 16 chains flushed | `make checks`, c14be8c |
-| mutants | 85% and 70% | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off, c14be8c |
-| coverage | 90% lines and branches | 99.3% lines, 93.7% branches | 99.3%, 93.7% | sign-off, c14be8c |
-| cells | about 48,000 placed (est.) | 35,627 synthesized, 42,628 placed | 36,071 synthesized, 43,537 placed | sign-off, c14be8c |
-| hand-off views | GDS, LEF, Liberty per corner, pin order | all written and checked | all written and checked | `make handoff`, `make handoff-g1000`, c14be8c |
-| pins in a cluster slice | placed unchanged, every pin reached | 1,097 pins and both supplies, no overflow, no violation | the same | `make slice` 85ebe44 (record 017); `make slice-g1000` c14be8c |
+| core clock at SS (0.63 V, 100 C) | 1.176 ns / 1.000 ns | setup +81.5 ps (+74.5) | setup +73.0 ps (+66.7) | sign-off, a22fcaf |
+| hold at FF | 0 ps | +4.5 ps (+8.9) | +8.2 ps (+8.9) | sign-off, a22fcaf |
+| hazard-and-ready loop, routed at SS | single cycle, no exception | +197.8 ps into S0, +219.3 ps back to the heads (+177.1, +162.9) | +152.6, +150.0 ps (+129.8, +130.3) | `make paths`, `make paths-g1000`, a22fcaf |
+| SRAM read into the forward select, routed at SS | single cycle, no exception | +645.9 ps data, +180.0 ps tag, est. (+621.7, +211.2) | +439.9, +182.1 ps, est. (+446.4, +188.6) | as above |
+| port paths at SS, input / output | the budgets | +191.1 / +274.0 ps (+156.4 / +268.5) | +87.3 / +143.8 ps (+78.0 / +134.1) | as above |
+| distinct-entry rate per bank (4 lanes) | 1 beat per cycle | 1.0 (1.0) | 1.0 (1.0) | sign-off bench, a22fcaf |
+| same-entry rate | at least 1/7 | 0.25 (0.25) | 0.25 (0.25) | sign-off bench, a22fcaf |
+| sequential evicting rate per bank | reported | 0.483 (0.483) | 0.483 (0.483) | sign-off bench, a22fcaf |
+| crossing runs at an offset period | the grade: 1.002 ns | - | 7 of 7 pass (7 of 7) | `make bench-g1000-offset`, a22fcaf |
+| clock insertion delay at SS | at most 350 ps | 267.9 ps; 263.6 without the spare flops (270.2) | 264.2 ps; 261.9 without (258.9) | `make checks`, a22fcaf |
+| clock skew at SS, SRAM clock pins included | at most 80 ps | 34.3 ps; 29.9 without the spare flops, est. (48.2) | 36.7 ps; 34.4 without, est. (37.3) | `make checks`, a22fcaf |
+| clock slew at TT | at most 60 ps | 52.2 ps at a spare flop (26.3) | 49.0 ps at a spare flop (32.6) | sign-off `clocks`, a22fcaf |
+| port registers from the mean clock arrival | 5% of the period: 58.8 / 50 ps | 9.8 ps (8.7) | 9.8 ps (10.1) | sign-off `clocks`, a22fcaf |
+| SLVT share | at most 35% of cells | 3.5% of 43,568 (3.7% of 42,628) | 3.4% of 44,128 (4.4% of 43,537) | `make checks`, a22fcaf |
+| static IR drop per rail | at most 2% | 0.90% worst rail, est. (0.90%) | 1.01%, est. (1.16%); 1.05% with the SRAM power scaled (1.17%) | sign-off and study, a22fcaf |
+| power on the workload, TT | reported | 55.31 mW, leakage 0.802 mW (55.19, 0.804) | 62.12 mW, leakage 0.816 mW (61.94, 0.816) | sign-off, a22fcaf |
+| leakage at SS | reported | 1.002 mW (1.019) | 1.107 mW (1.101) | `make studies-g1000`, a22fcaf |
+| die area (locked goal) | 14,568.0 to 14,568.4 um2 | 14,568.15 um2 | 14,568.15 um2 | sign-off goals, a22fcaf |
+| outline, pins and pin order | release 1.2's | equal (sign-off `frozen`; a moved pin is rejected) | equal (sign-off `frozen`; LEF byte for byte the base's) | sign-off, `make frozen-pin-case`, `make handoff-g1000`, a22fcaf |
+| spare cells | 50 to 55 clusters, 1% to 3% of cells, every row point within 20 um of each kind | 54 clusters, 864 cells (1.98%), worst reach 17.7 um | 54, 864 (1.96%), 18.1 um | `make spares`, spare check of the final layouts, a22fcaf |
+| metal-only change | SIGNOFF PASS, nothing pending, no cell added, removed or moved | SIGNOFF PASS; 14 nets rerouted; setup +81.5 ps, hold +4.5 ps, as at its start | SIGNOFF PASS; 13 nets rerouted; setup +72.5 ps (start +73.0), hold +8.2 ps | `make signoff-eco-trial`, `make signoff-eco-trial-g1000`, a22fcaf |
+| signal layers | M1 to M7 | no signal above M7 | no signal above M7 | sign-off routing, a22fcaf |
+| DRC, LVS | no class beyond a stock block's | pass (36 of 150 windows drawn) | pass (36 of 150 windows drawn) | sign-off, a22fcaf |
+| scan | full scan, 16 chains | 16 chains flushed in the final netlist; 108 spare flops off them | the same | `make checks`, a22fcaf |
+| mutants | 85% and 70% | 28 of 30, 19 of 20 (29 of 30, 19 of 20) | 29 of 30, 19 of 20 (the same) | sign-off, a22fcaf |
+| coverage | 90% lines and branches | 99.3% lines, 93.7% branches | 99.3%, 93.7% | sign-off, a22fcaf |
+| cells | about 48,000 placed (est.) | 35,627 synthesized, 43,568 placed (42,628) | 36,071 synthesized, 44,128 placed (43,537) | sign-off, a22fcaf |
+| hold buffers | reported | 3,847 (3,569) | 3,908 (4,076) | final layouts, a22fcaf |
+| hand-off views | GDS, LEF, Liberty per corner, pin order, spare map | all written and checked | all written and checked | `make handoff`, `make handoff-g1000`, a22fcaf |
+| pins in a cluster slice | placed unchanged, every pin reached | 1,097 pins and both supplies, no overflow, no violation | the same | `make slice`, `make slice-g1000`, a22fcaf |
 | supply straps in a cluster slice | land on the M9 pins | 26 of 26 | 26 of 26 | as above |
-| flat hold at FF in a cluster slice | positive at every boundary path | +22.5 ps worst | +28.85 ps worst | `make slice` 85ebe44 (record 018); `make slice-g1000` c14be8c |
+| flat hold at FF in a cluster slice | positive at every boundary path | +20.6 ps worst (+22.5) | +24.8 ps worst (+28.85) | as above |
+
+Release 1.2's figures, in parentheses, are those of the clean checkout of c14be8c. Runs/ record
+025 traces every figure that lost more than 10 ps of slack or 2%. The largest: the base's tag read
+(-31.2 ps, now at bank 1's tag file, clocked later), its hold at the ingress inputs (4.5 ps at FF,
+on a 60 um path to a late-clocked FIFO register), the clock slew at the spare flops (design
+review S11) and the base's hold buffers (+7.8%, from a wider spread of register clock arrivals at
+FF).
 
 <img src="doc/slice.png" alt="Trial slice: the block with its neighbours' registers at each edge and the parent's M9 straps over it" width="420">
 
@@ -75,16 +91,17 @@ record 011). The testbench is locked as released.
 174.2 x 127.4 um, the block at (12.096, 10.8) with its 2.16 um keep-out, the cores' registers
 north, L2 east, the fabric west, and the parent's M9 straps over the block's supply pins.*
 
-Closed in this release: the speed grade `rcb-g1000` (runs/ records 020 to 024). The release 1.1
-layout, timed at 1.0 GHz, missed by 101.5 ps on a ripple-carry adder stage (16 full adders in one
-chain, 958 ps of cells and 3 ps of wire) and by 13.1 ps on the allocator loop (record 020). Its
-synthesis had built each adder only as fast as 1.176 ns needed, so the grade is synthesized under
-its own constraints, with the same script and RTL, and laid out with the base's settings. That
-first run met 1.0 GHz with +66.7 ps at SS and +8.9 ps of hold at FF (records 021, 022), so no
-other attempt was needed, and nothing is pending. The grade has its own configuration
-(`signoff/rcb_g1000.toml`), constraints, design file, flow variant, hand-off
-(`build/handoff_g1000`), trial slice at 1.0 GHz, a section in the integration notes and rows G1
-to G9 in the design review.
+Closed in this release: spare cells in both designs and a proven metal-only change (runs/ records
+025 to 027). A placement stage adds the clusters after the scan stitch, tied and unloaded, with
+the spare flops off the chains and, after the tree is built, on the nearest free-running leaf.
+The project's spare check holds count, mix, reach, ties, outputs, chains and clocks on the placed
+layout in CI and on the final layout in the hand-off, which now carries a spare map
+(`handoff/rcb_spares.csv`, `handoff/rcb_g1000_spares.csv`, each held to the built one). The
+metal-only stage (`flow/eco.tcl`) rewires a patch from `eco/` on the routed database inside an
+incremental route. The trial patches insert an inverter pair, use an AND2 with one input lifted
+from its tie, and clone a register of 24 (base) or 34 (grade) loads onto a spare flop that takes
+about half of them; equivalence with the start netlist proves them. The integration notes have a
+section on spare cells and metal-only changes, and the design review rows S1 to S11.
 
 Open items:
 
@@ -97,20 +114,29 @@ Open items:
   a payload bit from the NaN test of a stored operand, which is never a NaN other than 0x7FFFFFFF
   (`make formal`). The sign-off's proof leaves the register files out and can't settle them
   (design review, section Mutants).
+* In the base's sign-off of this release, the check's own proof did not settle mutant 21 (the tag
+  compare of `u_bank1.tag_equal_next` stuck at 1), which it proved equivalent in release 1.2 and
+  in the grade's sign-off of this release, so it counts as a second survivor (28 of 30, within the
+  limit). The RTL and bench are the same. The cause is not traced.
 * DRC is judged on 36 of the die's 150 windows, as the sign-off command draws them.
 * The timing models read more pessimistic than flat timing on some ports, and never more than
-  1.1 ps optimistic. Base: up to 16.7 ps of hold (`ahb_hwdata[1]` at SS) and 6.3 ps of setup on
-  eight ports (integration notes, section Views), from the router's own delay calculation, which
-  writes the models. Grade: on 249 port checks at SS, mostly ingress inputs, up to 17.0 ps of
-  hold and 11.9 ps of setup (integration notes, section Speed grade rcb-g1000); the cause is not
-  traced. Neither is mended.
+  1.0 ps optimistic. Base: up to 16.1 ps of hold (`ahb_hwdata[1]` at SS) and 6.6 ps of setup on
+  ten port checks (integration notes, section Views), from the router's own delay calculation,
+  which writes the models. Grade: on 288 port checks at SS, mostly ingress inputs, up to 19.3 ps
+  of hold and 12.9 ps of setup (integration notes, section Speed grade rcb-g1000); the cause is
+  not traced. The lists follow each layout, and the checks hold the models to them. Neither is
+  mended.
 * The hand-off constraints read less setup at SS than the sign-off, which extracts its own
-  parasitics: 5.2 ps on the base (record 016), 6.4 ps on the grade (record 022). The difference
-  is not traced.
+  parasitics: 4.2 ps on the base (77.3 against 81.5 ps), 6.5 ps on the grade (66.6 against
+  73.0 ps). The difference is not traced.
 * A tree builder that reads the models' clock paths balances against the early path, which left
-  the slice's neighbours ahead of the block's registers: 20.9 ps at SS and 11.7 ps at FF on the
-  base, 30.7 and 16.3 ps on the grade. The flat hold figures include it, and the notes say so.
-  Nothing in the block was changed for it.
+  the slice's neighbours ahead of the block's registers: 15.6 ps at SS and 9.3 ps at FF on the
+  base, 18.8 and 11.6 ps on the grade. The flat hold figures include it, and the notes say so.
+* The spare flops have the worst clock slew of each design (52.2 and 49.0 ps at TT, 60 allowed),
+  where the nearest free-running leaf is far (design review S11). A used spare flop is not
+  scanned unless the change inserts it into a chain (design review S10; integration notes).
+* The metal-only stage's retry on a pin without access (DRT-1231) has never run: the router did
+  not stop there in any trial.
 * The slices are trials of the views and not products. The sign-off command does not run on
   them, and we write no DRC or LVS of our own for them; the router's count stands. Their flat
   timing runs in sta, since OpenROAD links a slice flat and can't read the block's SPEF with
@@ -120,8 +146,8 @@ Open items:
   `make bench-g1000-offset`'s (in CI).
 * Figures that rest on the register files' typical-only Liberty or stated power are estimates:
   the SRAM read paths, the hold at the SRAM inputs, the clock skew, the power and the IR drop.
-  The grade's leakage at SS and its IR drop with scaled SRAM power come from study
-  configurations (`signoff/study/`), not from its sign-off.
+  The leakage at SS and the grade's IR drop with scaled SRAM power come from study
+  configurations (`signoff/study/`), not from the sign-offs.
 
 ## Layout of the repository
 
@@ -132,15 +158,16 @@ Open items:
 | `tb/` | the self-checking testbench (eleven runs), unit benches, the four-state and scan benches, the adder's formal check; locked as released |
 | `model/` | reference model in Python, its self-test, the vector generator and the Murphi models |
 | `tests/cases/` | vectors and bad inputs that the project writes, with their generators |
+| `eco/` | the patches of the metal-only trials, one for each design |
 | `tests/faults/` | deliberate test bugs that the sign-off's `[[fault]]` entries plant |
 | `constraints/` | SDC of the `func` and `shift` modes, for the base (`rcb_*.sdc`) and the grade (`rcb_g1000_*.sdc`) |
-| `flow/` | layout settings and hooks: floorplan, pins, macros, grid, scan, clock tree, hand-off; `config_g1000.mk` for the grade |
+| `flow/` | layout settings and hooks: floorplan, pins, macros, grid, scan, spare cells, clock tree, metal-only changes, hand-off; `config_g1000.mk` for the grade |
 | `scripts/` | the project's own layout checks |
-| `signoff/` | sign-off configurations of the base (`rcb.toml`) and the grade (`rcb_g1000.toml`), the locked limits, and study configurations (`study/`) |
+| `signoff/` | sign-off configurations of the base (`rcb.toml`), the grade (`rcb_g1000.toml`) and their metal-only trials (`rcb_eco_trial.toml`, `rcb_g1000_eco_trial.toml`), the locked limits, the frozen reference of release 1.2 (`frozen/`) and study configurations (`study/`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table and records of the runs that decided something |
-| `handoff/` | the pin order written from the final layout |
+| `handoff/` | the pin order and the spare maps written from the final layouts |
 | `slice/` | the trial slice `rcb_slice`: its netlist generator, constraints (base and grade), layout flow, checks and boundary timing |
 
 ## Building
@@ -152,17 +179,22 @@ committed.
 
 | command | what it does | time |
 |---|---|---|
-| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), the bench from random starts, synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets; for the grade, its bench (`bench-g1000`), its crossing runs at 1.002 ns (`bench-g1000-offset`) and its early sign-off on its own placed layout (`early-g1000`) | about 11 min |
+| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), the bench from random starts, synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets; for the grade, its bench (`bench-g1000`), its crossing runs at 1.002 ns (`bench-g1000-offset`) and its early sign-off on its own placed layout (`early-g1000`); the spare check of both placed layouts with its bad inputs (`spares`, `spares-g1000`) | about 11 min |
 | `make bench-random-start` | the ten bench runs in the four-state simulator from three random two-state starts of the block (part of `make test`) | about 15 s |
 | `make finish` | synthesis and the whole layout to GDS | about 3 min |
 | `make handoff` | after `finish`, the views in `build/handoff/` (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC for each mode and corner, pin order) and their check, which ends in `HANDOFF CHECK PASS` or fails | about 7 min, 3.5 of it the views and check |
-| `make signoff` | rebuilds everything from the checkout, runs the whole sign-off, `make checks` and `make paths` (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) | about 20 min |
+| `make signoff` | rebuilds everything from the checkout, runs the whole sign-off, `make checks` and `make paths` (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv); the layout has its spare cells, unused | about 30 min |
 | `make slice` | after `handoff`, the trial slice: its layout from the hand-off views, pin, route and strap checks with their bad inputs, boundary timing with the models and flat at SS, TT and FF, the model check with its bad input, hold repair and pictures; ends in `SLICE TRIAL PASS` | about 8 min after `handoff` |
 | `make paths` | the worst setup path at SS and hold path at FF by group, from the last whole sign-off's database and extraction | about 3 min |
-| `make finish-g1000`, `make signoff-g1000`, `make handoff-g1000`, `make paths-g1000`, `make slice-g1000` | the same for the 1.0 GHz grade, in `build/flow/results/asap7/rcb/g1000`, `build/signoff/rcb_g1000`, `build/handoff_g1000`, `build/checks_g1000` and `build/slice_g1000`; `signoff-g1000` builds the base layout first (the grade's frozen start), and `handoff-g1000` the base's views, whose pins the grade's must equal | about 3, 27, 10, 3 and 8 min |
+| `make finish-g1000`, `make signoff-g1000`, `make handoff-g1000`, `make paths-g1000`, `make slice-g1000` | the same for the 1.0 GHz grade, in `build/flow/results/asap7/rcb/g1000`, `build/signoff/rcb_g1000`, `build/handoff_g1000`, `build/checks_g1000` and `build/slice_g1000`; `signoff-g1000` builds the base layout first (the grade's frozen start), and `handoff-g1000` the base's views, whose pins the grade's must equal | about 3, 30, 10, 3 and 12 min |
 | `make reading-g1000` | the base layout timed at 1.0 GHz, with the worst path of each group cell by cell (record 020) | about 15 min |
 | `make g1000-period-case` | the grade's period goal on constraints with a 1.05 ns clock, which it must reject | about 4 min |
 | `make studies-g1000` | power at SS of both designs and the grade's IR drop with the SRAM power scaled to 1.0 GHz (record 023) | about 17 min |
+| `make eco-trial`, `make eco-trial-g1000` | the metal-only trial on each design's routed layout, in `build/flow/results/asap7/rcb/eco_base` and `eco_g1000` | about 1 min each after `finish` |
+| `make signoff-eco-trial`, `make signoff-eco-trial-g1000` | the trial and its whole sign-off | about 17 min each |
+| `make eco-cases` | the metal-only stage's bad inputs: a floating lifted input and a moved cell | about 3 min |
+| `make frozen-pin-case`, `make frozen-reference` | the base's sign-off on a layout with a moved pin, which it must reject; the frozen reference written again from release 1.2's checkout | about 1 and 2 min |
+| `make pictures-spares` | the final layouts with their spare cells marked | seconds after `finish` |
 | `make model` | the Murphi protocol models (outside CI) | minutes |
 | `make formal` | the formal check of the adder's outputs with an all-ones exponent (outside CI) | seconds |
 
