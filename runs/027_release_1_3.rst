@@ -79,6 +79,26 @@ power 55.31 mW, cell area 6,483.6 um2 and wire 263,929 um, the grade's setup +73
 +8.2 ps, power 62.12 mW, cell area 6,573.5 um2 and wire 269,327 um. Both ``--release`` runs then
 passed their record check with nothing pending.
 
+The verdicts, as the runs printed them:
+
+::
+
+  SIGNOFF PASS rcb: 31 passed; not applicable: antenna, levels, record
+  SIGNOFF PASS rcb-g1000: 31 passed; not applicable: antenna, levels, record
+  SIGNOFF PASS rcb: 32 passed; not applicable: antenna, levels
+  SIGNOFF PASS rcb-g1000: 32 passed; not applicable: antenna, levels
+  SIGNOFF PASS rcb-eco-trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rcb-g1000-eco-trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and from the base's ``--release`` run and the grade's trial:
+
+::
+
+  PASS  frozen       3 of 3 items passed, 97 s
+  PASS  record       20 of 20 items passed, 0 s
+  PASS  frozen       4 of 4 items passed, 104 s
+  PASS  goals        8 of 8 items passed, 0 s
+
 Hold at the ports of the base, by interface (``func``, ps): FF from ``make paths``, SS and TT from
 ``scripts/hold_classes.tcl`` on the same sign-off's database and extraction at those corners,
 which the integration notes quote (section Hold at the ports).

@@ -19,7 +19,7 @@ south-west corner. The grade's pictures are `doc/layout_g1000.png` and
 
 ## Status: Release 1.3
 
-Release 1.3 is commit @RELEASE@. It puts 54 clusters of spare cells (864 cells, about 2% of the
+Release 1.3 is commit 6fdba41. It puts 54 clusters of spare cells (864 cells, about 2% of the
 placed cells) into the base layers of both designs, closes and signs both off again, and proves
 on each that a metal-only change can be scripted, routed and signed off. RTL, function and
 testbench are those of release 1.2 (713c498). Every figure below comes from one clean checkout of
