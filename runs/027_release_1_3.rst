@@ -4,9 +4,10 @@ Release 1.3
 Release 1.3 puts spare cells into the base layers of both designs (record 025) and proves a
 metal-only change on each (record 026). Every run below was made in one clean clone of the build
 commit a22fcaf, with ``build/`` a link to an empty folder. The sign-offs ran one after the other;
-the hand-off, slice and case runs ran beside them once both layouts were signed off. Before the
-slices the clone was brought forward to e753cf6, whose changes are the slice's model allowances
-and the documents; the layouts, views and sign-off inputs are those of a22fcaf.
+the hand-off, slice and case runs ran beside them once both layouts were signed off. During the
+base's sign-off the clone was brought forward to e753cf6, whose changes are the slice's model
+allowances and the documents, so every later run used it; the layouts, views and sign-off inputs
+are those of a22fcaf.
 
 .. list-table::
    :header-rows: 1

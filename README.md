@@ -23,7 +23,8 @@ Release 1.3 is commit 6fdba41. It puts 54 clusters of spare cells (864 cells, ab
 placed cells) into the base layers of both designs, closes and signs both off again, and proves
 on each that a metal-only change can be scripted, routed and signed off. RTL, function and
 testbench are those of release 1.2 (713c498). Every figure below comes from one clean checkout of
-a22fcaf with an empty `build/` (runs/ record 027):
+a22fcaf with an empty `build/` (runs/ record 027; the checkout was brought forward to e753cf6,
+which changes only the slice's model allowances and the documents, during the base's sign-off):
 
 * `make signoff SIGNOFF_FLAGS=--record` and `make signoff-g1000 SIGNOFF_FLAGS=--record`:
   **SIGNOFF PASS** for each (31 passed) on the locked limits, with `CHECKS PASS`.
