@@ -36,6 +36,32 @@ $(SYNTH_G1000_DIR)/rcb.v: tools/synth.tcl $(SYNTH_G1000_SDC) $(RCB_RTL)
 
 synth-g1000: $(SYNTH_G1000_DIR)/rcb.v
 
+# Metal revision A1: the same script on the patched copy in build/a1 (the
+# main Makefile's a1-copy), for each design's clock. These netlists are what
+# the A1 sign-offs prove the hand-wired change against.
+A1_RTL = $(patsubst rtl/%,build/a1/rtl/%,$(RCB_RTL))
+SYNTH_A1_DIR = build/synth_a1
+SYNTH_G1000_A1_DIR = build/synth_g1000_a1
+
+$(SYNTH_A1_DIR)/rcb.v: tools/synth.tcl constraints/rcb_func.sdc $(A1_RTL)
+	mkdir -p $(SYNTH_A1_DIR)
+	$(GATESYN) tools/synth.tcl rcb $(SYNTH_A1_DIR) $(A1_RTL) > $(SYNTH_A1_DIR)/synth.log 2>&1 || \
+	  { tail -20 $(SYNTH_A1_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|FLOW-046' $(SYNTH_A1_DIR)/synth.log
+
+$(SYNTH_G1000_A1_DIR)/rcb.v: tools/synth.tcl $(SYNTH_G1000_SDC) $(A1_RTL)
+	mkdir -p $(SYNTH_G1000_A1_DIR)
+	RCB_SYNTH_SDC=$(SYNTH_G1000_SDC) $(GATESYN) tools/synth.tcl rcb $(SYNTH_G1000_A1_DIR) $(A1_RTL) \
+	  > $(SYNTH_G1000_A1_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_G1000_A1_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|FLOW-046' $(SYNTH_G1000_A1_DIR)/synth.log
+
+.PHONY: synth-a1 synth-g1000-a1
+synth-a1: a1-copy
+	$(MAKE) --no-print-directory $(SYNTH_A1_DIR)/rcb.v
+
+synth-g1000-a1: a1-copy
+	$(MAKE) --no-print-directory $(SYNTH_G1000_A1_DIR)/rcb.v
+
 # Place and route
 # The stock flow runs on laypnr as its OPENROAD_EXE
 PNR_EXE ?= $(shell command -v $(LAYPNR))
