@@ -134,6 +134,84 @@ eco-trial: finish
 eco-trial-g1000: finish-g1000
 	$(ECO_G1000) ECO_PATCH=eco/rcb_g1000_trial.eco
 
+# Metal revision A1. The RTL, bench and model changes are patches in eco/a1
+# that are applied to a copy in build/a1; rtl/ and tb/ stay as released, so
+# that the flow still builds A0. Only files whose content changed are written.
+A1_COPY = build/a1
+A1_PATCHES = $(sort $(wildcard eco/a1/*.patch))
+SIGNOFF_A1 = signoff run signoff/rcb_a1.toml
+SIGNOFF_G1000_A1 = signoff run signoff/rcb_g1000_a1.toml
+
+.PHONY: a1-copy bench-a1 bench-g1000-a1 a1 a1-g1000 handoff-a1 handoff-g1000-a1
+a1-copy:
+	python3 scripts/patched_copy.py --out $(A1_COPY) $(A1_PATCHES)
+
+# A1's layouts: each design's routed A0 layout rewired on spare cells by its
+# netlist patch, in a layout of its own (a1_base, a1_g1000)
+A1_BASE = $(FLOW) ECO_START=base FLOW_VARIANT=a1_base ECO_PATCH=eco/a1/rcb.eco
+A1_G1000 = $(G1000_FLOW) ECO_START=g1000 FLOW_VARIANT=a1_g1000 ECO_PATCH=eco/a1/rcb_g1000.eco
+A1_BASE_RESULTS = build/flow/results/asap7/rcb/a1_base
+A1_G1000_RESULTS = build/flow/results/asap7/rcb/a1_g1000
+
+a1: finish
+	$(A1_BASE) eco
+
+a1-g1000: finish-g1000
+	$(A1_G1000) eco
+
+# A1's views. The LEF and the pin order must equal A0's byte for byte, and
+# no base layer of the GDS may differ from A0's.
+A1_HANDOFF = build/handoff_a1
+A1_G1000_HANDOFF = build/handoff_g1000_a1
+GDS_LAYERS = $(PYTHON_EXE) scripts/gds_layers.py --top rcb
+PYTHON_EXE ?= python3
+
+handoff-a1: a1 handoff
+	$(A1_BASE) handoff HANDOFF=$(CURDIR)/$(A1_HANDOFF) HANDOFF_CHECK=$(CURDIR)/build/handoff_check_a1 \
+	  SIGNOFF_REPORT=$(CURDIR)/build/signoff/rcb_a1/report.json SPARE_MAP_DESIGN=rcb-a1
+	$(A1_BASE) handoff-check-cases HANDOFF=$(CURDIR)/$(A1_HANDOFF) HANDOFF_CHECK=$(CURDIR)/build/handoff_check_a1 \
+	  SIGNOFF_REPORT=$(CURDIR)/build/signoff/rcb_a1/report.json SPARE_MAP_DESIGN=rcb-a1
+	cmp build/handoff/rcb.lef $(A1_HANDOFF)/rcb.lef && echo "PASS  A1's LEF is A0's byte for byte"
+	cmp build/handoff/rcb_pins.txt $(A1_HANDOFF)/rcb_pins.txt && echo "PASS  A1's pin order is A0's"
+	$(GDS_LAYERS) --start build/handoff/rcb.gds --revised $(A1_HANDOFF)/rcb.gds --out $(A1_HANDOFF)/rcb_gds_layers.txt
+
+handoff-g1000-a1: a1-g1000 handoff-g1000
+	$(A1_G1000) handoff HANDOFF=$(CURDIR)/$(A1_G1000_HANDOFF) HANDOFF_CHECK=$(CURDIR)/build/handoff_check_g1000_a1 \
+	  SIGNOFF_REPORT=$(CURDIR)/build/signoff/rcb_g1000_a1/report.json SPARE_MAP_DESIGN=rcb-g1000-a1
+	$(A1_G1000) handoff-check-cases HANDOFF=$(CURDIR)/$(A1_G1000_HANDOFF) HANDOFF_CHECK=$(CURDIR)/build/handoff_check_g1000_a1 \
+	  SIGNOFF_REPORT=$(CURDIR)/build/signoff/rcb_g1000_a1/report.json SPARE_MAP_DESIGN=rcb-g1000-a1
+	cmp build/handoff_g1000/rcb.lef $(A1_G1000_HANDOFF)/rcb.lef && echo "PASS  A1's LEF is A0's byte for byte"
+	cmp build/handoff_g1000/rcb_pins.txt $(A1_G1000_HANDOFF)/rcb_pins.txt && echo "PASS  A1's pin order is A0's"
+	$(GDS_LAYERS) --start build/handoff_g1000/rcb.gds --revised $(A1_G1000_HANDOFF)/rcb.gds \
+	  --out $(A1_G1000_HANDOFF)/rcb_gds_layers.txt
+
+bench-a1: a1-copy
+	$(SIGNOFF_A1) --only lock,design,bench --out build/signoff/bench_a1
+
+bench-g1000-a1: a1-copy
+	$(SIGNOFF_G1000_A1) --only lock,design,bench --out build/signoff/bench_g1000_a1
+
+# Bad inputs of A1's equivalence on the base layout, outside CI: one literal
+# changed in the patch, and credits[2] alone in place of the three-bit
+# compare. The A1 sign-off's equivalence must reject each.
+A1_CASES = one_literal credits2_only
+
+.PHONY: a1-equiv-cases
+a1-equiv-cases: a1 synth-a1
+	@mkdir -p build/cases/a1; status=0; \
+	for case in $(A1_CASES); do \
+	  $(FLOW) ECO_START=base FLOW_VARIANT=a1_case_$$case ECO_PATCH=tests/cases/a1/$$case.eco eco \
+	    > build/cases/a1/$$case.log 2>&1 || { echo "FAIL  $$case: the stage stopped (build/cases/a1/$$case.log)"; status=1; continue; }; \
+	  $(SIGNOFF_A1) --only equiv -D layout=build/flow/results/asap7/rcb/a1_case_$$case \
+	    --out build/signoff/a1_case_$$case > build/cases/a1/$$case.signoff.log 2>&1; \
+	  if grep -q '^FAIL  equiv' build/cases/a1/$$case.signoff.log; then \
+	    echo "PASS  $$case rejected: $$(grep -m1 -E '^ +fail' build/cases/a1/$$case.signoff.log | sed 's/^ *//')"; \
+	  else \
+	    echo "FAIL  $$case was not rejected by equivalence (build/cases/a1/$$case.signoff.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # Bad inputs of the metal-only change on the base layout: a lifted input
 # left floating must stop the stage, and a moved cell must fail the trial
 # sign-off's frozen check at base_layers

@@ -172,12 +172,15 @@ SPARE_CHECK = $(PYTHON_EXE) $(RCB_ROOT)/scripts/check_spares.py --lef-dir $(PLAT
 	--config $(RCB_ROOT)/flow/config.mk
 SPARE_CASES = $(RESULTS)/spare_cases
 
+# A metal-only change's layout has the spares of its patch in use
+SPARE_USED = $(if $(ECO_START),--used $(abspath $(ECO_PATCH)))
+
 .PHONY: spares-placed spares-final spare-cases
 spares-placed: $(RESULTS)/3_place.def
 	$(SPARE_CHECK) --def $< --stage placed
 
 spares-final: $(RESULTS)/6_final.def
-	$(SPARE_CHECK) --def $< --stage final
+	$(SPARE_CHECK) --def $< --stage final $(SPARE_USED)
 
 spare-cases: $(RESULTS)/3_place.def
 	rm -rf $(SPARE_CASES)
@@ -249,11 +252,11 @@ $(HANDOFF)/rcb.lef: $(RESULTS)/6_final.odb $(RCB_ROOT)/flow/abstract.tcl $(RCB_R
 	$(PYTHON_EXE) $(RCB_ROOT)/flow/abstract_supplies.py $(RESULTS)/6_final_abstract.lef $@
 
 # Spare map, written by the spare check of the final layout
-SPARE_MAP_DESIGN = $(if $(filter base,$(FLOW_VARIANT)),rcb,rcb-$(FLOW_VARIANT))
+SPARE_MAP_DESIGN ?= $(if $(filter base,$(FLOW_VARIANT)),rcb,rcb-$(FLOW_VARIANT))
 
-$(HANDOFF)/rcb_spares.csv: $(RESULTS)/6_final.def $(RCB_ROOT)/scripts/check_spares.py
+$(HANDOFF)/rcb_spares.csv: $(RESULTS)/6_final.def $(RCB_ROOT)/scripts/check_spares.py $(if $(ECO_START),$(ECO_PATCH))
 	mkdir -p $(HANDOFF)
-	$(SPARE_CHECK) --def $< --stage final --name $(SPARE_MAP_DESIGN) --map $@.partial > $(RESULTS)/spares_final.log || \
+	$(SPARE_CHECK) --def $< --stage final --name $(SPARE_MAP_DESIGN) $(SPARE_USED) --map $@.partial > $(RESULTS)/spares_final.log || \
 	  { grep -E '^FAIL' $(RESULTS)/spares_final.log; rm -f $@.partial; exit 1; }
 	mv $@.partial $@
 

@@ -220,6 +220,8 @@ def main():
     parser.add_argument("--design", default="rcb")
     parser.add_argument("--name", help="the design's name in the map; default the DEF's")
     parser.add_argument("--map")
+    parser.add_argument("--used", action="append", default=[],
+                        help="a metal-only patch whose spares are in use; may be repeated")
     args = parser.parse_args()
 
     # Inputs
@@ -238,6 +240,16 @@ def main():
     unknown = sorted({master for master in mix.values() if master not in masters})
     if unknown:
         stop(f"spare masters not in the LEFs: {first(unknown)}")
+    used = {}
+    for patch in args.used:
+        try:
+            text = open(patch).read()
+        except OSError as error:
+            stop(f"cannot read {patch}: {error.strerror}")
+        for line in text.splitlines():
+            words = line.replace("{", " ").replace("}", " ").split()
+            if len(words) >= 3 and words[0] in ("eco_connect", "eco_lift") and words[1].startswith(prefix):
+                used.setdefault(words[1], patch)
     tie_kinds = {}
     for kind, master in mix.items():
         for level in ("TIEHI", "TIELO"):
@@ -372,7 +384,10 @@ def main():
         net = pin_net.get((name, pin))
         return net is None or nets[net] == [(name, pin)]
 
-    members = [name for name in spares if name in cluster_of]
+    unknown = sorted(name for name in used if name not in components)
+    if unknown:
+        stop(f"used spares not in the layout: {first(unknown)}")
+    members = [name for name in spares if name in cluster_of and name not in used]
     flops = [name for name in members if is_flop(name)]
 
     # Tie nets, high where SPARE_TIE_HIGH names the pin and low elsewhere
@@ -425,6 +440,21 @@ def main():
     report(not problems, "outputs",
            "no spare output loaded, tie cells drive their own cluster only" if not problems
            else f"{first(problems)} ({len(problems)} in all)")
+
+    # Spares in use: every signal input on a logic net and every output loaded
+    if args.used:
+        problems = []
+        for name in sorted(used):
+            for pin in signal_pins(name, "INPUT"):
+                net = pin_net.get((name, pin))
+                if net is None or net.startswith(prefix) or not drivers(net):
+                    problems.append(f"{name}/{pin} on {net or 'no net'}")
+            for pin in signal_pins(name, "OUTPUT"):
+                if open_output(name, pin):
+                    problems.append(f"{name}/{pin} unloaded")
+        report(not problems, "used",
+               f"{len(used)} spares in use, every input on a logic net and every output loaded" if not problems
+               else f"{first(problems)} ({len(problems)} in all)")
 
     # Flops
     problems = []
@@ -499,12 +529,14 @@ def main():
         try:
             with open(args.map, "w") as output:
                 output.write(f"# Spare cells of {args.name or args.design}: instance, master, cluster, x and y of the lower-left"
-                             " corner in um. Written by scripts/check_spares.py from the final layout.\n")
-                output.write("instance,master,cluster,x_um,y_um\n")
+                             " corner in um, and whether a metal-only change uses it. Written by scripts/check_spares.py"
+                             " from the final layout.\n")
+                output.write("instance,master,cluster,x_um,y_um,state\n")
                 for name in spares:
                     master, place = components[name]
                     x, y = (f"{value / units:.3f}" for value in place[:2]) if place else ("", "")
-                    output.write(f"{name},{master},{cluster_of.get(name, '')},{x},{y}\n")
+                    state = "used" if name in used else "free"
+                    output.write(f"{name},{master},{cluster_of.get(name, '')},{x},{y},{state}\n")
         except OSError as error:
             report(False, "map", f"cannot write {args.map}: {error.strerror}")
 

@@ -1,0 +1,117 @@
+# Metal revision A1 of rcb-g1000: a flush ends only once L2 has returned every
+# credit. The function is the patched copy (eco/a1), and the layout is A0's
+# routed layout rewired on spare cells by eco/a1/rcb_g1000.eco (make a1-g1000).
+include = "signoff/rcb.limits.toml"
+name = "rcb-g1000-a1"
+design = "build/a1/design_g1000.json"
+patience = 3
+
+[vars]
+start = "build/flow/results/asap7/rcb/g1000"
+layout = "build/flow/results/asap7/rcb/a1_g1000"
+
+# Equivalence against the netlist synthesized from the patched copy proves
+# the hand-wired change against the new function
+[files]
+synth = "build/synth_g1000_a1/rcb.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[frozen]
+start = "$start/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "A1 is a metal-only revision of A0: every cell, filler and tap stays in its place, and so do the pins and the outline"
+
+# A metal-only revision adds, removes and moves no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "period_ns"
+max = 1.000
+
+# Own models: the shipped ones lack the LEF's pins
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rcb_g1000_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rcb_g1000_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_control.u_reset_sync.first_stage"]
+reason = "rst_n is asynchronous at the pin and is synchronized to clk before use"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_control.reset"]
+reason = "the fabric sees the core in reset through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.fabric_counter_request", "u_ahb_slave.fabric_enable", "u_ahb_slave.fabric_flush_request", "u_core_control.core_enabled", "u_core_control.core_init_busy", "u_core_control.counter_acknowledge", "u_core_control.flush_acknowledge"]
+reason = "enable and status levels, and the request and acknowledge wires of the four-phase flush and counter handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.fabric_counter_select"]
+to = ["u_core_control.counter_holding"]
+reason = "the counter select is loaded before the counter request rises and is held while it is high; the holding register loads on the synchronized rising request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_control.counter_holding"]
+to = ["u_ahb_slave.counter_data"]
+reason = "the holding register is loaded only on a new request and is taken while the synchronized acknowledge is high"
+
+# Inputs that carry nothing the block needs
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "ingress0_addr[0]", "ingress0_addr[1]", "ingress0_addr[2]", "ingress0_addr[3]", "ingress1_addr[0]", "ingress1_addr[1]", "ingress1_addr[2]", "ingress1_addr[3]", "ingress2_addr[0]", "ingress2_addr[1]", "ingress2_addr[2]", "ingress2_addr[3]", "ingress3_addr[0]", "ingress3_addr[1]", "ingress3_addr[2]", "ingress3_addr[3]"]
+reason = "ahb_htrans[0] only tells SEQ from NONSEQ, which the slave treats alike; the control register has two bits, so write data bits 31:2 are unused; ingress address bits 3:0 are zero for aligned half-sector beats"
+
+[[extra_bench]]
+top = "rcb_tb"
+files = ["build/a1/tb/rcb_tb_fp32.sv", "build/a1/tb/rcb_tb_scoreboard.sv", "build/a1/tb/rcb_tb_l2.sv", "build/a1/tb/rcb_tb_ingress.sv", "build/a1/tb/rcb_tb_ahb_master.sv", "build/a1/tb/rcb_tb_reset.sv", "build/a1/tb/rcb_tb.sv"]
+inc = ["build/a1/tb"]
+plusargs = [
+  "+period_ns=1.002 +test=registers",
+  "+period_ns=1.002 +test=flush_phases",
+  "+period_ns=1.002 +test=core_reset",
+  "+period_ns=1.002 +test=fabric_reset",
+  "+period_ns=1.002 +test=reset_both +seed=3 +verilator+rand+reset+2",
+  "+period_ns=1.002 +test=random +seed=1",
+  "+period_ns=1.002 +test=random +seed=2",
+]
+
+# Committed spare map of A1, with the spares that the revision takes
+[[rebuilt]]
+committed = "handoff/rcb_g1000_a1_spares.csv"
+built = "build/handoff_g1000_a1/rcb_spares.csv"
