@@ -191,6 +191,33 @@ bench-a1: a1-copy
 bench-g1000-a1: a1-copy
 	$(SIGNOFF_G1000_A1) --only lock,design,bench --out build/signoff/bench_g1000_a1
 
+# Protocol models of A1, and A0's message model with only A1's new check,
+# which must fail it because A0's flush does not wait for the credits.
+# Outside CI, as make model.
+MODEL_A1 = $(CURDIR)/build/model_a1
+MODEL_A1_CASE = tests/cases/a1/queue_at_flush_done.patch
+
+.PHONY: model-a1 model-a1-case model-test-a1
+model-a1: a1-copy
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
+	$(MAKE) -C $(A1_COPY)/model model BUILD=$(MODEL_A1)
+
+model-a1-case:
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
+	python3 scripts/patched_copy.py --out build/model_a1/case/copy $(MODEL_A1_CASE)
+	$(MAKE) -C build/model_a1/case/copy/model $(MODEL_A1)/case/messages BUILD=$(MODEL_A1)/case
+	! timeout 300 $(MODEL_A1)/case/messages > $(MODEL_A1)/case/messages.log 2>&1
+	grep "Assertion failed: .*flush done while L2 still holds a request of this link" $(MODEL_A1)/case/messages.log
+
+# The reference model's tests on the A1 copy. Its case files are written
+# again there and must equal the committed ones.
+model-test-a1: a1-copy
+	python3 $(A1_COPY)/model/make_cases.py
+	for file in fp32_add.hex ports_stimulus.hex ports_grants.hex ports_l2.hex; do \
+	  cmp $(A1_COPY)/tests/cases/$$file tests/cases/$$file || exit 1; \
+	done
+	python3 $(A1_COPY)/model/test_model.py
+
 # Bad inputs of A1's equivalence on the base layout, outside CI: one literal
 # changed in the patch, and credits[2] alone in place of the three-bit
 # compare. The A1 sign-off's equivalence must reject each.

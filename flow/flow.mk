@@ -120,11 +120,13 @@ $(RESULTS)/4_cts.def: $(RESULTS)/3_place_check.log $(CTS_HOOKS)
 	$(ORFS) do-cts
 	DESIGN=$(RESULTS)/4_cts.odb DEF=$@ $(WRITE_DEF)
 
+# A metal-only change starts from another variant's routed layout, so its
+# variant runs none of the stages before routing
+ifndef ECO_START
 $(RESULTS)/5_route.def: $(RESULTS)/4_cts.def
 	$(ORFS) do-route
 	DESIGN=$(RESULTS)/5_route.odb DEF=$@ $(WRITE_DEF)
 
-ifndef ECO_START
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.def $(FINISH_HOOKS)
 	$(ORFS) do-finish gds
 	DESIGN=$(RESULTS)/6_final.odb DEF=$@ $(WRITE_DEF)

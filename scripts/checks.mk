@@ -11,13 +11,23 @@ CHECKS_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
 CHECKS_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 CHECKS_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
 
-.PHONY: signoff signoff-g1000 signoff-eco-trial signoff-eco-trial-g1000 reading-g1000 checks-g1000 paths-g1000 checks paths clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
+.PHONY: signoff signoff-base signoff-a1 signoff-g1000 signoff-g1000-a1 a1-paths a1-paths-g1000 signoff-eco-trial signoff-eco-trial-g1000 reading-g1000 checks-g1000 paths-g1000 checks paths clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
 
-# Whole sign-off: synthesis, the layout through finish, the hand-off views
+# Whole sign-off of every design and revision: A0 of the base, its metal
+# revision A1, then the same for the 1.0 GHz grade. Each part goes on when an
+# earlier one fails, so that every miss is seen at once.
+signoff:
+	@status=0; \
+	for part in signoff-base signoff-a1 signoff-g1000 signoff-g1000-a1; do \
+	  $(MAKE) --no-print-directory $$part || status=1; \
+	done; \
+	exit $$status
+
+# Sign-off of A0: synthesis, the layout through finish, the hand-off views
 # where the flow has them, the sign-off command, then the checks and the path
 # report below. The checks run even when the command fails, so that every miss
 # is seen at once. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff:
+signoff-base:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory -f flow/flow.mk finish
 	if grep -qE '^handoff[[:space:]]*:' flow/flow.mk; then $(MAKE) --no-print-directory -f flow/flow.mk handoff; fi
@@ -42,6 +52,60 @@ signoff-g1000:
 	$(MAKE) --no-print-directory checks $(G1000_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory paths $(G1000_CHECKS) || status=1; \
 	exit $$status
+
+# Sign-off of A1: its synthesis from the patched copy, the metal-only change
+# on A0's routed layout with its views, the sign-off command, the checks on the
+# revised layout and the worst paths through the spares that it wires
+A1_CHECKS = CHECKS_DIR=build/checks_a1 CHECKS_RESULTS=build/flow/results/asap7/rcb/a1_base \
+	CHECKS_CHAINS=build/flow/results/asap7/rcb/base/scan_chains.txt XCHECK_RTL='$(A1_RTL)'
+G1000_A1_CHECKS = CHECKS_DIR=build/checks_g1000_a1 CHECKS_RESULTS=build/flow/results/asap7/rcb/a1_g1000 \
+	CHECKS_CHAINS=build/flow/results/asap7/rcb/g1000/scan_chains.txt CHECKS_CONSTRAINTS=constraints/rcb_g1000 \
+	XCHECK_RTL='$(A1_RTL)'
+
+signoff-a1:
+	$(MAKE) --no-print-directory synth-a1
+	$(MAKE) --no-print-directory handoff-a1
+	@status=0; \
+	signoff run signoff/rcb_a1.toml --out build/signoff/rcb_a1 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks $(A1_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory a1-paths || status=1; \
+	exit $$status
+
+signoff-g1000-a1:
+	$(MAKE) --no-print-directory synth-g1000-a1
+	$(MAKE) --no-print-directory handoff-g1000-a1
+	@status=0; \
+	signoff run signoff/rcb_g1000_a1.toml --out build/signoff/rcb_g1000_a1 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks $(G1000_A1_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory a1-paths-g1000 || status=1; \
+	exit $$status
+
+# Worst setup path at SS and hold path at FF through each spare that A1 uses,
+# from its last sign-off's database and extraction
+A1_PATHS_SIGNOFF ?= build/signoff/rcb_a1
+A1_PATHS_PATCH ?= eco/a1/rcb.eco
+A1_PATHS_CONSTRAINTS ?= constraints/rcb
+A1_PATHS_DIR ?= build/checks_a1/paths_a1
+A1_PATHS_SPARES = $(shell sed -n -E 's/^eco_connect ($(SPARE_PREFIX)[a-z0-9_]+) .*/\1/p' $(A1_PATHS_PATCH) | sort -u | paste -sd,)
+
+a1-paths:
+	@rm -rf $(A1_PATHS_DIR)
+	@mkdir -p $(A1_PATHS_DIR)
+	@test -n "$(A1_PATHS_SPARES)" || { echo "FAIL  no spare named in $(A1_PATHS_PATCH)"; exit 1; }
+	@for run in max:SS min:FF; do \
+	  delay=$${run%%:*}; corner=$${run##*:}; \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ODB=$(A1_PATHS_SIGNOFF)/layout/final.odb \
+	    SPEF=$(A1_PATHS_SIGNOFF)/parasitics/$$corner.spef SDC=$(A1_PATHS_CONSTRAINTS)_func.sdc \
+	    CORNER=$$corner DELAY=$$delay SPARES=$(A1_PATHS_SPARES) \
+	    openroad -no_splash -exit scripts/a1_paths.tcl > $(A1_PATHS_DIR)/$${delay}_$$corner.txt 2>&1 || \
+	    { tail -5 $(A1_PATHS_DIR)/$${delay}_$$corner.txt; exit 1; }; \
+	  grep -E '^a1 ' $(A1_PATHS_DIR)/$${delay}_$$corner.txt || { echo "FAIL  no path in $(A1_PATHS_DIR)/$${delay}_$$corner.txt"; exit 1; }; \
+	done
+
+a1-paths-g1000:
+	$(MAKE) --no-print-directory a1-paths A1_PATHS_SIGNOFF=build/signoff/rcb_g1000_a1 \
+	  A1_PATHS_PATCH=eco/a1/rcb_g1000.eco A1_PATHS_CONSTRAINTS=constraints/rcb_g1000 \
+	  A1_PATHS_DIR=build/checks_g1000_a1/paths_a1
 
 # Whole sign-off of each design's metal-only trial, outside the designs' own:
 # the trial's layout is never released
