@@ -1,0 +1,130 @@
+# Unit benches of tb/unit on A0 and on the A1 copy, for the main Makefile
+
+UNIT_DIR = build/unit
+UNIT_MISSES = tests/unit_misses.txt
+UNIT_TIMEOUT = 300
+UNIT_SIM = timeout $(UNIT_TIMEOUT) $(SIM) --timescale 1ns/1ps
+UNIT_MODELS = sim/cells/ICGx1_ASAP7_75t_L.sv
+UNIT_MEMORIES = macros/fakeregfile_128x64.sv macros/fakeregfile_64x64.sv
+
+# The control bench draws its clock ratio from the seed, so it gets the most seeds
+UNIT_CONTROL_SEEDS = $(shell seq 1 100)
+UNIT_DRAIN_SEEDS = $(shell seq 1 20)
+UNIT_BANK_SEEDS = 1 2 3
+UNIT_LANES = 4 2
+UNIT_FRONT_TESTS = random lockout hotline otherhalf crowd
+UNIT_BENCHES = control drain bank fp32_add front
+
+# Runs of one revision: $(call unit_runs,FOLDER,REVISION,RTL,BENCHES). Each run adds a line to
+# FOLDER/results: revision, bench/run, pass or FAIL, log. A run passes when the simulator exits 0
+# and the log holds the bench's closing line with no failure.
+define unit_runs
+out=$(UNIT_DIR)/$(1); rtl=$(3); benches=$(4); \
+rm -rf $$out; mkdir -p $$out; \
+run() { \
+  bench=$$1; name=$$2; shift 2; \
+  mkdir -p $$out/$$bench; log=$$out/$$bench/$$name.log; \
+  $(UNIT_SIM) "$$@" > $$log 2>&1; status=$$?; \
+  case $$bench in \
+    bank|front) closing='^PASS$$' ;; \
+    *) closing="^$$bench: (.*, )?[0-9]+ passed, 0 failed$$" ;; \
+  esac; \
+  if [ $$status = 0 ] && grep -Eq "$$closing" $$log; then result=pass; else result=FAIL; fi; \
+  echo "$(2) $$bench/$$name $$result $$log" >> $$out/results; \
+}; \
+touch $$out/results; \
+\
+for seed in $(UNIT_CONTROL_SEEDS); do \
+  run control seed$$seed --seed $$seed $$rtl/rcb_pkg.sv $$rtl/rcb_sync.sv $$rtl/rcb_clock_gate.sv $(UNIT_MODELS) \
+    $$rtl/rcb_core_control.sv $$rtl/rcb_ahb_slave.sv $$benches/back/rcb_control_tb.sv --top rcb_control_tb; \
+done; \
+\
+for seed in $(UNIT_DRAIN_SEEDS); do \
+  run drain seed$$seed --seed $$seed $$rtl/rcb_pkg.sv $$rtl/rcb_clock_gate.sv $(UNIT_MODELS) $$rtl/rcb_drain.sv \
+    $$benches/back/rcb_drain_tb.sv --top rcb_drain_tb; \
+done; \
+\
+for lanes in $(UNIT_LANES); do \
+  for seed in $(UNIT_BANK_SEEDS); do \
+    run bank lanes$${lanes}_seed$$seed --seed $$seed $$rtl/rcb_pkg.sv $$rtl/rcb_clock_gate.sv $(UNIT_MODELS) \
+      $(UNIT_MEMORIES) $$rtl/rcb_sram_data.sv $$rtl/rcb_sram_tag.sv $$rtl/rcb_fp32_add.sv $$rtl/rcb_line_buffer.sv \
+      $$rtl/rcb_bank.sv $$benches/bank/rcb_bank_tb.sv --top rcb_bank_tb -G ADDER_LANES=$$lanes +seed=$$seed; \
+  done; \
+done; \
+\
+run fp32_add seed1 --seed 1 $$rtl/rcb_fp32_add.sv $$benches/fp32_add/rcb_fp32_add_tb.sv --top rcb_fp32_add_tb \
+  +vectors=$$benches/fp32_add/fp32_add_vectors.txt; \
+\
+sed -e "s|^rtl/|$$rtl/|" -e "s|^tb/unit/|$$benches/|" $$benches/front/files.f > $$out/front_files.f; \
+for lanes in $(UNIT_LANES); do \
+  for test in $(UNIT_FRONT_TESTS); do \
+    run front lanes$${lanes}_$$test --seed 1 -f $$out/front_files.f --top rcb_front_tb -G ADDER_LANES=$$lanes +test=$$test; \
+  done; \
+done; \
+\
+for bench in $(UNIT_BENCHES); do \
+  runs=$$(grep -c " $$bench/" $$out/results); \
+  failed=$$(awk -v bench=$$bench 'index($$2, bench "/") == 1 && $$3 == "FAIL" {print $$2, $$4}' $$out/results | \
+    while read -r name log; do \
+      if grep -Eq "^$(2) $$name( |$$)" $(UNIT_MISSES); then echo "$$log (listed)"; else echo "$$log"; fi; \
+    done | paste -sd ' '); \
+  noun=runs; [ $$runs = 1 ] && noun=run; \
+  if [ $$runs = 0 ]; then \
+    echo "$(2) $$bench/none FAIL -" >> $$out/results; \
+    printf 'FAIL  %-5s %-9s no run\n' $(1) $$bench; \
+  elif [ -z "$$failed" ]; then \
+    printf 'pass  %-5s %-9s %3d %s\n' $(1) $$bench $$runs $$noun; \
+  else \
+    printf 'FAIL  %-5s %-9s %3d %s  %s\n' $(1) $$bench $$runs $$noun "$$failed"; \
+  fi; \
+done
+endef
+
+# Verdict over folders: $(call unit_verdict,FOLDERS,REVISIONS). The failing runs must be exactly
+# the listed misses of those revisions; a listed run that passes or never ran fails it too.
+define unit_verdict
+results="$(foreach folder,$(1),$(UNIT_DIR)/$(folder)/results)"; \
+[ -f $(UNIT_MISSES) ] || { echo "UNIT FAIL: no $(UNIT_MISSES)"; exit 1; }; \
+cat $$results > /dev/null || { echo "UNIT FAIL: results missing"; exit 1; }; \
+runs=$$(cat $$results | wc -l); \
+failed=$$(awk '$$3 == "FAIL" {print $$1, $$2}' $$results | sort -u); \
+listed=$$(grep -Ev '^[[:space:]]*(#|$$)' $(UNIT_MISSES) | awk '{print $$1, $$2}' | \
+  grep -E "^($$(echo $(2) | tr ' ' '|')) " | sort -u); \
+unexpected=$$(comm -23 <(echo "$$failed" | grep .) <(echo "$$listed" | grep .) | paste -sd ','); \
+missing=$$(comm -13 <(echo "$$failed" | grep .) <(echo "$$listed" | grep .) | paste -sd ','); \
+count=$$(echo "$$failed" | grep -c .); \
+if [ $$runs -gt 0 ] && [ -z "$$unexpected" ] && [ -z "$$missing" ]; then \
+  echo "UNIT PASS: $$runs runs on $(strip $(2)) in $$SECONDS s, $$count failed, each listed in $(UNIT_MISSES)"; \
+else \
+  echo "UNIT FAIL: $$runs runs on $(strip $(2)) in $$SECONDS s; unexpected failures: $${unexpected:-none}; listed misses that did not fail: $${missing:-none}"; \
+  exit 1; \
+fi
+endef
+
+.PHONY: unit unit-case
+unit: a1-copy
+	@$(call unit_runs,a0,a0,rtl,tb/unit); \
+	$(call unit_runs,a1,a1,$(A1_COPY)/rtl,$(A1_COPY)/tb/unit); \
+	$(call unit_verdict,a0 a1,a0 a1)
+
+# Bad input, outside CI: A0 with the drain's empty blind to its egress register, run as A0 through
+# the same runs and verdict. It passes only when the verdict fails, and every failure that is
+# not a listed miss of A0 is a run of the drain bench.
+UNIT_CASE_COPY = $(UNIT_DIR)/case_copy
+UNIT_CASE_FAULT = tests/cases/unit/drain_empty_egress.patch
+
+unit-case:
+	rm -rf $(UNIT_CASE_COPY)
+	python3 scripts/patched_copy.py --out $(UNIT_CASE_COPY) $(UNIT_CASE_FAULT)
+	@$(call unit_runs,case,a0,$(UNIT_CASE_COPY)/rtl,$(UNIT_CASE_COPY)/tb/unit); \
+	if ($(call unit_verdict,case,a0)) > $(UNIT_DIR)/case/verdict.log; then \
+	  cat $(UNIT_DIR)/case/verdict.log; echo "FAIL  the drain fault passed the unit benches"; exit 1; \
+	fi; \
+	cat $(UNIT_DIR)/case/verdict.log; \
+	benches=$$(sed -n 's/.*unexpected failures: \([^;]*\);.*/\1/p' $(UNIT_DIR)/case/verdict.log | tr ',' '\n' | \
+	  awk '{split($$2, part, "/"); print part[1]}' | sort -u | paste -sd ' '); \
+	if [ "$$benches" = drain ]; then \
+	  echo "PASS  the drain fault is caught by the drain bench: $$(grep -m1 '^FAIL at' $(UNIT_DIR)/case/drain/seed1.log)"; \
+	else \
+	  echo "FAIL  the drain fault failed the benches $$benches, not the drain bench alone"; exit 1; \
+	fi
