@@ -4,6 +4,7 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 include tools/tools.mk
 include tools/sim_checks.mk
+include tools/unit.mk
 -include scripts/checks.mk
 
 SIGNOFF = signoff run signoff/rcb.toml
@@ -17,10 +18,12 @@ all: finish
 
 # CI: sign-off of the function, the bench from random starts, the flow through global placement,
 # equivalence, early sign-off, floorplan targets; for the 1.0 GHz grade, its bench
-# (also at 1.002 ns) and its early sign-off on the layout that its flow placed
+# (also at 1.002 ns) and its early sign-off on the layout that its flow placed; the unit
+# benches on A0 and A1, and A1's model tests and bench for each design
 test: ci
 
-ci: model-test function bench-random-start place equiv-placed early floorplan-check spares bench-g1000 bench-g1000-offset early-g1000 spares-g1000
+ci: model-test function bench-random-start place equiv-placed early floorplan-check spares bench-g1000 bench-g1000-offset early-g1000 spares-g1000 \
+	unit model-test-a1 bench-a1 bench-g1000-a1
 
 model-test:
 	python3 model/test_model.py
