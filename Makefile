@@ -153,6 +153,7 @@ a1-copy:
 # netlist patch, in a layout of its own (a1_base, a1_g1000)
 A1_BASE = $(FLOW) ECO_START=base FLOW_VARIANT=a1_base ECO_PATCH=eco/a1/rcb.eco
 A1_G1000 = $(G1000_FLOW) ECO_START=g1000 FLOW_VARIANT=a1_g1000 ECO_PATCH=eco/a1/rcb_g1000.eco
+FLOW_RESULTS_BASE = build/flow/results/asap7/rcb/base
 A1_BASE_RESULTS = build/flow/results/asap7/rcb/a1_base
 A1_G1000_RESULTS = build/flow/results/asap7/rcb/a1_g1000
 
@@ -193,6 +194,24 @@ bench-a1: a1-copy
 
 bench-g1000-a1: a1-copy
 	$(SIGNOFF_G1000_A1) --only lock,design,bench --out build/signoff/bench_g1000_a1
+
+# A cell moved by the metal-only stage must fail the GDS layer check with base
+# layers named, outside CI
+GDS_CASE_RESULTS = build/flow/results/asap7/rcb/eco_case_moved
+
+.PHONY: gds-layers-case
+gds-layers-case: finish
+	$(ECO_BASE) FLOW_VARIANT=eco_case_moved ECO_PATCH=tests/cases/eco/moved_cell.eco > build/cases/eco_moved_cell.log 2>&1 || \
+	  { tail -5 build/cases/eco_moved_cell.log; exit 1; }
+	@mkdir -p build/gds_layers
+	@$(GDS_LAYERS) --start $(FLOW_RESULTS_BASE)/6_final.gds --revised $(GDS_CASE_RESULTS)/6_final.gds \
+	  --out build/gds_layers/moved_cell.txt > build/gds_layers/moved_cell.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -E '^GDS LAYERS FAIL: base layers differ: [0-9]+/[0-9]+ ' build/gds_layers/moved_cell.txt; then \
+	  echo "PASS  moved_cell rejected on base layers"; \
+	else \
+	  echo "FAIL  moved_cell not rejected on base layers (exit $$status, build/gds_layers/moved_cell.log)"; exit 1; \
+	fi
 
 # Protocol models of A1, and A0's message model with only A1's new check,
 # which must fail it because A0's flush does not wait for the credits.
