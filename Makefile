@@ -19,11 +19,12 @@ all: finish
 # CI: sign-off of the function, the bench from random starts, the flow through global placement,
 # equivalence, early sign-off, floorplan targets; for the 1.0 GHz grade, its bench
 # (also at 1.002 ns) and its early sign-off on the layout that its flow placed; the unit
-# benches on A0 and A1, and A1's model tests and bench for each design
+# benches on A0 and A1, A1's model tests and bench for each design, and A1's bench on A0's RTL,
+# where its new checks must fail
 test: ci
 
 ci: model-test function bench-random-start place equiv-placed early floorplan-check spares bench-g1000 bench-g1000-offset early-g1000 spares-g1000 \
-	unit model-test-a1 bench-a1 bench-g1000-a1
+	unit model-test-a1 bench-a1 bench-g1000-a1 a1-bench-on-a0
 
 model-test:
 	python3 model/test_model.py
@@ -194,6 +195,45 @@ bench-a1: a1-copy
 
 bench-g1000-a1: a1-copy
 	$(SIGNOFF_G1000_A1) --only lock,design,bench --out build/signoff/bench_g1000_a1
+
+# A1's bench on A0's RTL. The new checks must fail there, each
+# with its own message, and nothing else may fail. The bench reports a miss
+# in its log and not in the simulator's exit code.
+A1_ON_A0_COPY = build/a1_bench_on_a0
+A1_ON_A0_PATCHES = eco/a1/tb.patch
+A1_ON_A0_EXPECTED = \
+  'flush_phases|walk after a core reset: ingress closed for 206 cycles, 207 expected' \
+  'flush_credits|one credit held: ingress closed for 206 cycles, 208 expected' \
+  'flush_credits|three credits held: L2 still holds 1 request(s) of this link at the flush acknowledge' \
+  'flush_credits|lines behind held credits: ingress closed for 210 cycles, 254 expected' \
+  'flush_credits|flush with 2 credits held at a core reset: flush done with 2 request(s) held in L2' \
+  'flush_credits|first flush after a core reset with 4 credits held: ingress closed for 206 cycles, 244 expected'
+A1_ON_A0_KNOWN = ingress closed for 2[0-9][0-9] cycles, [0-9]+ expected|L2 still holds [0-9]+ request|L2 still had [0-9]+ slot\(s\) to free|flush done with [0-9]+ request\(s\) held in L2
+
+.PHONY: a1-bench-on-a0
+a1-bench-on-a0:
+	python3 scripts/patched_copy.py --out $(A1_ON_A0_COPY) $(A1_ON_A0_PATCHES)
+	python3 -c 'import json, sys; d = json.load(open("$(A1_ON_A0_COPY)/design.json")); print("\n".join(d["files"] + sys.argv[1:] + d["bench"]["files"]))' \
+	  $(RANDOM_START_MODELS) > $(A1_ON_A0_COPY)/files.f
+	@period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	failed=0; \
+	for run in flush_phases flush_credits; do \
+	  log=$(A1_ON_A0_COPY)/$$run.log; \
+	  $(BENCH_SIM) -f $(A1_ON_A0_COPY)/files.f -I$(A1_ON_A0_COPY)/tb --top rcb_tb +test=$$run +period_ns=$$period > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH FAIL" ]; then \
+	    echo "FAIL  $$run did not end in BENCH FAIL ($$log)"; failed=1; \
+	  fi; \
+	  if grep 'BENCH ERROR' $$log | grep -v -E '$(A1_ON_A0_KNOWN)'; then \
+	    echo "FAIL  $$run has errors other than the A1 checks ($$log)"; failed=1; \
+	  fi; \
+	done; \
+	for expected in $(A1_ON_A0_EXPECTED); do \
+	  run=$${expected%%|*}; text=$${expected#*|}; \
+	  if grep -F -q "$$text" $(A1_ON_A0_COPY)/$$run.log; then echo "PASS  $$run fails on A0: $$text"; \
+	  else echo "FAIL  $$run did not report: $$text"; failed=1; fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "A1 BENCH ON A0 PASS: the new checks fail on A0's RTL"; \
+	else echo "A1 BENCH ON A0 FAIL"; exit 1; fi
 
 # A cell moved by the metal-only stage must fail the GDS layer check with base
 # layers named, outside CI

@@ -104,6 +104,7 @@ inc = ["build/a1/tb"]
 plusargs = [
   "+period_ns=1.002 +test=registers",
   "+period_ns=1.002 +test=flush_phases",
+  "+period_ns=1.002 +test=flush_credits",
   "+period_ns=1.002 +test=core_reset",
   "+period_ns=1.002 +test=fabric_reset",
   "+period_ns=1.002 +test=reset_both +seed=3 +verilator+rand+reset+2",
