@@ -9,7 +9,8 @@ case. R15 to R19 were found later, when the module boundaries and timing were se
 protocol models, and I1 and I2 by the trial integration in a cluster slice. Every fix below is in
 the Orangutan-RCB specification, and those of I1 and I2 in the integration notes. The rows of the
 1.0 GHz grade rcb-g1000 stand in a table of their own, section Speed grade rcb-g1000, and those
-of the spare cells in section Spare cells and metal-only changes.
+of the spare cells in section Spare cells and metal-only changes, and those of metal revision A1
+in section Metal revision A1.
 
 .. list-table::
    :header-rows: 1
@@ -475,6 +476,106 @@ faults and risks found while it was done. Runs/ records 025 to 027 hold the figu
        clock of the register it joins.
      - the sign-off's ``clocks`` check (slew) on both designs
      - open; within the limit at a22fcaf (record 025)
+
+Metal revision A1
+-----------------
+
+Revision A1 makes a flush wait until L2 has returned every credit, as a change of the metal
+layers on the spare cells of A0 (specification, section Metal revision A1). A1-1 to A1-5 came from
+a reading of the plan for it against the RTL, the bench and the sign-off as built. A1-6 to A1-8
+were found while it was done. Runs/ record 028 holds the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 22 8
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run that covers it
+     - state
+   * - A1-1
+     - high
+     - Valid lines at index 0 and 63 with a prompt L2: bank 0's last line is the last request, its
+       credit is registered and counted three cycles after the request, so EMPTY ends a cycle
+       later than in A0 and the bench's exact 206-cycle check of flush_phases fails.
+     - The specification gives 207 cycles for a flush whose last line leaves at the end of the
+       walk, keeps 206 for an idle one and states the rule for held credits. The patched bench
+       expects each.
+     - the patched flush_phases (206 idle, 207 for the lines at index 0 and 63); on A0's RTL it
+       fails with "ingress closed for 206 cycles, 207 expected" (``make a1-bench-on-a0``)
+     - passes (record 028)
+   * - A1-2
+     - high
+     - With the A0 netlist as the synthesized netlist, as in the metal-only trial, equivalence
+       fails at ``flush_state`` in any settled EMPTY state with a count other than 4. A wiring of
+       ``credits[2]`` alone matches the counts 0 to 4 that the design reaches, but differs at 5 to
+       7, and the check starts from any register values.
+     - The patched copy is synthesized and that netlist is the A1 configurations' synthesized
+       netlist. The netlist change wires the full three-bit compare from four spares of cluster
+       c11 (NAND2, OR2, NOR2, INV).
+     - A1's sign-off ``equiv`` and ``rtl``; ``make a1-equiv-cases``: a patch with one literal
+       changed and one with ``credits[2]`` alone are each rejected at 8 registers
+     - passes (record 028)
+   * - A1-3
+     - medium
+     - The link reset is the core reset one cycle later, so a link reset while L2 withholds credits
+       also resets the core, cancels the flush with no acknowledge and clears flush busy. A bench
+       that took busy falling as completion would then find L2 still holding requests.
+     - A core reset during a flush that waits for credits expects the flush cancelled, and the
+       next flush must end only after L2's four post-reset credits.
+     - flush_credits, core resets with two and with four credits held (the next flush 244 cycles)
+     - passes (record 028)
+   * - A1-4
+     - medium
+     - With the credit term in the drain's ``empty``, the drain unit bench's check that ``empty``
+       is true exactly when no line is in the drain fails in the cycles after a send while the
+       credit is out.
+     - The term enters the EMPTY condition in ``rcb_core_control`` through a new input,
+       ``credits_home``, and the drain's ``empty`` keeps its meaning. The control unit bench drives
+       the new input and checks that EMPTY waits for it.
+     - ``make unit``: the drain and control unit benches on A1 (one drain seed and two control
+       seeds fail on both revisions for reasons in the benches, listed, see A1-8); with the term
+       left out, every control seed fails
+     - passes (record 028), with the listed misses
+   * - A1-5
+     - low
+     - ``runs/signoff.csv`` has no rows for ``rcb-a1`` or ``rcb-g1000-a1``, so the first sign-off
+       of each fails ``record``, as the metal-only trial's did.
+     - The first sign-off of each A1 configuration runs with ``--record``, and its rows are
+       committed before the release runs.
+     - ``--release`` of both A1 configurations
+     - passes (record 028)
+   * - A1-6
+     - low
+     - With ``credits_home`` in the EMPTY condition, hand-placed mutants that drop
+       ``drain_empty`` or ``&bank_line_buffer_empty`` from it fail no bench run. A line still in
+       the drain would hold a credit out, so the credit term seems to imply the others whenever
+       EMPTY has settled. This is not proved.
+     - None. The terms are A0's logic and stay. The sign-off's mutant draw picked none of them,
+       so its figures are unchanged, but a draw that picks them would leave survivors.
+     - none
+     - open
+   * - A1-7
+     - low
+     - The scoreboard's check that L2 holds no request runs when software reads busy clear, 8 to
+       12 clk cycles after the core's acknowledge. A credit returned in that window hides an
+       acknowledge that came too early.
+     - flush_credits also checks the exact flush length of every case, which covers that window.
+     - flush_credits on A0's RTL: every length check fails
+     - passes (record 028)
+   * - A1-8
+     - low
+     - No make target ran the unit benches before A1. Run over 100 seeds, the control bench fails
+       two on each revision: with ``hclk`` faster than ``clk`` its core reset is two clk cycles,
+       and a flush written with it is counted as started after it. The drain bench fails seed 3 on
+       both: its L2 model stalls 40 cycles within the 60 quiet cycles before the count is read.
+       Neither is a fault of the design.
+     - The runs stay in and are listed with these reasons; ``make unit`` (in CI) passes only when
+       the failures equal the list.
+     - ``make unit``, ``make unit-case`` (a drain fault is caught)
+     - open, listed
 
 Mutants
 -------

@@ -347,3 +347,50 @@ Reset lengths
 ``rst_n`` must be low for at least 6.2 ns, which is 6 ``clk`` cycles, or 3 ``hclk`` cycles when
 counted in the fabric clock. ``ahb_hresetn`` must be low for at least 6 ``hclk`` cycles. Either reset may come
 alone, and at any time. The derivation is in the Orangutan-RCB specification, section Resets.
+
+
+Metal revision A1
+=================
+
+Everything above describes stepping A0. Revision A1 changes one rule at the ports: a flush ends,
+and flush busy falls, only once L2 has returned every credit of this link. The pins, the port
+timing, the registers and every other case above are those of A0.
+
+================================  ====================================================================
+item                              A1
+================================  ====================================================================
+flush busy (STATUS bit 0)         clears when the last line of the last requested flush has been sent
+                                  and ``l2_credit`` has returned all four credits, so L2 then holds no
+                                  request of this link
+flush length                      the longer of A0's length and *c* + 4 cycles of ``ready`` low, where
+                                  *c* is the cycle (from 0, the first cycle with ``ready`` low) in
+                                  which the last credit still owed arrives; 206 for an idle flush with
+                                  every credit home, 207 when the last line leaves at the end of the
+                                  walk and L2 returns its credit in the next cycle
+L2 that withholds credits         the flush waits for them; with credits never returned it never ends
+================================  ====================================================================
+
+For example, with three credits held before a flush and returned in cycles 204, 206 and 230 of
+it, ``ready`` stays low for 234 cycles, where A0 holds it low for 206 and acknowledges with one
+request still at L2.
+
+Where requests meet in A1
+-------------------------
+
+The cases of section Where requests meet keep their outcomes, except these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - case
+     - outcome in A1
+   * - Flush meets held credits
+     - The flush stays in its last phase, with ``ready`` low and busy set, until the credits
+       return. Beats offered meanwhile wait.
+   * - Core reset during a flush that waits for credits
+     - The flush is cancelled: no acknowledge, busy clears, as for any flush. L2 keeps the
+       requests that it holds and completes them.
+   * - Flush written after a core reset
+     - It ends only after L2 has returned the four credits that it gives after the link reset, so
+       its acknowledge also covers the requests that L2 held over the reset.

@@ -968,3 +968,109 @@ second-half read is pending, because a pending entry takes a line-buffer entry a
 refuses a grant whenever S0 and S1 both hold a pass. Removing rule 4 broke no property at either
 size. Rule 4 stays, because at two lanes a beat holds S0 for two cycles and rule 5 no longer gives
 the free cycle (R3).
+
+
+Metal revision A1
+=================
+
+Releases up to 1.3 hold stepping A0 of both designs, and everything above describes A0. In A0 a
+flush ends once the last line has left the egress register, but that line may still wait in L2's
+queue for this link, so software that sees flush busy fall cannot tell whether L2 has applied
+every reduction. Revision A1 mends this with a change of the metal layers alone, on the spare
+cells of A0's base layers. Beats, their latencies and rates, the order of lines, the ports and the
+registers are those of A0.
+
+The EMPTY condition
+-------------------
+
+In A1 the EMPTY phase of a flush ends only when, in addition to A0's condition, the credit count
+is back at ``L2_CREDITS`` (4). The drain gives a new output ``credits_home`` (``credits ==
+L2_CREDITS``) to ``rcb_core_control``, whose EMPTY condition reads::
+
+  phase_settled && &bank_line_buffer_empty && drain_empty && credits_home
+
+The drain's ``empty`` keeps its A0 meaning (no line in the transfer register or the egress
+register). L2 returns a credit only when it has freed the queue slot of a request of this link,
+so four credits at home mean that L2 holds no request of ours. The flush acknowledge, and with it
+flush busy falling, therefore tells software that L2 has applied every line of the flush.
+
+Flush length
+------------
+
+We number the cycles of a flush from 0, the first cycle with ``ready`` low. A credit that arrives
+at ``l2_credit`` in cycle *c* is registered in *c* + 1 and counted in *c* + 2, EMPTY ends after
+that cycle, and ``ready`` rises in *c* + 4. So a flush lasts the longer of its A0 length and
+*c* + 4 cycles, where *c* is the cycle in which the last credit still owed arrives:
+
+* An idle flush with every credit home takes 206 cycles, as in A0.
+* With valid lines at index 0 and 63 and a prompt L2 (a credit in the cycle after each
+  request), bank 0's line at index 63 is the last request and its credit arrives in cycle 203.
+  The flush takes 207 cycles, one more than in A0.
+* A flush whose lines or whose earlier requests meet held credits ends four cycles after L2
+  returns the last of them. With credits never returned it never ends, as an A0 flush with lines
+  left does under credit starvation (R8).
+
+A core reset during a flush that waits for credits cancels it, as it cancels any flush in A0: the
+flush ends with no acknowledge and flush busy clears. The link reset follows the core reset one
+cycle later, so L2 forgets the credits it owes, and the requests that it still holds stay in its
+queue. The credit count is zero after the reset. A flush written after the tag initialization
+therefore waits for the four credits that L2 returns after the link reset, as its queue for this
+link frees.
+
+Example
+-------
+
+The bench run flush_credits holds three credits across a flush. Before the flush L2 has kept the
+credits of requests sent in cycles 12, 13 and 16 of the run's time line. It returns them in
+cycles 204, 206 and 230 of the flush. A0 would end the flush after 206 cycles with one request
+still at L2. A1 counts the last credit in cycle 232 and ends the flush after 234 cycles:
+
+====================================  =========  ==========
+case (bench run flush_credits)        A0 length  A1 length
+====================================  =========  ==========
+one credit held, back in cycle 204    206        208
+three credits held, last in cycle 230 206        234
+four credits home in cycles 199-202   206        206
+four credits home, last in cycle 203  206        207
+four lines behind held credits        210        254
+first flush after a core reset, the   206        244
+four credits back by cycle 240
+====================================  =========  ==========
+
+Verification of A1
+------------------
+
+The RTL, bench, reference model and protocol model changes are patches in ``eco/a1`` that
+``make a1-copy`` applies to a copy in ``build/a1``. The A0 sources stay as released. The bench
+gains one run and one check:
+
+=============  ================================================================================
+run            what it covers
+=============  ================================================================================
+flush_credits  one to four credits held across a flush and returned late, one at a time and in
+               the cycle in which EMPTY would otherwise end; lines behind held credits; a core
+               reset while two and while four credits are held, which must cancel the flush
+               with no acknowledge, then a flush that must wait for the four credits returned
+               after the link reset
+=============  ================================================================================
+
+At every flush acknowledge, in every run, the scoreboard checks that L2 holds no request of this
+link. The run flush_phases expects 206 cycles for the idle flushes and 207 for the first walks
+after a core reset, which have lines at index 0 and 63. On A0's RTL the patched bench fails
+exactly these checks (``make a1-bench-on-a0``).
+
+The reference model gains a timed flush whose EMPTY phase waits for the count, and asserts at
+every flush completion that L2 holds no request. The message model's "flush done" rule also
+requires the count at ``CREDITS`` and asserts that L2's queue for this link is empty. ``make
+model-a1`` runs the protocol models on the copy:
+
+==============================================  ==========  ======  ===================
+model and size                                  states      time    result
+==============================================  ==========  ======  ===================
+messages (2 banks, 2 tags, 2 credits)           2,377,796   25 s    no error, liveness
+bank pipeline, 3 ports, 1 index                 2,232,503   22 s    no error
+bank pipeline, 2 ports, 2 indices               16,894,494  167 s   no error
+==============================================  ==========  ======  ===================
+
+A0's message model with only the new assertion fails it in 3,544 states (``make model-a1-case``):
+a line is sent with the last credit, and "flush done" fires while L2's queue still holds it.

@@ -17,6 +17,24 @@ rcb,setup_slack_ns,0.081525
 rcb,synth_cells,35627
 rcb,timed_endpoints,36192
 rcb,wire_length_um,263929
+rcb-a1,bench_adder_lanes,4
+rcb-a1,bench_distinct_entry_rate,1
+rcb-a1,bench_same_entry_rate,0.25
+rcb-a1,bench_sequential_rate,0.483
+rcb-a1,cell_area_um2,6483.61
+rcb-a1,core_area_um2,13519.9
+rcb-a1,die_area_um2,14568.2
+rcb-a1,distinct_entry_rate_per_four_lanes,1
+rcb-a1,excepted_endpoints,292
+rcb-a1,exceptions,14
+rcb-a1,hold_slack_ns,0.004513
+rcb-a1,max_delays_ns,1.176
+rcb-a1,period_ns,1.176
+rcb-a1,power_mw,55.3065
+rcb-a1,setup_slack_ns,0.081525
+rcb-a1,synth_cells,35445
+rcb-a1,timed_endpoints,36192
+rcb-a1,wire_length_um,264034
 rcb-eco-trial,bench_adder_lanes,4
 rcb-eco-trial,bench_distinct_entry_rate,1
 rcb-eco-trial,bench_same_entry_rate,0.25
