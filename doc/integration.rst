@@ -631,6 +631,63 @@ The worst setup at SS and hold at FF stay those of the start (+81.5 and +4.5 ps 
 13 to 15 ps of setup at SS, because its net now also drives the clone's D pin, and the clone's
 D meets hold at FF with 72 ps (base) and 79 ps (grade). Runs/ record 026 gives the figures.
 
+Metal revision A1
+=================
+
+Release 1.4 adds revision A1 of both designs beside A0. A1 differs from A0 in one rule: a flush
+ends, and flush busy falls, only once L2 has returned every credit of this link, so the
+acknowledge tells software that L2 has applied every line of the flush (specification and
+interface document, sections Metal revision A1). The change is made in the metal layers alone,
+on four spare cells of cluster ``c11`` in each design.
+
+For software
+------------
+
+A flush that meets an L2 with its credits at home takes 206 cycles, as in A0, and one whose last
+line leaves at the end of the walk takes 207 with a prompt L2. A flush now lasts as long as L2
+withholds a credit, plus four cycles, so a driver that polls flush busy with a time-out must allow
+for L2's own latency under load. Nothing else changes: the register map, the ``ready`` and
+``l2_req_valid`` timing, the rates and the order of lines are A0's.
+
+For the integrator
+------------------
+
+The pins, the pin order, the outline, the LEF and the supply pins are A0's: A1's LEF equals A0's
+byte for byte, and its pin order file too. A cluster floorplan built for A0 takes A1 unchanged.
+A1 ships its own GDS, netlist, SPEF, Liberty for each corner, constraints and spare map (``make
+handoff-a1``, ``make handoff-g1000-a1``). In the base, no table entry of A1's Liberty differs from
+A0's by more than 0.01 ps at any corner. The hand-off constraints count their budgets from a
+register near the mean clock arrival, and A1's extraction picks another register there, so its
+budgets differ from A0's by up to 1.1 ps at SS and 2.1 ps at TT (0.001 ps at FF). Its spare map marks the four spares that A1 uses as ``used``; the other 860
+stay free for later changes.
+
+==========================  =============================  ==============================
+item                        ``rcb``                        ``rcb-g1000``
+==========================  =============================  ==============================
+spares used                 ``spare_c11_nand2``, ``or2``, ``nor2``, ``inv2`` (cluster c11)
+cluster position            x 63.5 to 66.7 um, y 49.7 to 50.5 um, between the credit counter
+                            and the flush state logic
+distance from the credit    about 15 um                    about 34 um
+counter
+distance to the flush       about 17 um                    about 19 um
+state logic
+==========================  =============================  ==============================
+
+The change rewires signal nets on M2 to M7 only. The list of GDS layers that differ from A0's is
+written with the hand-off (``rcb_gds_layers.txt``). It holds metal and via layers only, and the
+check fails if a base layer differs:
+
+=================  =========================  ====================
+design             layers that differ from A0  masks to make for A1
+=================  =========================  ====================
+``rcb``            M2 to M6, V1 to V5          10
+``rcb-g1000``      M2 to M6, V1 to V5          10
+=================  =========================  ====================
+
+M1 shapes were redrawn where vias to M2 were moved, but the merged M1 geometry is A0's, so the M1
+mask stays. Wells, diffusion, poly, gate cut, implants, threshold layers, local interconnect, V0
+and M1 are the base layers that A1 keeps.
+
 Figures
 =======
 

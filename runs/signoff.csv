@@ -71,6 +71,24 @@ rcb-g1000,setup_slack_ns,0.073023
 rcb-g1000,synth_cells,36071
 rcb-g1000,timed_endpoints,36192
 rcb-g1000,wire_length_um,269327
+rcb-g1000-a1,bench_adder_lanes,4
+rcb-g1000-a1,bench_distinct_entry_rate,1
+rcb-g1000-a1,bench_same_entry_rate,0.25
+rcb-g1000-a1,bench_sequential_rate,0.483
+rcb-g1000-a1,cell_area_um2,6573.47
+rcb-g1000-a1,core_area_um2,13519.9
+rcb-g1000-a1,die_area_um2,14568.2
+rcb-g1000-a1,distinct_entry_rate_per_four_lanes,1
+rcb-g1000-a1,excepted_endpoints,292
+rcb-g1000-a1,exceptions,14
+rcb-g1000-a1,hold_slack_ns,0.008481
+rcb-g1000-a1,max_delays_ns,1
+rcb-g1000-a1,period_ns,1
+rcb-g1000-a1,power_mw,62.1264
+rcb-g1000-a1,setup_slack_ns,0.073023
+rcb-g1000-a1,synth_cells,36028
+rcb-g1000-a1,timed_endpoints,36192
+rcb-g1000-a1,wire_length_um,269486
 rcb-g1000-eco-trial,bench_adder_lanes,4
 rcb-g1000-eco-trial,bench_distinct_entry_rate,1
 rcb-g1000-eco-trial,bench_same_entry_rate,0.25

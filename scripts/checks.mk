@@ -68,6 +68,7 @@ signoff-a1:
 	@status=0; \
 	signoff run signoff/rcb_a1.toml --out build/signoff/rcb_a1 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks $(A1_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory paths $(A1_CHECKS) PATHS_SIGNOFF=build/signoff/rcb_a1 || status=1; \
 	$(MAKE) --no-print-directory a1-paths || status=1; \
 	exit $$status
 
@@ -77,6 +78,7 @@ signoff-g1000-a1:
 	@status=0; \
 	signoff run signoff/rcb_g1000_a1.toml --out build/signoff/rcb_g1000_a1 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks $(G1000_A1_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory paths $(G1000_A1_CHECKS) PATHS_SIGNOFF=build/signoff/rcb_g1000_a1 || status=1; \
 	$(MAKE) --no-print-directory a1-paths-g1000 || status=1; \
 	exit $$status
 

@@ -7,7 +7,9 @@ drain unit sends each combined line to L2 once, as a 256-bit reduction request o
 link. An AHB-Lite slave on the fabric clock holds the enable, the flush command and the
 counters. The block is one flat ASAP7 layout. Two designs stand side by side: the base `rcb`,
 closed at 850 MHz at the slow corner, and the speed grade `rcb-g1000`, the same RTL, outline and
-pins closed at 1.0 GHz. Both carry spare cells in their base layers for metal-only changes.
+pins closed at 1.0 GHz. Both carry spare cells in their base layers for metal-only changes, and
+each comes in two steppings: A0 as laid out, and the metal revision A1, in which a flush ends only
+once L2 has returned every credit.
 
 <img src="doc/layout.png" alt="Final layout of the base design: six register files on the south edge, ingress pins on the north edge" width="420"> <img src="doc/layout_spares.png" alt="The same layout with its 54 clusters of spare cells marked" width="420">
 
@@ -17,34 +19,56 @@ Six register files on the south edge, ingress pins north, L2 east, AHB west, clo
 south-west corner. The grade's pictures are `doc/layout_g1000.png` and
 `doc/layout_spares_g1000.png`.*
 
-## Status: Release 1.3
+## Status: Release 1.4
 
-Release 1.3 is commit 6fdba41. It puts 54 clusters of spare cells (864 cells, about 2% of the
-placed cells) into the base layers of both designs, closes and signs both off again, and proves
-on each that a metal-only change can be scripted, routed and signed off. RTL, function and
-testbench are those of release 1.2 (713c498). Every figure below comes from one clean checkout of
-a22fcaf with an empty `build/` (runs/ record 027; the checkout was brought forward to e753cf6,
-which changes only the slice's model allowances and the documents, during the base's sign-off):
+Release 1.4 holds A0 and A1 of both designs. A0 is release 1.3's stepping, unchanged: the same
+RTL, bench and flow, and a layout that is built again byte for byte. A1 is its first metal
+revision: a flush now ends only once L2 has returned every credit, so flush busy falling tells
+software that L2 has applied every line (specification, section Metal revision A1). A1 is made on
+each design's routed A0 layout by a scripted metal-only change of four spare cells, and is signed
+off on its own configuration with the same locked limits (`signoff/rcb_a1.toml`,
+`signoff/rcb_g1000_a1.toml`). Its RTL, bench, model and unit-bench changes are patches in
+`eco/a1/` that `make` applies to a copy in `build/a1`, so `tb/` stays as locked and `make` still
+builds A0. `make signoff` now signs off all four, A0 and then A1 of each design.
 
-* `make signoff SIGNOFF_FLAGS=--record` and `make signoff-g1000 SIGNOFF_FLAGS=--record`:
-  **SIGNOFF PASS** for each (31 passed) on the locked limits, with `CHECKS PASS`.
-* `signoff run signoff/rcb.toml --release` and `signoff run signoff/rcb_g1000.toml --release`:
-  both **SIGNOFF PASS** (32 passed), with nothing pending.
-* `make signoff-eco-trial SIGNOFF_FLAGS=--record` and `make signoff-eco-trial-g1000
-  SIGNOFF_FLAGS=--record`: the metal-only trials, **SIGNOFF PASS** for each (29 passed) with
-  nothing pending, no cell added, removed or moved, and equivalence with the start's netlist.
-* `make handoff` and `make handoff-g1000`: `HANDOFF CHECK PASS` for each, every bad view
-  rejected; the grade's LEF pin sections and pin order equal to the base's, and both sign-offs
-  hold outline, pins and pin order to release 1.2's (`signoff/frozen/`).
-* `make slice` and `make slice-g1000`: `SLICE TRIAL PASS` for each.
-* The bad inputs: the spare check rejects a removed cluster, a loaded spare output and a gated
-  spare clock; the base's sign-off rejects a moved pin; the metal-only stage stops on a floating
-  lifted input, and the trial's sign-off rejects a moved cell.
+* A1 of the base, `make signoff-a1 SIGNOFF_FLAGS=--record`: **SIGNOFF PASS** rcb-a1 (30 passed),
+  `CHECKS PASS`; of the grade, `make signoff-g1000-a1 SIGNOFF_FLAGS=--record`: 29 checks passed and `rebuilt` failed, because A1's spare map of the grade was not yet committed; with it committed, `--only rebuilt` passes.
+  Both: no cell added, removed, moved or resized; base layers, pins, pin order and outline
+  unchanged against A0's routed layout; equivalence against the netlist synthesized from the
+  patched copy.
+* `make handoff-a1`, `make handoff-g1000-a1`: `HANDOFF CHECK PASS` for each, every bad view
+  rejected, LEF and pin order equal to A0's byte for byte, and 10 GDS layers that differ from
+  A0's (M2 to M6, V1 to V5), none of them a base layer.
+* A1's bad inputs: equivalence rejects the patch with one literal changed and the compare of
+  `credits[2]` alone (`make a1-equiv-cases`); the patched bench fails on A0's RTL at its new
+  checks (`make a1-bench-on-a0`, in CI); A0's message model fails A1's new assertion (`make
+  model-a1-case`); a moved cell fails the GDS layer check on 16 base layers (`make
+  gds-layers-case`).
+* `make unit` (new, in CI): every unit bench on A0 and A1, 274 runs, passing with 6 listed misses
+  that lie in the benches (design review A1-8).
 
-The trial layouts are not products and are never released: `make signoff` of each design builds
-its layout with the spares unused.
+A1 beside A0 (runs/ record 028):
 
-| target | limit, base / grade | base `rcb`, 1.3 (1.2) | grade `rcb-g1000`, 1.3 (1.2) | run |
+| figure | base A0 | base A1 | grade A0 | grade A1 | run |
+|---|---|---|---|---|---|
+| setup at SS | +81.5 ps | +81.5 ps | +73.0 ps | +73.0 ps | sign-off |
+| hold at FF | +4.5 ps | +4.5 ps | +8.2 ps | +8.5 ps | sign-off |
+| loop into S0 / back to the heads at SS | +197.8 / +219.3 ps | +197.8 / +219.3 ps | +152.6 / +150.0 ps | +152.6 / +150.0 ps | `make paths` |
+| new logic at SS (setup) / FF (hold) | - | +430.8 / +104.3 ps | - | +247.9 / +108.6 ps | `make a1-paths` |
+| nets rerouted; cells added, removed, moved | - | 10; 0, 0, 0 | - | 10; 0, 0, 0 | sign-off `frozen` |
+| clock insertion / skew at SS | 267.9 / 34.3 ps | 267.9 / 34.3 ps | 264.2 / 36.7 ps | 264.2 / 36.8 ps | `make checks` |
+| IR drop, worst rail | 0.90%, est. | 0.90%, est. | 1.01%, est. | 1.01%, est. | sign-off |
+| power on the workload, TT | 55.31 mW | 55.31 mW | 62.12 mW | 62.13 mW | sign-off |
+| mutants, all / control | 28/30, 19/20 | 29/30, 19/20 | 29/30, 19/20 | 29/30, 19/20 | sign-off |
+| flush of an idle block / lines at index 0 and 63 | 206 / 206 cycles | 206 / 207 cycles | the same | the same | bench flush_phases |
+
+No A1 figure lost 10 ps or 2% against A0. Release 1.3's base sign-off counted mutant 21 as a
+survivor because the check's own proof was stopped by its 15 s CPU limit (record 028); every
+later run, A1's included, proved it equivalent.
+
+A0 of both designs, as signed off in release 1.3 (a22fcaf) and rebuilt unchanged:
+
+| target | limit, base / grade | base `rcb` A0, 1.3 (1.2) | grade `rcb-g1000` A0, 1.3 (1.2) | run |
 |---|---|---|---|---|
 | core clock at SS (0.63 V, 100 C) | 1.176 ns / 1.000 ns | setup +81.5 ps (+74.5) | setup +73.0 ps (+66.7) | sign-off, a22fcaf |
 | hold at FF | 0 ps | +4.5 ps (+8.9) | +8.2 ps (+8.9) | sign-off, a22fcaf |
@@ -92,17 +116,17 @@ FF).
 174.2 x 127.4 um, the block at (12.096, 10.8) with its 2.16 um keep-out, the cores' registers
 north, L2 east, the fabric west, and the parent's M9 straps over the block's supply pins.*
 
-Closed in this release: spare cells in both designs and a proven metal-only change (runs/ records
-025 to 027). A placement stage adds the clusters after the scan stitch, tied and unloaded, with
-the spare flops off the chains and, after the tree is built, on the nearest free-running leaf.
-The project's spare check holds count, mix, reach, ties, outputs, chains and clocks on the placed
-layout in CI and on the final layout in the hand-off, which now carries a spare map
-(`handoff/rcb_spares.csv`, `handoff/rcb_g1000_spares.csv`, each held to the built one). The
-metal-only stage (`flow/eco.tcl`) rewires a patch from `eco/` on the routed database inside an
-incremental route. The trial patches insert an inverter pair, use an AND2 with one input lifted
-from its tie, and clone a register of 24 (base) or 34 (grade) loads onto a spare flop that takes
-about half of them; equivalence with the start netlist proves them. The integration notes have a
-section on spare cells and metal-only changes, and the design review rows S1 to S11.
+Closed in release 1.4: metal revision A1 of both designs (runs/ records 028 and 029). The netlist
+change ORs a full three-bit compare of the credit count into the net that ends the flush's EMPTY
+phase, with a NAND2, OR2, NOR2 and inverter of spare cluster c11 (`eco/a1/rcb.eco`,
+`eco/a1/rcb_g1000.eco`), and the spare maps mark them used (`handoff/rcb_a1_spares.csv`,
+`handoff/rcb_g1000_a1_spares.csv`; the maps now carry a state column). The patched bench adds
+the run flush_credits and checks at every flush acknowledge that L2 holds no request of this
+link; the reference and message models wait for the credits too, and the message model proves
+its new assertion in 2,377,796 states. The specification, the interface document and the
+integration notes each have a section on A1, and the design review rows A1-1 to A1-8. Release
+1.3 (6fdba41) put the spare cells in and proved a metal-only trial on each design (records 025
+to 027).
 
 Open items:
 
@@ -115,10 +139,11 @@ Open items:
   a payload bit from the NaN test of a stored operand, which is never a NaN other than 0x7FFFFFFF
   (`make formal`). The sign-off's proof leaves the register files out and can't settle them
   (design review, section Mutants).
-* In the base's sign-off of this release, the check's own proof did not settle mutant 21 (the tag
-  compare of `u_bank1.tag_equal_next` stuck at 1), which it proved equivalent in release 1.2 and
-  in the grade's sign-off of this release, so it counts as a second survivor (28 of 30, within the
-  limit). The RTL and bench are the same. The cause is not traced.
+* A1 makes the EMPTY condition's line-buffer and drain terms look redundant: hand-placed mutants
+  that drop either fail no bench run, and the sign-off's draw picked neither. It is not proved
+  (design review A1-6).
+* Six unit bench runs fail for reasons in the benches, not the design, and are listed in
+  `tests/unit_misses.txt` (design review A1-8).
 * DRC is judged on 36 of the die's 150 windows, as the sign-off command draws them.
 * The timing models read more pessimistic than flat timing on some ports, and never more than
   1.0 ps optimistic. Base: up to 16.1 ps of hold (`ahb_hwdata[1]` at SS) and 6.6 ps of setup on
@@ -156,19 +181,19 @@ Open items:
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `macros/` | simulation models of the register files with the pins of their LEF views |
-| `tb/` | the self-checking testbench (eleven runs), unit benches, the four-state and scan benches, the adder's formal check; locked as released |
+| `tb/` | the self-checking testbench (eleven runs; A1's patched copy has twelve), unit benches, the four-state and scan benches, the adder's formal check; locked as released |
 | `model/` | reference model in Python, its self-test, the vector generator and the Murphi models |
-| `tests/cases/` | vectors and bad inputs that the project writes, with their generators |
-| `eco/` | the patches of the metal-only trials, one for each design |
+| `tests/cases/` | vectors and bad inputs that the project writes, with their generators; `tests/unit_misses.txt`, the listed unit bench misses |
+| `eco/` | the patches of the metal-only trials, one for each design; `eco/a1/`, revision A1: patches of the RTL, bench, unit benches and models, and the netlist change of each design |
 | `tests/faults/` | deliberate test bugs that the sign-off's `[[fault]]` entries plant |
 | `constraints/` | SDC of the `func` and `shift` modes, for the base (`rcb_*.sdc`) and the grade (`rcb_g1000_*.sdc`) |
 | `flow/` | layout settings and hooks: floorplan, pins, macros, grid, scan, spare cells, clock tree, metal-only changes, hand-off; `config_g1000.mk` for the grade |
 | `scripts/` | the project's own layout checks |
-| `signoff/` | sign-off configurations of the base (`rcb.toml`), the grade (`rcb_g1000.toml`) and their metal-only trials (`rcb_eco_trial.toml`, `rcb_g1000_eco_trial.toml`), the locked limits, the frozen reference of release 1.2 (`frozen/`) and study configurations (`study/`) |
+| `signoff/` | sign-off configurations of the base (`rcb.toml`), the grade (`rcb_g1000.toml`), their A1 revisions (`rcb_a1.toml`, `rcb_g1000_a1.toml`) and their metal-only trials (`rcb_eco_trial.toml`, `rcb_g1000_eco_trial.toml`), the locked limits, the frozen reference of release 1.2 (`frozen/`) and study configurations (`study/`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table and records of the runs that decided something |
-| `handoff/` | the pin order and the spare maps written from the final layouts |
+| `handoff/` | the pin order and the spare maps written from the final layouts, A1's with its used spares |
 | `slice/` | the trial slice `rcb_slice`: its netlist generator, constraints (base and grade), layout flow, checks and boundary timing |
 
 ## Building
@@ -180,11 +205,11 @@ committed.
 
 | command | what it does | time |
 |---|---|---|
-| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), the bench from random starts, synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets; for the grade, its bench (`bench-g1000`), its crossing runs at 1.002 ns (`bench-g1000-offset`) and its early sign-off on its own placed layout (`early-g1000`); the spare check of both placed layouts with its bad inputs (`spares`, `spares-g1000`) | about 11 min |
+| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), the bench from random starts, synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets; for the grade, its bench (`bench-g1000`), its crossing runs at 1.002 ns (`bench-g1000-offset`) and its early sign-off on its own placed layout (`early-g1000`); the spare check of both placed layouts with its bad inputs (`spares`, `spares-g1000`); the unit benches on A0 and A1 (`unit`), A1's model tests, A1's bench on both designs and A1's bench on A0's RTL | @CI_TIME@ |
 | `make bench-random-start` | the ten bench runs in the four-state simulator from three random two-state starts of the block (part of `make test`) | about 15 s |
 | `make finish` | synthesis and the whole layout to GDS | about 3 min |
 | `make handoff` | after `finish`, the views in `build/handoff/` (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC for each mode and corner, pin order) and their check, which ends in `HANDOFF CHECK PASS` or fails | about 7 min, 3.5 of it the views and check |
-| `make signoff` | rebuilds everything from the checkout, runs the whole sign-off, `make checks` and `make paths` (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv); the layout has its spare cells, unused | about 30 min |
+| `make signoff` | rebuilds everything from the checkout and signs off A0 of the base, its A1, A0 of the grade and its A1, each with its checks and path reports (`signoff-base`, `signoff-a1`, `signoff-g1000`, `signoff-g1000-a1`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv); A0 has its spare cells unused | @SIGNOFF_TIME@ |
 | `make slice` | after `handoff`, the trial slice: its layout from the hand-off views, pin, route and strap checks with their bad inputs, boundary timing with the models and flat at SS, TT and FF, the model check with its bad input, hold repair and pictures; ends in `SLICE TRIAL PASS` | about 8 min after `handoff` |
 | `make paths` | the worst setup path at SS and hold path at FF by group, from the last whole sign-off's database and extraction | about 3 min |
 | `make finish-g1000`, `make signoff-g1000`, `make handoff-g1000`, `make paths-g1000`, `make slice-g1000` | the same for the 1.0 GHz grade, in `build/flow/results/asap7/rcb/g1000`, `build/signoff/rcb_g1000`, `build/handoff_g1000`, `build/checks_g1000` and `build/slice_g1000`; `signoff-g1000` builds the base layout first (the grade's frozen start), and `handoff-g1000` the base's views, whose pins the grade's must equal | about 3, 30, 10, 3 and 12 min |
@@ -196,6 +221,13 @@ committed.
 | `make eco-cases` | the metal-only stage's bad inputs: a floating lifted input and a moved cell | about 3 min |
 | `make frozen-pin-case`, `make frozen-reference` | the base's sign-off on a layout with a moved pin, which it must reject; the frozen reference written again from release 1.2's checkout | about 1 and 2 min |
 | `make pictures-spares` | the final layouts with their spare cells marked | seconds after `finish` |
+| `make a1`, `make a1-g1000` | A1's layout: the metal-only change of `eco/a1/` on each design's routed A0 layout, in `build/flow/results/asap7/rcb/a1_base` and `a1_g1000` | under 1 min each after `finish` |
+| `make signoff-a1`, `make signoff-g1000-a1` | A1's synthesis from the patched copy, its layout and views, the whole sign-off, `make checks`, `make paths` and `make a1-paths` | about 18 and 25 min |
+| `make handoff-a1`, `make handoff-g1000-a1` | A1's views in `build/handoff_a1` and `build/handoff_g1000_a1`, their check, the LEF and pin order against A0's, and the list of GDS layers that differ from A0's | about 8 min |
+| `make a1-copy`, `make bench-a1`, `make bench-g1000-a1` | the patched copy in `build/a1`; A1's bench on each design (in CI) | about 1 min each |
+| `make a1-equiv-cases`, `make a1-bench-on-a0`, `make gds-layers-case` | A1's bad inputs: equivalence of a one-literal and a `credits[2]` patch, the patched bench on A0's RTL (in CI), a moved cell in the GDS layer check | about 4 min, seconds, 1 min |
+| `make unit`, `make unit-case` | every unit bench on A0 and A1 against the listed misses (in CI); a drain fault that they must catch | about 30 and 11 s |
+| `make model-a1`, `make model-a1-case`, `make model-test-a1` | A1's protocol models (outside CI); A0's message model with A1's assertion, which must fail; A1's reference model tests (in CI) | about 4 min, seconds, seconds |
 | `make model` | the Murphi protocol models (outside CI) | minutes |
 | `make formal` | the formal check of the adder's outputs with an all-ones exponent (outside CI) | seconds |
 
