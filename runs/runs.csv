@@ -30,3 +30,5 @@ release_1_3_base,a22fcaf,finish,0.0815,0,0.0045,,0,6484,60.2,clean checkout: mak
 release_1_3_grade,a22fcaf,finish,0.0730,0,0.0082,,0,6573,60.9,clean checkout: make signoff-g1000 --record SIGNOFF PASS rcb-g1000 31 passed (30 min); CHECKS PASS; --release PASS 32; 864 spares; hand-off and slice PASS
 eco_trial_base,a22fcaf,eco,0.0815,0,0.0045,,0,6484,60.2,metal-only trial: 14 nets rerouted, no cell added, removed or moved; SIGNOFF PASS rcb-eco-trial 29 passed (with --record)
 eco_trial_grade,a22fcaf,eco,0.0725,0,0.0082,,0,6573,60.9,metal-only trial: 13 nets rerouted, no cell added, removed or moved; SIGNOFF PASS rcb-g1000-eco-trial 29 passed (with --record)
+a1_base,e5b0263,eco,0.0815,0,0.0045,,0,6484,60.2,metal revision A1 on A0's routed layout: 4 spares of c11, 10 nets rerouted, no cell added, removed or moved; make signoff-a1 --record SIGNOFF PASS rcb-a1 30 passed (18 min); CHECKS PASS; new logic +430.8 ps setup SS, +104.3 ps hold FF
+a1_grade,e098928,eco,0.0730,0,0.0085,,0,6573,60.9,metal revision A1 of the grade: 4 spares of c11, 10 nets rerouted; make signoff-g1000-a1 --record: 29 passed, rebuilt failed (A1 spare map not yet committed; --only rebuilt then PASS); CHECKS PASS; new logic +247.9 ps setup SS, +108.6 ps hold FF

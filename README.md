@@ -205,11 +205,11 @@ committed.
 
 | command | what it does | time |
 |---|---|---|
-| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), the bench from random starts, synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets; for the grade, its bench (`bench-g1000`), its crossing runs at 1.002 ns (`bench-g1000-offset`) and its early sign-off on its own placed layout (`early-g1000`); the spare check of both placed layouts with its bad inputs (`spares`, `spares-g1000`); the unit benches on A0 and A1 (`unit`), A1's model tests, A1's bench on both designs and A1's bench on A0's RTL | @CI_TIME@ |
+| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), the bench from random starts, synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets; for the grade, its bench (`bench-g1000`), its crossing runs at 1.002 ns (`bench-g1000-offset`) and its early sign-off on its own placed layout (`early-g1000`); the spare check of both placed layouts with its bad inputs (`spares`, `spares-g1000`); the unit benches on A0 and A1 (`unit`), A1's model tests, A1's bench on both designs and A1's bench on A0's RTL | about 12 min |
 | `make bench-random-start` | the ten bench runs in the four-state simulator from three random two-state starts of the block (part of `make test`) | about 15 s |
 | `make finish` | synthesis and the whole layout to GDS | about 3 min |
 | `make handoff` | after `finish`, the views in `build/handoff/` (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC for each mode and corner, pin order) and their check, which ends in `HANDOFF CHECK PASS` or fails | about 7 min, 3.5 of it the views and check |
-| `make signoff` | rebuilds everything from the checkout and signs off A0 of the base, its A1, A0 of the grade and its A1, each with its checks and path reports (`signoff-base`, `signoff-a1`, `signoff-g1000`, `signoff-g1000-a1`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv); A0 has its spare cells unused | @SIGNOFF_TIME@ |
+| `make signoff` | rebuilds everything from the checkout and signs off A0 of the base, its A1, A0 of the grade and its A1, each with its checks and path reports (`signoff-base`, `signoff-a1`, `signoff-g1000`, `signoff-g1000-a1`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv); A0 has its spare cells unused | about 100 min: 30 and 18 for the base, 30 and 25 for the grade |
 | `make slice` | after `handoff`, the trial slice: its layout from the hand-off views, pin, route and strap checks with their bad inputs, boundary timing with the models and flat at SS, TT and FF, the model check with its bad input, hold repair and pictures; ends in `SLICE TRIAL PASS` | about 8 min after `handoff` |
 | `make paths` | the worst setup path at SS and hold path at FF by group, from the last whole sign-off's database and extraction | about 3 min |
 | `make finish-g1000`, `make signoff-g1000`, `make handoff-g1000`, `make paths-g1000`, `make slice-g1000` | the same for the 1.0 GHz grade, in `build/flow/results/asap7/rcb/g1000`, `build/signoff/rcb_g1000`, `build/handoff_g1000`, `build/checks_g1000` and `build/slice_g1000`; `signoff-g1000` builds the base layout first (the grade's frozen start), and `handoff-g1000` the base's views, whose pins the grade's must equal | about 3, 30, 10, 3 and 12 min |
