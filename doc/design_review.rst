@@ -505,7 +505,7 @@ were found while it was done. Runs/ record 028 holds the figures.
        expects each.
      - the patched flush_phases (206 idle, 207 for the lines at index 0 and 63); on A0's RTL it
        fails with "ingress closed for 206 cycles, 207 expected" (``make a1-bench-on-a0``)
-     - passes (record 028)
+     - passes at 7f045c2 (records 028, 029)
    * - A1-2
      - high
      - With the A0 netlist as the synthesized netlist, as in the metal-only trial, equivalence
@@ -517,7 +517,7 @@ were found while it was done. Runs/ record 028 holds the figures.
        c11 (NAND2, OR2, NOR2, INV).
      - A1's sign-off ``equiv`` and ``rtl``; ``make a1-equiv-cases``: a patch with one literal
        changed and one with ``credits[2]`` alone are each rejected at 8 registers
-     - passes (record 028)
+     - passes at 7f045c2 (records 028, 029)
    * - A1-3
      - medium
      - The link reset is the core reset one cycle later, so a link reset while L2 withholds credits
@@ -526,7 +526,7 @@ were found while it was done. Runs/ record 028 holds the figures.
      - A core reset during a flush that waits for credits expects the flush cancelled, and the
        next flush must end only after L2's four post-reset credits.
      - flush_credits, core resets with two and with four credits held (the next flush 244 cycles)
-     - passes (record 028)
+     - passes at 7f045c2 (records 028, 029)
    * - A1-4
      - medium
      - With the credit term in the drain's ``empty``, the drain unit bench's check that ``empty``
@@ -538,7 +538,7 @@ were found while it was done. Runs/ record 028 holds the figures.
      - ``make unit``: the drain and control unit benches on A1 (one drain seed and two control
        seeds fail on both revisions for reasons in the benches, listed, see A1-8); with the term
        left out, every control seed fails
-     - passes (record 028), with the listed misses
+     - passes at 7f045c2 (records 028, 029), with the listed misses
    * - A1-5
      - low
      - ``runs/signoff.csv`` has no rows for ``rcb-a1`` or ``rcb-g1000-a1``, so the first sign-off
@@ -546,7 +546,7 @@ were found while it was done. Runs/ record 028 holds the figures.
      - The first sign-off of each A1 configuration runs with ``--record``, and its rows are
        committed before the release runs.
      - ``--release`` of both A1 configurations
-     - passes (record 028)
+     - passes at 7f045c2 (records 028, 029)
    * - A1-6
      - low
      - With ``credits_home`` in the EMPTY condition, hand-placed mutants that drop
@@ -564,7 +564,7 @@ were found while it was done. Runs/ record 028 holds the figures.
        acknowledge that came too early.
      - flush_credits also checks the exact flush length of every case, which covers that window.
      - flush_credits on A0's RTL: every length check fails
-     - passes (record 028)
+     - passes at 7f045c2 (records 028, 029)
    * - A1-8
      - low
      - No make target ran the unit benches before A1. Run over 100 seeds, the control bench fails

@@ -32,3 +32,7 @@ eco_trial_base,a22fcaf,eco,0.0815,0,0.0045,,0,6484,60.2,metal-only trial: 14 net
 eco_trial_grade,a22fcaf,eco,0.0725,0,0.0082,,0,6573,60.9,metal-only trial: 13 nets rerouted, no cell added, removed or moved; SIGNOFF PASS rcb-g1000-eco-trial 29 passed (with --record)
 a1_base,e5b0263,eco,0.0815,0,0.0045,,0,6484,60.2,metal revision A1 on A0's routed layout: 4 spares of c11, 10 nets rerouted, no cell added, removed or moved; make signoff-a1 --record SIGNOFF PASS rcb-a1 30 passed (18 min); CHECKS PASS; new logic +430.8 ps setup SS, +104.3 ps hold FF
 a1_grade,e098928,eco,0.0730,0,0.0085,,0,6573,60.9,metal revision A1 of the grade: 4 spares of c11, 10 nets rerouted; make signoff-g1000-a1 --record: 29 passed, rebuilt failed (A1 spare map not yet committed; --only rebuilt then PASS); CHECKS PASS; new logic +247.9 ps setup SS, +108.6 ps hold FF
+release_1_4_base,7f045c2,finish,0.0815,0,0.0045,,0,6484,60.2,clean checkout: make signoff --release part signoff-base SIGNOFF PASS rcb 32 passed (24 min); CHECKS PASS; A0 DEF equal to release 1.3's
+release_1_4_base_a1,7f045c2,eco,0.0815,0,0.0045,,0,6484,60.2,clean checkout: part signoff-a1 SIGNOFF PASS rcb-a1 31 passed (23 min); HANDOFF CHECK PASS; GDS LAYERS PASS 10 layers; CHECKS PASS
+release_1_4_grade,7f045c2,finish,0.0730,0,0.0082,,0,6573,60.9,clean checkout: part signoff-g1000 SIGNOFF PASS rcb-g1000 32 passed (26 min); CHECKS PASS; A0 DEF equal to release 1.3's
+release_1_4_grade_a1,7f045c2,eco,0.0730,0,0.0085,,0,6573,60.9,clean checkout: part signoff-g1000-a1 SIGNOFF PASS rcb-g1000-a1 31 passed (28 min); HANDOFF CHECK PASS; GDS LAYERS PASS 10 layers; CHECKS PASS

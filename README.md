@@ -31,11 +31,16 @@ off on its own configuration with the same locked limits (`signoff/rcb_a1.toml`,
 `eco/a1/` that `make` applies to a copy in `build/a1`, so `tb/` stays as locked and `make` still
 builds A0. `make signoff` now signs off all four, A0 and then A1 of each design.
 
-* A1 of the base, `make signoff-a1 SIGNOFF_FLAGS=--record`: **SIGNOFF PASS** rcb-a1 (30 passed),
-  `CHECKS PASS`; of the grade, `make signoff-g1000-a1 SIGNOFF_FLAGS=--record`: 29 checks passed and `rebuilt` failed, because A1's spare map of the grade was not yet committed; with it committed, `--only rebuilt` passes.
-  Both: no cell added, removed, moved or resized; base layers, pins, pin order and outline
-  unchanged against A0's routed layout; equivalence against the netlist synthesized from the
-  patched copy.
+Release 1.4 is commit 7f045c2. Every figure below comes from one clean clone of it with an empty
+`build/` (runs/ record 029), where A0 is built again byte for byte and A1's layouts equal those of
+the first A1 runs (record 028):
+
+* `make signoff SIGNOFF_FLAGS=--release`: **SIGNOFF PASS** for all four, rcb (32 passed),
+  rcb-a1 (31), rcb-g1000 (32) and rcb-g1000-a1 (31), each with `CHECKS PASS` and nothing
+  pending, in 101 min. The A1 rows in `runs/signoff.csv` come from each A1 configuration's first
+  run with `--record` (record 028), which the release's `record` check held to 20 of 20 items.
+  A1: no cell added, removed, moved or resized; base layers, pins, pin order and outline unchanged
+  against A0's routed layout; equivalence against the netlist synthesized from the patched copy.
 * `make handoff-a1`, `make handoff-g1000-a1`: `HANDOFF CHECK PASS` for each, every bad view
   rejected, LEF and pin order equal to A0's byte for byte, and 10 GDS layers that differ from
   A0's (M2 to M6, V1 to V5), none of them a base layer.
@@ -47,7 +52,7 @@ builds A0. `make signoff` now signs off all four, A0 and then A1 of each design.
 * `make unit` (new, in CI): every unit bench on A0 and A1, 274 runs, passing with 6 listed misses
   that lie in the benches (design review A1-8).
 
-A1 beside A0 (runs/ record 028):
+A1 beside A0, from the clean clone of 7f045c2 (runs/ records 028 and 029):
 
 | figure | base A0 | base A1 | grade A0 | grade A1 | run |
 |---|---|---|---|---|---|
@@ -59,12 +64,12 @@ A1 beside A0 (runs/ record 028):
 | clock insertion / skew at SS | 267.9 / 34.3 ps | 267.9 / 34.3 ps | 264.2 / 36.7 ps | 264.2 / 36.8 ps | `make checks` |
 | IR drop, worst rail | 0.90%, est. | 0.90%, est. | 1.01%, est. | 1.01%, est. | sign-off |
 | power on the workload, TT | 55.31 mW | 55.31 mW | 62.12 mW | 62.13 mW | sign-off |
-| mutants, all / control | 28/30, 19/20 | 29/30, 19/20 | 29/30, 19/20 | 29/30, 19/20 | sign-off |
+| mutants, all / control | 29/30, 19/20 (28/30 in 1.3) | 29/30, 19/20 | 29/30, 19/20 | 29/30, 19/20 | sign-off |
 | flush of an idle block / lines at index 0 and 63 | 206 / 206 cycles | 206 / 207 cycles | the same | the same | bench flush_phases |
 
 No A1 figure lost 10 ps or 2% against A0. Release 1.3's base sign-off counted mutant 21 as a
-survivor because the check's own proof was stopped by its 15 s CPU limit (record 028); every
-later run, A1's included, proved it equivalent.
+survivor because the check's own proof was stopped by its 15 s CPU limit (record 028); all four
+sign-offs of this release proved it equivalent.
 
 A0 of both designs, as signed off in release 1.3 (a22fcaf) and rebuilt unchanged:
 
@@ -94,7 +99,7 @@ A0 of both designs, as signed off in release 1.3 (a22fcaf) and rebuilt unchanged
 | signal layers | M1 to M7 | no signal above M7 | no signal above M7 | sign-off routing, a22fcaf |
 | DRC, LVS | no class beyond a stock block's | pass (36 of 150 windows drawn) | pass (36 of 150 windows drawn) | sign-off, a22fcaf |
 | scan | full scan, 16 chains | 16 chains flushed in the final netlist; 108 spare flops off them | the same | `make checks`, a22fcaf |
-| mutants | 85% and 70% | 28 of 30, 19 of 20 (29 of 30, 19 of 20) | 29 of 30, 19 of 20 (the same) | sign-off, a22fcaf |
+| mutants | 85% and 70% | 28 of 30, 19 of 20 (29 of 30, 19 of 20); 29 of 30 in release 1.4's run | 29 of 30, 19 of 20 (the same) | sign-off, a22fcaf; 7f045c2 |
 | coverage | 90% lines and branches | 99.3% lines, 93.7% branches | 99.3%, 93.7% | sign-off, a22fcaf |
 | cells | about 48,000 placed (est.) | 35,627 synthesized, 43,568 placed (42,628) | 36,071 synthesized, 44,128 placed (43,537) | sign-off, a22fcaf |
 | hold buffers | reported | 3,847 (3,569) | 3,908 (4,076) | final layouts, a22fcaf |
@@ -205,11 +210,11 @@ committed.
 
 | command | what it does | time |
 |---|---|---|
-| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), the bench from random starts, synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets; for the grade, its bench (`bench-g1000`), its crossing runs at 1.002 ns (`bench-g1000-offset`) and its early sign-off on its own placed layout (`early-g1000`); the spare check of both placed layouts with its bad inputs (`spares`, `spares-g1000`); the unit benches on A0 and A1 (`unit`), A1's model tests, A1's bench on both designs and A1's bench on A0's RTL | about 12 min |
+| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), the bench from random starts, synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets; for the grade, its bench (`bench-g1000`), its crossing runs at 1.002 ns (`bench-g1000-offset`) and its early sign-off on its own placed layout (`early-g1000`); the spare check of both placed layouts with its bad inputs (`spares`, `spares-g1000`); the unit benches on A0 and A1 (`unit`), A1's model tests, A1's bench on both designs and A1's bench on A0's RTL | about 11 min |
 | `make bench-random-start` | the ten bench runs in the four-state simulator from three random two-state starts of the block (part of `make test`) | about 15 s |
 | `make finish` | synthesis and the whole layout to GDS | about 3 min |
 | `make handoff` | after `finish`, the views in `build/handoff/` (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC for each mode and corner, pin order) and their check, which ends in `HANDOFF CHECK PASS` or fails | about 7 min, 3.5 of it the views and check |
-| `make signoff` | rebuilds everything from the checkout and signs off A0 of the base, its A1, A0 of the grade and its A1, each with its checks and path reports (`signoff-base`, `signoff-a1`, `signoff-g1000`, `signoff-g1000-a1`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv); A0 has its spare cells unused | about 100 min: 30 and 18 for the base, 30 and 25 for the grade |
+| `make signoff` | rebuilds everything from the checkout and signs off A0 of the base, its A1, A0 of the grade and its A1, each with its checks and path reports (`signoff-base`, `signoff-a1`, `signoff-g1000`, `signoff-g1000-a1`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv); A0 has its spare cells unused | about 101 min: 24 and 23 for the base, 26 and 28 for the grade |
 | `make slice` | after `handoff`, the trial slice: its layout from the hand-off views, pin, route and strap checks with their bad inputs, boundary timing with the models and flat at SS, TT and FF, the model check with its bad input, hold repair and pictures; ends in `SLICE TRIAL PASS` | about 8 min after `handoff` |
 | `make paths` | the worst setup path at SS and hold path at FF by group, from the last whole sign-off's database and extraction | about 3 min |
 | `make finish-g1000`, `make signoff-g1000`, `make handoff-g1000`, `make paths-g1000`, `make slice-g1000` | the same for the 1.0 GHz grade, in `build/flow/results/asap7/rcb/g1000`, `build/signoff/rcb_g1000`, `build/handoff_g1000`, `build/checks_g1000` and `build/slice_g1000`; `signoff-g1000` builds the base layout first (the grade's frozen start), and `handoff-g1000` the base's views, whose pins the grade's must equal | about 3, 30, 10, 3 and 12 min |
@@ -222,7 +227,7 @@ committed.
 | `make frozen-pin-case`, `make frozen-reference` | the base's sign-off on a layout with a moved pin, which it must reject; the frozen reference written again from release 1.2's checkout | about 1 and 2 min |
 | `make pictures-spares` | the final layouts with their spare cells marked | seconds after `finish` |
 | `make a1`, `make a1-g1000` | A1's layout: the metal-only change of `eco/a1/` on each design's routed A0 layout, in `build/flow/results/asap7/rcb/a1_base` and `a1_g1000` | under 1 min each after `finish` |
-| `make signoff-a1`, `make signoff-g1000-a1` | A1's synthesis from the patched copy, its layout and views, the whole sign-off, `make checks`, `make paths` and `make a1-paths` | about 18 and 25 min |
+| `make signoff-a1`, `make signoff-g1000-a1` | A1's synthesis from the patched copy, its layout and views, the whole sign-off, `make checks`, `make paths` and `make a1-paths` | about 23 and 28 min |
 | `make handoff-a1`, `make handoff-g1000-a1` | A1's views in `build/handoff_a1` and `build/handoff_g1000_a1`, their check, the LEF and pin order against A0's, and the list of GDS layers that differ from A0's | about 8 min |
 | `make a1-copy`, `make bench-a1`, `make bench-g1000-a1` | the patched copy in `build/a1`; A1's bench on each design (in CI) | about 1 min each |
 | `make a1-equiv-cases`, `make a1-bench-on-a0`, `make gds-layers-case` | A1's bad inputs: equivalence of a one-literal and a `credits[2]` patch, the patched bench on A0's RTL (in CI), a moved cell in the GDS layer check | about 4 min, seconds, 1 min |
