@@ -9,7 +9,7 @@ import subprocess
 import sys
 import tempfile
 
-TREES = ["rtl", "tb", "model", "design.json", "design_g1000.json"]
+TREES = ["rtl", "tb", "model", "macros", "design.json", "design_g1000.json"]
 
 
 def fail(message):
