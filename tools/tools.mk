@@ -62,6 +62,22 @@ synth-a1: a1-copy
 synth-g1000-a1: a1-copy
 	$(MAKE) --no-print-directory $(SYNTH_G1000_A1_DIR)/rcb.v
 
+# The derivative rcb-l128: the same script on its patched copy in build/l128
+# (the main Makefile's l128-copy), with its own top and constraints
+L128_RTL = $(patsubst rtl/%,build/l128/rtl/%,$(RCB_RTL))
+SYNTH_L128_DIR = build/synth_l128
+SYNTH_L128_SDC = constraints/rcb_l128_func.sdc
+
+$(SYNTH_L128_DIR)/rcb_l128.v: tools/synth.tcl $(SYNTH_L128_SDC) $(L128_RTL)
+	mkdir -p $(SYNTH_L128_DIR)
+	RCB_SYNTH_SDC=$(SYNTH_L128_SDC) $(GATESYN) tools/synth.tcl rcb_l128 $(SYNTH_L128_DIR) $(L128_RTL) \
+	  > $(SYNTH_L128_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_L128_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|FLOW-046' $(SYNTH_L128_DIR)/synth.log
+
+.PHONY: synth-l128
+synth-l128: l128-copy
+	$(MAKE) --no-print-directory $(SYNTH_L128_DIR)/rcb_l128.v
+
 # Place and route
 # The stock flow runs on laypnr as its OPENROAD_EXE
 PNR_EXE ?= $(shell command -v $(LAYPNR))
