@@ -4,7 +4,8 @@ RCB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 RCB_FLOW := $(RCB_ROOT)/flow
 
 # Design
-export DESIGN_NAME = rcb
+# The top is RCB_TOP from flow/flow.mk, rcb unless the variant names another
+export DESIGN_NAME = $(RCB_TOP)
 export DESIGN_NICKNAME = rcb
 export PLATFORM = asap7
 

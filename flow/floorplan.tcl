@@ -15,7 +15,7 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_verilog $::env(NETLIST)
-link_design rcb
+link_design $::env(RCB_TOP)
 
 set utilization 0.54
 set aspect 1.5

@@ -18,6 +18,23 @@ HANDOFF_CHECK ?= $(RCB_ROOT)/build/handoff_check_g1000
 SIGNOFF_REPORT ?= $(RCB_ROOT)/build/signoff/rcb_g1000/report.json
 endif
 
+# The derivative rcb-l128, which also has its own top and outline
+ifeq ($(FLOW_VARIANT),l128)
+NETLIST ?= $(RCB_ROOT)/build/synth_l128/rcb_l128.v
+CONSTRAINTS ?= $(RCB_ROOT)/constraints/rcb_l128
+FLOW_CONFIG ?= $(RCB_ROOT)/flow/config_l128.mk
+RCB_OUTLINE ?= $(RCB_ROOT)/flow/outline_l128.mk
+HANDOFF ?= $(RCB_ROOT)/build/handoff_l128
+HANDOFF_CHECK ?= $(RCB_ROOT)/build/handoff_check_l128
+SIGNOFF_REPORT ?= $(RCB_ROOT)/build/signoff/rcb_l128/report.json
+RCB_TOP ?= rcb_l128
+endif
+
+# Top module, and the name of every hand-off view. The results stay under
+# rcb/<variant> whatever the top, since the flow's nickname is rcb.
+RCB_TOP ?= rcb
+export RCB_TOP
+
 NETLIST ?= $(RCB_ROOT)/build/synth/rcb.v
 # Constraints of each mode: $(CONSTRAINTS)_func.sdc and $(CONSTRAINTS)_shift.sdc
 CONSTRAINTS ?= $(RCB_ROOT)/constraints/rcb
@@ -205,7 +222,7 @@ spare-cases: $(RESULTS)/3_place.def
 picture-spares: $(RESULTS)/spares.png
 $(RESULTS)/spares.png: $(RESULTS)/6_final.def $(RCB_ROOT)/scripts/spare_picture.py
 	$(PYTHON_EXE) $(RCB_ROOT)/scripts/spare_picture.py --def $< --lef-dir $(PLATFORM_DIR)/lef \
-	  --config $(RCB_ROOT)/flow/config.mk --png $@
+	  --config $(RCB_ROOT)/flow/config.mk --top $(RCB_TOP) --png $@
 
 # Floorplan and scan targets on the placed design
 check:
@@ -226,29 +243,30 @@ timing: check-tools
 HANDOFF ?= $(RCB_ROOT)/build/handoff
 CORNER_NAMES = SS TT FF
 MODE_NAMES = func shift
-HANDOFF_SDC = $(foreach mode,$(MODE_NAMES),$(foreach corner,$(CORNER_NAMES),$(HANDOFF)/rcb_$(mode)_$(corner).sdc))
-HANDOFF_VIEWS = $(HANDOFF)/rcb.gds $(HANDOFF)/rcb.lef $(HANDOFF)/rcb.v $(HANDOFF)/rcb.spef \
-	$(HANDOFF)/rcb_pins.txt $(HANDOFF)/rcb_spares.csv $(HANDOFF_SDC) \
-	$(foreach corner,$(CORNER_NAMES),$(HANDOFF)/rcb_$(corner).lib)
+VIEW = $(HANDOFF)/$(RCB_TOP)
+HANDOFF_SDC = $(foreach mode,$(MODE_NAMES),$(foreach corner,$(CORNER_NAMES),$(VIEW)_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS = $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW).spef \
+	$(VIEW)_pins.txt $(VIEW)_spares.csv $(HANDOFF_SDC) \
+	$(foreach corner,$(CORNER_NAMES),$(VIEW)_$(corner).lib)
 PYTHON_EXE ?= python3
 
 .PHONY: handoff handoff-check handoff-check-cases handoff-figures
 handoff: handoff-check
 
-$(HANDOFF)/rcb.gds: $(RESULTS)/6_final.gds
+$(VIEW).gds: $(RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/rcb.v: $(RESULTS)/6_final.v
+$(VIEW).v: $(RESULTS)/6_final.v
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/rcb.spef: $(RESULTS)/6_final.spef
+$(VIEW).spef: $(RESULTS)/6_final.spef
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
 # The supply pins are cut out of the abstract's M9 blockage for the parent's straps
-$(HANDOFF)/rcb.lef: $(RESULTS)/6_final.odb $(RCB_ROOT)/flow/abstract.tcl $(RCB_ROOT)/flow/abstract_supplies.py
+$(VIEW).lef: $(RESULTS)/6_final.odb $(RCB_ROOT)/flow/abstract.tcl $(RCB_ROOT)/flow/abstract_supplies.py
 	mkdir -p $(HANDOFF)
 	DESIGN=$(RESULTS)/6_final.odb LEF=$(RESULTS)/6_final_abstract.lef $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/abstract.tcl
 	$(PYTHON_EXE) $(RCB_ROOT)/flow/abstract_supplies.py $(RESULTS)/6_final_abstract.lef $@
@@ -256,13 +274,13 @@ $(HANDOFF)/rcb.lef: $(RESULTS)/6_final.odb $(RCB_ROOT)/flow/abstract.tcl $(RCB_R
 # Spare map, written by the spare check of the final layout
 SPARE_MAP_DESIGN ?= $(if $(filter base,$(FLOW_VARIANT)),rcb,rcb-$(FLOW_VARIANT))
 
-$(HANDOFF)/rcb_spares.csv: $(RESULTS)/6_final.def $(RCB_ROOT)/scripts/check_spares.py $(if $(ECO_START),$(ECO_PATCH))
+$(VIEW)_spares.csv: $(RESULTS)/6_final.def $(RCB_ROOT)/scripts/check_spares.py $(if $(ECO_START),$(ECO_PATCH))
 	mkdir -p $(HANDOFF)
 	$(SPARE_CHECK) --def $< --stage final --name $(SPARE_MAP_DESIGN) $(SPARE_USED) --map $@.partial > $(RESULTS)/spares_final.log || \
 	  { grep -E '^FAIL' $(RESULTS)/spares_final.log; rm -f $@.partial; exit 1; }
 	mv $@.partial $@
 
-$(HANDOFF)/rcb_pins.txt: $(RESULTS)/6_final.odb $(RCB_ROOT)/flow/pin_order.tcl
+$(VIEW)_pins.txt: $(RESULTS)/6_final.odb $(RCB_ROOT)/flow/pin_order.tcl
 	mkdir -p $(HANDOFF)
 	DESIGN=$(RESULTS)/6_final.odb PINS=$@ $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/pin_order.tcl
 
@@ -273,12 +291,12 @@ $(HANDOFF)/rcb_pins.txt: $(RESULTS)/6_final.odb $(RCB_ROOT)/flow/pin_order.tcl
 # They are written in OpenSTA, sign-off's timer: the router's own picks
 # another reference register, and its slacks differ by up to 2 ps.
 CORNER_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(RCB_ROOT)/flow \
-	NETLIST=$(HANDOFF)/rcb.v SPEF=$(HANDOFF)/rcb.spef
+	NETLIST=$(VIEW).v SPEF=$(VIEW).spef
 HANDOFF_CHECK ?= $(RCB_ROOT)/build/handoff_check
 mode_of = $(firstword $(subst _, ,$(1)))
 corner_of = $(lastword $(subst _, ,$(1)))
 
-$(HANDOFF)/rcb_%.sdc: $(HANDOFF)/rcb.v $(HANDOFF)/rcb.spef $(CONSTRAINTS)_func.sdc \
+$(VIEW)_%.sdc: $(VIEW).v $(VIEW).spef $(CONSTRAINTS)_func.sdc \
 		$(CONSTRAINTS)_shift.sdc $(RCB_ROOT)/flow/handoff_sdc.tcl $(RCB_ROOT)/flow/read_corner.tcl
 	mkdir -p $(HANDOFF_CHECK)
 	$(CORNER_SESSION) MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) \
@@ -290,15 +308,15 @@ $(HANDOFF)/rcb_%.sdc: $(HANDOFF)/rcb.v $(HANDOFF)/rcb.spef $(CONSTRAINTS)_func.s
 
 # The models come from the functional constraints without set_driving_cell,
 # since the model would count the clock port's driver into every arc.
-$(RESULTS)/rcb_model.sdc: $(SDC)
+$(RESULTS)/$(RCB_TOP)_model.sdc: $(SDC)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(HANDOFF)/rcb_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/rcb_model.sdc $(RCB_ROOT)/flow/timing_model.tcl
+$(VIEW)_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/$(RCB_TOP)_model.sdc $(RCB_ROOT)/flow/timing_model.tcl
 	mkdir -p $(HANDOFF)
 	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* DESIGN=$(RESULTS)/6_final.odb \
-	  SDC=$(RESULTS)/rcb_model.sdc SPEF=$(RESULTS)/6_final.spef LIB=$@ \
-	  $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/timing_model.tcl > $(RESULTS)/rcb_$*_model.log 2>&1 || \
-	  { tail -20 $(RESULTS)/rcb_$*_model.log; exit 1; }
+	  SDC=$(RESULTS)/$(RCB_TOP)_model.sdc SPEF=$(RESULTS)/6_final.spef LIB=$@ \
+	  $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/timing_model.tcl > $(RESULTS)/$(RCB_TOP)_$*_model.log 2>&1 || \
+	  { tail -20 $(RESULTS)/$(RCB_TOP)_$*_model.log; exit 1; }
 
 # Check of the views
 # Slacks under the project's and the hand-off constraints, port timing of the
@@ -310,8 +328,10 @@ HANDOFF_FIGURES = \
 	  $(HANDOFF_CHECK)/timing/slacks_handoff_$(mode)_$(corner).txt)) \
 	$(foreach corner,$(CORNER_NAMES),$(HANDOFF_CHECK)/timing/flat_$(corner).txt $(HANDOFF_CHECK)/timing/model_$(corner).txt)
 SIGNOFF_REPORT ?= $(RCB_ROOT)/build/signoff/rcb/report.json
-CHECK_HANDOFF = $(PYTHON_EXE) $(RCB_ROOT)/scripts/check_handoff.py --def $(RESULTS)/6_final.def \
-	--pins $(RCB_ROOT)/handoff/rcb_pins.txt --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+# Pins are held to the committed pin order of the top
+PIN_REFERENCE ?= $(RCB_ROOT)/handoff/$(RCB_TOP)_pins.txt
+CHECK_HANDOFF = $(PYTHON_EXE) $(RCB_ROOT)/scripts/check_handoff.py --top $(RCB_TOP) --def $(RESULTS)/6_final.def \
+	--pins $(PIN_REFERENCE) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	--modes '$(MODE_NAMES)' --corners '$(CORNER_NAMES)'
 
 # One line a session's failure, with the end of its log
@@ -322,20 +342,20 @@ define timing_session
 	@mv $@.partial $@
 endef
 
-$(HANDOFF_CHECK)/timing/slacks_project_%.txt: $(HANDOFF)/rcb.v $(HANDOFF)/rcb.spef $(HANDOFF_TIMING) \
+$(HANDOFF_CHECK)/timing/slacks_project_%.txt: $(VIEW).v $(VIEW).spef $(HANDOFF_TIMING) \
 		$(CONSTRAINTS)_func.sdc $(CONSTRAINTS)_shift.sdc
 	$(call timing_session,$(CORNER_SESSION) ROLE=slacks MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) \
 	  SDC=$(CONSTRAINTS)_$(call mode_of,$*).sdc,openroad -no_splash -exit)
 
-$(HANDOFF_CHECK)/timing/slacks_handoff_%.txt: $(HANDOFF)/rcb_%.sdc $(HANDOFF_TIMING)
+$(HANDOFF_CHECK)/timing/slacks_handoff_%.txt: $(VIEW)_%.sdc $(HANDOFF_TIMING)
 	$(call timing_session,$(CORNER_SESSION) ROLE=slacks MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) \
 	  SDC=$<,openroad -no_splash -exit)
 
-$(HANDOFF_CHECK)/timing/flat_%.txt: $(HANDOFF)/rcb_func_%.sdc $(HANDOFF_TIMING)
+$(HANDOFF_CHECK)/timing/flat_%.txt: $(VIEW)_func_%.sdc $(HANDOFF_TIMING)
 	$(call timing_session,$(CORNER_SESSION) ROLE=flat CORNER=$* SDC=$<,openroad -no_splash -exit)
 
-$(HANDOFF_CHECK)/timing/model_%.txt: $(HANDOFF)/rcb_%.lib $(HANDOFF)/rcb_func_%.sdc $(HANDOFF)/rcb.v $(HANDOFF_TIMING)
-	$(call timing_session,ROLE=model CORNER=$* LIB=$< SDC=$(HANDOFF)/rcb_func_$*.sdc NETLIST=$(HANDOFF)/rcb.v,sta -no_splash -exit)
+$(HANDOFF_CHECK)/timing/model_%.txt: $(VIEW)_%.lib $(VIEW)_func_%.sdc $(VIEW).v $(HANDOFF_TIMING)
+	$(call timing_session,ROLE=model CORNER=$* LIB=$< SDC=$(VIEW)_func_$*.sdc NETLIST=$(VIEW).v,sta -no_splash -exit)
 
 # Views no longer written are taken out of the hand-off
 handoff-check:
@@ -358,11 +378,11 @@ handoff-check-cases: handoff-check
 	  case $$case in \
 	  lib_ff_slow) \
 	    rm $$folder/timing/model_FF.txt; \
-	    ROLE=model CORNER=FF LIB=$$folder/views/rcb_FF.lib SDC=$(HANDOFF)/rcb_func_FF.sdc NETLIST=$(HANDOFF)/rcb.v \
+	    ROLE=model CORNER=FF LIB=$$folder/views/$(RCB_TOP)_FF.lib SDC=$(VIEW)_func_FF.sdc NETLIST=$(VIEW).v \
 	      OUTPUT=$$folder/timing/model_FF.txt sta -no_splash -exit $(HANDOFF_TIMING) > $$folder/session.log 2>&1 || exit 1;; \
 	  sdc_ss_at_ff) \
 	    rm $$folder/timing/slacks_handoff_func_FF.txt; \
-	    $(CORNER_SESSION) ROLE=slacks MODE=func CORNER=FF SDC=$$folder/views/rcb_func_FF.sdc \
+	    $(CORNER_SESSION) ROLE=slacks MODE=func CORNER=FF SDC=$$folder/views/$(RCB_TOP)_func_FF.sdc \
 	      OUTPUT=$$folder/timing/slacks_handoff_func_FF.txt openroad -no_splash -exit $(HANDOFF_TIMING) \
 	      > $$folder/session.log 2>&1 || exit 1;; \
 	  esac; \
@@ -379,5 +399,5 @@ handoff-check-cases: handoff-check
 
 # Figures of the integration notes, from the views in build/handoff
 handoff-figures: $(HANDOFF_VIEWS)
-	$(PYTHON_EXE) $(RCB_ROOT)/scripts/handoff_figures.py --views $(HANDOFF) \
+	$(PYTHON_EXE) $(RCB_ROOT)/scripts/handoff_figures.py --views $(HANDOFF) --top $(RCB_TOP) \
 	  --chains $(RESULTS)/scan_chains.txt --corners '$(CORNER_NAMES)'

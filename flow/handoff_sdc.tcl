@@ -53,7 +53,7 @@ if {[llength $header_end] < 2 || [lindex $header_end 0] != 0} {
 set body [lrange $resolved [expr {[lindex $header_end 1] + 1}] end]
 
 set output [open $::env(OUTPUT) w]
-puts $output "# rcb $mode mode at $::env(CORNER) (ps, fF), from [file tail $::env(SDC)] with the budgets as numbers"
+puts $output "# $::env(RCB_TOP) $mode mode at $::env(CORNER) (ps, fF), from [file tail $::env(SDC)] with the budgets as numbers"
 puts $output "# The port budgets count from the clock arrival at these registers at this corner:"
 dict for {pin values} $references {
   lassign $values clock late early

@@ -48,5 +48,5 @@ foreach macro $macros {
 
 # Design
 read_verilog $::env(NETLIST)
-link_design rcb
+link_design $::env(RCB_TOP)
 read_spef $::env(SPEF)

@@ -23,4 +23,5 @@ set_propagated_clock [all_clocks]
 # The parent adds its own source latency at the clock pin
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name rcb_$corner -cell_name rcb $::env(LIB)
+set top $::env(RCB_TOP)
+write_timing_model -library_name ${top}_$corner -cell_name $top $::env(LIB)

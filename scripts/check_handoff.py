@@ -252,7 +252,7 @@ def supply_corridors(supplies, die):
     return corridors & db.Region(die)
 
 
-def check_gds(path, layer_map_path, lef):
+def check_gds(path, layer_map_path, lef, top_name):
     layout = db.Layout()
     try:
         layout.read(path)
@@ -260,7 +260,8 @@ def check_gds(path, layer_map_path, lef):
         raise Unreadable(f"cannot read {path}: {error}")
     scale = DBU * layout.dbu
     tops = [cell.name for cell in layout.top_cells()]
-    report(tops == [lef["macro"]], "gds top cell", f"{', '.join(tops) or 'none'}, LEF macro {lef['macro']}")
+    report(tops == [lef["macro"]] == [top_name], "gds top cell",
+           f"{', '.join(tops) or 'none'}, LEF macro {lef['macro']}, top {top_name}")
     if len(tops) != 1:
         return
     top = layout.top_cells()[0]
@@ -324,10 +325,10 @@ def check_gds(path, layer_map_path, lef):
            + (f" ({', '.join((unlabelled + strangers)[:5])})" if unlabelled or strangers else ""))
 
 
-def check_views(views, modes, corners):
-    names = ["rcb.gds", "rcb.lef", "rcb.v", "rcb.spef", "rcb_pins.txt", "rcb_spares.csv"]
-    names += [f"rcb_{corner}.lib" for corner in corners]
-    names += [f"rcb_{mode}_{corner}.sdc" for mode in modes for corner in corners]
+def check_views(views, top, modes, corners):
+    names = [f"{top}{suffix}" for suffix in (".gds", ".lef", ".v", ".spef", "_pins.txt", "_spares.csv")]
+    names += [f"{top}_{corner}.lib" for corner in corners]
+    names += [f"{top}_{mode}_{corner}.sdc" for mode in modes for corner in corners]
     absent = [name for name in names
               if not os.path.isfile(os.path.join(views, name)) or os.path.getsize(os.path.join(views, name)) == 0]
     report(not absent, "views", f"{len(names) - len(absent)} of {len(names)} files in {views}"
@@ -338,10 +339,10 @@ def check_views(views, modes, corners):
 NOT_STANDALONE = re.compile(r"^\s*(source|set|proc|if|foreach|for)\b|reference_pin|at_mean_arrival|\$[A-Za-z{:]")
 
 
-def check_sdc(views, folder, modes, corners, signoff):
+def check_sdc(views, folder, top, modes, corners, signoff):
     for mode in modes:
         for corner in corners:
-            path = os.path.join(views, f"rcb_{mode}_{corner}.sdc")
+            path = os.path.join(views, f"{top}_{mode}_{corner}.sdc")
             tied = [line.strip() for line in read_lines(path) if not line.startswith("#") and NOT_STANDALONE.search(line)]
             report(not tied, f"sdc stand-alone {mode} {corner}",
                    f"{len(tied)} lines need scripts or variables" + (f" ({tied[0][:60]})" if tied else ""))
@@ -422,6 +423,7 @@ def check_models(folder, corners):
 def main():
     parser = argparse.ArgumentParser(description="Check of the hand-off views")
     parser.add_argument("--views", required=True, help="folder of the views")
+    parser.add_argument("--top", default="rcb", help="top module, which names every view")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--pins", required=True, help="the committed pin table")
     parser.add_argument("--layer-map", required=True)
@@ -433,15 +435,17 @@ def main():
     modes = args.modes.split()
     corners = args.corners.split()
 
-    def view(name):
-        return os.path.join(args.views, name)
+    top = args.top
+
+    def view(suffix):
+        return os.path.join(args.views, top + suffix)
 
     steps = [
-        ("views", lambda: check_views(args.views, modes, corners)),
-        ("lef", lambda: check_lef(read_lef(view("rcb.lef")), read_die(args.def_path), read_pin_table(args.pins),
-                                  read_netlist_ports(view("rcb.v"), "rcb"))),
-        ("gds", lambda: check_gds(view("rcb.gds"), args.layer_map, read_lef(view("rcb.lef")))),
-        ("sdc", lambda: check_sdc(args.views, args.timing, modes, corners, signoff)),
+        ("views", lambda: check_views(args.views, top, modes, corners)),
+        ("lef", lambda: check_lef(read_lef(view(".lef")), read_die(args.def_path), read_pin_table(args.pins),
+                                  read_netlist_ports(view(".v"), top))),
+        ("gds", lambda: check_gds(view(".gds"), args.layer_map, read_lef(view(".lef")), top)),
+        ("sdc", lambda: check_sdc(args.views, args.timing, top, modes, corners, signoff)),
         ("lib", lambda: check_models(args.timing, corners)),
     ]
     signoff = None

@@ -10,6 +10,9 @@ CHECKS_DEF ?= $(CHECKS_RESULTS)/6_final.def
 CHECKS_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
 CHECKS_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 CHECKS_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
+# Top of the netlist, and the benches that instantiate it
+RCB_TOP ?= rcb
+CHECKS_BENCH ?= tb/xcheck
 
 .PHONY: signoff signoff-base signoff-a1 signoff-g1000 signoff-g1000-a1 a1-paths a1-paths-g1000 signoff-eco-trial signoff-eco-trial-g1000 reading-g1000 checks-g1000 paths-g1000 checks paths clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
 
@@ -215,7 +218,7 @@ paths:
 # alike, so their models are copies under the other names, made at run time.
 CELL_MODELS_DIR = $(CHECKS_DIR)/cells
 CELL_MODELS_SOURCE = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-MACRO_MODELS = macros/fakeregfile_128x64.sv macros/fakeregfile_64x64.sv
+MACRO_MODELS ?= macros/fakeregfile_128x64.sv macros/fakeregfile_64x64.sv
 
 $(CELL_MODELS_DIR)/done:
 	rm -rf $(CELL_MODELS_DIR)
@@ -234,14 +237,14 @@ scan-shift: $(CELL_MODELS_DIR)/done
 	rm -rf $(SCAN_DIR)
 	mkdir -p $(SCAN_DIR)
 	@echo "Scan chains traced in the final netlist:"
-	@NETLIST=$(CHECKS_NETLIST) CHAINS=$(CHECKS_CHAINS) OUT=$(SCAN_DIR)/chains.txt \
+	@RCB_TOP=$(RCB_TOP) NETLIST=$(CHECKS_NETLIST) CHAINS=$(CHECKS_CHAINS) OUT=$(SCAN_DIR)/chains.txt \
 	  openroad -no_splash -exit scripts/scan_chains.tcl > $(SCAN_DIR)/trace.log 2>&1; \
 	status=$$?; \
 	grep -E '^(PASS|FAIL) ' $(SCAN_DIR)/trace.log || echo "FAIL  scan_chains ended without a result"; \
 	exit $$status
 	@echo "Shift simulation, every chain at once:"
 	@cd $(SCAN_DIR) && $(CHECK_GATE_SIM) rcb_scan_tb $(abspath $(CELL_MODELS_DIR))/*.v \
-	  $(abspath $(CHECKS_NETLIST) $(MACRO_MODELS) tb/xcheck/rcb_scan_tb.sv) +chains=chains.txt > shift.log 2>&1; \
+	  $(abspath $(CHECKS_NETLIST) $(MACRO_MODELS) $(CHECKS_BENCH)/rcb_scan_tb.sv) +chains=chains.txt > shift.log 2>&1; \
 	status=$$?; \
 	grep -E '^(PASS|FAIL) |passed|error' shift.log; \
 	grep -q '^16 passed, 0 failed' shift.log && exit $$status || exit 1
@@ -259,14 +262,14 @@ xcheck: xcheck-rtl xcheck-netlist
 xcheck-rtl:
 	@mkdir -p $(XCHECK_DIR)
 	@echo "Four-state check on the RTL:"
-	@cd $(XCHECK_DIR) && $(CHECK_SIM) rcb_xcheck_tb $(abspath $(XCHECK_RTL) sim/cells/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) tb/xcheck/rcb_xcheck_tb.sv) \
+	@cd $(XCHECK_DIR) && $(CHECK_SIM) rcb_xcheck_tb $(abspath $(XCHECK_RTL) sim/cells/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) $(CHECKS_BENCH)/rcb_xcheck_tb.sv) \
 	  $(call XCHECK_RUN,rtl)
 
 xcheck-netlist: $(CELL_MODELS_DIR)/done
 	@mkdir -p $(XCHECK_DIR)
 	@echo "Four-state check on the final netlist:"
 	@cd $(XCHECK_DIR) && $(CHECK_GATE_SIM) rcb_xcheck_tb $(abspath $(CELL_MODELS_DIR))/*.v \
-	  $(abspath $(CHECKS_NETLIST) $(MACRO_MODELS) tb/xcheck/rcb_xcheck_tb.sv) \
+	  $(abspath $(CHECKS_NETLIST) $(MACRO_MODELS) $(CHECKS_BENCH)/rcb_xcheck_tb.sv) \
 	  $(call XCHECK_RUN,netlist)
 
 # Each check on an input that it must reject

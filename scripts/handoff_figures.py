@@ -90,8 +90,9 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--corners", default="SS TT FF")
+    parser.add_argument("--top", default="rcb", help="top module, which names the views")
     args = parser.parse_args()
-    pins = read_pins(os.path.join(args.views, "rcb_pins.txt"))
+    pins = read_pins(os.path.join(args.views, f"{args.top}_pins.txt"))
 
     print("Clock and reset pins\n")
     rows = [(name, edge, layer, f"{x:.3f}", f"{y:.3f}")
@@ -113,7 +114,7 @@ def main():
     print("Clock latency in the models (rising edge, ps)\n")
     rows = []
     for corner in args.corners.split():
-        library = os.path.join(args.views, f"rcb_{corner}.lib")
+        library = os.path.join(args.views, f"{args.top}_{corner}.lib")
         for clock in ("clk", "hclk"):
             paths = clock_tree_paths(library, clock)
             cells = []
@@ -127,7 +128,7 @@ def main():
 
     print("Supply pins on M9\n")
     rows = []
-    for net, shapes in sorted(supplies(os.path.join(args.views, "rcb.lef")).items()):
+    for net, shapes in sorted(supplies(os.path.join(args.views, f"{args.top}.lef")).items()):
         shapes.sort()
         widths = {round(x2 - x1, 3) for x1, y1, x2, y2 in shapes}
         pitches = {round(b[0] - a[0], 3) for a, b in zip(shapes, shapes[1:])}

@@ -147,13 +147,14 @@ switch $role {
     if {[llength $ports] == 0} {
       error "no port declarations found in $::env(NETLIST)"
     }
+    set cell_name $::env(RCB_TOP)
     set top [file tempfile top_path rcb_top.v]
     puts $top "module rcb_top ([join $ports {, }]);"
     foreach {line direction range name} $declarations {
       puts $top "  $direction $range $name;"
     }
     set connections [lmap name $ports {string cat . $name ( $name )}]
-    puts $top "  rcb u_rcb ([join $connections {, }]);"
+    puts $top "  $cell_name u_rcb ([join $connections {, }]);"
     puts $top "endmodule"
     close $top
 
@@ -173,7 +174,7 @@ switch $role {
         lappend wrong $name
       }
     }
-    set cell [get_lib_cells */rcb]
+    set cell [get_lib_cells */$cell_name]
     set extra {}
     foreach lib_pin [get_lib_pins -of_objects $cell] {
       set name [get_name $lib_pin]

@@ -1,6 +1,6 @@
 # Scan chains of the final netlist, traced from each scan_in to its scan_out
 #
-#   NETLIST=6_final.v CHAINS=scan_chains.txt OUT=chains.txt \
+#   RCB_TOP=rcb NETLIST=6_final.v CHAINS=scan_chains.txt OUT=chains.txt \
 #     openroad -no_splash -exit scripts/scan_chains.tcl
 #
 # Writes one line for each chain (chain, length, inversions, clock) for the
@@ -13,7 +13,7 @@ proc stop {message} {
   exit 1
 }
 
-foreach name {NETLIST CHAINS OUT} {
+foreach name {NETLIST CHAINS OUT RCB_TOP} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
@@ -50,7 +50,7 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 suppress_message ORD 2011
-if {[catch {read_verilog $::env(NETLIST); link_design rcb} message]} {
+if {[catch {read_verilog $::env(NETLIST); link_design $::env(RCB_TOP)} message]} {
   stop "cannot read $::env(NETLIST): $message"
 }
 set block [ord::get_db_block]

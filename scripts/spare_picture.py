@@ -1,6 +1,7 @@
 # Picture of a final layout with its spare cells marked
 #
-#   $PYTHON_EXE scripts/spare_picture.py --def 6_final.def --lef-dir LEF_DIR --config flow/config.mk --png OUT.png
+#   $PYTHON_EXE scripts/spare_picture.py --def 6_final.def --lef-dir LEF_DIR --config flow/config.mk \
+#     --top rcb --png OUT.png
 
 import argparse
 import os
@@ -41,6 +42,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=840)
+    parser.add_argument("--top", default="rcb", help="name of the picture's cell")
     args = parser.parse_args()
 
     prefix = read_config(args.config)["SPARE_PREFIX"]
@@ -53,7 +55,7 @@ def main():
 
     layout = db.Layout()
     layout.dbu = 1.0 / units
-    top = layout.create_cell("rcb")
+    top = layout.create_cell(args.top)
     layers = {kind: layout.layer(number, 0) for kind, (number, fill, frame) in STYLES.items()}
     die = die_area(args.def_file)
     top.shapes(layers["die"]).insert(db.Box(*die))
@@ -88,7 +90,7 @@ def main():
     view.set_config("text-visible", "false")
     index = view.create_layout(False)
     view.cellview(index).layout().assign(layout)
-    view.select_cell(view.cellview(index).layout().cell("rcb").cell_index(), index)
+    view.select_cell(view.cellview(index).layout().cell(args.top).cell_index(), index)
     for kind, (number, fill, frame) in STYLES.items():
         properties = lay.LayerPropertiesNode()
         properties.source = f"{number}/0@{index + 1}"

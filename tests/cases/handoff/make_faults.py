@@ -1,10 +1,13 @@
 # Broken copies of the hand-off views: make_faults.py CASE VIEWS TIMING OUT
+# The views are named for the top in RCB_TOP (rcb if unset)
 import os
 import re
 import shutil
 import sys
 
 import klayout.db as db
+
+TOP = os.environ.get("RCB_TOP", "rcb")
 
 # Case, the check item that must fail, and what it breaks
 CASES = {
@@ -14,7 +17,7 @@ CASES = {
     "lef_supply_ends_blocked": ("lef supply reach M9",
                                 "M9 blocked across the ends of the supply pins, as in the abstract of release 1.0"),
     "gds_m9_in_column": ("gds supply columns M9", "an M9 box 0.5 um east of the first VDD stripe"),
-    "gds_renamed": ("gds top cell", "top cell rcb_final and no label on ahb_hwrite"),
+    "gds_renamed": ("gds top cell", f"top cell {TOP}_final and no label on ahb_hwrite"),
     "lib_ff_slow": ("lib FF", "the SS model in place of the FF model"),
     "sdc_ss_at_ff": ("sdc func FF", "the SS budgets in the FF constraints"),
     "sdc_sourced": ("sdc stand-alone func SS", "the project's constraints, which source the sign-off arrival script, as the SS ones"),
@@ -33,6 +36,17 @@ def replace(path, pattern, replacement, count=1):
         output.write(changed)
 
 
+def abstract_figures(path):
+    with open(path) as source:
+        text = source.read()
+    width, height = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", text, re.M).groups()
+    supply = re.search(r"^\s*PIN VDD\n(.*?)^\s*END VDD", text, re.M | re.S).group(1)
+    stripes = sorted(re.findall(r"RECT +(\S+) (\S+) (\S+) (\S+) ;", supply), key=lambda rect: float(rect[0]))
+    if not stripes:
+        sys.exit(f"make_faults: no VDD shape in {path}")
+    return width, height, stripes
+
+
 def main(case, views, timing, out):
     if case not in CASES:
         sys.exit(f"make_faults: unknown case {case}; cases are {', '.join(CASES)}")
@@ -42,6 +56,8 @@ def main(case, views, timing, out):
         for name in os.listdir(source):
             os.symlink(os.path.abspath(os.path.join(source, name)), os.path.join(out, folder, name))
     case_views = os.path.join(out, "views")
+    lef = f"{TOP}.lef"
+    gds = f"{TOP}.gds"
 
     def fresh(name, source=None):
         path = os.path.join(case_views, name)
@@ -50,44 +66,51 @@ def main(case, views, timing, out):
         return path
 
     if case == "lef_pin_moved":
-        replace(fresh("rcb.lef"), r"(PIN ahb_haddr\[0\].*?RECT +\S+ )(\S+) (\S+) (\S+) ;",
+        replace(fresh(lef), r"(PIN ahb_haddr\[0\].*?RECT +\S+ )(\S+) (\S+) (\S+) ;",
                 lambda found: f"{found.group(1)}{float(found.group(2)) + 0.048:.3f} {found.group(3)} "
                               f"{float(found.group(4)) + 0.048:.3f} ;")
     elif case == "lef_m5_open":
-        replace(fresh("rcb.lef"), r"(  OBS.*?)    LAYER M5 ;\n(     RECT [^\n]*\n)+", r"\1")
+        replace(fresh(lef), r"(  OBS.*?)    LAYER M5 ;\n(     RECT [^\n]*\n)+", r"\1")
     elif case == "lef_supplies_blocked":
-        fresh("rcb.lef", os.environ["RAW_ABSTRACT"])
+        fresh(lef, os.environ["RAW_ABSTRACT"])
     elif case == "lef_supply_ends_blocked":
-        replace(fresh("rcb.lef"), r"(  OBS.*?    LAYER M9 ;\n)",
-                lambda found: found.group(1) + "     RECT  0 0 147.825 2.151 ;\n     RECT  0 96.399 147.825 98.55 ;\n")
+        # Between each die edge and the nearer ends of the stripes
+        width, height, stripes = abstract_figures(os.path.join(views, lef))
+        south = min(stripes, key=lambda rect: float(rect[1]))[1]
+        north = max(stripes, key=lambda rect: float(rect[3]))[3]
+        replace(fresh(lef), r"(  OBS.*?    LAYER M9 ;\n)",
+                lambda found: found.group(1) + f"     RECT  0 0 {width} {south} ;\n     RECT  0 {north} {width} {height} ;\n")
     elif case == "gds_m9_in_column":
+        stripes = abstract_figures(os.path.join(views, lef))[2]
+        east = float(stripes[0][2])
         layout = db.Layout()
-        layout.read(os.path.join(views, "rcb.gds"))
+        layout.read(os.path.join(views, gds))
         top = layout.top_cell()
         metal = layout.layer(90, 0)
         scale = 1 / layout.dbu
-        top.shapes(metal).insert(db.Box(*(int(round(value * scale)) for value in (11.46, 40.0, 11.86, 44.0))))
-        os.remove(os.path.join(case_views, "rcb.gds"))
-        layout.write(os.path.join(case_views, "rcb.gds"))
+        box = (east + 0.5, 40.0, east + 0.9, 44.0)
+        top.shapes(metal).insert(db.Box(*(int(round(value * scale)) for value in box)))
+        os.remove(os.path.join(case_views, gds))
+        layout.write(os.path.join(case_views, gds))
     elif case == "gds_renamed":
         layout = db.Layout()
-        layout.read(os.path.join(views, "rcb.gds"))
+        layout.read(os.path.join(views, gds))
         top = layout.top_cell()
-        top.name = "rcb_final"
+        top.name = f"{TOP}_final"
         for index in layout.layer_indexes():
             for shape in list(top.shapes(index).each(db.Shapes.STexts)):
                 if shape.text.string == "ahb_hwrite":
                     shape.delete()
-        os.remove(os.path.join(case_views, "rcb.gds"))
-        layout.write(os.path.join(case_views, "rcb.gds"))
+        os.remove(os.path.join(case_views, gds))
+        layout.write(os.path.join(case_views, gds))
     elif case == "lib_ff_slow":
-        fresh("rcb_FF.lib", os.path.join(views, "rcb_SS.lib"))
+        fresh(f"{TOP}_FF.lib", os.path.join(views, f"{TOP}_SS.lib"))
     elif case == "sdc_ss_at_ff":
-        fresh("rcb_func_FF.sdc", os.path.join(views, "rcb_func_SS.sdc"))
+        fresh(f"{TOP}_func_FF.sdc", os.path.join(views, f"{TOP}_func_SS.sdc"))
     elif case == "sdc_sourced":
-        fresh("rcb_func_SS.sdc", os.environ["PROJECT_SDC"])
+        fresh(f"{TOP}_func_SS.sdc", os.environ["PROJECT_SDC"])
     elif case == "view_missing":
-        os.remove(os.path.join(case_views, "rcb_TT.lib"))
+        os.remove(os.path.join(case_views, f"{TOP}_TT.lib"))
 
     with open(os.path.join(out, "expected"), "w") as expected:
         expected.write(CASES[case][0] + "\n")
