@@ -471,3 +471,65 @@ studies-g1000: finish finish-g1000
 	  grep -q "^PASS  $$check " build/signoff/study_$$name.log || status=1; \
 	done; \
 	exit $$status
+
+# The derivative rcb-l128: 128 lines per bank in twelve register files. Its
+# RTL, bench, models and unit benches are A1's copy with the patch series of
+# derivatives/l128 on top, in build/l128; rtl/ and tb/ stay as released. Its
+# layout is the flow's variant l128, with its own netlist, outline,
+# constraints and views (flow/flow.mk).
+L128_COPY = build/l128
+L128_PATCHES = $(sort $(wildcard derivatives/l128/*.patch))
+SIGNOFF_L128 = signoff run signoff/rcb_l128.toml
+L128_FLOW = $(FLOW) FLOW_VARIANT=l128
+L128_RESULTS = build/flow/results/asap7/rcb/l128
+
+.PHONY: l128-copy bench-l128 function-l128 model-test-l128 model-l128 outline-l128 place-l128 route-l128 finish-l128 \
+	handoff-l128 picture-l128 early-l128 floorplan-check-l128 spares-l128 equiv-placed-l128
+
+l128-copy:
+	python3 scripts/patched_copy.py --out $(L128_COPY) $(A1_PATCHES) $(L128_PATCHES)
+
+bench-l128: l128-copy
+	$(SIGNOFF_L128) --only lock,design,bench --out build/signoff/bench_l128
+
+function-l128: l128-copy
+	$(SIGNOFF_L128) --only lock,design,bench,mutants,coverage --out build/signoff/function_l128
+
+# The reference model's tests on the derivative's copy, whose case files are
+# written there
+model-test-l128: l128-copy
+	python3 $(L128_COPY)/model/make_cases.py
+	python3 $(L128_COPY)/model/test_model.py
+
+# Protocol models of the derivative, outside CI, as make model
+model-l128: l128-copy
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
+	$(MAKE) -C $(L128_COPY)/model model BUILD=$(CURDIR)/build/model_l128
+
+# Outline, once at the derivative's RTL freeze
+outline-l128: synth-l128
+	$(L128_FLOW) outline
+
+place-l128: synth-l128
+	$(L128_FLOW) place
+
+route-l128: synth-l128
+	$(L128_FLOW) route
+
+finish-l128: synth-l128
+	$(L128_FLOW) finish
+
+handoff-l128: finish-l128
+	$(L128_FLOW) handoff
+
+picture-l128: finish-l128
+	$(L128_FLOW) picture
+
+early-l128: place-l128
+	$(SIGNOFF_L128) --early $(L128_RESULTS)/3_place.def --out build/signoff/early_l128
+
+floorplan-check-l128: place-l128
+	$(L128_FLOW) check
+
+spares-l128: place-l128
+	$(L128_FLOW) spares-placed
