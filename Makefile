@@ -483,17 +483,48 @@ SIGNOFF_L128 = signoff run signoff/rcb_l128.toml
 L128_FLOW = $(FLOW) FLOW_VARIANT=l128
 L128_RESULTS = build/flow/results/asap7/rcb/l128
 
-.PHONY: l128-copy bench-l128 function-l128 model-test-l128 model-l128 outline-l128 place-l128 route-l128 finish-l128 \
+.PHONY: l128-copy l128-cases l128-bench-cases bench-l128 function-l128 model-test-l128 model-l128 outline-l128 place-l128 route-l128 finish-l128 \
 	handoff-l128 picture-l128 early-l128 floorplan-check-l128 spares-l128 equiv-placed-l128
 
 l128-copy:
 	python3 scripts/patched_copy.py --out $(L128_COPY) $(A1_PATCHES) $(L128_PATCHES)
 
-bench-l128: l128-copy
+# The copy with the derivative's case files, which its model writes there
+l128-cases: l128-copy
+	python3 $(L128_COPY)/model/make_cases.py
+
+bench-l128: l128-cases
 	$(SIGNOFF_L128) --only lock,design,bench --out build/signoff/bench_l128
 
-function-l128: l128-copy
+function-l128: l128-cases
 	$(SIGNOFF_L128) --only lock,design,bench,mutants,coverage --out build/signoff/function_l128
+
+# Bad derivative RTL, which the bench must reject: the forward compare on
+# index bits 5:0 alone, and the data read select taken from the beat's S1
+# index. Each case is the copy with one more patch; it passes when a run
+# ends in BENCH FAIL with the message given, and at least one run fails.
+L128_BAD_RTL = \
+  'forward_index6|hotline|flushed line' \
+  'select_by_s1|workload|BENCH ERROR'
+L128_BAD_DIR = build/l128_bad_rtl
+
+l128-bench-cases:
+	@failed=0; \
+	for entry in $(L128_BAD_RTL); do \
+	  case=$${entry%%|*}; rest=$${entry#*|}; run=$${rest%%|*}; text=$${rest#*|}; copy=$(L128_BAD_DIR)/$$case; \
+	  python3 scripts/patched_copy.py --out $$copy $(A1_PATCHES) $(L128_PATCHES) tests/cases/l128/$$case.patch > /dev/null || exit 1; \
+	  python3 $$copy/model/make_cases.py > /dev/null || exit 1; \
+	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + sys.argv[2:] + d["bench"]["files"]))' \
+	    $$copy/design.json $$copy/macros/fakeregfile_128x64.sv $$copy/macros/fakeregfile_64x64.sv sim/cells/ICGx1_ASAP7_75t_L.sv > $$copy/files.f; \
+	  log=$$copy/$$run.log; \
+	  $(BENCH_SIM) -f $$copy/files.f -I$$copy/tb --top rcb_tb +test=$$run +cases=$$copy/tests/cases +period_ns=1.176 > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH FAIL" ] && grep -q -F "$$text" $$log; then \
+	    echo "PASS  $$case rejected by $$run: $$(grep -m1 -F "$$text" $$log | cut -c1-120)"; \
+	  else \
+	    echo "FAIL  $$case was not rejected by $$run with '$$text' ($$log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # The reference model's tests on the derivative's copy, whose case files are
 # written there
