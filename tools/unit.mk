@@ -1,11 +1,11 @@
-# Unit benches of tb/unit on A0 and on the A1 copy, for the main Makefile
+# Unit benches of tb/unit on A0, on the A1 copy and on the rcb-l128 copy, for the main Makefile
 
 UNIT_DIR = build/unit
 UNIT_MISSES = tests/unit_misses.txt
 UNIT_TIMEOUT = 300
 UNIT_SIM = timeout $(UNIT_TIMEOUT) $(SIM) --timescale 1ns/1ps
 UNIT_MODELS = sim/cells/ICGx1_ASAP7_75t_L.sv
-UNIT_MEMORIES = macros/fakeregfile_128x64.sv macros/fakeregfile_64x64.sv
+UNIT_MEMORIES = fakeregfile_128x64.sv fakeregfile_64x64.sv
 
 # The control bench draws its clock ratio from the seed, so it gets the most seeds
 UNIT_CONTROL_SEEDS = $(shell seq 1 100)
@@ -13,13 +13,21 @@ UNIT_DRAIN_SEEDS = $(shell seq 1 20)
 UNIT_BANK_SEEDS = 1 2 3
 UNIT_LANES = 4 2
 UNIT_FRONT_TESTS = random lockout hotline otherhalf crowd
+UNIT_FRONT_TESTS_l128 = $(UNIT_FRONT_TESTS) twins
 UNIT_BENCHES = control drain bank fp32_add front
 
-# Runs of one revision: $(call unit_runs,FOLDER,REVISION,RTL,BENCHES). Each run adds a line to
-# FOLDER/results: revision, bench/run, pass or FAIL, log. A run passes when the simulator exits 0
-# and the log holds the bench's closing line with no failure.
+# The derivative's copy is made by the main Makefile's l128-copy. Another copy can be passed in
+# with L128_COPY=FOLDER and L128_COPY_TARGET= (empty, so that no copy is made).
+L128_COPY ?= build/l128
+L128_COPY_TARGET ?= l128-copy
+L128_PATCHES ?= $(sort $(wildcard derivatives/l128/*.patch))
+
+# Runs of one revision: $(call unit_runs,FOLDER,REVISION,RTL,BENCHES,MACROS). Each run adds a
+# line to FOLDER/results: revision, bench/run, pass or FAIL, log. A run passes when the simulator
+# exits 0 and the log holds the bench's closing line with no failure. The register-file models
+# come from the revision's own macros, because a revision may patch them.
 define unit_runs
-out=$(UNIT_DIR)/$(1); rtl=$(3); benches=$(4); \
+out=$(UNIT_DIR)/$(1); rtl=$(3); benches=$(4); macros=$(5); \
 rm -rf $$out; mkdir -p $$out; \
 run() { \
   bench=$$1; name=$$2; shift 2; \
@@ -47,7 +55,7 @@ done; \
 for lanes in $(UNIT_LANES); do \
   for seed in $(UNIT_BANK_SEEDS); do \
     run bank lanes$${lanes}_seed$$seed --seed $$seed $$rtl/rcb_pkg.sv $$rtl/rcb_clock_gate.sv $(UNIT_MODELS) \
-      $(UNIT_MEMORIES) $$rtl/rcb_sram_data.sv $$rtl/rcb_sram_tag.sv $$rtl/rcb_fp32_add.sv $$rtl/rcb_line_buffer.sv \
+      $(addprefix $$macros/,$(UNIT_MEMORIES)) $$rtl/rcb_sram_data.sv $$rtl/rcb_sram_tag.sv $$rtl/rcb_fp32_add.sv $$rtl/rcb_line_buffer.sv \
       $$rtl/rcb_bank.sv $$benches/bank/rcb_bank_tb.sv --top rcb_bank_tb -G ADDER_LANES=$$lanes +seed=$$seed; \
   done; \
 done; \
@@ -57,7 +65,7 @@ run fp32_add seed1 --seed 1 $$rtl/rcb_fp32_add.sv $$benches/fp32_add/rcb_fp32_ad
 \
 sed -e "s|^rtl/|$$rtl/|" -e "s|^tb/unit/|$$benches/|" $$benches/front/files.f > $$out/front_files.f; \
 for lanes in $(UNIT_LANES); do \
-  for test in $(UNIT_FRONT_TESTS); do \
+  for test in $(or $(UNIT_FRONT_TESTS_$(2)),$(UNIT_FRONT_TESTS)); do \
     run front lanes$${lanes}_$$test --seed 1 -f $$out/front_files.f --top rcb_front_tb -G ADDER_LANES=$$lanes +test=$$test; \
   done; \
 done; \
@@ -102,10 +110,11 @@ fi
 endef
 
 .PHONY: unit unit-case
-unit: a1-copy
-	@$(call unit_runs,a0,a0,rtl,tb/unit); \
-	$(call unit_runs,a1,a1,$(A1_COPY)/rtl,$(A1_COPY)/tb/unit); \
-	$(call unit_verdict,a0 a1,a0 a1)
+unit: a1-copy $(L128_COPY_TARGET)
+	@$(call unit_runs,a0,a0,rtl,tb/unit,macros); \
+	$(call unit_runs,a1,a1,$(A1_COPY)/rtl,$(A1_COPY)/tb/unit,$(A1_COPY)/macros); \
+	$(call unit_runs,l128,l128,$(L128_COPY)/rtl,$(L128_COPY)/tb/unit,$(L128_COPY)/macros); \
+	$(call unit_verdict,a0 a1 l128,a0 a1 l128)
 
 # Bad input, outside CI: A0 with the drain's empty blind to its egress register, run as A0 through
 # the same runs and verdict. It passes only when the verdict fails, and every failure that is
@@ -116,7 +125,7 @@ UNIT_CASE_FAULT = tests/cases/unit/drain_empty_egress.patch
 unit-case:
 	rm -rf $(UNIT_CASE_COPY)
 	python3 scripts/patched_copy.py --out $(UNIT_CASE_COPY) $(UNIT_CASE_FAULT)
-	@$(call unit_runs,case,a0,$(UNIT_CASE_COPY)/rtl,$(UNIT_CASE_COPY)/tb/unit); \
+	@$(call unit_runs,case,a0,$(UNIT_CASE_COPY)/rtl,$(UNIT_CASE_COPY)/tb/unit,$(UNIT_CASE_COPY)/macros); \
 	if ($(call unit_verdict,case,a0)) > $(UNIT_DIR)/case/verdict.log; then \
 	  cat $(UNIT_DIR)/case/verdict.log; echo "FAIL  the drain fault passed the unit benches"; exit 1; \
 	fi; \
@@ -127,4 +136,30 @@ unit-case:
 	  echo "PASS  the drain fault is caught by the drain bench: $$(grep -m1 '^FAIL at' $(UNIT_DIR)/case/drain/seed1.log)"; \
 	else \
 	  echo "FAIL  the drain fault failed the benches $$benches, not the drain bench alone"; exit 1; \
+	fi
+
+# Bad inputs of the derivative, outside CI: the data read select taken from the beat's S1 index,
+# which moves only when S0 holds a beat, and the forward compares on index bits 5:0 alone. Each is
+# run as l128 through the same runs and verdict, and passes only when the verdict fails and every
+# failure that is not a listed miss of l128 is a run of the bank bench.
+UNIT_CASE_L128_FAULTS = select_by_s1 forward_index6
+
+.PHONY: unit-case-l128
+unit-case-l128: $(addprefix unit-case-l128-,$(UNIT_CASE_L128_FAULTS))
+
+unit-case-l128-%:
+	rm -rf $(UNIT_DIR)/l128_$*_copy
+	python3 scripts/patched_copy.py --out $(UNIT_DIR)/l128_$*_copy $(A1_PATCHES) $(L128_PATCHES) tests/cases/l128/$*.patch
+	@copy=$(UNIT_DIR)/l128_$*_copy; \
+	$(call unit_runs,l128_$*,l128,$$copy/rtl,$$copy/tb/unit,$$copy/macros); \
+	if ($(call unit_verdict,l128_$*,l128)) > $(UNIT_DIR)/l128_$*/verdict.log; then \
+	  cat $(UNIT_DIR)/l128_$*/verdict.log; echo "FAIL  $* passed the unit benches"; exit 1; \
+	fi; \
+	cat $(UNIT_DIR)/l128_$*/verdict.log; \
+	benches=$$(sed -n 's/.*unexpected failures: \([^;]*\);.*/\1/p' $(UNIT_DIR)/l128_$*/verdict.log | tr ',' '\n' | \
+	  awk '{split($$2, part, "/"); print part[1]}' | sort -u | paste -sd ' '); \
+	if [ "$$benches" = bank ]; then \
+	  echo "PASS  $* is caught by the bank bench: $$(grep -m1 '^ERROR' $(UNIT_DIR)/l128_$*/bank/lanes4_seed1.log)"; \
+	else \
+	  echo "FAIL  $* failed the benches $$benches, not the bank bench alone"; exit 1; \
 	fi
