@@ -537,6 +537,18 @@ model-l128: l128-copy
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	$(MAKE) -C $(L128_COPY)/model model BUILD=$(CURDIR)/build/model_l128
 
+# The derivative's pipeline model with the read select loaded only when S0
+# holds a beat, which must fail it, outside CI
+L128_MODEL_CASE = tests/cases/l128/select_loaded_by_s0.patch
+
+.PHONY: model-l128-case
+model-l128-case:
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
+	python3 scripts/patched_copy.py --out build/model_l128/case/copy $(A1_PATCHES) $(L128_PATCHES) $(L128_MODEL_CASE)
+	$(MAKE) -C build/model_l128/case/copy/model $(CURDIR)/build/model_l128/case/bank_pipeline_two_files BUILD=$(CURDIR)/build/model_l128/case
+	! timeout 300 build/model_l128/case/bank_pipeline_two_files > build/model_l128/case/two_files.log 2>&1
+	grep "Assertion failed: .*walk read the tag word of another line" build/model_l128/case/two_files.log
+
 # Outline, once at the derivative's RTL freeze
 outline-l128: synth-l128
 	$(L128_FLOW) outline
