@@ -576,3 +576,16 @@ floorplan-check-l128: place-l128
 
 spares-l128: place-l128
 	$(L128_FLOW) spares-placed
+
+# The derivative's placed layout against its own figures: the register-file
+# derate in both modes (twelve files), the grid's static drop before routing,
+# and the bad inputs of the floorplan, spare and derate checks
+.PHONY: derates-l128 ir-estimate-l128 l128-check-cases
+derates-l128: place-l128
+	$(L128_FLOW) derates REGISTER_FILES=12
+
+ir-estimate-l128: place-l128
+	$(L128_FLOW) ir-estimate
+
+l128-check-cases: place-l128
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 tests/cases/l128/run_cases.sh $(L128_RESULTS)

@@ -64,7 +64,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 WRITE_DEF = $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/write_def.tcl
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(RCB_ROOT)/flow/picture.tcl
 
-FLOORPLAN_HOOKS = $(FLOW_CONFIG) $(addprefix $(RCB_ROOT)/flow/,config.mk pre_floorplan.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl) $(RCB_OUTLINE)
+FLOORPLAN_HOOKS = $(FLOW_CONFIG) $(addprefix $(RCB_ROOT)/flow/,config.mk pre_floorplan.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl) $(RCB_OUTLINE) \
+	$(RCB_ROOT)/handoff/$(RCB_TOP)_pins.txt
 PLACE_HOOKS = $(addprefix $(RCB_ROOT)/flow/,post_global_place.tcl scan_stitch.tcl spares.tcl)
 CTS_HOOKS = $(RCB_ROOT)/flow/cts.tcl $(RCB_ROOT)/flow/post_cts.tcl
 FINISH_HOOKS = $(RCB_ROOT)/flow/final.tcl
@@ -188,7 +189,7 @@ $(RESULTS)/layout.png: $(RESULTS)/6_final.def $(RCB_ROOT)/flow/picture.tcl
 # Spare cells: count, mix, reach, ties and clocks, on the placed or the final
 # layout; the cases must each fail at their own item
 SPARE_CHECK = $(PYTHON_EXE) $(RCB_ROOT)/scripts/check_spares.py --lef-dir $(PLATFORM_DIR)/lef \
-	--config $(RCB_ROOT)/flow/config.mk
+	--config $(FLOW_CONFIG)
 SPARE_CASES = $(RESULTS)/spare_cases
 
 # A metal-only change's layout has the spares of its patch in use
@@ -222,13 +223,27 @@ spare-cases: $(RESULTS)/3_place.def
 picture-spares: $(RESULTS)/spares.png
 $(RESULTS)/spares.png: $(RESULTS)/6_final.def $(RCB_ROOT)/scripts/spare_picture.py
 	$(PYTHON_EXE) $(RCB_ROOT)/scripts/spare_picture.py --def $< --lef-dir $(PLATFORM_DIR)/lef \
-	  --config $(RCB_ROOT)/flow/config.mk --top $(RCB_TOP) --png $@
+	  --config $(FLOW_CONFIG) --top $(RCB_TOP) --png $@
 
 # Floorplan and scan targets on the placed design
 check:
 	FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(RESULTS)/3_place.def \
-	  CONFIG=$(RCB_ROOT)/flow/config.mk OUTLINE=$(RCB_OUTLINE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CONFIG=$(FLOW_CONFIG) OUTLINE=$(RCB_OUTLINE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -exit -no_init $(RCB_ROOT)/scripts/check_floorplan.tcl
+
+# Static drop of the grid on the placed layout, at the currents that
+# sign-off applies, before routing
+.PHONY: ir-estimate derates
+ir-estimate: $(RESULTS)/3_place.def
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< OUTPUT=$(RESULTS)/ir_estimate \
+	  openroad -exit -no_init $(RCB_ROOT)/flow/ir_estimate.tcl
+
+# The register files' derate in the constraints of both modes, on the placed
+# netlist; REGISTER_FILES gives the count expected
+derates: $(RESULTS)/3_place.def
+	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(RESULTS)/3_place.v SDC_FILES="$(PLACE_CHECK_SDC)" \
+	  $(if $(REGISTER_FILES),REGISTER_FILES=$(REGISTER_FILES)) \
+	  openroad -exit -no_init $(RCB_ROOT)/scripts/check_derates.tcl
 
 # Setup timing of one stage at the slow corner: make -f flow/flow.mk timing STAGE=3_place
 STAGE ?= 3_place

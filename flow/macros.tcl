@@ -1,5 +1,5 @@
-# Register files flush on the south core edge, each pin edge facing a
-# channel that holds that memory's read stage
+# Register files in columns on the south core edge, each pin edge facing a
+# channel that holds the read stage of its column
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -8,6 +8,16 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set channel 12.042
+if {[info exists ::env(MACRO_CHANNEL)]} {
+  set channel $::env(MACRO_CHANNEL)
+}
+
+# Files stacked in each column from the south edge up, by the last part of
+# their names; a column of rcb holds one file
+set stack {""}
+if {[info exists ::env(MACRO_STACK)]} {
+  set stack $::env(MACRO_STACK)
+}
 
 # The pin edge of each register file is put on an M5 track, so a via onto a
 # pin sits on its outer edge. With a track inside the pin, the via's M4
@@ -44,26 +54,36 @@ proc find_macro {macros pattern} {
 # Bank 0 from the west edge, mirrored so that its pins face east
 set x $core_left
 foreach pattern {*u_bank0*u_tag* *u_bank0*u_data_low* *u_bank0*u_data_high*} {
-  set inst [find_macro $macros $pattern]
+  set inst [find_macro $macros $pattern[lindex $stack 0]]
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set pin_edge [on_track [expr {$x + $width}] $m5_tracks $dbu]
   if {$pin_edge - $width < $core_left} {
     set pin_edge [on_track [expr {$x + $width + 0.048}] $m5_tracks $dbu]
   }
-  place_macro -macro_name [$inst getName] -location [list [expr {$pin_edge - $width}] $core_bottom] -orientation MY
+  set y $core_bottom
+  foreach file $stack {
+    set inst [find_macro $macros $pattern$file]
+    place_macro -macro_name [$inst getName] -location [list [expr {$pin_edge - $width}] $y] -orientation MY
+    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+  }
   set x [expr {$pin_edge + $channel}]
 }
 
 # Bank 1 from the east edge, pins facing west
 set x $core_right
 foreach pattern {*u_bank1*u_tag* *u_bank1*u_data_low* *u_bank1*u_data_high*} {
-  set inst [find_macro $macros $pattern]
+  set inst [find_macro $macros $pattern[lindex $stack 0]]
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set pin_edge [on_track [expr {$x - $width}] $m5_tracks $dbu]
   if {$pin_edge + $width > $core_right} {
     set pin_edge [on_track [expr {$x - $width - 0.048}] $m5_tracks $dbu]
   }
-  place_macro -macro_name [$inst getName] -location [list $pin_edge $core_bottom] -orientation R0
+  set y $core_bottom
+  foreach file $stack {
+    set inst [find_macro $macros $pattern$file]
+    place_macro -macro_name [$inst getName] -location [list $pin_edge $y] -orientation R0
+    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+  }
   set x [expr {$pin_edge - $channel}]
 }
 

@@ -1,6 +1,13 @@
 # Pins from the frozen pin table, so that every rebuild puts each pin where the cluster expects it
 
-set table [file normalize [file join [file dirname [info script]] .. handoff rcb_pins.txt]]
+# The table is named for the top unless a setting names another
+if {[info exists ::env(RCB_PIN_TABLE)]} {
+  set table $::env(RCB_PIN_TABLE)
+} else {
+  set top [expr {[info exists ::env(RCB_TOP)] ? $::env(RCB_TOP) : "rcb"}]
+  set table [file normalize [file join [file dirname [info script]] .. handoff ${top}_pins.txt]]
+}
+
 set pin_size(M4) {0.084 0.024}
 set pin_size(M5) {0.024 0.084}
 

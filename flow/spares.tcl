@@ -51,6 +51,13 @@ foreach inst [$block getInsts] {
 set memories [lsort -real -index 0 $memories]
 set band_top [tcl::mathfunc::min {*}[lmap memory $memories {lindex $memory 2}]]
 
+# With files stacked in columns, the band beside them runs up to the top of
+# the tallest column; a grid row from the lowest top would land on the pin
+# edges of the upper files.
+if {[info exists ::env(SPARE_BAND_TOP)] && $::env(SPARE_BAND_TOP) eq "tallest"} {
+  set band_top [tcl::mathfunc::max {*}[lmap memory $memories {lindex $memory 2}]]
+}
+
 # Grid above the register files
 set points {}
 lassign $::env(SPARE_TOP_GRID) columns rows
@@ -107,6 +114,20 @@ foreach gap $gaps {
   foreach x $xs {
     foreach fraction $::env(SPARE_BAND_ROWS_FRACTION) {
       lappend points [list $x [expr {$core_bottom + $fraction * ($band_top - $core_bottom)}]]
+    }
+  }
+}
+
+# A column that stops more than 20 rows short of a band up to the tallest
+# one leaves a pocket of rows above it, far from both the grid and the gaps;
+# each such pocket gets a cluster of its own
+if {[info exists ::env(SPARE_BAND_TOP)] && $::env(SPARE_BAND_TOP) eq "tallest"} {
+  foreach left [lsort -unique -real [lmap memory $memories {lindex $memory 0}]] {
+    set column [lsearch -all -inline -real -index 0 $memories $left]
+    set top [tcl::mathfunc::max {*}[lmap memory $column {lindex $memory 2}]]
+    if {$band_top - $top > 5.4} {
+      set right [lindex $column 0 1]
+      lappend points [list [expr {($left + $right) / 2}] [expr {($top + $band_top) / 2}]]
     }
   }
 }

@@ -37,7 +37,7 @@ report_checks -path_delay max -from [concat $heads $copies] -to [get_cells -hier
   -fields {fanout cap slew} -digits 1
 
 # Register file read into the S1 forward select
-report_checks -path_delay max -through [get_pins -hierarchical *u_data_*u_ram/rdata_out*] \
+report_checks -path_delay max -through [get_pins -hierarchical *u_data_*u_ram*/rdata_out*] \
   -fields {fanout cap slew} -digits 1
-report_checks -path_delay max -through [get_pins -hierarchical *u_tag*u_ram/rdata_out*] \
+report_checks -path_delay max -through [get_pins -hierarchical *u_tag*u_ram*/rdata_out*] \
   -fields {fanout cap slew} -digits 1

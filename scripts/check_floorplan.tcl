@@ -21,14 +21,16 @@ proc stop {message} {
   exit 1
 }
 
-# Make variables from the flow settings
-proc read_settings {path} {
+# Make variables from the flow settings. A variant's file includes the base
+# settings by a path relative to its own folder, read in place.
+proc read_settings {path {settings {}}} {
   if {[catch {open $path} file]} {
     stop "cannot read $path"
   }
-  set settings {}
   foreach line [split [read $file] \n] {
-    if {[regexp {^\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    if {[regexp {^\s*include\s+(?:.*\))?([^)\s]+)\s*$} $line -> included]} {
+      set settings [read_settings [file join [file dirname $path] $included] $settings]
+    } elseif {[regexp {^\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
       dict set settings $name $value
     }
   }
@@ -103,38 +105,63 @@ lassign [dict get $outline DIE_AREA] - - frozen_width frozen_height
 report outline [expr {abs($width / $height - 1.5) < 0.002 && abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001}] \
   [format "die %.3f x %.3f um, width to height %.4f, frozen %.3f x %.3f" $width $height [expr {$width / $height}] $frozen_width $frozen_height]
 
-# Register files: six, flush on the south core edge, bank 0 mirrored
+# Register files: six columns on the south core edge, bank 0 mirrored. A
+# column holds one file, or the files that MACRO_STACK names from the edge
+# up, each standing on the one below.
+set stack {""}
+if {[dict exists $config MACRO_STACK]} {
+  set stack [dict get $config MACRO_STACK]
+}
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     lappend macros $inst
   }
 }
-report macro_count [expr {[llength $macros] == 6}] "[llength $macros] register files"
+report macro_count [expr {[llength $macros] == 6 * [llength $stack]}] "[llength $macros] register files"
 set expected {*u_bank0*u_tag* MY *u_bank0*u_data_low* MY *u_bank0*u_data_high* MY
               *u_bank1*u_tag* R0 *u_bank1*u_data_low* R0 *u_bank1*u_data_high* R0}
-foreach {pattern orient} $expected {
-  set found {}
-  foreach inst $macros {
-    if {[string match $pattern [$inst getName]]} {
-      lappend found $inst
+foreach {column orient} $expected {
+  set below ""
+  foreach file $stack {
+    set pattern $column$file
+    set found {}
+    foreach inst $macros {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+      }
     }
+    set name [string trim $pattern *]
+    if {[llength $found] != 1} {
+      report "macro $name" 0 "[llength $found] instances match"
+      set below missing
+      continue
+    }
+    set inst [lindex $found 0]
+    set box [$inst getBBox]
+    set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+    set grid [[[ord::get_db] getTech] getManufacturingGrid]
+    set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+    set inside [expr {[microns [$box xMin]] >= $core_left - 0.001 && [microns [$box xMax]] <= $core_right + 0.001}]
+    if {$below eq ""} {
+      set stands [expr {abs([microns [$box yMin]] - $core_bottom) < 0.001}]
+      set where "on the south core edge"
+    } elseif {$below eq "missing"} {
+      set stands 0
+      set where "on a missing file"
+    } else {
+      # place_macro puts a file on a 0.048 um grid, so a 28 um tag file
+      # leaves 32 nm below the next; less than a row is still standing on it
+      set under [$below getBBox]
+      set gap [expr {[$box yMin] - [$under yMax]}]
+      set stands [expr {$gap >= 0 && [microns $gap] < 0.27 && [$box xMin] == [$under xMin]}]
+      set where [format "%.3f um above %s" [microns $gap] [$below getName]]
+    }
+    report "macro $name" [expr {[$inst getOrient] eq $orient && $fixed && $on_grid && $stands && $inside}] \
+      [format "%s at (%.3f, %.3f), %s, fixed %d, on grid %d, %s %d" \
+        [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]] [$inst getPlacementStatus] $fixed $on_grid $where $stands]
+    set below $inst
   }
-  set name [string trim $pattern *]
-  if {[llength $found] != 1} {
-    report "macro $name" 0 "[llength $found] instances match"
-    continue
-  }
-  set inst [lindex $found 0]
-  set box [$inst getBBox]
-  set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
-  set grid [[[ord::get_db] getTech] getManufacturingGrid]
-  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
-  set flush [expr {abs([microns [$box yMin]] - $core_bottom) < 0.001}]
-  set inside [expr {[microns [$box xMin]] >= $core_left - 0.001 && [microns [$box xMax]] <= $core_right + 0.001}]
-  report "macro $name" [expr {[$inst getOrient] eq $orient && $fixed && $on_grid && $flush && $inside}] \
-    [format "%s at (%.3f, %.3f), %s, fixed %d, on grid %d, on the south core edge %d" \
-      [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]] [$inst getPlacementStatus] $fixed $on_grid $flush]
 }
 
 # Channels: each pin edge faces at least 10 um free of other register files

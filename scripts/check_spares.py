@@ -12,7 +12,8 @@ LEF_FILES = [
     "fakeregfile_128x64.lef",
     "fakeregfile_64x64.lef",
 ]
-CLUSTER_COUNT = (50, 55)
+CLUSTER_COUNT = (50, 55)  # unless SPARE_CLUSTER_RANGE gives the variant's own
+PIN_EDGE_STRIP = 3.5  # um before a register file's pins, for its input hold buffers
 SHARE = (1.0, 3.0)  # percent of the logic cells
 REACH = 20.0  # um, Manhattan distance to the cell centre
 CLOCK_PORT = "clk"
@@ -60,13 +61,17 @@ def load(reader, path, *more):
         stop(f"cannot parse {path}: {error}")
 
 
-def read_config(path):
+def read_config(path, settings=None):
     with open(path) as source:
         text = source.read().replace("\\\n", " ")
-    settings = {}
+    settings = {} if settings is None else settings
     for line in text.split("\n"):
+        # A variant's settings include the base file by a path relative to their own folder
+        included = re.match(r"\s*include\s+(?:.*\))?([^)\s]+)\s*$", line)
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)$", line)
-        if match:
+        if included:
+            read_config(os.path.join(os.path.dirname(path), included.group(1)), settings)
+        elif match:
             settings[match.group(1)] = match.group(2).split("#")[0].strip()
     return settings
 
@@ -217,7 +222,7 @@ def main():
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--stage", required=True, choices=["placed", "final"])
-    parser.add_argument("--design", default="rcb")
+    parser.add_argument("--design", default=os.environ.get("RCB_TOP", "rcb"))
     parser.add_argument("--name", help="the design's name in the map; default the DEF's")
     parser.add_argument("--map")
     parser.add_argument("--used", action="append", default=[],
@@ -250,6 +255,12 @@ def main():
             words = line.replace("{", " ").replace("}", " ").split()
             if len(words) >= 3 and words[0] in ("eco_connect", "eco_lift") and words[1].startswith(prefix):
                 used.setdefault(words[1], patch)
+    count_range = CLUSTER_COUNT
+    if "SPARE_CLUSTER_RANGE" in settings:
+        words = settings["SPARE_CLUSTER_RANGE"].split()
+        if len(words) != 2 or not all(word.isdigit() for word in words):
+            stop(f"SPARE_CLUSTER_RANGE of {args.config} is not two counts")
+        count_range = tuple(int(word) for word in words)
     tie_kinds = {}
     for kind, master in mix.items():
         for level in ("TIEHI", "TIELO"):
@@ -315,8 +326,9 @@ def main():
         if faults:
             wrong.append(f"{cluster} ({', '.join(faults[:3])})")
     wrong += [f"{name} (name)" for name in odd]
-    report(CLUSTER_COUNT[0] <= len(clusters) <= CLUSTER_COUNT[1] and not wrong, "clusters",
-           f"{len(clusters)} clusters of {len(mix)} cells ({CLUSTER_COUNT[0]} to {CLUSTER_COUNT[1]} expected)"
+    low, high = count_range
+    report(low <= len(clusters) <= high and not wrong, "clusters",
+           f"{len(clusters)} clusters of {len(mix)} cells ({low} to {high} expected)"
            + (f", wrong: {first(wrong)}" if wrong else ""))
 
     # Share of the logic cells
@@ -361,6 +373,30 @@ def main():
         report(distance / units <= REACH, "reach",
                f"worst {distance / units:.2f} um to a {kind}, at ({x / units:.3f}, {y / units:.3f}) in {row_name}"
                f" ({REACH:g} um allowed)")
+
+    # Pin edges of register files, where a variant's spare band over the whole
+    # column height must leave room for the files' input hold buffers. The
+    # files have their pins on the west edge of their LEF.
+    if "SPARE_BAND_TOP" in settings:
+        edges = []
+        for name, (master, place) in components.items():
+            if masters[master]["block"] and place:
+                width, height = (round(size * units) for size in masters[master]["size"])
+                x, y, orient = place
+                edges.append((x + width if orient in ("FN", "S") else x, y, y + height, name))
+        strip = PIN_EDGE_STRIP * units
+        close = []
+        for name in spares:
+            master, place = components[name]
+            if place is None:
+                continue
+            width, height = (round(size * units) for size in masters[master]["size"])
+            x, y, orient = place
+            close += [f"{name} at {file}" for edge, bottom, top, file in edges
+                      if y < top and y + height > bottom and x < edge + strip and x + width > edge - strip]
+        report(edges and not close, "pin_edges",
+               f"no spare cell within {PIN_EDGE_STRIP:g} um of the pin edges of {len(edges)} register files"
+               if not close else f"{len(close)} spare cells within {PIN_EDGE_STRIP:g} um of a pin edge: {first(close)}")
 
     # Helpers on the netlist
     def direction(instance, pin):
