@@ -77,6 +77,17 @@ foreach inst_name [lsort -unique [lmap pin $::memory_clock_pins {lindex $pin 0}]
       set best [list $net $estimate]
     }
   }
+  # A file far from every free-running net (the derivative's east tag
+  # column) takes the nearest one
+  if {$best eq ""} {
+    foreach tap $taps {
+      lassign $tap net x y arrival
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      if {$best eq "" || $distance < [lindex $best 2]} {
+        set best [list $net [expr {$arrival + 55.0 + 1.0 * $distance}] $distance]
+      }
+    }
+  }
   set source [lindex $best 0]
 
   set name [string map {\\/ _ / _} $inst_name]
