@@ -474,7 +474,8 @@ studies-g1000: finish finish-g1000
 
 # The derivative rcb-l128: 128 lines per bank in twelve register files. Its
 # RTL, bench, models and unit benches are A1's copy with the patch series of
-# derivatives/l128 on top, in build/l128; rtl/ and tb/ stay as released. Its
+# derivatives/l128 on top, in build/l128, with the case files that its model
+# writes there; rtl/ and tb/ stay as released. Its
 # layout is the flow's variant l128, with its own netlist, outline,
 # constraints and views (flow/flow.mk).
 L128_COPY = build/l128
@@ -483,20 +484,17 @@ SIGNOFF_L128 = signoff run signoff/rcb_l128.toml
 L128_FLOW = $(FLOW) FLOW_VARIANT=l128
 L128_RESULTS = build/flow/results/asap7/rcb/l128
 
-.PHONY: l128-copy l128-cases l128-bench-cases bench-l128 function-l128 model-test-l128 model-l128 outline-l128 place-l128 route-l128 finish-l128 \
+.PHONY: l128-copy l128-bench-cases bench-l128 function-l128 model-test-l128 model-l128 outline-l128 place-l128 route-l128 finish-l128 \
 	handoff-l128 picture-l128 early-l128 floorplan-check-l128 spares-l128 equiv-placed-l128
 
 l128-copy:
 	python3 scripts/patched_copy.py --out $(L128_COPY) $(A1_PATCHES) $(L128_PATCHES)
-
-# The copy with the derivative's case files, which its model writes there
-l128-cases: l128-copy
 	python3 $(L128_COPY)/model/make_cases.py
 
-bench-l128: l128-cases
+bench-l128: l128-copy
 	$(SIGNOFF_L128) --only lock,design,bench --out build/signoff/bench_l128
 
-function-l128: l128-cases
+function-l128: l128-copy
 	$(SIGNOFF_L128) --only lock,design,bench,mutants,coverage --out build/signoff/function_l128
 
 # Bad derivative RTL, which the bench must reject: the forward compare on
@@ -526,10 +524,8 @@ l128-bench-cases:
 	done; \
 	exit $$failed
 
-# The reference model's tests on the derivative's copy, whose case files are
-# written there
+# The reference model's tests on the derivative's copy
 model-test-l128: l128-copy
-	python3 $(L128_COPY)/model/make_cases.py
 	python3 $(L128_COPY)/model/test_model.py
 
 # Protocol models of the derivative, outside CI, as make model
