@@ -10,6 +10,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export MACRO_STACK = u_ram0 u_ram1
 # A channel holds the S1 logic and the read select of both files in front of it
 export MACRO_CHANNEL = 14.5
+# Upper files on a row boundary: placed 33.6 um up, off the row grid, the
+# pin edges of the upper data files broke the M5 end-of-line keep-out
+export MACRO_STACK_ON_ROWS = 1
 
 # Spare cells
 # The band beside the columns runs up to the top of the data columns, so

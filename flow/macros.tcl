@@ -15,6 +15,17 @@ if {[info exists ::env(MACRO_CHANNEL)]} {
 # Files stacked in each column from the south edge up, by the last part of
 # their names; a column of rcb holds one file
 set stack {""}
+
+# Bottom of the next file of a column. With MACRO_STACK_ON_ROWS the upper
+# files start on a row boundary, as the lower ones do at the core edge.
+proc stack_top {y inst core_bottom dbu} {
+  set top [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+  if {[info exists ::env(MACRO_STACK_ON_ROWS)] && $::env(MACRO_STACK_ON_ROWS)} {
+    set rows [expr {int(ceil(($top - $core_bottom) / 0.27 - 1e-6))}]
+    set top [expr {$core_bottom + $rows * 0.27}]
+  }
+  return $top
+}
 if {[info exists ::env(MACRO_STACK)]} {
   set stack $::env(MACRO_STACK)
 }
@@ -64,7 +75,7 @@ foreach pattern {*u_bank0*u_tag* *u_bank0*u_data_low* *u_bank0*u_data_high*} {
   foreach file $stack {
     set inst [find_macro $macros $pattern$file]
     place_macro -macro_name [$inst getName] -location [list [expr {$pin_edge - $width}] $y] -orientation MY
-    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+    set y [stack_top $y $inst $core_bottom $dbu]
   }
   set x [expr {$pin_edge + $channel}]
 }
@@ -82,7 +93,7 @@ foreach pattern {*u_bank1*u_tag* *u_bank1*u_data_low* *u_bank1*u_data_high*} {
   foreach file $stack {
     set inst [find_macro $macros $pattern$file]
     place_macro -macro_name [$inst getName] -location [list $pin_edge $y] -orientation R0
-    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+    set y [stack_top $y $inst $core_bottom $dbu]
   }
   set x [expr {$pin_edge - $channel}]
 }

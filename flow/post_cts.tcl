@@ -96,8 +96,21 @@ foreach inst_name [lsort -unique [lmap pin $::memory_clock_pins {lindex $pin 0}]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
-  foreach pin {rclk wclk} {
-    [$memory findITerm $pin] connect $net
+  foreach pin $::memory_clock_pins {
+    lassign $pin memory_name sink_name sink_pin
+    if {$memory_name eq $inst_name} {
+      [[$block findInst $sink_name] findITerm $sink_pin] connect $net
+    }
+  }
+
+  # A file's own clock gate drives its 50 fF clock pin: at ICGx1 the slew
+  # was 325 ps at SS, over the 320 ps limit
+  foreach pin $::memory_clock_pins {
+    lassign $pin memory_name sink_name
+    set sink [$block findInst $sink_name]
+    if {$memory_name eq $inst_name && [string match ICGx1_* [[$sink getMaster] getName]]} {
+      $sink swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+    }
   }
 
   # Just outside the pin edge, on the channel side

@@ -14,7 +14,7 @@ CHECKS_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
 RCB_TOP ?= rcb
 CHECKS_BENCH ?= tb/xcheck
 
-.PHONY: signoff signoff-base signoff-a1 signoff-g1000 signoff-g1000-a1 a1-paths a1-paths-g1000 signoff-eco-trial signoff-eco-trial-g1000 reading-g1000 checks-g1000 paths-g1000 checks paths clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
+.PHONY: signoff signoff-base signoff-a1 signoff-g1000 signoff-g1000-a1 signoff-l128 checks-l128 paths-l128 a1-paths a1-paths-g1000 signoff-eco-trial signoff-eco-trial-g1000 reading-g1000 checks-g1000 paths-g1000 checks paths clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
 
 # Whole sign-off of every design and revision: A0 of the base, its metal
 # revision A1, then the same for the 1.0 GHz grade. Each part goes on when an
@@ -84,6 +84,30 @@ signoff-g1000-a1:
 	$(MAKE) --no-print-directory paths $(G1000_A1_CHECKS) PATHS_SIGNOFF=build/signoff/rcb_g1000_a1 || status=1; \
 	$(MAKE) --no-print-directory a1-paths-g1000 || status=1; \
 	exit $$status
+
+# Sign-off of the derivative rcb-l128: its synthesis from the patched copy, its
+# own layout and views, the sign-off command, then the checks with its own
+# constraints, benches and register-file models, and the worst paths
+L128_CHECKS = CHECKS_DIR=build/checks_l128 CHECKS_RESULTS=build/flow/results/asap7/rcb/l128 \
+	CHECKS_CONSTRAINTS=constraints/rcb_l128 RCB_TOP=rcb_l128 CHECKS_BENCH=build/l128/tb/xcheck \
+	MACRO_MODELS='build/l128/macros/fakeregfile_128x64.sv build/l128/macros/fakeregfile_64x64.sv' \
+	XCHECK_RTL='$(L128_RTL)' PATHS_SIGNOFF=build/signoff/rcb_l128
+
+signoff-l128:
+	$(MAKE) --no-print-directory synth-l128
+	$(MAKE) --no-print-directory finish-l128
+	$(MAKE) --no-print-directory handoff-l128
+	@status=0; \
+	signoff run signoff/rcb_l128.toml --out build/signoff/rcb_l128 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks $(L128_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory paths $(L128_CHECKS) || status=1; \
+	exit $$status
+
+checks-l128:
+	$(MAKE) --no-print-directory checks $(L128_CHECKS)
+
+paths-l128:
+	$(MAKE) --no-print-directory paths $(L128_CHECKS)
 
 # Worst setup path at SS and hold path at FF through each spare that A1 uses,
 # from its last sign-off's database and extraction

@@ -22,7 +22,7 @@ file mkdir $out
 set options {-path_delay min -group_path_count 5 -endpoint_path_count 1 -format json}
 
 # Register file inputs
-set ram_inputs [get_pins -hierarchical *u_ram/* -filter "direction == input"]
+set ram_inputs [get_pins -hierarchical *u_ram*/* -filter "direction == input"]
 report_checks {*}$options -to $ram_inputs > $out/sram_input.json
 
 # Scan data inputs of the flops

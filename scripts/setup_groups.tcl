@@ -35,9 +35,9 @@ report_checks -path_delay max -from [concat $heads $copies] -to [get_cells -hier
   -group_path_count 3 -endpoint_path_count 1 -format json > $out/allocator_to_heads.json
 
 # Register file reads into S1
-report_checks -path_delay max -through [get_pins -hierarchical *u_data_*u_ram/rdata_out*] \
+report_checks -path_delay max -through [get_pins -hierarchical *u_data_*u_ram*/rdata_out*] \
   -group_path_count 3 -endpoint_path_count 1 -format json > $out/data_read.json
-report_checks -path_delay max -through [get_pins -hierarchical *u_tag*u_ram/rdata_out*] \
+report_checks -path_delay max -through [get_pins -hierarchical *u_tag*u_ram*/rdata_out*] \
   -group_path_count 3 -endpoint_path_count 1 -format json > $out/tag_read.json
 
 # Ports
