@@ -9,8 +9,8 @@ case. R15 to R19 were found later, when the module boundaries and timing were se
 protocol models, and I1 and I2 by the trial integration in a cluster slice. Every fix below is in
 the Orangutan-RCB specification, and those of I1 and I2 in the integration notes. The rows of the
 1.0 GHz grade rcb-g1000 stand in a table of their own, section Speed grade rcb-g1000, and those
-of the spare cells in section Spare cells and metal-only changes, and those of metal revision A1
-in section Metal revision A1.
+of the spare cells in section Spare cells and metal-only changes, those of metal revision A1
+in section Metal revision A1, and those of the derivative rcb-l128 in section Derivative rcb-l128.
 
 .. list-table::
    :header-rows: 1
@@ -576,6 +576,123 @@ were found while it was done. Runs/ record 028 holds the figures.
        the failures equal the list.
      - ``make unit``, ``make unit-case`` (a drain fault is caught)
      - open, listed
+
+Derivative rcb-l128
+-------------------
+
+The derivative ``rcb-l128`` has 128 lines per bank in twelve register files (specification,
+section Derivative rcb-l128). L1 to L4 came from a reading of its plan against the released RTL,
+scripts and checks before any of its work. L5 to L9 were found while it was done, on its layouts and sign-offs (runs/ record 030).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 22 8
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run that covers it
+     - state
+   * - L1
+     - high
+     - A read select taken from the beat's registered S1 index moves only when S0 holds a beat,
+       but the second-half read of an eviction and the flush walk use the read port with S0
+       empty. Beat A to line 5 evicts while beat B to line 70 sits in S0: the other half of line 5
+       is read from the file of lines 0 to 63 and the fill selects the other file, so L2 gets line
+       69's half as line 5's. Every walked line comes from the file of the last beat.
+     - Each read source enables only the file of its own address, and a flop loaded in every cycle
+       from index bit 6 of the read address selects the word and feeds the fill. The simulation
+       models return X from a file that was not read-enabled.
+     - bench runs hotline (evictions whose second-half read follows a beat to the other file;
+       lines *i* and *i* + 64 back to back) and flush (flushes after traffic that ends in either
+       file, lines *i* and *i* + 64 valid and different); ``make l128-bench-cases`` (a select by
+       the S1 index fails every run, a forward compare on index bits 5:0 fails hotline); the bank
+       unit bench (``make unit``, and ``make unit-case-l128``); the pipeline model at the size of
+       two files, which a select loaded only with a beat in S0 fails in 1,150 states (``make
+       model-l128-case``)
+     - passes at 58e11ff (record 030)
+   * - L2
+     - medium
+     - Sign-off adds the locked 3 and 2 mW to each file's per-access Liberty power. ``rcb``'s files
+       drew 44.55 mW at TT (16 locked, about 28.5 per access), so the derivative's draw about 60
+       mW, up to 7.8 mW in one file. A grid sized on 32 mW sees about twice the current.
+     - ``rcb``'s grid with its memory straps over all twelve files, checked before routing with
+       the locked figures plus ``rcb``'s per-access power, one file of each pair taking every
+       access.
+     - the floorplan estimate ``make ir-estimate-l128`` (0.90% on VSS with the upper files taking
+       every access, 0.89% with the lower ones), then the sign-off's ``ir`` item
+     - passes at 58e11ff: the sign-off's ``ir`` item reads 0.48% on VDD and 0.45% on VSS with the
+       files' clocks gated (0.90% and 0.91% in the first pass, every file clocked)
+   * - L3
+     - medium
+     - The released floorplan, corner and scan scripts link ``rcb``, the timing model names its
+       cell ``rcb`` and every hand-off view is ``rcb.*``, so the outline step and the hand-off
+       cannot run for ``rcb_l128``.
+     - The top and every view name come from the flow variable ``RCB_TOP``, which defaults to
+       ``rcb``. The hand-off check reads the names from it.
+     - ``make outline-l128``, ``make handoff-l128`` with its check, the derivative's targets in CI,
+       and A0 and A1 of both designs rebuilt byte for byte (record 030)
+     - passes at d0c4a8b: ``HANDOFF CHECK PASS`` on the ``rcb_l128`` views; A0 and A1 of both
+       designs equal release 1.4's (``make rebuild-compare`` at 58e11ff: 26 files)
+   * - L4
+     - medium
+     - The floorplan check requires six files flush on the south edge, and the spare band ends at
+       the lowest file top (28 um), so three of its five grid rows land on the upper files' pin
+       edges, and the spare check accepts only 50 to 55 clusters.
+     - The variant's settings give the stacked pairs, a spare band up to the top of the tallest
+       column and its own cluster range (55 to 65). The spare check gains an item, pin edges, for
+       the derivative. With ``rcb``'s band, 126 spare cells landed on pin edges and the reach
+       failed at 22.25 um.
+     - ``make floorplan-check-l128`` and ``make spares-l128`` on the placed layout (in CI), the
+       final layout's spare check in the hand-off, and ``make l128-check-cases`` (an upper file
+       off its column, 54 clusters, a cluster on a pin edge, a file left out of the derate)
+     - passes at 58e11ff
+   * - L5
+     - medium
+     - The register files' Liberty views put their internal power on the clock pins (1.345 pJ at
+       each edge of ``rclk`` and ``wclk``), whether the port is enabled or not. Clocked in every
+       cycle, the twelve files drew 88.70 mW at TT and the block 100.44 mW, against 44.55 and
+       55.31 mW in ``rcb``, although a beat reads one file of each pair.
+     - Each port of each file has its own clock gate, enabled by that file's read or write enable
+       (specification, section Register-file clocks).
+     - the sign-off's ``power`` item: 48.22 mW in the files and 59.64 mW in all
+     - closed at 58e11ff
+   * - L6
+     - medium
+     - The register files' clock buffers take a free-running clock net within 40 um. Bank 1's tag
+       column at the east edge has none, and the tree stage stopped.
+     - A file with none in reach takes the nearest net. Every file of ``rcb`` has one in reach, so
+       its choice is unchanged.
+     - the tree stage on the derivative; ``make rebuild-compare``
+     - closed at 27dd03a. The tag files' clocks arrive up to 44 ps after the latest register,
+       which costs the tag read 63 ps and brings the skew to 76.3 ps (80 allowed): open
+   * - L7
+     - medium
+     - The upper files, stacked 33.6 um above the lower ones, stood off the row grid. The
+       sign-off's routing check found 6 and then 9 M5 end-of-line keep-out markers at the upper
+       data files' pin edges, between neighbouring read-data nets.
+     - The upper files start on the next row boundary (``MACRO_STACK_ON_ROWS``).
+     - the sign-off's ``routing`` item, 0 markers in the third pass
+     - closed at 58e11ff
+   * - L8
+     - medium
+     - The files' clock gates, left at ICGx1, drive a 50 fF clock pin: 325 ps of slew at SS, over
+       the 320 ps limit, at three files.
+     - The tree script sizes each file's gate to ICGx3 when it hangs it on the file's clock buffer.
+     - the sign-off's ``electrical`` item
+     - closed at 58e11ff
+   * - L9
+     - low
+     - Mutant 21 (``s1_tag == s0_entry.tag`` stuck at 1 in bank 1's tag forward) survives the
+       derivative's bench, and the sign-off's proof did not settle it, where it proved the same
+       mutant of ``rcb`` equivalent. Grant rule 2 refuses a beat while a beat of the same index
+       with another tag is in S0 to S5, so beats in S0 and S1 on one index always carry one tag,
+       and no input can show the mutant. Mutants 22 and 97 survive as in ``rcb`` (section
+       Mutants).
+     - None. The mutant counts are within the limits: 28 of 30 and 19 of 20.
+     - the sign-off's ``mutants`` item on the derivative
+     - survives, no input shows it
 
 Mutants
 -------

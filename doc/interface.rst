@@ -394,3 +394,32 @@ The cases of section Where requests meet keep their outcomes, except these:
    * - Flush written after a core reset
      - It ends only after L2 has returned the four credits that it gives after the link reset, so
        its acknowledge also covers the requests that L2 held over the reset.
+
+
+Derivative rcb-l128
+===================
+
+The derivative ``rcb_l128`` has the ports, pin order on each edge, port timing, registers and
+link protocol of ``rcb`` A1, with 128 lines per bank. Only the items below differ.
+
+================================  ====================================================================
+item                              rcb-l128
+================================  ====================================================================
+address split                     bit 4 the half, bit 5 the bank, bits 12:6 the line index, bits 35:13
+                                  the 23-bit tag
+L2 request address                still byte address bits 35:5 of the line, {tag, index, bank}
+``ready`` after ``rst_n``         as in ``rcb``: the tag initialization still takes 64 cycles, and
+                                  ``ready`` rises within 72 cycles
+flush length                      398 cycles of ``ready`` low for an idle flush with every credit
+                                  home (``rcb``: 206), 399 when the last line leaves at the end of the
+                                  walk and L2 returns its credit in the next cycle, and otherwise
+                                  the longer of 398 and *c* + 4, where *c* is the cycle in which the
+                                  last credit still owed arrives, as in A1
+pin positions                     ``rcb``'s order on every edge, on a die of 163.215 x 108.810 um;
+                                  ``clk`` and ``rst_n`` at the south-west corner
+================================  ====================================================================
+
+Lines *i* and *i* + 64 of a bank are different lines. Two beats to them never meet on an entry, a
+tag or a line buffer entry, so the cases of section Where requests meet apply to them as to any
+two lines with different indices. A beat meets another tag on its line only when its full 7-bit
+index matches.

@@ -1074,3 +1074,302 @@ bank pipeline, 2 ports, 2 indices               16,894,494  167 s   no error
 
 A0's message model with only the new assertion fails it in 3,544 states (``make model-a1-case``):
 a line is sent with the last credit, and "flush done" fires while L2's queue still holds it.
+
+
+Derivative rcb-l128
+===================
+
+The derivative ``rcb-l128`` serves a cluster that needs twice the combining capacity in each
+bank. It is the function of ``rcb`` A1 (a flush ends only once L2 has returned every credit) with
+128 lines per bank in place of 64. Ports and their order on each edge, clocks, modes, port
+budgets, the bank pipeline, beat latencies and rates, the FP32 arithmetic and the registers are
+those of ``rcb``, and ``ADDER_LANES`` stays at 4. The top module is ``rcb_l128``. Everything
+above this section describes ``rcb`` and holds for the derivative except where this section says
+otherwise.
+
+The derivative is built from the released sources without changing them. ``make l128-copy``
+applies A1's patches and then the series in ``derivatives/l128`` (RTL, register-file models,
+reference model, bench, protocol models, unit benches) to a copy in ``build/l128``, so A0 and A1
+of both released designs still build from the same files.
+
+Address split
+-------------
+
+=========  =======================================================
+bits       use
+=========  =======================================================
+3:0        zero (beats are 16-byte aligned)
+4          half of the 32-byte line
+5          bank
+12:6       line index (128 lines in each bank)
+35:13      tag (23 bits)
+=========  =======================================================
+
+A bank has 256 entries. An L2 request still carries address bits 35:5, now built from the
+23-bit tag and the 7-bit index.
+
+Memories
+--------
+
+Each bank holds twice the lines in the same kind of register files, so every array becomes a
+pair. The file that holds a line is chosen by index bit 6, and the word within it by the low six
+bits, so lines *i* and *i* + 64 share word addresses in different files.
+
+=========================  ===================  ========  ==================================================
+SRAM                       macro                per bank  contents
+=========================  ===================  ========  ==================================================
+data low, lines 0-63       fakeregfile_128x64   1         lanes 0 and 1, word {index[5:0], half}
+data low, lines 64-127     fakeregfile_128x64   1         lanes 0 and 1, word {index[5:0], half}
+data high, lines 0-63      fakeregfile_128x64   1         lanes 2 and 3, word {index[5:0], half}
+data high, lines 64-127    fakeregfile_128x64   1         lanes 2 and 3, word {index[5:0], half}
+tag, lines 0-63            fakeregfile_64x64    1         tag word, word index[5:0]
+tag, lines 64-127          fakeregfile_64x64    1         tag word, word index[5:0]
+=========================  ===================  ========  ==================================================
+
+Inside each wrapper (``u_data_low``, ``u_data_high``, ``u_tag``) the file of lines 0 to 63 is
+``u_ram0`` and that of lines 64 to 127 is ``u_ram1``, twelve files in all. The tag word holds the
+tag in bits 22:0, the valid bit in bit 23 and the eight touched bits in bits 31:24 (bit 24 + 4 x
+half + lane). Bits 63:32 are zero. Register-file area is 3,183 um2, twice that of ``rcb``.
+
+Read enables and the read select
+--------------------------------
+
+Three sources use a bank's read ports: the beat in S0, the second-half read of an eviction and the
+flush walk. The second-half read and the walk take the port only in cycles in which S0 holds no
+pass. Each source presents its own index, and only the file that holds that index is
+read-enabled (index bit 6 low for ``u_ram0``, high for ``u_ram1``). A write likewise enables only
+the file of its own line. A beat therefore costs the same register-file accesses as in ``rcb``:
+one read of each array and, at S5, one write.
+
+The register files give their data in the cycle after the read, so the choice between the two
+outputs must follow the address that was presented, not the beat that is now in S1. Each wrapper
+holds a select flop that loads index bit 6 of the address on its read port in every cycle, with no
+enable, and a 2:1 multiplexer on the two files' outputs that it drives. The multiplexer's output is
+the wrapper's read data, which feeds the forward select of S1 and the line buffer's fill. A select
+taken from the beat's S1 index would be wrong whenever the read came from a second-half read or the
+walk: for example, beat A to line 5 evicts while beat B to line 70 sits in S0, so the other half of
+line 5 is read from ``u_ram0`` while a select by the S1 beat would pick ``u_ram1``, and L2 would get
+line 69's half as line 5's. The register-file models used in simulation return X from a file that
+was not read-enabled, so a read taken from the wrong file cannot pass a test.
+
+Every comparison of entries uses the full 7-bit index: the forwarding compares, the other-half
+check at S1, the tag forward, the allocator's hazard check and its stage copies, the claims and the
+line buffer. Lines *i* and *i* + 64 share word addresses but never forward into each other.
+
+Tag initialization
+------------------
+
+After a core reset each bank writes the all-zero tag word to both tag files at once, words 0 to
+63, one a cycle. The initialization still takes 64 cycles, so ``ready`` after a reset is as in
+``rcb``.
+
+Flush
+-----
+
+The flush runs the phases of ``rcb`` A1, and each bank's walk reads lines 0 to 127, three cycles a
+line. An idle flush therefore takes 398 cycles where ``rcb`` takes 206: four cycles each for
+DRAIN, SETTLE and EMPTY, and a walk of one cycle for the start, 3 x 128 for the lines and one in
+which the core sees both walks done. The EMPTY phase waits for the credits as in A1, so a flush
+lasts the longer of 398 cycles and *c* + 4, where *c* is the cycle in which the last credit still
+owed arrives. These lengths are asserted exactly by the bench:
+
+==============================================================  ======  ==========
+case                                                            cycles  ``rcb`` A1
+==============================================================  ======  ==========
+idle flush, every credit home                                   398     206
+lines at index 0 and 127, prompt L2 (last credit in cycle 395)  399     207
+lines at index 63 and 64                                        398     --
+one credit held                                                 400     208
+two credits held                                                400     208
+three credits held                                              426     234
+four credits home, the last in cycle 394                        398     206
+four credits home, the last in cycle 395                        399     207
+lines behind held credits                                       446     254
+first flush after a core reset, two or four credits held        436     244
+==============================================================  ======  ==========
+
+The held-credit cases are those of the A1 example, with L2's credits returned 192 cycles later to
+match the longer walk. A core reset during the walk cancels the flush as in ``rcb``, and the next
+idle flush takes 398 cycles.
+
+Register-file clocks
+--------------------
+
+The register files' Liberty views put their internal power on the clock pins: 1.345 pJ at each
+edge of ``rclk`` and of ``wclk``, whether the port is enabled or not, which is 4.58 mW a file at
+850 MHz. Clocked in every cycle, the twelve files would draw twice the power of ``rcb``'s six,
+although a beat reads only one file of each pair. Each port of each file therefore has a clock
+gate of its own (``g_file_clock[*].u_read_gate`` and ``u_write_gate`` in each wrapper), enabled
+by that file's read or write enable, so a file is clocked only in the cycles in which it is used.
+The gates' test enable is tied low, since the files hold no scan state. The gate sits where the
+file's clock pin would be in the tree: the clock tree script takes the gate's clock pin off the
+tree instead of the file's, and hangs it on the file's own clock buffer after the tree is built.
+
+Size
+----
+
+The plan estimated about 36,000 cells at synthesis and 46,000 placed, of which about 300 are the
+read selects, and 3,183 um2 of register files against 1,592 in ``rcb``. Synthesis at 1.176 ns
+gives:
+
+=================================================  ===========  ===========  ==========
+netlist                                            cells        registers    area (um2)
+=================================================  ===========  ===========  ==========
+``rcb`` A1 copy                                    35,451       8,512        6,671
+first synthesis of the derivative                  35,933       8,524        8,274
+frozen RTL, with the register-file clock gates     36,293       8,524        8,298
+=================================================  ===========  ===========  ==========
+
+The count is within 1% of the plan, so the plan's size stands. The twelve more registers include
+the six read select flops. The placed layout of the frozen RTL holds 40,852 cells besides 3,338
+tap cells, against 39,334 and 2,350 in ``rcb``.
+
+Outline and floorplan
+---------------------
+
+The outline is a 3:2 rectangle at 54% utilization with every flop at scan-flop area, from the
+frozen RTL's synthesis (``make outline-l128``). It was fixed at the RTL freeze, and the first
+synthesis had given the same rows and sites:
+
+==========  =====================  ==============================================
+item        width x height (um)    note
+==========  =====================  ==============================================
+core        158.868 x 104.490      5,800.2 um2 of cells at scan area, 3,183.5 um2
+                                   of register files, 54.12%
+die         163.215 x 108.810      3:2, core inset 2.16 um, 17,759 um2
+==========  =====================  ==============================================
+
+The floorplan is ``rcb``'s with each of the six macro columns two files high: the file of lines 0
+to 63 on the south edge and that of lines 64 to 127 on top of it, starting on the next row
+boundary. Bank 0's columns are mirrored with their pins east, bank 1's stand at R0 with their
+pins west, as in ``rcb``. The channels in front of the pin edges are 14.5 um wide, for the S1
+logic and read select of both files: at 12 um the global route overflowed 36 gcell edges and at
+16.5 um 37, against 27 at 14.5 um, all on M6 and within free tracks. The pins keep ``rcb``'s
+order on every edge, each group moved with the die (``scripts/pin_table.py`` writes the table),
+and ``clk`` and ``rst_n`` stay at the south-west corner. The spare band runs up the whole column
+height: 62 clusters, each within 18.5 um of any point of the core.
+
+Verification of the derivative
+------------------------------
+
+The derivative's bench is ``rcb``'s A1 bench with the address split and the line model of 256
+lines per bank. It keeps the twelve runs, since the sign-off's bench takes at most twelve, and
+these gain the derivative's cases:
+
+=============  ================================================================================
+run            what it adds
+=============  ================================================================================
+hotline        lines *i* and *i* + 64 at spacings of 1 to 7 cycles, with a check that
+               alternating beats are taken one a cycle; 64 evictions, each followed by a beat to
+               the other file, so that the second-half read follows a beat to the other file
+flush          eight flushes after traffic that ends in lines 0 to 63 or in lines 64 to 127,
+               with lines *i* and *i* + 64 valid and different
+flush_phases   the exact lengths of the table in section Flush, and lines at index 63 and 64
+core_reset     six core resets during the tag initialization and six during the walk, each
+               followed by an idle flush of 398 cycles
+flush_credits  A1's cases at the derivative's lengths
+=============  ================================================================================
+
+Every run passes on the derivative (``make bench-l128``). ``make l128-bench-cases`` runs the bench
+on two wrong derivative RTLs: with the forward compare on index bits 5:0 alone, hotline fails
+("flushed line ... data ..., expected ..."), and with the data read select taken from the beat's
+S1 index every run fails with X or wrong data in the L2 requests. The workload's figures are those
+of ``rcb``: distinct-entry rate 1.0, same-entry rate 0.25 and sequential rate 0.483, with four
+lanes.
+
+The reference model takes the same split and walk, and its port-level case uses lines 1, 65 and
+127 so that lines *i* and *i* + 64 meet: 364 beats, 188 evictions and 32 lines at the flush. Its 16
+tests pass on the derivative's copy, and the released model fails the four new ones. The unit
+benches of the bank, the front end and the drain take the 7-bit index and both files, and ``make
+unit`` runs every unit bench on the derivative too. The protocol models name a line by its file
+and word, return X from a file that was not read, and load the select flops in every cycle
+(``make model-l128``, outside CI):
+
+===============================================  ==========  ======  ========
+model and size                                   states      time    result
+===============================================  ==========  ======  ========
+messages (2 banks, 1 file)                       2,377,796   27 s    no error
+messages (1 bank, lines *i* and *i* + 64)        596,620     7 s     no error
+bank pipeline, 3 ports, 1 line                   2,266,477   27 s    no error
+bank pipeline, 2 ports, lines *i* and *i* + 64   16,905,936  188 s   no error
+bank pipeline, 2 ports, 2 lines of one file      16,905,936  192 s   no error
+===============================================  ==========  ======  ========
+
+With the select loaded only while S0 holds a beat, the pipeline model fails in 1,150 states
+("walk read the tag word of another line", ``make model-l128-case``). The message model with both
+banks on both files ran past 600 s (74 million states) without an end, so it runs at the two
+smaller sizes. The pipeline model leaves out the tag initialization: its start state has every
+tag cleared.
+
+Placed timing
+-------------
+
+The placed layout of the frozen RTL, at SS with scan flops, clock gates, the derates and the
+uncertainty in and the clocks still ideal (``make -f flow/flow.mk timing FLOW_VARIANT=l128
+STAGE=3_place``), meets every path:
+
+=========================================================================  ========
+path                                                                       slack
+=========================================================================  ========
+worst setup (an FP32 adder stage)                                          +42.1 ps
+allocator loop into S0 (``g_ingress[0]`` head to ``u_bank1.s0_beat``)      +213.5 ps
+allocator loop back to the heads                                           +227.9 ps
+data file read, through the read select, into the line buffer              +535.1 ps
+tag file read, through the read select and the tag compare, into S1        +266.8 ps
+=========================================================================  ========
+
+No path called for a change of the RTL. The first synthesis, before the register-file clock
+gates, read +46.0 ps worst, +139.5 and +188.0 ps on the loops and +566.8 and +279.4 ps on the
+reads, on the same floorplan.
+
+Results of the full passes
+--------------------------
+
+Each pass ran the tree, routing, the GDS and the whole ``signoff run signoff/rcb_l128.toml``. The
+first pass found the register files' clock power and the routing markers at the upper files' pin
+edges (runs/ record 030), and the RTL was frozen after the second, with the clock gates. The third
+pass is the frozen RTL's, and its figures stand beside ``rcb`` A1 (release 1.4):
+
+=================================================  ===================  ===================  ===================
+figure                                             ``rcb`` A1           rcb-l128, pass 1     rcb-l128, pass 3
+=================================================  ===================  ===================  ===================
+sign-off                                           PASS, 31             FAIL, 27 (routing,   PASS, 28
+                                                                        record)
+setup at SS                                        +81.5 ps             +72.6 ps             +69.3 ps
+hold at FF                                         +4.5 ps              +8.1 ps              +7.8 ps
+loop into S0 / back to the heads at SS             +197.8 / +219.3 ps   --                   +150.2 / +168.3 ps
+data / tag read into S1 at SS                      +645.9 / +180.0 ps   --                   +473.5 / +116.6 ps
+clock insertion / skew at SS, SRAM pins included   267.9 / 34.3 ps      --                   319.2 / 76.3 ps
+clock slew at TT                                   52.2 ps              36.3 ps              47.6 ps
+IR drop, VDD / VSS                                 0.75% / 0.90%        0.90% / 0.91%        0.48% / 0.45%
+SLVT share of logic cells                          3.5% of 43,568       --                   2.8% of 45,667
+power at TT on the workload                        55.31 mW             100.44 mW            59.64 mW
+of which register files                            44.55 mW             88.70 mW             48.22 mW
+placed cells (besides taps)                        39,334               --                   40,852
+=================================================  ===================  ===================  ===================
+
+The loops and reads come from ``make paths-l128`` and the clock figures from ``make
+checks-l128``, on the sign-off's database and extraction. The loops lost about 50 ps against
+``rcb`` on a die 15 um wider; their cause was not traced further. The tag read lost 63 ps. Both
+tag columns stand at the die's edges, where the tree has no free-running net near, and their
+clock passes a gate as well, so it arrives up to 44 ps after the latest register. For the same
+reason the skew over every sink, 76.3 ps, lies close to the 80 ps target. The registers alone
+span 32.7 ps. Every figure passes its limit.
+
+RTL freeze
+----------
+
+The RTL of the derivative is frozen at the third pass (the patch series at commit 58e11ff), since
+no report, review or test called for a further change. The outline is fixed with it:
+
+=====================  ======================
+item                   value
+=====================  ======================
+die                    163.215 x 108.810 um
+die area               17,759.4 um2
+core                   158.868 x 104.490 um
+utilization            54.12% (scan-flop area)
+=====================  ======================
+
+The die-area goal enters the derivative's locked limits from these figures. A later change of its
+RTL needs a reason from a report, a review or a failing test.

@@ -36,3 +36,7 @@ release_1_4_base,7f045c2,finish,0.0815,0,0.0045,,0,6484,60.2,clean checkout: mak
 release_1_4_base_a1,7f045c2,eco,0.0815,0,0.0045,,0,6484,60.2,clean checkout: part signoff-a1 SIGNOFF PASS rcb-a1 31 passed (23 min); HANDOFF CHECK PASS; GDS LAYERS PASS 10 layers; CHECKS PASS
 release_1_4_grade,7f045c2,finish,0.0730,0,0.0082,,0,6573,60.9,clean checkout: part signoff-g1000 SIGNOFF PASS rcb-g1000 32 passed (26 min); CHECKS PASS; A0 DEF equal to release 1.3's
 release_1_4_grade_a1,7f045c2,eco,0.0730,0,0.0085,,0,6573,60.9,clean checkout: part signoff-g1000-a1 SIGNOFF PASS rcb-g1000-a1 31 passed (28 min); HANDOFF CHECK PASS; GDS LAYERS PASS 10 layers; CHECKS PASS
+l128_pass1,a4210a7,finish,0.0726,0,0.0081,,6,,,derivative rcb-l128 first full pass: SIGNOFF FAIL 27 passed; routing 6 M5 end-of-line markers at the upper data files' pin edges; record had no rows; power 100.44 mW at TT (files 88.70)
+l128_pass2,-,finish,0.0722,0,0.0078,,9,,,working tree between a4210a7 and 58e11ff; files' clocks gated (ICGx1): power 59.93 mW; electrical slew 324.6 ps at three gates; routing 9 markers; upper files still off the row grid
+l128_pass3,58e11ff,finish,0.0693,0,0.0078,,0,6666,,gates at ICGx3, upper files on a row boundary: SIGNOFF PASS rcb-l128 28 passed (--record); CHECKS PASS; HANDOFF CHECK PASS; RTL frozen; power 59.64 mW
+rebuild_compare,58e11ff,finish,,,,,,,,make rebuild-compare: A0 and A1 of both designs from release 1.4 and from 58e11ff: BUILDS SAME 26 files
