@@ -69,6 +69,8 @@ puts $out "# Block outline, fixed at RTL freeze; written by flow/floorplan.tcl"
 puts $out "#   make -f flow/flow.mk outline NETLIST=$::env(NETLIST)"
 puts $out [format "# %d flops at scan area, cells %.1f um2, macros %.1f um2, utilization %.2f%%" \
   $flops $cell_area $macro_area [expr {100.0 * $achieved}]]
+puts $out [format "# die %.3f x %.3f um, %.1f um2; core %.3f x %.3f um, %.1f um2" $die_width $die_height \
+  [expr {$die_width * $die_height}] $core_width $core_height [expr {$core_width * $core_height}]]
 puts $out [format "export DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]
 puts $out [format "export CORE_AREA = %.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
