@@ -27,7 +27,7 @@ test: ci
 
 ci: model-test function bench-random-start place equiv-placed early floorplan-check spares bench-g1000 bench-g1000-offset early-g1000 spares-g1000 \
 	unit model-test-a1 bench-a1 bench-g1000-a1 a1-bench-on-a0 \
-	model-test-l128 bench-l128 l128-bench-cases early-l128 floorplan-check-l128 spares-l128 derates-l128 l128-check-cases
+	model-test-l128 bench-l128 bench-random-start-l128 l128-bench-cases early-l128 floorplan-check-l128 spares-l128 derates-l128 l128-check-cases
 
 model-test:
 	python3 model/test_model.py
@@ -42,22 +42,25 @@ bench:
 # (RANDOM_START_SIM), one start for each seed. A run passes when the simulator
 # exits 0 (no failed assertion, no $$error) and its last line is BENCH PASS.
 RANDOM_START_SEEDS ?= 1 2 3
-RANDOM_START_DIR = build/bench_random_start
-RANDOM_START_MODELS = macros/fakeregfile_128x64.sv macros/fakeregfile_64x64.sv sim/cells/ICGx1_ASAP7_75t_L.sv
+RANDOM_START_DIR ?= build/bench_random_start
+RANDOM_START_MODELS ?= macros/fakeregfile_128x64.sv macros/fakeregfile_64x64.sv sim/cells/ICGx1_ASAP7_75t_L.sv
+RANDOM_START_DESIGN ?= design.json
+RANDOM_START_INC ?= tb
+RANDOM_START_MODULE ?= rcb
 
 bench-random-start:
 	rm -rf $(RANDOM_START_DIR)
 	mkdir -p $(RANDOM_START_DIR)
-	python3 -c 'import json, sys; d = json.load(open("design.json")); print("\n".join(d["files"] + sys.argv[1:] + d["bench"]["files"]))' \
+	python3 -c 'import json, sys; d = json.load(open("$(RANDOM_START_DESIGN)")); print("\n".join(d["files"] + sys.argv[1:] + d["bench"]["files"]))' \
 	  $(RANDOM_START_MODELS) > $(RANDOM_START_DIR)/files.f
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(RANDOM_START_DIR)/runs
-	@period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	python3 -c 'import json; print("\n".join(json.load(open("$(RANDOM_START_DESIGN)"))["bench"]["plusargs"]))' > $(RANDOM_START_DIR)/runs
+	@period=$$(python3 -c 'import json; print(json.load(open("$(RANDOM_START_DESIGN)"))["clocks"][0]["period_ns"])'); \
 	runs=0; failed=0; \
 	for seed in $(RANDOM_START_SEEDS); do \
 	  while read -r run; do \
 	    runs=$$((runs + 1)); \
 	    log=$(RANDOM_START_DIR)/seed$$seed.$$(echo "$$run" | sed -E 's/^\+test=//; s/[^a-z0-9_]+/_/g').log; \
-	    $(call RANDOM_START_SIM,$$seed) -f $(RANDOM_START_DIR)/files.f -Itb --top rcb_tb $$run +period_ns=$$period > $$log 2>&1; \
+	    $(call RANDOM_START_SIM,$$seed,$(RANDOM_START_MODULE)) -f $(RANDOM_START_DIR)/files.f -I$(RANDOM_START_INC) --top rcb_tb $$run +period_ns=$$period > $$log 2>&1; \
 	    status=$$?; \
 	    if [ $$status = 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
 	      echo "pass  seed $$seed  $$run"; \
@@ -487,7 +490,7 @@ SIGNOFF_L128 = signoff run signoff/rcb_l128.toml
 L128_FLOW = $(FLOW) FLOW_VARIANT=l128
 L128_RESULTS = build/flow/results/asap7/rcb/l128
 
-.PHONY: l128-copy l128-bench-cases bench-l128 function-l128 model-test-l128 model-l128 outline-l128 place-l128 route-l128 finish-l128 \
+.PHONY: l128-copy l128-bench-cases bench-random-start-l128 bench-l128 function-l128 model-test-l128 model-l128 outline-l128 place-l128 route-l128 finish-l128 \
 	handoff-l128 picture-l128 early-l128 floorplan-check-l128 spares-l128 equiv-placed-l128
 
 l128-copy:
@@ -496,6 +499,12 @@ l128-copy:
 
 bench-l128: l128-copy
 	$(SIGNOFF_L128) --only lock,design,bench --out build/signoff/bench_l128
+
+# The derivative's bench runs from random two-state starts, as bench-random-start
+bench-random-start-l128: l128-copy
+	$(MAKE) --no-print-directory bench-random-start RANDOM_START_DESIGN=$(L128_COPY)/design.json \
+	  RANDOM_START_INC=$(L128_COPY)/tb RANDOM_START_MODULE=rcb_l128 RANDOM_START_DIR=build/bench_random_start_l128 \
+	  RANDOM_START_MODELS='$(L128_COPY)/macros/fakeregfile_128x64.sv $(L128_COPY)/macros/fakeregfile_64x64.sv sim/cells/ICGx1_ASAP7_75t_L.sv'
 
 function-l128: l128-copy
 	$(SIGNOFF_L128) --only lock,design,bench,mutants,coverage --out build/signoff/function_l128
