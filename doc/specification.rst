@@ -1243,11 +1243,12 @@ The floorplan is ``rcb``'s with each of the six macro columns two files high: th
 to 63 on the south edge and that of lines 64 to 127 on top of it, starting on the next row
 boundary. Bank 0's columns are mirrored with their pins east, bank 1's stand at R0 with their
 pins west, as in ``rcb``. The channels in front of the pin edges are 14.5 um wide, for the S1
-logic and read select of both files: at 12 um the global route overflowed 36 gcell edges and at
-16.5 um 37, against 27 at 14.5 um, all on M6 and within free tracks. The pins keep ``rcb``'s
-order on every edge, each group moved with the die (``scripts/pin_table.py`` writes the table),
-and ``clk`` and ``rst_n`` stay at the south-west corner. The spare band runs up the whole column
-height: 62 clusters, each within 18.5 um of any point of the core.
+logic and read select of both files. On the first synthesis's placed layout, the router's global
+route put 27 gcell edges over their adjusted capacity at 14.5 um, each by one M6 track with free
+tracks left, against 36 at 12 um and 37 at 16.5 um. The pins keep ``rcb``'s order on every edge,
+each group moved with the die (``scripts/pin_table.py`` writes the table), and ``clk`` and
+``rst_n`` stay at the south-west corner. The spare band runs up the whole column height: 62
+clusters, with a worst reach of 18.5 um (20 um allowed).
 
 Verification of the derivative
 ------------------------------
