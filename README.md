@@ -9,7 +9,8 @@ counters. The block is one flat ASAP7 layout. Two designs stand side by side: th
 closed at 850 MHz at the slow corner, and the speed grade `rcb-g1000`, the same RTL, outline and
 pins closed at 1.0 GHz. Both carry spare cells in their base layers for metal-only changes, and
 each comes in two steppings: A0 as laid out, and the metal revision A1, in which a flush ends only
-once L2 has returned every credit.
+once L2 has returned every credit. A derivative, `rcb-l128`, with 128 lines per bank in twelve
+register files, has reached its RTL freeze and a first sign-off pass, and is not yet released.
 
 <img src="doc/layout.png" alt="Final layout of the base design: six register files on the south edge, ingress pins on the north edge" width="420"> <img src="doc/layout_spares.png" alt="The same layout with its 54 clusters of spare cells marked" width="420">
 
@@ -180,6 +181,69 @@ Open items:
   The leakage at SS and the grade's IR drop with scaled SRAM power come from study
   configurations (`signoff/study/`), not from the sign-offs.
 
+## Derivative rcb-l128: RTL frozen, not released
+
+`rcb-l128` is the function of A1 with 128 lines per bank: the index is address bits 12:6 and the
+tag bits 35:13, and each bank holds its lines in pairs of register files (lines 0 to 63 and 64 to
+127), twelve files in all (specification, section Derivative rcb-l128). Ports, pin order per edge,
+clocks, modes, port budgets, latencies, rates and registers are those of `rcb`; an idle flush takes
+398 cycles where `rcb` takes 206. The released sources stay as they are: `make l128-copy` applies
+A1's patches and then the series in `derivatives/l128/` (RTL, register-file models, reference
+model, bench, protocol models, unit benches, four-state benches) to a copy in `build/l128`, and
+the flow takes it as the variant `l128` with its own outline, floorplan, pins, constraints and
+views (`flow/config_l128.mk`, `flow/outline_l128.mk`, `constraints/rcb_l128_*.sdc`,
+`handoff/rcb_l128_pins.txt`). The top and every view name come from the flow variable `RCB_TOP`,
+which defaults to `rcb`. Its sign-off configuration is `signoff/rcb_l128.toml` with the locked
+`signoff/rcb_l128.limits.toml`.
+
+Its RTL is frozen at 58e11ff (runs/ record 030). Figures from the development tree at the commits
+named:
+
+| figure | `rcb` A1 (7f045c2) | `rcb-l128`, frozen RTL | run |
+|---|---|---|---|
+| sign-off | PASS, 31 | **SIGNOFF PASS**, 28 passed, with `--record` | `signoff run signoff/rcb_l128.toml`, 58e11ff |
+| setup at SS / hold at FF | +81.5 / +4.5 ps | +69.3 / +7.8 ps | sign-off, 58e11ff |
+| loop into S0 / back to the heads at SS | +197.8 / +219.3 ps | +150.2 / +168.3 ps | `make paths-l128`, 58e11ff |
+| data / tag read into S1 at SS | +645.9 / +180.0 ps | +473.5 / +116.6 ps | `make paths-l128`, 58e11ff |
+| placed setup, ideal clocks | - | +42.1 ps worst; loops +213.5 / +227.9 ps | `make -f flow/flow.mk timing FLOW_VARIANT=l128 STAGE=3_place`, 58e11ff |
+| clock insertion / skew at SS, SRAM pins included | 267.9 / 34.3 ps | 319.2 / 76.3 ps (350 / 80 allowed) | `make checks-l128`, 58e11ff |
+| clock slew at TT | 52.2 ps | 47.6 ps | sign-off |
+| IR drop, VDD / VSS | 0.75% / 0.90% | 0.48% / 0.45%; floorplan estimate 0.90% | sign-off; `make ir-estimate-l128` |
+| SLVT share | 3.5% of 43,568 | 2.8% of 45,667 | `make checks-l128` |
+| power on the workload, TT (register files) | 55.31 mW (44.55) | 59.64 mW (48.22); 100.44 mW (88.70) before the files' clocks were gated | sign-off |
+| cells synthesized / placed (besides taps) | 35,451 / 39,334 | 36,293 / 40,852 (first synthesis 35,933; plan 36,000 and 46,000) | synthesis, placed layout |
+| die, utilization | 147.825 x 98.550 um | 163.215 x 108.810 um (17,759.4 um2), 54.12% | `make outline-l128` |
+| bench, mutants, coverage | 12 runs; 29/30, 19/20; 99.3 / 93.7% | 12 runs pass; 28/30, 19/20; 99.3 / 93.8% | sign-off |
+| flush, idle / lines at index 0 and 127 | 206 / 207 cycles (lines 0 and 63) | 398 / 399 cycles | bench flush_phases |
+
+Closed for the derivative: the specification and interface sections, design review rows L1 to L9,
+the patch series, the bench's new cases and its rejection of two wrong RTLs (`make
+l128-bench-cases`), the protocol models (`make model-l128`, and `make model-l128-case` for a
+select loaded only with a beat in S0), the unit benches (`make unit`, `make unit-case-l128`), the
+floorplan, spare and derate checks with their bad inputs (`make l128-check-cases`), the hand-off
+views with `HANDOFF CHECK PASS` (`make handoff-l128`), and A0 and A1 of both designs built again
+byte for byte after the flow's changes (`make rebuild-compare`: 26 files equal, the GDS apart from
+its dates). CI runs the derivative's model tests, bench, bad RTLs, early sign-off, and floorplan,
+spare and derate checks on its placed layout.
+
+Open for the derivative:
+
+* Its release (1.5) waits for the die-area goal in its locked limits; the figures above are the
+  outline's at the freeze.
+* The tag files' clock arrives up to 44 ps after the latest register, so the skew over every
+  sink is 76.3 ps against 80 allowed and the tag read lost 63 ps against `rcb` (design review L6).
+* Mutant 21 survives on the derivative, where the check proved it equivalent on `rcb`; no input
+  can show it (design review L9). 22 and 97 survive as on `rcb`.
+* The message model runs with one bank on both files and with two banks on one file; both banks on
+  both files did not finish in 600 s. The pipeline model leaves out the tag initialization.
+* The reset checks during the initialization and the walk were not seen to fail on a fault aimed
+  at them; the faults tried broke every run.
+* No `[[rebuilt]]` entry holds the derivative's spare map and pin order yet, its configuration has
+  no `[[fault]]`, no integration notes section or slice was made, and its bench runs from random
+  starts were run by hand (36 pass), not by a make target.
+* Its figures come from the development tree, not a clean clone, and its whole sign-off is not
+  part of `make signoff` (`make signoff-l128` runs it).
+
 ## Layout of the repository
 
 | folder | contents |
@@ -189,16 +253,17 @@ Open items:
 | `tb/` | the self-checking testbench (eleven runs; A1's patched copy has twelve), unit benches, the four-state and scan benches, the adder's formal check; locked as released |
 | `model/` | reference model in Python, its self-test, the vector generator and the Murphi models |
 | `tests/cases/` | vectors and bad inputs that the project writes, with their generators; `tests/unit_misses.txt`, the listed unit bench misses |
+| `derivatives/l128/` | the derivative's patch series on top of A1's: RTL, register-file models, reference model, bench, protocol models, unit benches, four-state benches, its design file's flow settings |
 | `eco/` | the patches of the metal-only trials, one for each design; `eco/a1/`, revision A1: patches of the RTL, bench, unit benches and models, and the netlist change of each design |
 | `tests/faults/` | deliberate test bugs that the sign-off's `[[fault]]` entries plant |
-| `constraints/` | SDC of the `func` and `shift` modes, for the base (`rcb_*.sdc`) and the grade (`rcb_g1000_*.sdc`) |
-| `flow/` | layout settings and hooks: floorplan, pins, macros, grid, scan, spare cells, clock tree, metal-only changes, hand-off; `config_g1000.mk` for the grade |
+| `constraints/` | SDC of the `func` and `shift` modes, for the base (`rcb_*.sdc`), the grade (`rcb_g1000_*.sdc`) and the derivative (`rcb_l128_*.sdc`) |
+| `flow/` | layout settings and hooks: floorplan, pins, macros, grid, scan, spare cells, clock tree, metal-only changes, hand-off; `config_g1000.mk` for the grade, `config_l128.mk` and `outline_l128.mk` for the derivative |
 | `scripts/` | the project's own layout checks |
-| `signoff/` | sign-off configurations of the base (`rcb.toml`), the grade (`rcb_g1000.toml`), their A1 revisions (`rcb_a1.toml`, `rcb_g1000_a1.toml`) and their metal-only trials (`rcb_eco_trial.toml`, `rcb_g1000_eco_trial.toml`), the locked limits, the frozen reference of release 1.2 (`frozen/`) and study configurations (`study/`) |
+| `signoff/` | sign-off configurations of the base (`rcb.toml`), the grade (`rcb_g1000.toml`), their A1 revisions (`rcb_a1.toml`, `rcb_g1000_a1.toml`) and their metal-only trials (`rcb_eco_trial.toml`, `rcb_g1000_eco_trial.toml`), the derivative (`rcb_l128.toml`), the locked limits of `rcb` and of the derivative, the frozen reference of release 1.2 (`frozen/`) and study configurations (`study/`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table and records of the runs that decided something |
-| `handoff/` | the pin order and the spare maps written from the final layouts, A1's with its used spares |
+| `handoff/` | the pin order and the spare maps written from the final layouts, A1's with its used spares; the derivative's pin table, generated by `scripts/pin_table.py` |
 | `slice/` | the trial slice `rcb_slice`: its netlist generator, constraints (base and grade), layout flow, checks and boundary timing |
 
 ## Building
@@ -210,7 +275,7 @@ committed.
 
 | command | what it does | time |
 |---|---|---|
-| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), the bench from random starts, synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets; for the grade, its bench (`bench-g1000`), its crossing runs at 1.002 ns (`bench-g1000-offset`) and its early sign-off on its own placed layout (`early-g1000`); the spare check of both placed layouts with its bad inputs (`spares`, `spares-g1000`); the unit benches on A0 and A1 (`unit`), A1's model tests, A1's bench on both designs and A1's bench on A0's RTL | about 11 min |
+| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), the bench from random starts, synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets; for the grade, its bench (`bench-g1000`), its crossing runs at 1.002 ns (`bench-g1000-offset`) and its early sign-off on its own placed layout (`early-g1000`); the spare check of both placed layouts with its bad inputs (`spares`, `spares-g1000`); the unit benches on A0, A1 and the derivative (`unit`), A1's model tests, A1's bench on both designs and A1's bench on A0's RTL; for the derivative, its model tests, bench and wrong RTLs, its early sign-off and its floorplan, spare and derate checks with their bad inputs on its placed layout | about 15 min |
 | `make bench-random-start` | the ten bench runs in the four-state simulator from three random two-state starts of the block (part of `make test`) | about 15 s |
 | `make finish` | synthesis and the whole layout to GDS | about 3 min |
 | `make handoff` | after `finish`, the views in `build/handoff/` (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC for each mode and corner, pin order) and their check, which ends in `HANDOFF CHECK PASS` or fails | about 7 min, 3.5 of it the views and check |
@@ -231,8 +296,14 @@ committed.
 | `make handoff-a1`, `make handoff-g1000-a1` | A1's views in `build/handoff_a1` and `build/handoff_g1000_a1`, their check, the LEF and pin order against A0's, and the list of GDS layers that differ from A0's | about 8 min |
 | `make a1-copy`, `make bench-a1`, `make bench-g1000-a1` | the patched copy in `build/a1`; A1's bench on each design (in CI) | about 1 min each |
 | `make a1-equiv-cases`, `make a1-bench-on-a0`, `make gds-layers-case` | A1's bad inputs: equivalence of a one-literal and a `credits[2]` patch, the patched bench on A0's RTL (in CI), a moved cell in the GDS layer check | about 4 min, seconds, 1 min |
-| `make unit`, `make unit-case` | every unit bench on A0 and A1 against the listed misses (in CI); a drain fault that they must catch | about 30 and 11 s |
+| `make unit`, `make unit-case` | every unit bench on A0, A1 and the derivative against the listed misses (in CI); a drain fault that they must catch | about 40 and 11 s |
 | `make model-a1`, `make model-a1-case`, `make model-test-a1` | A1's protocol models (outside CI); A0's message model with A1's assertion, which must fail; A1's reference model tests (in CI) | about 4 min, seconds, seconds |
+| `make l128-copy`, `make bench-l128`, `make function-l128`, `make model-test-l128` | the derivative's copy in `build/l128` with its case files; its bench (in CI); bench, mutants and coverage; its reference model tests (in CI) | seconds, 2, 8 min, seconds |
+| `make l128-bench-cases`, `make unit-case-l128`, `make model-l128`, `make model-l128-case` | the derivative's wrong RTLs in its bench (in CI) and its unit benches; its protocol models (outside CI) and the wrong select in the pipeline model | seconds, 40 s, 8 min, seconds |
+| `make outline-l128`, `make place-l128`, `make finish-l128`, `make handoff-l128`, `make picture-l128` | the derivative's outline (once, at its RTL freeze), layout and views in `build/flow/results/asap7/rcb/l128` and `build/handoff_l128` | seconds, 1, 5 and 8 min |
+| `make early-l128`, `make floorplan-check-l128`, `make spares-l128`, `make derates-l128`, `make ir-estimate-l128`, `make l128-check-cases` | on the derivative's placed layout: early sign-off, floorplan, spare and derate checks, the grid's drop before routing, and the checks' bad inputs (all but the estimate in CI) | about 2 min, then seconds each |
+| `make signoff-l128`, `make checks-l128`, `make paths-l128` | the derivative's synthesis, layout, views, whole sign-off, checks and paths | about 20 min |
+| `make rebuild-compare` | A0 and A1 of both designs built in clean clones of release 1.4 and of this commit, compared file by file | about 15 min |
 | `make model` | the Murphi protocol models (outside CI) | minutes |
 | `make formal` | the formal check of the adder's outputs with an all-ones exponent (outside CI) | seconds |
 
