@@ -97,9 +97,21 @@ Every DEF from the floorplan to the final layout, the final netlist and the SPEF
 for byte. The GDS files differ only in the dates that they record (BGNLIB and BGNSTR). Given base
 and a1_base, which differ, the comparison fails on their routed DEFs.
 
+The whole target
+----------------
+
+``make signoff-l128`` on the final tree (e2ffc34) rebuilt the layout, equal byte for byte to the
+third pass's, and signed it off again, now with the committed spare map under ``[[rebuilt]]`` and
+the third pass's rows under ``record``::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS rcb-l128: 30 passed; not applicable: frozen, antenna, levels, faults
+
+It took 18 minutes, with ``CHECKS PASS`` and ``HANDOFF CHECK PASS``.
+
 Not run
 -------
 
 The derivative's timing models, SDC and views were written and checked, but no slice was built on
-them. The hand-off's spare map and pin order are not yet held by ``[[rebuilt]]`` entries, and the
-sign-off configuration has no ``[[fault]]`` of its own.
+them. Its pin order is held by the hand-off check against the committed table, not by a
+``[[rebuilt]]`` entry, and its sign-off configuration has no ``[[fault]]`` of its own.

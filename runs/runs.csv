@@ -40,3 +40,4 @@ l128_pass1,a4210a7,finish,0.0726,0,0.0081,,6,,,derivative rcb-l128 first full pa
 l128_pass2,-,finish,0.0722,0,0.0078,,9,,,working tree between a4210a7 and 58e11ff; files' clocks gated (ICGx1): power 59.93 mW; electrical slew 324.6 ps at three gates; routing 9 markers; upper files still off the row grid
 l128_pass3,58e11ff,finish,0.0693,0,0.0078,,0,6666,,gates at ICGx3, upper files on a row boundary: SIGNOFF PASS rcb-l128 28 passed (--record); CHECKS PASS; HANDOFF CHECK PASS; RTL frozen; power 59.64 mW
 rebuild_compare,58e11ff,finish,,,,,,,,make rebuild-compare: A0 and A1 of both designs from release 1.4 and from 58e11ff: BUILDS SAME 26 files
+l128_signoff_target,e2ffc34,finish,0.0693,0,0.0078,,0,6666,,make signoff-l128 on the final tree: layout equal to the third pass's; SIGNOFF PASS rcb-l128 30 passed (rebuilt, record 20 of 20); CHECKS PASS; HANDOFF CHECK PASS; 18 min

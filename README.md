@@ -201,7 +201,7 @@ named:
 
 | figure | `rcb` A1 (7f045c2) | `rcb-l128`, frozen RTL | run |
 |---|---|---|---|
-| sign-off | PASS, 31 | **SIGNOFF PASS**, 28 passed, with `--record` | `signoff run signoff/rcb_l128.toml`, 58e11ff |
+| sign-off | PASS, 31 | **SIGNOFF PASS**, 28 passed, with `--record` (58e11ff); again 30 passed, with `rebuilt` and `record` 20 of 20, `CHECKS PASS` and `HANDOFF CHECK PASS`, in 18 min (`make signoff-l128`, e2ffc34) | `signoff run signoff/rcb_l128.toml`; `make signoff-l128` |
 | setup at SS / hold at FF | +81.5 / +4.5 ps | +69.3 / +7.8 ps | sign-off, 58e11ff |
 | loop into S0 / back to the heads at SS | +197.8 / +219.3 ps | +150.2 / +168.3 ps | `make paths-l128`, 58e11ff |
 | data / tag read into S1 at SS | +645.9 / +180.0 ps | +473.5 / +116.6 ps | `make paths-l128`, 58e11ff |
@@ -238,9 +238,9 @@ Open for the derivative:
   both files did not finish in 600 s. The pipeline model leaves out the tag initialization.
 * The reset checks during the initialization and the walk were not seen to fail on a fault aimed
   at them; the faults tried broke every run.
-* No `[[rebuilt]]` entry holds the derivative's spare map and pin order yet, its configuration has
-  no `[[fault]]`, no integration notes section or slice was made, and its bench runs from random
-  starts were run by hand (36 pass), not by a make target.
+* The derivative's pin order is held by the hand-off check against its committed table, not by a
+  `[[rebuilt]]` entry (its spare map has one); its configuration has no `[[fault]]`, and no
+  integration notes section or slice was made.
 * Its figures come from the development tree, not a clean clone, and its whole sign-off is not
   part of `make signoff` (`make signoff-l128` runs it).
 
@@ -302,7 +302,7 @@ committed.
 | `make l128-bench-cases`, `make unit-case-l128`, `make model-l128`, `make model-l128-case` | the derivative's wrong RTLs in its bench (in CI) and its unit benches; its protocol models (outside CI) and the wrong select in the pipeline model | seconds, 40 s, 8 min, seconds |
 | `make outline-l128`, `make place-l128`, `make finish-l128`, `make handoff-l128`, `make picture-l128` | the derivative's outline (once, at its RTL freeze), layout and views in `build/flow/results/asap7/rcb/l128` and `build/handoff_l128` | seconds, 1, 5 and 8 min |
 | `make early-l128`, `make floorplan-check-l128`, `make spares-l128`, `make derates-l128`, `make ir-estimate-l128`, `make l128-check-cases` | on the derivative's placed layout: early sign-off, floorplan, spare and derate checks, the grid's drop before routing, and the checks' bad inputs (all but the estimate in CI) | about 2 min, then seconds each |
-| `make signoff-l128`, `make checks-l128`, `make paths-l128` | the derivative's synthesis, layout, views, whole sign-off, checks and paths | about 20 min |
+| `make signoff-l128`, `make checks-l128`, `make paths-l128` | the derivative's synthesis, layout, views, whole sign-off, checks and paths | about 18 min |
 | `make rebuild-compare` | A0 and A1 of both designs built in clean clones of release 1.4 and of this commit, compared file by file | about 15 min |
 | `make model` | the Murphi protocol models (outside CI) | minutes |
 | `make formal` | the formal check of the adder's outputs with an all-ones exponent (outside CI) | seconds |
