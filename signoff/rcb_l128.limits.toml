@@ -76,3 +76,10 @@ min = 0.99
 [[goal]]
 figure = "bench_same_entry_rate"
 min = 0.1428
+
+# Outline fixed at RTL freeze: a 3:2 die of 163.215 x 108.810 um, sized for 54% starting
+# utilization with every flop counted at its scan flop's area.
+[[goal]]
+figure = "die_area_um2"
+min = 17759.2
+max = 17759.6
