@@ -344,6 +344,48 @@ formal:
 	mkdir -p build/formal
 	sby -f tb/formal/rcb_fp32_add_nan.sby -d build/formal/rcb_fp32_add_nan
 
+# Proof on the derivative rcb-l128 that S1 holds the tag of S0 whenever the two stages of a bank
+# hold one index, with the allocator and both banks in the model (abc pdr), and its covers. Only
+# a PASS of both counts. The bad inputs are the banks loaded from free inputs and grant rule 2
+# without S0, and each must fail the assertion with a trace. Outside CI.
+FORMAL_L128 = build/formal_l128
+FORMAL_L128_SBY = tb/formal/rcb_l128_tag_forward.sby
+FORMAL_L128_BAD = 'copy|free_load|free_load' 'case|prove|rule2_without_s0'
+
+.PHONY: formal-l128 formal-l128-case
+formal-l128:
+	python3 scripts/patched_copy.py --out $(FORMAL_L128)/copy $(A1_PATCHES) $(L128_PATCHES)
+	@for task in prove cover; do \
+	  rm -rf $(FORMAL_L128)/$$task; \
+	  (cd $(FORMAL_L128)/copy && sby -f $(FORMAL_L128_SBY) -d ../$$task $$task > /dev/null); \
+	  status=$$?; \
+	  grep -E 'summary: (Elapsed clock|engine|  reached|  unreached)|DONE' $(FORMAL_L128)/$$task/logfile.txt | sed 's/^SBY *[0-9:]* //'; \
+	  if [ $$status != 0 ] || ! grep -q '^PASS ' $(FORMAL_L128)/$$task/status; then \
+	    echo "FORMAL L128 FAIL: $$task (exit $$status, $(FORMAL_L128)/$$task/logfile.txt)"; exit 1; \
+	  fi; \
+	done
+	@grep -q 'summary: engine_0 (abc pdr) returned PASS' $(FORMAL_L128)/prove/logfile.txt || \
+	  { echo "FORMAL L128 FAIL: the proof did not come from abc pdr"; exit 1; }
+	@echo "FORMAL L128 PASS: s1_tag_is_s0_tag proved in both banks, every cover reached"
+
+formal-l128-case:
+	python3 scripts/patched_copy.py --out $(FORMAL_L128)/copy $(A1_PATCHES) $(L128_PATCHES)
+	python3 scripts/patched_copy.py --out $(FORMAL_L128)/case $(A1_PATCHES) $(L128_PATCHES) \
+	  $(FORMAL_L128)/copy/tb/formal/rule2_without_s0.patch
+	@failed=0; \
+	for entry in $(FORMAL_L128_BAD); do \
+	  tree=$${entry%%|*}; rest=$${entry#*|}; task=$${rest%%|*}; name=$${rest#*|}; out=$(FORMAL_L128)/$$name; \
+	  rm -rf $$out; \
+	  (cd $(FORMAL_L128)/$$tree && sby -f $(FORMAL_L128_SBY) -d ../$$name $$task > /dev/null); \
+	  if grep -q '^FAIL ' $$out/status && grep -q 'failed assertion .*s1_tag_is_s0_tag' $$out/logfile.txt \
+	     && [ -s $$out/engine_0/trace.vcd ]; then \
+	    echo "PASS  $$name fails the proof: $$(grep -m1 'failed assertion' $$out/logfile.txt | sed 's/.*failed assertion //')"; \
+	  else \
+	    echo "FAIL  $$name did not fail the proof with a trace ($$out/logfile.txt)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # The 1.0 GHz grade rcb-g1000: the same RTL and bench, its own synthesis,
 # layout (build/flow/results/asap7/rcb/g1000), hand-off and sign-off
 G1000_FLOW = $(FLOW) FLOW_VARIANT=g1000 NETLIST=$(CURDIR)/build/synth_g1000/rcb.v \
