@@ -552,12 +552,17 @@ function-l128: l128-copy
 	$(SIGNOFF_L128) --only lock,design,bench,mutants,coverage --out build/signoff/function_l128
 
 # Bad derivative RTL, which the bench must reject: the forward compare on
-# index bits 5:0 alone, and the data read select taken from the beat's S1
-# index. Each case is the copy with one more patch; it passes when a run
-# ends in BENCH FAIL with the message given, and at least one run fails.
+# index bits 5:0 alone, the data read select taken from the beat's S1
+# index, a tag initialization that resumes at its index after a core reset,
+# and a flush walk that goes on through a core reset. Each case is the copy
+# with one more patch; it passes when a run ends in BENCH FAIL with the
+# message given, and at least one run fails. Lines of tag 3B00 are those
+# that the walk check makes valid before its resets.
 L128_BAD_RTL = \
   'forward_index6|hotline|flushed line' \
-  'select_by_s1|workload|BENCH ERROR'
+  'select_by_s1|workload|BENCH ERROR' \
+  'init_resumes|core_reset|before a whole initialization' \
+  'walk_survives_reset|core_reset|unexpected request to line 003b00'
 L128_BAD_DIR = build/l128_bad_rtl
 
 l128-bench-cases:

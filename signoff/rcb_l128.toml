@@ -78,3 +78,17 @@ reason = "ahb_htrans[0] only tells SEQ from NONSEQ, which the slave treats alike
 [[rebuilt]]
 committed = "handoff/rcb_l128_spares.csv"
 built = "build/handoff_l128/rcb_l128_spares.csv"
+
+# Faults of the derivative. Each adds a patch to the end of its series and
+# remakes the copy in build/l128, which the bench reads through design.json.
+# The tag initialization resumes at its index after a core reset during it
+[[fault]]
+patch = "tests/faults/l128_init_resumes.patch"
+build = "make l128-copy"
+fails = "bench:run/test=core_reset"
+
+# The flush walk goes on through a core reset
+[[fault]]
+patch = "tests/faults/l128_walk_survives_reset.patch"
+build = "make l128-copy"
+fails = "bench:run/test=core_reset"
