@@ -62,6 +62,7 @@ foreach net [$block getNets] {
 # register leaf its 50 fF would slow that leaf's registers. The early memory
 # clock helps the read into S1 and the hold on the memory inputs.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set gated_files {}
 foreach inst_name [lsort -unique [lmap pin $::memory_clock_pins {lindex $pin 0}]] {
   set memory [$block findInst $inst_name]
   set box [[$memory findITerm rclk] getBBox]
@@ -105,12 +106,17 @@ foreach inst_name [lsort -unique [lmap pin $::memory_clock_pins {lindex $pin 0}]
 
   # A file's own clock gate drives its 50 fF clock pin: at ICGx1 the slew
   # was 325 ps at SS, over the 320 ps limit
+  set gated 0
   foreach pin $::memory_clock_pins {
     lassign $pin memory_name sink_name
     set sink [$block findInst $sink_name]
     if {$memory_name eq $inst_name && [string match ICGx1_* [[$sink getMaster] getName]]} {
       $sink swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+      set gated 1
     }
+  }
+  if {$gated} {
+    lappend gated_files [list $memory $buffer $pin_x $pin_y]
   }
 
   # Just outside the pin edge, on the channel side
@@ -123,6 +129,60 @@ foreach inst_name [lsort -unique [lmap pin $::memory_clock_pins {lindex $pin 0}]
   $buffer setLocation $x [expr {$pin_y - $pin_y % int(0.27 * $dbu)}]
   $buffer setPlacementStatus PLACED
   puts [format "%s: clock from %s, %.1f ps expected" [$memory getName] [$source getName] [lindex $best 1]]
+}
+
+# A file behind its own clock gates (the derivative's) arrives later than the
+# estimate above by the gate's delay, 19 to 38 ps on the first trees, and its
+# tag column has no early net in reach. Each such file is measured, and its
+# buffer moves to the net within 60 um whose estimate, plus the file's own
+# measured offset, lands nearest the earliest register. Three rounds settle it.
+proc file_arrival {memory} {
+  set arrival 0
+  foreach pin {rclk wclk} {
+    set arrival [expr {max($arrival, [get_property [get_pins [$memory getName]/$pin] arrival_max_rise])}]
+  }
+  return $arrival
+}
+
+for {set round 1} {$round <= 3 && [llength $gated_files] > 0} {incr round} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach tap $taps {
+    set driver [[lindex $tap 0] getFirstOutput]
+    lappend arrivals [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+  }
+  foreach file $gated_files {
+    lassign $file memory buffer pin_x pin_y
+    set source [[$buffer findITerm A] getNet]
+    set measured [file_arrival $memory]
+    set offset ""
+    set choices {}
+    foreach tap $taps arrival $arrivals {
+      lassign $tap net x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      set estimate [expr {$arrival + 55.0 + 1.0 * $distance}]
+      if {$net eq $source} {
+        set offset [expr {$measured - $estimate}]
+      }
+      if {$distance < 60.0} {
+        lappend choices [list $net $estimate]
+      }
+    }
+    set best ""
+    foreach choice $choices {
+      lassign $choice net estimate
+      set error [expr {abs($estimate + $offset - $early)}]
+      if {$best eq "" || $error < [lindex $best 1]} {
+        set best [list $net $error]
+      }
+    }
+    puts [format "round %d, %s: %.1f ps from %s, then %s" $round [$memory getName] $measured [$source getName] \
+      [[lindex $best 0] getName]]
+    if {[lindex $best 0] ne $source} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [lindex $best 0]
+    }
+  }
 }
 
 # Each spare flop joins the free-running leaf whose driver is nearest. A
