@@ -17,11 +17,12 @@ CHECKS_BENCH ?= tb/xcheck
 .PHONY: signoff signoff-base signoff-a1 signoff-g1000 signoff-g1000-a1 signoff-l128 checks-l128 paths-l128 a1-paths a1-paths-g1000 signoff-eco-trial signoff-eco-trial-g1000 reading-g1000 checks-g1000 paths-g1000 checks paths clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
 
 # Whole sign-off of every design and revision: A0 of the base, its metal
-# revision A1, then the same for the 1.0 GHz grade. Each part goes on when an
-# earlier one fails, so that every miss is seen at once.
+# revision A1, the same for the 1.0 GHz grade, then the derivative rcb-l128.
+# Each part goes on when an earlier one fails, so that every miss is seen at
+# once.
 signoff:
 	@status=0; \
-	for part in signoff-base signoff-a1 signoff-g1000 signoff-g1000-a1; do \
+	for part in signoff-base signoff-a1 signoff-g1000 signoff-g1000-a1 signoff-l128; do \
 	  $(MAKE) --no-print-directory $$part || status=1; \
 	done; \
 	exit $$status

@@ -73,8 +73,11 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "ingress0_addr[0]", "ingress0_addr[1]", "ingress0_addr[2]", "ingress0_addr[3]", "ingress1_addr[0]", "ingress1_addr[1]", "ingress1_addr[2]", "ingress1_addr[3]", "ingress2_addr[0]", "ingress2_addr[1]", "ingress2_addr[2]", "ingress2_addr[3]", "ingress3_addr[0]", "ingress3_addr[1]", "ingress3_addr[2]", "ingress3_addr[3]"]
 reason = "ahb_htrans[0] only tells SEQ from NONSEQ, which the slave treats alike; the control register has two bits, so write data bits 31:2 are unused; ingress address bits 3:0 are zero for aligned half-sector beats"
 
-# Committed spare map of the derivative; its pin order is held by the
-# hand-off check against handoff/rcb_l128_pins.txt
+# Committed pin order and spare map of the derivative
+[[rebuilt]]
+committed = "handoff/rcb_l128_pins.txt"
+built = "build/handoff_l128/rcb_l128_pins.txt"
+
 [[rebuilt]]
 committed = "handoff/rcb_l128_spares.csv"
 built = "build/handoff_l128/rcb_l128_spares.csv"
