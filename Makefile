@@ -592,17 +592,41 @@ model-l128: l128-copy
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	$(MAKE) -C $(L128_COPY)/model model BUILD=$(CURDIR)/build/model_l128
 
-# The derivative's pipeline model with the read select loaded only when S0
-# holds a beat, which must fail it, outside CI
-L128_MODEL_CASE = tests/cases/l128/select_loaded_by_s0.patch
+# The message model with both banks on lines i and i+64, outside CI. It runs
+# on four threads for up to 30 minutes in 4 GB.
+.PHONY: model-l128-full
+model-l128-full: l128-copy
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
+	$(MAKE) -C $(L128_COPY)/model full BUILD=$(CURDIR)/build/model_l128
+
+# Wrong pipeline models of the derivative, each of which must fail at the
+# size given with the message given, outside CI: the read select loaded only
+# when S0 holds a beat, a tag initialization that writes one file, a flush
+# walk that starts during the initialization, and an initialization that a
+# core reset resumes
+L128_MODEL_CASES = \
+  'select_loaded_by_s0|bank_pipeline_two_files|walk read the tag word of another line' \
+  'model_init_one_file|bank_pipeline_two_files|beat granted before both tag files were initialized' \
+  'model_walk_during_init|bank_pipeline|tag word read before its initialization' \
+  'model_init_resumes|bank_pipeline_two_words|beat granted before both tag files were initialized'
 
 .PHONY: model-l128-case
 model-l128-case:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
-	python3 scripts/patched_copy.py --out build/model_l128/case/copy $(A1_PATCHES) $(L128_PATCHES) $(L128_MODEL_CASE)
-	$(MAKE) -C build/model_l128/case/copy/model $(CURDIR)/build/model_l128/case/bank_pipeline_two_files BUILD=$(CURDIR)/build/model_l128/case
-	! timeout 300 build/model_l128/case/bank_pipeline_two_files > build/model_l128/case/two_files.log 2>&1
-	grep "Assertion failed: .*walk read the tag word of another line" build/model_l128/case/two_files.log
+	@failed=0; \
+	for entry in $(L128_MODEL_CASES); do \
+	  case=$${entry%%|*}; rest=$${entry#*|}; size=$${rest%%|*}; text=$${rest#*|}; dir=build/model_l128/case/$$case; \
+	  python3 scripts/patched_copy.py --out $$dir/copy $(A1_PATCHES) $(L128_PATCHES) tests/cases/l128/$$case.patch > /dev/null || exit 1; \
+	  $(MAKE) --no-print-directory -C $$dir/copy/model $(CURDIR)/$$dir/$$size BUILD=$(CURDIR)/$$dir > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	  if timeout 300 $$dir/$$size > $$dir/$$size.log 2>&1; then \
+	    echo "FAIL  $$case passes $$size"; failed=1; \
+	  elif grep -q "Assertion failed: .*$$text" $$dir/$$size.log; then \
+	    echo "PASS  $$case fails $$size: $$(grep -m1 'Assertion failed' $$dir/$$size.log | sed 's/.*: //'), $$(grep -m1 'states,' $$dir/$$size.log | sed 's/^[[:space:]]*//')"; \
+	  else \
+	    echo "FAIL  $$case does not fail $$size with '$$text' ($$dir/$$size.log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # Outline, once at the derivative's RTL freeze
 outline-l128: synth-l128
