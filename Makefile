@@ -21,13 +21,14 @@ all: finish
 # (also at 1.002 ns) and its early sign-off on the layout that its flow placed; the unit
 # benches on A0, A1 and the derivative rcb-l128, A1's model tests and bench for each design, and
 # A1's bench on A0's RTL, where its new checks must fail; for rcb-l128, its model tests, bench and
-# bad RTL, its early sign-off, and its floorplan, spare and derate checks with their bad inputs on
-# the layout that its flow placed
+# bad RTL, its tag-forward proof with its bad inputs, its early sign-off, and its floorplan, spare
+# and derate checks with their bad inputs on the layout that its flow placed
 test: ci
 
 ci: model-test function bench-random-start place equiv-placed early floorplan-check spares bench-g1000 bench-g1000-offset early-g1000 spares-g1000 \
 	unit model-test-a1 bench-a1 bench-g1000-a1 a1-bench-on-a0 \
-	model-test-l128 bench-l128 bench-random-start-l128 l128-bench-cases early-l128 floorplan-check-l128 spares-l128 derates-l128 l128-check-cases
+	model-test-l128 bench-l128 bench-random-start-l128 l128-bench-cases formal-l128 formal-l128-case early-l128 floorplan-check-l128 spares-l128 \
+	derates-l128 l128-check-cases
 
 model-test:
 	python3 model/test_model.py
@@ -347,7 +348,7 @@ formal:
 # Proof on the derivative rcb-l128 that S1 holds the tag of S0 whenever the two stages of a bank
 # hold one index, with the allocator and both banks in the model (abc pdr), and its covers. Only
 # a PASS of both counts. The bad inputs are the banks loaded from free inputs and grant rule 2
-# without S0, and each must fail the assertion with a trace. Outside CI.
+# without S0, and each must fail the assertion with a trace. Both run in CI.
 FORMAL_L128 = build/formal_l128
 FORMAL_L128_SBY = tb/formal/rcb_l128_tag_forward.sby
 FORMAL_L128_BAD = 'copy|free_load|free_load' 'case|prove|rule2_without_s0'
