@@ -133,9 +133,11 @@ foreach inst_name [lsort -unique [lmap pin $::memory_clock_pins {lindex $pin 0}]
 
 # A file behind its own clock gates (the derivative's) arrives later than the
 # estimate above by the gate's delay, 19 to 38 ps on the first trees, and its
-# tag column has no early net in reach. Each such file is measured, and its
-# buffer moves to the net within 60 um whose estimate, plus the file's own
-# measured offset, lands nearest the earliest register. Three rounds settle it.
+# tag column has no early net in reach. Each such file is measured on its
+# first net, and the six nets within 80 um whose estimate with that measured
+# offset lands nearest the earliest register are tried in turn, all files at
+# once. The offset grows with the wire to a far net, so each file keeps the
+# net that measured best rather than the best estimate.
 proc file_arrival {memory} {
   set arrival 0
   foreach pin {rclk wclk} {
@@ -144,7 +146,16 @@ proc file_arrival {memory} {
   return $arrival
 }
 
-for {set round 1} {$round <= 3 && [llength $gated_files] > 0} {incr round} {
+proc connect_buffer {buffer net} {
+  if {[[$buffer findITerm A] getNet] ne $net} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+  }
+}
+
+set best_sources {}
+set trials {}
+if {[llength $gated_files] > 0} {
   estimate_parasitics -placement
   set arrivals {}
   foreach tap $taps {
@@ -155,7 +166,9 @@ for {set round 1} {$round <= 3 && [llength $gated_files] > 0} {incr round} {
     lassign $file memory buffer pin_x pin_y
     set source [[$buffer findITerm A] getNet]
     set measured [file_arrival $memory]
-    set offset ""
+    dict set best_sources $memory [list $source [expr {abs($measured - $early)}] $measured]
+
+    set offset 0.0
     set choices {}
     foreach tap $taps arrival $arrivals {
       lassign $tap net x y
@@ -163,26 +176,41 @@ for {set round 1} {$round <= 3 && [llength $gated_files] > 0} {incr round} {
       set estimate [expr {$arrival + 55.0 + 1.0 * $distance}]
       if {$net eq $source} {
         set offset [expr {$measured - $estimate}]
-      }
-      if {$distance < 60.0} {
+      } elseif {$distance < 80.0} {
         lappend choices [list $net $estimate]
       }
     }
-    set best ""
-    foreach choice $choices {
-      lassign $choice net estimate
-      set error [expr {abs($estimate + $offset - $early)}]
-      if {$best eq "" || $error < [lindex $best 1]} {
-        set best [list $net $error]
-      }
-    }
-    puts [format "round %d, %s: %.1f ps from %s, then %s" $round [$memory getName] $measured [$source getName] \
-      [[lindex $best 0] getName]]
-    if {[lindex $best 0] ne $source} {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect [lindex $best 0]
+    set ranked [lsort -real -index 1 [lmap choice $choices {
+      list [lindex $choice 0] [expr {abs([lindex $choice 1] + $offset - $early)}]
+    }]]
+    dict set trials $memory [lmap choice [lrange $ranked 0 5] {lindex $choice 0}]
+  }
+}
+
+for {set trial 0} {$trial < 6 && [llength $gated_files] > 0} {incr trial} {
+  foreach file $gated_files {
+    lassign $file memory buffer
+    set net [lindex [dict get $trials $memory] $trial]
+    if {$net ne ""} {
+      connect_buffer $buffer $net
     }
   }
+  estimate_parasitics -placement
+  foreach file $gated_files {
+    lassign $file memory buffer
+    set source [[$buffer findITerm A] getNet]
+    set measured [file_arrival $memory]
+    if {abs($measured - $early) < [lindex [dict get $best_sources $memory] 1]} {
+      dict set best_sources $memory [list $source [expr {abs($measured - $early)}] $measured]
+    }
+  }
+}
+
+foreach file $gated_files {
+  lassign $file memory buffer
+  lassign [dict get $best_sources $memory] source error measured
+  connect_buffer $buffer $source
+  puts [format "%s: clock from %s, %.1f ps measured" [$memory getName] [$source getName] $measured]
 }
 
 # Each spare flop joins the free-running leaf whose driver is nearest. A
