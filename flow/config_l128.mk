@@ -14,6 +14,10 @@ export MACRO_CHANNEL = 14.5
 # pin edges of the upper data files broke the M5 end-of-line keep-out
 export MACRO_STACK_ON_ROWS = 1
 
+# Placement
+# Input buffers more than 15 um from their pins move to them before repair
+export PRE_RESIZE_TCL = $(RCB_FLOW)/port_buffers.tcl
+
 # Spare cells
 # The band beside the columns runs up to the top of the data columns, so
 # that no cluster lands on an upper file
