@@ -645,6 +645,21 @@ finish-l128: synth-l128
 handoff-l128: finish-l128
 	$(L128_FLOW) handoff
 
+# The derivative's views against the hand-off check's bad inputs, and the
+# figures of its section of the integration notes, outside CI
+.PHONY: handoff-check-cases-l128 handoff-figures-l128 slice-l128
+handoff-check-cases-l128: handoff-l128
+	$(L128_FLOW) handoff-check-cases
+
+handoff-figures-l128: handoff-l128
+	$(L128_FLOW) handoff-figures
+
+# Trial slice of the derivative's views in a larger die of its own, outside CI
+slice-l128: handoff-l128
+	$(MAKE) --no-print-directory -f slice/slice.mk slice RCB_TOP=rcb_l128 SLICE_CONFIG=$(CURDIR)/slice/config_l128.mk \
+	  HANDOFF=$(CURDIR)/build/handoff_l128 REFERENCE=$(CURDIR)/build/handoff_l128 SLICE_BUILD=$(CURDIR)/build/slice_l128 \
+	  CASES=$(CURDIR)/build/slice_cases_l128 SLICE_DESIGN=rcb-l128 NORTH_AREA='36 122 45 128'
+
 picture-l128: finish-l128
 	$(L128_FLOW) picture
 

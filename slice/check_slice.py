@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+# The block's macro, which names its views
+TOP = os.environ.get("RCB_TOP", "rcb")
 EDGES = ("north", "east", "west", "south")
 EDGE_BAND = 2.16  # um inside the block that still counts as its edge, the width of the keep-out
 
@@ -139,8 +141,8 @@ def read_lef(path, dbu):
         if not words or words[0].startswith("#"):
             continue
         key = words[0]
-        if key == "MACRO" and words[1] != "rcb":
-            raise Unreadable(f"{path} line {number}: macro {words[1]}, not rcb")
+        if key == "MACRO" and words[1] != TOP:
+            raise Unreadable(f"{path} line {number}: macro {words[1]}, not {TOP}")
         if key == "SIZE" and len(words) == 4:
             lef["size"] = (round(float(words[1]) * dbu), round(float(words[3]) * dbu))
         elif key == "PIN":
@@ -166,7 +168,7 @@ def read_lef(path, dbu):
         elif key == "END" and len(words) == 2 and section == "pin" and words[1] in lef["pins"]:
             section = None
     if lef["size"] is None or not lef["pins"]:
-        raise Unreadable(f"{path} has no macro rcb with a SIZE and pins")
+        raise Unreadable(f"{path} has no macro {TOP} with a SIZE and pins")
     return lef
 
 
@@ -272,9 +274,9 @@ def check_pins(args):
             if found:
                 read.add(found.group(1))
     macros = sorted(path for path in read
-                    if os.path.isfile(path) and any(line.startswith("MACRO rcb") for line in read_lines(path)))
+                    if os.path.isfile(path) and any(line.split() == ["MACRO", TOP] for line in read_lines(path)))
     if len(macros) != 1:
-        report(False, "lef read", f"the logs in {args.logs} name {len(macros)} LEF files with the macro rcb: "
+        report(False, "lef read", f"the logs in {args.logs} name {len(macros)} LEF files with the macro {TOP}: "
                                   f"{', '.join(macros) or 'none'}")
     else:
         flow_hash = sha256(macros[0])
@@ -290,7 +292,7 @@ def check_pins(args):
     obs_differ = len(set(lef["obs"]) ^ set(facts["obs"]))
     size_text = "size as in the LEF" if lef["size"] == facts["size"] else \
         f"size {facts['size']} in the database, {lef['size']} in the LEF"
-    report(not differ and not obs_differ and lef["size"] == facts["size"] and facts["master"] == "rcb",
+    report(not differ and not obs_differ and lef["size"] == facts["size"] and facts["master"] == TOP,
            "lef in database",
            f"macro {facts['master']}: {len(facts['pins'])} pins in the database, {len(lef['pins'])} in the LEF, "
            f"{len(differ)} with other shapes{' (' + ', '.join(differ[:5]) + ')' if differ else ''}; "

@@ -12,7 +12,8 @@ TOLERANCE = (3.0, 0.02)
 # An optimistic model fails beyond the tolerance. A pessimistic one fails
 # beyond the tolerance too, or beyond what the integration notes allow the
 # port, in ps by check, port and corner: for the base rcb in section Views,
-# for the 1.0 GHz grade rcb-g1000 in section Speed grade rcb-g1000.
+# for the 1.0 GHz grade rcb-g1000 in section Speed grade rcb-g1000, for the
+# derivative rcb-l128 in section Derivative rcb-l128.
 ALLOWED = {
     "rcb": {
         ("hold", "ahb_hwdata[1]"): {"SS": 16.5, "TT": 13.0, "FF": 9.5},
@@ -37,6 +38,19 @@ ALLOWED = {
         ("setup", "ahb_hwdata[1]"): {"SS": 6.0, "TT": 4.0, "FF": 3.0},
         ("setup", "ahb_hrdata[1]"): {"SS": 3.0, "TT": 3.0, "FF": 5.0},
         ("setup", "ahb_hrdata[2]"): {"SS": 3.0, "TT": 3.0, "FF": 5.0},
+    },
+    "rcb-l128": {
+        ("hold", "ahb_hwdata[1]"): {"SS": 15.5, "TT": 13.5, "FF": 10.0},
+        ("hold", "ahb_hsize[*]"): {"SS": 15.5, "TT": 10.5, "FF": 8.0},
+        ("hold", "ingress0_data[*]"): {"SS": 15.0, "TT": 10.5, "FF": 8.0},
+        ("hold", "ahb_hrdata[*]"): {"SS": 9.5, "TT": 6.5, "FF": 4.0},
+        ("hold", "ingress*_valid"): {"SS": 9.0, "TT": 6.0, "FF": 4.0},
+        ("hold", "ahb_hresetn"): {"SS": 9.0, "TT": 6.0, "FF": 4.0},
+        ("setup", "ahb_hrdata[*]"): {"SS": 5.0, "TT": 6.5, "FF": 5.0},
+        ("setup", "ingress0_addr[6]"): {"SS": 4.5, "TT": 5.5, "FF": 4.0},
+        ("setup", "ingress0_data[24]"): {"SS": 3.0, "TT": 5.0, "FF": 3.5},
+        ("setup", "l2_credit"): {"SS": 4.5, "TT": 5.0, "FF": 4.0},
+        ("setup", "ingress3_valid"): {"SS": 1.0, "TT": 4.0, "FF": 3.0},
     },
 }
 

@@ -4,6 +4,7 @@
 SLICE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 RCB_ROOT := $(abspath $(SLICE_ROOT)/..)
 HANDOFF ?= $(RCB_ROOT)/build/handoff
+RCB_TOP ?= rcb
 
 # Design
 export DESIGN_NAME = rcb_slice
@@ -18,15 +19,16 @@ export ASAP7_USE_VT = LVT
 export CORNER = WC
 
 # The block, through its views alone
-export ADDITIONAL_LEFS = $(HANDOFF)/rcb.lef
-export ADDITIONAL_LIBS = $(HANDOFF)/rcb_SS.lib
-export ADDITIONAL_GDS = $(HANDOFF)/rcb.gds
+export ADDITIONAL_LEFS = $(HANDOFF)/$(RCB_TOP).lef
+export ADDITIONAL_LIBS = $(HANDOFF)/$(RCB_TOP)_SS.lib
+export ADDITIONAL_GDS = $(HANDOFF)/$(RCB_TOP).gds
 # The register files inside the block have no layout of their own
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan: the block at (12.096, 10.8) with 8.856 um of rows to its west,
 # 7.56 um to its south, 11.043 um to its east and 14.85 um to its north,
 # each outside the 2.16 um keep-out (slice/floorplan.tcl)
+export BLOCK_ORIGIN = 12.096 10.8
 export DIE_AREA = 0 0 174.204 127.44
 export CORE_AREA = 1.08 1.08 173.124 126.36
 export PRE_FLOORPLAN_TCL = $(SLICE_ROOT)/keep.tcl

@@ -1,4 +1,4 @@
-# The block, placed whole and unrotated at (12.096, 10.8)
+# The block, placed whole and unrotated at BLOCK_ORIGIN (12.096, 10.8 for rcb)
 #
 # The origin is a multiple of 0.432 um in x and of 2.16 um in y, so that the
 # block's pins, which lie on its own M4 and M5 tracks, lie on the slice's
@@ -6,8 +6,7 @@
 # stay whole. The x origin also sets where the slice's M9 straps run
 # (slice/pdn.tcl). The rows stop 2.16 um short of the block on every side.
 
-set block_x 12.096
-set block_y 10.8
+lassign $::env(BLOCK_ORIGIN) block_x block_y
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -2,6 +2,7 @@
 
 set platform $::env(PLATFORM_DIR)
 set handoff $::env(HANDOFF)
+set top [expr {[info exists ::env(RCB_TOP)] ? $::env(RCB_TOP) : "rcb"}]
 set libs $platform/lib/NLDM
 set margin $::env(HOLD_MARGIN)
 
@@ -15,7 +16,7 @@ foreach corner {slow fast} corner_name {SS FF} {
   }
   read_liberty -corner $corner $libs/asap7sc7p5t_INVBUF_LVT_${corner_name}_nldm_220122.lib.gz
   read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_LVT_${corner_name}_nldm_220123.lib
-  read_liberty -corner $corner $handoff/rcb_${corner_name}.lib
+  read_liberty -corner $corner $handoff/${top}_${corner_name}.lib
 }
 
 read_db $::env(DESIGN)

@@ -121,8 +121,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 2.0
-# The pair at 3.0 to 7.4 um lies south of the block and the one 118.8 um
-# higher north of it, each at least 1 um from the keep-out
+# The pairs lie at 3.0 to 7.4 um and every 10.8 um above. The block's origin
+# puts one whole pair south of the keep-out and one north of it, each at
+# least 1 um away (for rcb the pair 118.8 um higher).
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 2.72
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

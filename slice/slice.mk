@@ -1,6 +1,8 @@
 # Trial slice rcb_slice: make -f slice/slice.mk
 #
 # The block enters only through the views of `make handoff` in build/handoff.
+# RCB_TOP names the block's top and its views (rcb_l128 for the derivative),
+# and SLICE_CONFIG the slice's layout settings for that block.
 
 SLICE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 RCB_ROOT := $(abspath $(SLICE_ROOT)/..)
@@ -10,6 +12,8 @@ RCB_ROOT := $(abspath $(SLICE_ROOT)/..)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 HANDOFF ?= $(RCB_ROOT)/build/handoff
+RCB_TOP ?= rcb
+SLICE_CONFIG ?= $(SLICE_ROOT)/config.mk
 SLICE_BUILD ?= $(RCB_ROOT)/build/slice
 # Constraints of each mode: $(SLICE_CONSTRAINTS)_func.sdc and _shift.sdc
 SLICE_CONSTRAINTS ?= $(SLICE_ROOT)/constraints/rcb_slice
@@ -17,15 +21,15 @@ NETLIST = $(SLICE_BUILD)/rcb_slice.v
 SDC = $(SLICE_CONSTRAINTS)_func.sdc
 WORK = $(SLICE_BUILD)/flow
 RESULTS = $(WORK)/results/asap7/rcb_slice/base
-export HANDOFF
+export HANDOFF RCB_TOP
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,rcb.lef rcb.gds rcb.v rcb.spef rcb_pins.txt \
-	rcb_SS.lib rcb_TT.lib rcb_FF.lib)
+VIEW = $(HANDOFF)/$(RCB_TOP)
+HANDOFF_VIEWS = $(addprefix $(VIEW),.lef .gds .v .spef _pins.txt _SS.lib _TT.lib _FF.lib)
 
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(SLICE_ROOT)/config.mk \
+	DESIGN_CONFIG=$(SLICE_CONFIG) \
 	WORK_HOME=$(WORK) \
 	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=4 \
@@ -53,9 +57,9 @@ finish: $(RESULTS)/6_final.def
 $(HANDOFF_VIEWS):
 	@echo "slice: $@ is missing; run make handoff first"; exit 1
 
-$(NETLIST): $(SLICE_ROOT)/make_netlist.py $(HANDOFF)/rcb.lef $(HANDOFF)/rcb_pins.txt
+$(NETLIST): $(SLICE_ROOT)/make_netlist.py $(VIEW).lef $(VIEW)_pins.txt
 	mkdir -p $(SLICE_BUILD)
-	python3 $< --lef $(HANDOFF)/rcb.lef --pins $(HANDOFF)/rcb_pins.txt --output $@
+	python3 $< --lef $(VIEW).lef --pins $(VIEW)_pins.txt --output $@
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS)
@@ -65,7 +69,8 @@ $(RESULTS)/1_2_yosys.sdc: $(SDC)
 	mkdir -p $(RESULTS)
 	cp $< $@
 
-FLOORPLAN_INPUTS = $(addprefix $(SLICE_ROOT)/,config.mk keep.tcl pins.tcl floorplan.tcl pdn.tcl post_pdn.tcl) $(HANDOFF_VIEWS)
+FLOORPLAN_INPUTS = $(SLICE_CONFIG) $(addprefix $(SLICE_ROOT)/,config.mk keep.tcl pins.tcl floorplan.tcl pdn.tcl post_pdn.tcl) \
+	$(HANDOFF_VIEWS)
 
 $(RESULTS)/2_floorplan.def: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOORPLAN_INPUTS)
 	$(ORFS) do-1_synth do-floorplan
@@ -92,6 +97,8 @@ $(RESULTS)/%.png: $(RESULTS)/%.def
 
 # Pictures: the whole slice about 900 pixels wide, and the pins of ingress
 # port 0 with the first rows of their registers
+NORTH_AREA ?= 33 107.5 42 113.5
+
 .PHONY: pictures
 pictures: $(SLICE_BUILD)/rcb_slice.png $(SLICE_BUILD)/rcb_slice_north.png
 
@@ -99,22 +106,23 @@ $(SLICE_BUILD)/rcb_slice.png: $(RESULTS)/6_final.def $(SLICE_ROOT)/picture.tcl
 	DEF=$< PNG=$@ RESOLUTION=0.206 $(PICTURE)
 
 $(SLICE_BUILD)/rcb_slice_north.png: $(RESULTS)/6_final.def $(SLICE_ROOT)/picture.tcl
-	DEF=$< PNG=$@ RESOLUTION=0.01 AREA="33 107.5 42 113.5" SIGNALS_ONLY=1 $(PICTURE)
+	DEF=$< PNG=$@ RESOLUTION=0.01 AREA="$(NORTH_AREA)" SIGNALS_ONLY=1 $(PICTURE)
 
 # Physical checks of the routed slice
 #
 # The block's pins and abstract are held to the hand-off views in REFERENCE
-# (build/handoff, or build/handoff_g1000 for the 1.0 GHz grade) even where
-# HANDOFF names other views, so that a slice built from other views fails. The router's own check of the wiring is named in tools/ as
-# ROUTER_WIRING_CHECK, and the pins check fails without it.
+# (build/handoff, build/handoff_g1000 for the 1.0 GHz grade, build/handoff_l128
+# for the derivative) even where HANDOFF names other views, so that a slice
+# built from other views fails. The router's own check of the wiring is named
+# in tools/ as ROUTER_WIRING_CHECK, and the pins check fails without it.
 REFERENCE ?= $(RCB_ROOT)/build/handoff
 CHECKS = $(SLICE_BUILD)/checks
 LOGS = $(WORK)/logs/asap7/rcb_slice/base
 REPORTS = $(WORK)/reports/asap7/rcb_slice/base
 FACTS_SESSION = $(PNR_EXE) -exit -no_init -threads 4 $(SLICE_ROOT)/layout_facts.tcl
 CHECK_SLICE = python3 $(SLICE_ROOT)/check_slice.py
-PINS_CHECK = $(CHECK_SLICE) pins --lef $(REFERENCE)/rcb.lef --pins $(REFERENCE)/rcb_pins.txt
-ROUTE_FIGURES = $(CHECK_SLICE) route --pins $(REFERENCE)/rcb_pins.txt
+PINS_CHECK = $(CHECK_SLICE) pins --lef $(REFERENCE)/$(RCB_TOP).lef --pins $(REFERENCE)/$(RCB_TOP)_pins.txt
+ROUTE_FIGURES = $(CHECK_SLICE) route --pins $(REFERENCE)/$(RCB_TOP)_pins.txt
 export ROUTER_WIRING_CHECK
 
 .PHONY: checks pins-check straps-check route-figures check-cases FORCE
@@ -156,9 +164,25 @@ SLICE_MAKE = $(MAKE) --no-print-directory -f $(SLICE_ROOT)/slice.mk
 case_run = $(CASES)/$(1)/flow/$(2)/asap7/rcb_slice/base
 case_facts = $(call case_run,$(1),results)/facts.txt
 
+# $(call case_lef,case): the hand-off views with the case's LEF, in
+# $(CASES)/case/handoff. The case script reads and writes the LEF as rcb.lef,
+# so another block's LEF goes in and comes out under that name.
+ifeq ($(RCB_TOP),rcb)
+case_lef = $(MAKE_CASE) $(1) $(REFERENCE) $(CASES)/$(1)
+else
+define case_lef
+rm -rf $(CASES)/$(1)/reference
+mkdir -p $(CASES)/$(1)/reference
+ln -s $(REFERENCE)/* $(CASES)/$(1)/reference
+ln -s $(REFERENCE)/$(RCB_TOP).lef $(CASES)/$(1)/reference/rcb.lef
+$(MAKE_CASE) $(1) $(CASES)/$(1)/reference $(CASES)/$(1)
+mv -f $(CASES)/$(1)/handoff/rcb.lef $(CASES)/$(1)/handoff/$(RCB_TOP).lef
+endef
+endif
+
 # $(call case_slice,case): a slice built from the hand-off views with the case's LEF
 define case_slice
-	$(MAKE_CASE) $(1) $(REFERENCE) $(CASES)/$(1)
+	$(call case_lef,$(1))
 	$(SLICE_MAKE) finish HANDOFF=$(CASES)/$(1)/handoff SLICE_BUILD=$(CASES)/$(1) \
 	  > $(CASES)/$(1)/flow.log 2>&1 || { tail -20 $(CASES)/$(1)/flow.log; exit 1; }
 	DESIGN=$(call case_run,$(1),results)/6_final.odb FACTS=$(call case_facts,$(1)) \
@@ -212,7 +236,7 @@ STA_flat = sta -no_splash -exit -threads 4
 PYTHON_EXE ?= python3
 TIMING_SCRIPT = $(SLICE_ROOT)/timing.tcl
 SLICE_SDC = $(SLICE_CONSTRAINTS)_func.sdc $(SLICE_CONSTRAINTS)_shift.sdc
-MODELS = $(foreach corner,$(CORNERS),$(HANDOFF)/rcb_$(corner).lib)
+MODELS = $(foreach corner,$(CORNERS),$(VIEW)_$(corner).lib)
 mode_of = $(firstword $(subst _, ,$(1)))
 corner_of = $(lastword $(subst _, ,$(1)))
 figures_in = $(foreach way,model flat,$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(1)/$(way)_$(mode)_$(corner).txt)))
@@ -229,17 +253,17 @@ endef
 
 # $(1) folder of the figures, $(2) netlist, $(3) parasitics of the slice
 define timing_rules
-$(1)/model_%.txt: $(2) $(3) $(TIMING_SCRIPT) $(SLICE_SDC) $(HANDOFF)/rcb.lef $(HANDOFF)/rcb_pins.txt $(MODELS)
+$(1)/model_%.txt: $(2) $(3) $(TIMING_SCRIPT) $(SLICE_SDC) $(VIEW).lef $(VIEW)_pins.txt $(MODELS)
 	$$(call timing_session,model,$(2),$(3))
 
-$(1)/flat_%.txt: $(2) $(3) $(TIMING_SCRIPT) $(SLICE_SDC) $(HANDOFF)/rcb.v $(HANDOFF)/rcb.spef $(HANDOFF)/rcb_pins.txt
+$(1)/flat_%.txt: $(2) $(3) $(TIMING_SCRIPT) $(SLICE_SDC) $(VIEW).v $(VIEW).spef $(VIEW)_pins.txt
 	$$(call timing_session,flat,$(2),$(3))
 endef
 
 $(eval $(call timing_rules,$(TIMING),$(RESULTS)/6_final.v,$(RESULTS)/6_final.spef))
 
 TABLES = $(PYTHON_EXE) $(SLICE_ROOT)/timing_tables.py
-# Whose model allowances of the integration notes apply: rcb or rcb-g1000
+# Whose model allowances of the integration notes apply: rcb, rcb-g1000 or rcb-l128
 SLICE_DESIGN ?= rcb
 COMPARE = $(PYTHON_EXE) $(SLICE_ROOT)/compare_timing.py --design $(SLICE_DESIGN)
 
@@ -258,11 +282,11 @@ timing-check: timing
 CASE = $(TIMING)/cases/hold_lowered
 CASE_PIN = ingress2_data[5]
 
-$(CASE)/rcb_FF.lib: $(HANDOFF)/rcb_FF.lib $(RCB_ROOT)/tests/cases/slice/lower_hold.py
+$(CASE)/$(RCB_TOP)_FF.lib: $(VIEW)_FF.lib $(RCB_ROOT)/tests/cases/slice/lower_hold.py
 	mkdir -p $(CASE)
 	$(PYTHON_EXE) $(RCB_ROOT)/tests/cases/slice/lower_hold.py --lib $< --pin '$(CASE_PIN)' --by 20 --output $@
 
-$(CASE)/model_%.txt: $(CASE)/rcb_FF.lib $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(TIMING_SCRIPT) $(SLICE_SDC)
+$(CASE)/model_%.txt: $(CASE)/$(RCB_TOP)_FF.lib $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(TIMING_SCRIPT) $(SLICE_SDC)
 	$(call timing_session,model,$(RESULTS)/6_final.v,$(RESULTS)/6_final.spef,MODEL_LIB=$<)
 
 timing-check-cases: $(CASE)/model_func_FF.txt $(TIMING)/flat_func_FF.txt $(TIMING)/model_func_FF.txt

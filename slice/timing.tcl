@@ -5,6 +5,7 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set platform $::env(PLATFORM_DIR)
 set handoff $::env(HANDOFF)
+set top [expr {[info exists ::env(RCB_TOP)] ? $::env(RCB_TOP) : "rcb"}]
 set libs $platform/lib/NLDM
 if {[llength [info commands suppress_message]]} {
   suppress_message STA 1212
@@ -14,13 +15,13 @@ if {$way eq "model"} {
   # Cells of the slice, and the block as its model
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-  read_lef $handoff/rcb.lef
+  read_lef $handoff/$top.lef
   foreach group {AO OA SIMPLE} {
     read_liberty $libs/asap7sc7p5t_${group}_LVT_${corner}_nldm_211120.lib.gz
   }
   read_liberty $libs/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_220122.lib.gz
   read_liberty $libs/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
-  set model [expr {[info exists ::env(MODEL_LIB)] ? $::env(MODEL_LIB) : "$handoff/rcb_$corner.lib"}]
+  set model [expr {[info exists ::env(MODEL_LIB)] ? $::env(MODEL_LIB) : "$handoff/${top}_$corner.lib"}]
   read_liberty $model
 } elseif {$way eq "flat"} {
   # Cells of the slice and of the block, and the block's netlist. The flat
@@ -53,7 +54,7 @@ if {$way eq "model"} {
   foreach macro $register_files {
     read_liberty $libs/$macro.lib
   }
-  read_verilog $handoff/rcb.v
+  read_verilog $handoff/$top.v
 } else {
   error "WAY is model or flat, not $way"
 }
@@ -62,7 +63,7 @@ read_verilog $::env(NETLIST)
 link_design rcb_slice
 read_spef $::env(SPEF)
 if {$way eq "flat"} {
-  read_spef -path u_rcb $handoff/rcb.spef
+  read_spef -path u_rcb $handoff/$top.spef
 }
 
 # Parasitics
@@ -160,10 +161,21 @@ foreach clock {clk hclk} {
     error "the slice's netlist gives no net for u_rcb/$clock"
   }
   set pins [block_pins [get_pins -of_objects [get_nets $net] -filter "direction == input"]]
-  if {[llength $pins] != 1} {
-    error "$clock enters the block at [llength $pins] pins"
+  if {[llength $pins] == 0} {
+    error "$clock enters the block at no pin"
   }
-  dict set entry $clock [lindex $pins 0]
+  dict set entry $clock $pins
+}
+
+# A clock that the block's tree takes straight to several buffers enters at
+# each of them: its entry is the earliest of their early arrivals and the
+# latest of their late ones
+proc entry_arrival {clock min_max} {
+  set arrivals {}
+  foreach pin [dict get $::entry $clock] {
+    lappend arrivals [ps [get_property $pin arrival_${min_max}_rise]]
+  }
+  return [tcl::mathfunc::[expr {$min_max eq "min" ? "min" : "max"}] {*}$arrivals]
 }
 
 # Spine balance
@@ -178,9 +190,9 @@ proc arrival {pin} {
 }
 
 foreach clock {clk hclk} {
-  set pin [dict get $entry $clock]
-  puts $output [format "entry %s %s early %s late %s" $clock [get_full_name $pin] \
-    [ps [get_property $pin arrival_min_rise]] [ps [get_property $pin arrival_max_rise]]]
+  set pins [dict get $entry $clock]
+  puts $output [format "entry %s %s early %s late %s" $clock [join [lmap pin $pins {get_full_name $pin}] ,] \
+    [entry_arrival $clock min] [entry_arrival $clock max]]
 
   set neighbours {}
   set block {}
@@ -282,9 +294,8 @@ proc worst {register direction ends min_max} {
 # to output of an output
 proc block_time {direction min_max worst clock} {
   lassign $worst slack arrival required
-  set pin [dict get $::entry $clock]
-  set early [ps [get_property $pin arrival_min_rise]]
-  set late [ps [get_property $pin arrival_max_rise]]
+  set early [entry_arrival $clock min]
+  set late [entry_arrival $clock max]
   if {$direction eq "input"} {
     if {$min_max eq "max"} {
       set edge [ps [get_property [get_clocks $clock] period]]
@@ -328,7 +339,7 @@ proc reach {pin way} {
   return $found
 }
 
-set table [open $handoff/rcb_pins.txt]
+set table [open $handoff/${top}_pins.txt]
 set pins [split [read $table] \n]
 close $table
 set slice_pins {clk hclk rst_n scan_en scan_in scan_out}
