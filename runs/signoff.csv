@@ -111,17 +111,17 @@ rcb-l128,bench_adder_lanes,4
 rcb-l128,bench_distinct_entry_rate,1
 rcb-l128,bench_same_entry_rate,0.25
 rcb-l128,bench_sequential_rate,0.483
-rcb-l128,cell_area_um2,6666.03
+rcb-l128,cell_area_um2,6621
 rcb-l128,core_area_um2,16600.1
 rcb-l128,die_area_um2,17759.4
 rcb-l128,distinct_entry_rate_per_four_lanes,1
 rcb-l128,excepted_endpoints,292
 rcb-l128,exceptions,14
-rcb-l128,hold_slack_ns,0.00778
+rcb-l128,hold_slack_ns,0.008103
 rcb-l128,max_delays_ns,1.176
 rcb-l128,period_ns,1.176
-rcb-l128,power_mw,59.6362
-rcb-l128,setup_slack_ns,0.069266
+rcb-l128,power_mw,59.6229
+rcb-l128,setup_slack_ns,0.076949
 rcb-l128,synth_cells,36281
 rcb-l128,timed_endpoints,37620
-rcb-l128,wire_length_um,302668
+rcb-l128,wire_length_um,301943
