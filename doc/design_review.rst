@@ -582,7 +582,8 @@ Derivative rcb-l128
 
 The derivative ``rcb-l128`` has 128 lines per bank in twelve register files (specification,
 section Derivative rcb-l128). L1 to L4 came from a reading of its plan against the released RTL,
-scripts and checks before any of its work. L5 to L9 were found while it was done, on its layouts and sign-offs (runs/ record 030).
+scripts and checks before any of its work. L5 to L9 were found while it was done, on its layouts and sign-offs (runs/ record 030), and L10 and
+L11 during its closure (record 031).
 
 .. list-table::
    :header-rows: 1
@@ -660,13 +661,21 @@ scripts and checks before any of its work. L5 to L9 were found while it was done
      - closed at 58e11ff
    * - L6
      - medium
-     - The register files' clock buffers take a free-running clock net within 40 um. Bank 1's tag
-       column at the east edge has none, and the tree stage stopped.
-     - A file with none in reach takes the nearest net. Every file of ``rcb`` has one in reach, so
-       its choice is unchanged.
-     - the tree stage on the derivative; ``make rebuild-compare``
-     - closed at 27dd03a. The tag files' clocks arrive up to 44 ps after the latest register,
-       which costs the tag read 63 ps and brings the skew to 76.3 ps (80 allowed): open
+     - The register files' clock buffers take a free-running clock net within 40 um, and their
+       pick leaves out the delay of the derivative's file clock gates (19 to 38 ps on the tree
+       stage's estimate). Bank 1's tag column had no net in reach and stopped the tree stage, and
+       once it took the nearest net the tag files' clocks arrived up to 44 ps after the latest
+       register: skew over every sink 76.3 ps (80 allowed), and the tag read 63 ps short of
+       ``rcb``'s.
+     - A file with no net in reach takes the nearest one (27dd03a). A file behind its own clock
+       gates is then measured in place, the six nets within 80 um whose estimate with that file's
+       measured offset lands nearest the earliest register are tried, and the file keeps the net
+       that measured best (82091dc). ``rcb``'s files have no gates, so their trees are unchanged.
+     - the tree stage on the derivative, the clock check of ``make checks-l128``, ``make
+       paths-l128`` and ``make rebuild-compare``
+     - closed at bcb3a7e: skew 37.2 ps over every sink at SS and insertion 278.6 ps, the files
+       at 241.4 to 254.6 ps and the registers at 244.3 to 278.6 ps; tag read +170.5 ps and data
+       read +510.6 ps (runs/ record 031)
    * - L7
      - medium
      - The upper files, stacked 33.6 um above the lower ones, stood off the row grid. The
@@ -690,9 +699,36 @@ scripts and checks before any of its work. L5 to L9 were found while it was done
        with another tag is in S0 to S5, so beats in S0 and S1 on one index always carry one tag,
        and no input can show the mutant. Mutants 22 and 97 survive as in ``rcb`` (section
        Mutants).
-     - None. The mutant counts are within the limits: 28 of 30 and 19 of 20.
-     - the sign-off's ``mutants`` item on the derivative
-     - survives, no input shows it
+     - None needed in the design. The derivative's formal check proves the invariant with the
+       allocator and both banks in the model, every input free and the register files' read data
+       free, so the compare that the mutant sticks at 1 is 1 whenever it is selected.
+     - ``make formal-l128`` (abc pdr, about 60 s, with covers that reach the forward from S1 and
+       S2 and a head of another tag behind S0); ``make formal-l128-case`` fails the proof with a
+       trace when grant rule 2 leaves out S0 or when the banks load without the allocator
+     - proved at d1b9e62; the sign-off's ``mutants`` item still counts it as a survivor (28 of
+       30)
+   * - L10
+     - medium
+     - A tag initialization that resumes at its index after a core reset during it passed the
+       bench. The first initialization has already cleared the lines below that index, so the
+       check's data comparison sees no stale tag.
+     - The initialization check also times ``ready`` after the second of two close resets, and
+       fails when it rises before a whole initialization.
+     - ``make l128-bench-cases`` (CI): the resuming initialization and a walk that goes on through
+       a core reset each fail run core_reset; the sign-off's ``faults`` item plants both (2 of 2)
+     - closed at e5f8ed6. The walk case is caught first by the resets during a short flush in the
+       same run; the walk check alone catches it only with those left out
+   * - L11
+     - medium
+     - The global placer pulled the input buffers of ``l2_credit`` (66 um), ``scan_en`` (43 um)
+       and ``rst_n`` (18 um) towards their loads in the derivative's wider die. The timing model
+       then lumps the whole wire on the pin (15.7 fF on ``l2_credit``, 7.0 fF in ``rcb``), and the
+       trial slice read the model's hold for ``l2_credit`` 4.9 ps optimistic at SS, beyond the
+       slice check's 3 ps.
+     - The derivative's placement moves an input buffer more than 15 um from its pin to the pin
+       before repair (``flow/port_buffers.tcl``, bcb3a7e).
+     - ``make slice-l128``, its model-against-flat check
+     - closed at bcb3a7e: the most optimistic model check reads +1.1 ps at SS
 
 Mutants
 -------

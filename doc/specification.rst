@@ -1025,17 +1025,17 @@ credits of requests sent in cycles 12, 13 and 16 of the run's time line. It retu
 cycles 204, 206 and 230 of the flush. A0 would end the flush after 206 cycles with one request
 still at L2. A1 counts the last credit in cycle 232 and ends the flush after 234 cycles:
 
-====================================  =========  ==========
-case (bench run flush_credits)        A0 length  A1 length
-====================================  =========  ==========
-one credit held, back in cycle 204    206        208
-three credits held, last in cycle 230 206        234
-four credits home in cycles 199-202   206        206
-four credits home, last in cycle 203  206        207
-four lines behind held credits        210        254
-first flush after a core reset, the   206        244
+=====================================  =========  ==========
+case (bench run flush_credits)         A0 length  A1 length
+=====================================  =========  ==========
+one credit held, back in cycle 204     206        208
+three credits held, last in cycle 230  206        234
+four credits home in cycles 199-202    206        206
+four credits home, last in cycle 203   206        207
+four lines behind held credits         210        254
+first flush after a core reset, the    206        244
 four credits back by cycle 240
-====================================  =========  ==========
+=====================================  =========  ==========
 
 Verification of A1
 ------------------
@@ -1205,6 +1205,16 @@ The gates' test enable is tied low, since the files hold no scan state. The gate
 file's clock pin would be in the tree: the clock tree script takes the gate's clock pin off the
 tree instead of the file's, and hangs it on the file's own clock buffer after the tree is built.
 
+That buffer stands beside the file's pin edge, and its input goes on the free-running net whose
+arrival, with the buffer and the wire to it, lands nearest the earliest register, as in ``rcb``.
+The gate adds 19 to 38 ps that this estimate leaves out, and the west tag column of bank 0 has no
+early net within reach, so the first passes clocked the tag files up to 44 ps after the latest
+register. The script therefore measures each gated file once its buffer is placed, ranks the nets
+within 80 um by their estimate plus that file's measured offset, tries the six best for all files
+at once, and keeps for each file the net that measured nearest the earliest register. On the
+placed database the twelve files then arrive within 10 ps of the earliest register, where they
+had been 26 to 76 ps after it.
+
 Size
 ----
 
@@ -1272,9 +1282,25 @@ flush_credits  A1's cases at the derivative's lengths
 =============  ================================================================================
 
 Every run passes on the derivative (``make bench-l128``). ``make l128-bench-cases`` runs the bench
-on two wrong derivative RTLs: with the forward compare on index bits 5:0 alone, hotline fails
-("flushed line ... data ..., expected ..."), and with the data read select taken from the beat's
-S1 index every run fails with X or wrong data in the L2 requests. The workload's figures are those
+on four wrong derivative RTLs, one run each:
+
+===================================================  ===========  ======================================
+wrong RTL                                            run          first message
+===================================================  ===========  ======================================
+forward compare on index bits 5:0 alone              hotline      flushed line ... data ..., expected
+data read select taken from the beat's S1 index      workload     X or wrong data in the L2 requests
+tag initialization resumes at its index after a      core_reset   ready rose ... after the second
+core reset during it                                              reset, before a whole initialization
+flush walk goes on through a core reset              core_reset   unexpected request to line 003b00...
+===================================================  ===========  ======================================
+
+The resuming initialization leaves no stale tag, because the first initialization has already
+cleared the words below the index where it stopped, so the initialization check also times
+``ready`` after the second of two close resets. The walk check fills every line with tag 3B00
+before its resets, and none of those lines may reach L2 afterwards. The same run meets the walk
+fault first at the resets during a short flush, and the walk check alone catches it only with
+those left out. The sign-off plants both reset faults on the copy (``[[fault]]``), and its
+``faults`` item sees each fail run core_reset. The workload's figures are those
 of ``rcb``: distinct-entry rate 1.0, same-entry rate 0.25 and sequential rate 0.483, with four
 lanes.
 
@@ -1283,24 +1309,39 @@ The reference model takes the same split and walk, and its port-level case uses 
 tests pass on the derivative's copy, and the released model fails the four new ones. The unit
 benches of the bank, the front end and the drain take the 7-bit index and both files, and ``make
 unit`` runs every unit bench on the derivative too. The protocol models name a line by its file
-and word, return X from a file that was not read, and load the select flops in every cycle
-(``make model-l128``, outside CI):
+and word, return X from a file that was not read, and load the select flops in every cycle. The
+message model folds states that differ only by a swap of the two banks, of the two files of one
+bank or of the two tags of one line address, since every rule treats them alike and compares them
+only for equality (the model's comments give the argument). The pipeline model starts from a
+power-up state with every tag word valid, and a core reset may come at power-up or during the
+initialization. It checks that no beat is granted and no tag word read before both files are
+initialized, and the walk stays closed until then. ``make model-l128`` runs the first five rows,
+``make model-l128-full`` the last, both outside CI:
 
 ===============================================  ==========  ======  ========
 model and size                                   states      time    result
 ===============================================  ==========  ======  ========
-messages (2 banks, 1 file)                       2,377,796   27 s    no error
-messages (1 bank, lines *i* and *i* + 64)        596,620     7 s     no error
-bank pipeline, 3 ports, 1 line                   2,266,477   27 s    no error
-bank pipeline, 2 ports, lines *i* and *i* + 64   16,905,936  188 s   no error
-bank pipeline, 2 ports, 2 lines of one file      16,905,936  192 s   no error
+messages (2 banks, 1 file)                       633,340     10 s    no error
+messages (1 bank, lines *i* and *i* + 64)        297,748     3 s     no error
+bank pipeline, 3 ports, 1 line                   2,266,540   26 s    no error
+bank pipeline, 2 ports, lines *i* and *i* + 64   16,905,957  188 s   no error
+bank pipeline, 2 ports, 2 lines of one file      16,906,071  193 s   no error
+messages (2 banks, lines *i* and *i* + 64)       14,992,588  359 s   no error
 ===============================================  ==========  ======  ========
 
-With the select loaded only while S0 holds a beat, the pipeline model fails in 1,150 states
-("walk read the tag word of another line", ``make model-l128-case``). The message model with both
-banks on both files ran past 600 s (74 million states) without an end, so it runs at the two
-smaller sizes. The pipeline model leaves out the tag initialization: its start state has every
-tag cleared.
+``make model-l128-case`` fails four wrong pipeline models: the select loaded only while S0 holds a
+beat ("walk read the tag word of another line"), an initialization that writes one file and one
+that resumes after a core reset ("beat granted before both tag files were initialized"), and a
+walk that may start during the initialization ("tag word read before its initialization").
+
+Grant rule 2 keeps one tag per index in S0 to S5, so S1's tag equals S0's whenever the two stages
+hold beats of one index, and the tag forward's compare of the two is then always true. ``make
+formal-l128`` proves this on the RTL with the allocator and both banks in the model, every input
+free and the register files' read data free (SymbiYosys, abc pdr, about 60 s in CI), and covers
+show the forward from S1 and from S2 and a head of another tag waiting behind S0. The proof fails
+with a trace when grant rule 2 leaves out S0 or when the banks load without the allocator (``make
+formal-l128-case``). It shows that mutant 21 of the sign-off's draw, which sticks that compare at
+1, is equivalent.
 
 Placed timing
 -------------
@@ -1329,33 +1370,36 @@ Results of the full passes
 Each pass ran the tree, routing, the GDS and the whole ``signoff run signoff/rcb_l128.toml``. The
 first pass found the register files' clock power and the routing markers at the upper files' pin
 edges (runs/ record 030), and the RTL was frozen after the second, with the clock gates. The third
-pass is the frozen RTL's, and its figures stand beside ``rcb`` A1 (release 1.4):
+pass is the frozen RTL's. The closing layout keeps that RTL, outline, floorplan and pins, with the
+files' clock buffers on measured nets and the far input buffers at their pins (record 031):
 
-=================================================  ===================  ===================  ===================
-figure                                             ``rcb`` A1           rcb-l128, pass 1     rcb-l128, pass 3
-=================================================  ===================  ===================  ===================
-sign-off                                           PASS, 31             FAIL, 27 (routing,   PASS, 28
+=================================================  ===================  ===================  ===================  ===================
+figure                                             ``rcb`` A1           rcb-l128, pass 1     rcb-l128, pass 3     rcb-l128, closing
+=================================================  ===================  ===================  ===================  ===================
+sign-off                                           PASS, 31             FAIL, 27 (routing,   PASS, 28             PASS, 30
                                                                         record)
-setup at SS                                        +81.5 ps             +72.6 ps             +69.3 ps
-hold at FF                                         +4.5 ps              +8.1 ps              +7.8 ps
-loop into S0 / back to the heads at SS             +197.8 / +219.3 ps   --                   +150.2 / +168.3 ps
-data / tag read into S1 at SS                      +645.9 / +180.0 ps   --                   +473.5 / +116.6 ps
-clock insertion / skew at SS, SRAM pins included   267.9 / 34.3 ps      --                   319.2 / 76.3 ps
-clock slew at TT                                   52.2 ps              36.3 ps              47.6 ps
-IR drop, VDD / VSS                                 0.75% / 0.90%        0.90% / 0.91%        0.48% / 0.45%
-SLVT share of logic cells                          3.5% of 43,568       --                   2.8% of 45,667
-power at TT on the workload                        55.31 mW             100.44 mW            59.64 mW
-of which register files                            44.55 mW             88.70 mW             48.22 mW
-placed cells (besides taps)                        39,334               --                   40,852
-=================================================  ===================  ===================  ===================
+setup at SS                                        +81.5 ps             +72.6 ps             +69.3 ps             +77.0 ps
+hold at FF                                         +4.5 ps              +8.1 ps              +7.8 ps              +8.1 ps
+loop into S0 / back to the heads at SS             +197.8 / +219.3 ps   --                   +150.2 / +168.3 ps   +150.7 / +137.9 ps
+data / tag read into S1 at SS                      +645.9 / +180.0 ps   --                   +473.5 / +116.6 ps   +510.6 / +170.5 ps
+clock insertion / skew at SS, SRAM pins included   267.9 / 34.3 ps      --                   319.2 / 76.3 ps      278.6 / 37.2 ps
+clock slew at TT                                   52.2 ps              36.3 ps              47.6 ps              40.9 ps
+IR drop, VDD / VSS                                 0.75% / 0.90%        0.90% / 0.91%        0.48% / 0.45%        0.66% / 0.64%
+SLVT share of logic cells                          3.5% of 43,568       --                   2.8% of 45,667       2.2% of 45,048
+power at TT on the workload                        55.31 mW             100.44 mW            59.64 mW             59.62 mW
+of which register files                            44.55 mW             88.70 mW             48.22 mW             48.22 mW
+=================================================  ===================  ===================  ===================  ===================
 
 The loops and reads come from ``make paths-l128`` and the clock figures from ``make
-checks-l128``, on the sign-off's database and extraction. The loops lost about 50 ps against
-``rcb`` on a die 15 um wider; their cause was not traced further. The tag read lost 63 ps. Both
-tag columns stand at the die's edges, where the tree has no free-running net near, and their
-clock passes a gate as well, so it arrives up to 44 ps after the latest register. For the same
-reason the skew over every sink, 76.3 ps, lies close to the 80 ps target. The registers alone
-span 32.7 ps. Every figure passes its limit.
+checks-l128``, on the sign-off's database and extraction. In the third pass both tag columns,
+which stand at the die's edges where the tree has no free-running net near, were clocked through
+their gates up to 44 ps after the latest register, which put the skew over every sink at 76.3 ps
+and cost the tag read 63 ps against ``rcb``. With the buffers on measured nets (section
+Register-file clocks) the files arrive at 241.4 to 254.6 ps at SS and the registers at 244.3 to
+278.6 ps, so the skew is 37.2 ps and the tag read gains 53.9 ps and the data read 37.1 ps. The
+loops move by up to 30 ps from one tree to the next, with the repairs that follow it, and were
+not traced further. They lie about 50 to 80 ps below ``rcb``'s on a die 15 um wider. Every figure
+passes its limit.
 
 RTL freeze
 ----------
@@ -1372,5 +1416,15 @@ core                   158.868 x 104.490 um
 utilization            54.12% (scan-flop area)
 =====================  ======================
 
-The die-area goal enters the derivative's locked limits from these figures. A later change of its
-RTL needs a reason from a report, a review or a failing test.
+The die-area goal entered the derivative's locked limits from these figures, 17,759.2 to
+17,759.6 um2, and the closing layout's sign-off passes it at 17,759.42 um2. No pin, row, site or
+macro moved for it. A later change of the RTL needs a reason from a report, a review or a failing
+test.
+
+The closing layout changed two steps of the flow and no RTL. Besides the file clocks, an input
+buffer more than 15 um from its pin now moves to the pin before repair. The placer had pulled the
+buffers of ``l2_credit``, ``scan_en`` and ``rst_n`` 66, 43 and 18 um towards their loads, and the
+timing model, which lumps the pin's wire on the pin, read the hold of ``l2_credit`` 4.9 ps
+optimistic in the trial slice (integration notes, section Derivative rcb-l128). The pin table
+``handoff/rcb_l128_pins.txt`` is now the hand-off's own pin order, as ``rcb``'s is: the rows that
+``scripts/pin_table.py`` wrote, under the header of the flow's pin order script.
