@@ -728,7 +728,8 @@ L11 during its closure (record 031).
      - The derivative's placement moves an input buffer more than 15 um from its pin to the pin
        before repair (``flow/port_buffers.tcl``, bcb3a7e).
      - ``make slice-l128``, its model-against-flat check
-     - closed at bcb3a7e: the most optimistic model check reads +1.1 ps at SS
+     - closed at bcb3a7e: the most optimistic model check reads +0.5 ps at SS (``ahb_haddr[7]``
+       hold)
 
 Mutants
 -------
