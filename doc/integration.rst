@@ -664,9 +664,13 @@ stay free for later changes.
 ==========================  =============================  ==============================
 item                        ``rcb``                        ``rcb-g1000``
 ==========================  =============================  ==============================
-spares used                 ``spare_c11_nand2``, ``or2``, ``nor2``, ``inv2`` (cluster c11)
-cluster position            x 63.5 to 66.7 um, y 49.7 to 50.5 um, between the credit counter
-                            and the flush state logic
+spares used                 ``spare_c11_nand2``, ``or2``,  the same
+                            ``nor2``, ``inv2`` (cluster
+                            c11)
+cluster position            x 63.5 to 66.7 um, y 49.7 to   the same
+                            50.5 um, between the credit
+                            counter and the flush state
+                            logic
 distance from the credit    about 15 um                    about 34 um
 counter
 distance to the flush       about 17 um                    about 19 um
@@ -677,12 +681,12 @@ The change rewires signal nets on M2 to M7 only. The list of GDS layers that dif
 written with the hand-off (``rcb_gds_layers.txt``). It holds metal and via layers only, and the
 check fails if a base layer differs:
 
-=================  =========================  ====================
+=================  ==========================  ====================
 design             layers that differ from A0  masks to make for A1
-=================  =========================  ====================
+=================  ==========================  ====================
 ``rcb``            M2 to M6, V1 to V5          10
 ``rcb-g1000``      M2 to M6, V1 to V5          10
-=================  =========================  ====================
+=================  ==========================  ====================
 
 M1 shapes were redrawn where vias to M2 were moved, but the merged M1 geometry is A0's, so the M1
 mask stays. Wells, diffusion, poly, gate cut, implants, threshold layers, local interconnect, V0
@@ -697,3 +701,268 @@ Trial integration come from the trial slice built on the views of that checkout;
 section Speed grade rcb-g1000 from the grade's layout and slice. They change
 with each layout, and ``make -f flow/flow.mk handoff-figures`` prints the tables of pins, spans,
 latencies, supply pins and scan chains again from the views in ``build/handoff``.
+
+Derivative rcb-l128
+===================
+
+The derivative ``rcb-l128`` is ``rcb`` A1 with 128 lines per bank, held in twelve register files
+(specification, section Derivative rcb-l128). For the integrator it is a larger block with the
+same ports, pin order, clocks, budgets and supply rules. Its top module is ``rcb_l128``, and the
+views are named after it: ``make handoff-l128`` writes ``rcb_l128.gds``, ``rcb_l128.lef``,
+``rcb_l128_SS.lib``, ``rcb_l128_func_SS.sdc`` and the others to ``build/handoff_l128`` and checks
+them as the base's. ``make handoff-check-cases-l128`` makes the ten bad views of the hand-off check
+from the derivative's views, and the check rejects each at its own item.
+
+The numbers of this section are figures from the layout at bcb3a7e, with the whole sign-off of
+that layout and the trial slice built on its views. ``make handoff-figures-l128`` prints the
+tables of pins, spans, latencies and supply pins again from ``build/handoff_l128``.
+
+What is the same
+----------------
+
+* The ports, their layers and shapes, and the order of the pins on each edge. The pin order file
+  ``handoff/rcb_l128_pins.txt`` lists the same edge, position, name and layer on every line as
+  ``handoff/rcb_pins.txt``, and only the centres differ. The pins lie on the block's own M4 and M5
+  tracks, as in section Outline and pins.
+* The keep-out of 2.16 um on every side, for the same reasons.
+* The port budgets of section Port timing, counted from the mean clock arrival at the block's
+  registers, and the asynchronous ``rst_n``.
+* The supply rules of section Power. The first VDD stripe starts 8.56 um from the west edge, so the
+  rule for the block's x origin against the cluster's M9 grid is unchanged.
+* Resets, the ``shift`` mode and the clock gates' ``when`` condition. Scan has sixteen chains, of
+  564 or 565 flops on ``clk`` and 55 on ``hclk``.
+
+Flush lengths
+-------------
+
+The registers and the flush protocol are those of A1, but each bank's walk now reads 128 lines,
+so a flush lasts longer. Software that polls flush busy with a time-out must allow for these
+lengths, in cycles of ``clk`` with ``ready`` low, and for L2's own latency as in A1:
+
+==================================================  ==========  ==========
+case                                                rcb-l128    ``rcb`` A1
+==================================================  ==========  ==========
+idle flush, every credit home                       398         206
+lines at index 0 and 127, prompt L2                 399         207
+one or two credits held                             400         208
+three credits held                                  426         234
+lines behind held credits                           446         254
+first flush after a core reset, credits held        436         244
+==================================================  ==========  ==========
+
+In general a flush lasts the longer of 398 cycles and *c* + 4, where *c* is the cycle in which the
+last credit still owed arrives. The held-credit cases return L2's credits 192 cycles later than
+A1's example, to match the longer walk.
+
+Outline and pins
+----------------
+
+==========  =====================  =====================
+item        rcb-l128 (um)          ``rcb`` (um)
+==========  =====================  =====================
+die         163.215 x 108.810      147.825 x 98.550
+core        158.868 x 104.490      143.478 x 94.230
+==========  =====================  =====================
+
+The core is inset 2.16 um on every side, as in the base. Each edge holds the base's pins in the
+base's order, north 680, east 298, west 84 and south 35:
+
+==============  =====  =====  ====  =====================
+interface       edge   layer  pins  span (um)
+==============  =====  =====  ====  =====================
+ingress port 0  north  M5     170   x 23.100 to 39.324
+ingress port 1  north  M5     170   x 64.812 to 81.036
+ingress port 2  north  M5     170   x 82.188 to 98.412
+ingress port 3  north  M5     170   x 123.804 to 140.028
+L2              east   M4     298   y 7.644 to 70.716
+AHB             west   M4     83    y 0.924 to 107.724
+scan            south  M5     33    x 65.244 to 97.980
+==============  =====  =====  ====  =====================
+
+Each group moved with the die, so a cluster floorplan made for ``rcb`` must route to the new
+centres. ``clk`` and ``rst_n`` keep their place at the south-west corner, and ``hclk`` moved up
+the west edge with the AHB pins:
+
+=========  =====  =====  ========  ========
+pin        edge   layer  x (um)    y (um)
+=========  =====  =====  ========  ========
+``clk``    south  M5     1.068     0.096
+``rst_n``  south  M5     1.452     0.096
+``hclk``   west   M4     0.042     54.060
+=========  =====  =====  ========  ========
+
+Clock
+-----
+
+The spine delivers ``clk`` to the same pin at the south-west corner, and the block's tree is built
+from it. At SS its insertion delay is 278.6 ps and its skew 37.2 ps over every sink, register files
+included, within the 350 ps and 80 ps of section Clock (``rcb`` A1: 267.9 and 34.3 ps). The
+registers alone span 34.3 ps, from 244.3 to 278.6 ps. The register files, whose clock passes a
+gate, arrive at 241.4 to 254.6 ps, so only the earliest file lies outside the registers' span,
+by 2.9 ps.
+
+Clock latency in the models and the sign-off's mean register arrival (ps):
+
+======  =====  ===========  ===========  ============  ============  ============
+corner  clock  min at 0 ps  max at 0 ps  min at 20 ps  max at 20 ps  mean arrival
+======  =====  ===========  ===========  ============  ============  ============
+SS      clk    211.8        254.8        217.6         260.6         243.0
+SS      hclk   25.6         29.2         31.4          35.0          48.0
+TT      clk    155.5        189.3        161.0         194.8         179.1
+TT      hclk   19.6         22.4         25.0          27.7          33.7
+FF      clk    121.7        154.4        126.3         159.1         143.0
+FF      hclk   16.2         18.4         20.7          22.9          26.1
+======  =====  ===========  ===========  ============  ============  ============
+
+The mean arrival of ``clk`` is 11.6 ps later at SS than the base's, and the early and late paths
+lie 43 ps apart at SS against the base's 42 ps. With the example of section Clock, a spine whose
+neighbouring registers see ``clk`` 300 ps after its root at SS must reach the ``clk`` pin of
+``rcb_l128`` at about 57 ps. Note that the mean arrival of ``hclk`` lies 19 to 22 ps above the
+models' latency at 0 ps at SS, where the base's lies 4 to 9 ps above it.
+
+A tree builder that reads the models' clock tree paths puts the neighbours ahead of the block, as
+it does for the base. In the trial slice below the neighbours' registers saw ``clk`` 21.4 ps
+before the block's mean register arrival at SS, 15.0 ps at TT and 11.7 ps at FF (the base: 15.6 ps
+at SS and 9.3 ps at FF). On ``hclk`` they saw it 2.3 ps after it at SS and 1.3 ps at FF. Such a
+spine takes that much hold margin from the block's inputs and gives it to the outputs, and the
+hold figures of the slice include it.
+
+Port timing
+-----------
+
+The budgets are those of the base, and the hand-off constraints again hold them as numbers, one
+file for each mode and corner. The reference registers and their arrivals, given in the first
+lines of each file, are the derivative's own:
+
+======  ===================  ====================  ======================================================
+corner  ``clk`` late, early  ``hclk`` late, early  ``clk`` reference register
+======  ===================  ====================  ======================================================
+SS      260.720, 223.662     53.297, 44.539        ``u_bank0.u_line_buffer.g_entry[1].half_data[0][101]``
+TT      191.713, 165.088     37.194, 31.347        ``u_bank1.write_behind_word[1][1]``
+FF      152.714, 131.987     28.649, 24.323        ``u_bank0.u_line_buffer.g_entry[0].half_data[0][111]``
+======  ===================  ====================  ======================================================
+
+All times are in ps. For example, ``rcb_l128_func_SS.sdc`` sets the ingress inputs to 790.720 ps
+late and 223.662 ps early against ``clk``. Use the derivative's files with its own models only.
+
+In one timer the hand-off constraints give the slacks of the project's constraints within
+0.001 ps in every mode and corner, as the hand-off check measures. Against the sign-off, which
+extracts and times the layout its own way, they read setup 0.2 to 6.6 ps lower and hold within
+1.1 ps of it (``func``, ps):
+
+======  ==============  =================  =============  ================
+corner  setup sign-off  setup hand-off     hold sign-off  hold hand-off
+======  ==============  =================  =============  ================
+SS      +76.9           +70.4              +29.5          +30.6
+TT      +297.0          +293.8             +18.3          +18.7
+FF      +370.1          +370.0             +8.1           +8.0
+======  ==============  =================  =============  ================
+
+Power
+-----
+
+The supplies are M9 pins as in the base, 15 stripes of each net in place of 13:
+
+===  =======  ==========  ==========  =========================  ================
+net  stripes  width (um)  pitch (um)  first stripe, x (um)       y (um)
+===  =======  ==========  ==========  =========================  ================
+VDD  15       2.4         10.8        8.56 to 10.96              2.151 to 106.960
+VSS  15       2.4         10.8        4.96 to 7.36               2.151 to 106.659
+===  =======  ==========  ==========  =========================  ================
+
+Note that the VDD stripes reach 0.3 um further north than the VSS stripes. The LEF keeps the
+columns over them open over the die's whole height.
+
+==================================  ==================  ==================
+figure, sign-off                    rcb-l128            ``rcb`` A1
+==================================  ==================  ==================
+power at TT on the workload         59.62 mW            55.31 mW
+of which register files             48.22 mW            44.55 mW
+static IR drop, VDD / VSS           0.66% / 0.64%       0.75% / 0.90%
+==================================  ==================  ==================
+
+The worst drop is 4.63 mV on VDD and 4.51 mV on VSS, both at the clock buffer
+``clkbuf_3_6__f_clk`` (x 117.0 um, y 34.3 um). The block's own share of the cluster's drop budget
+is therefore smaller than the base's, although it draws 4.3 mW more.
+Leakage is 1.57 mW at TT. The register files' figures rest on their typical Liberty and remain
+estimates.
+
+Models against flat timing
+--------------------------
+
+The models read more pessimistic than flat timing on more ports than the base's. The table gives
+the largest difference of slack in each corner, model less flat, over every boundary path of the
+trial slice, for the ports beyond 3 ps or 2% in some corner. The slice's model check takes each
+row, rounded up by at most 0.5 ps, as the allowance of its ports.
+
+=======================  =====  =====  =====  =====
+ports                    check  SS     TT     FF
+=======================  =====  =====  =====  =====
+``ahb_hwdata[1]``        hold   19.5   13.2   9.8
+``ahb_hsize[2:0]``       hold   15.6   10.6   7.8
+``ingress0_data[*]``     hold   12.5   9.3    7.2
+``ingress0_addr[6]``     hold   11.3   8.5    6.2
+``ahb_hresetn``          hold   8.9    6.0    4.5
+``ingress1_valid``       hold   6.3    4.4    2.9
+``ahb_hrdata[0]``        hold   3.4    4.1    3.5
+``ahb_hwdata[1]``        setup  5.6    3.5    2.5
+``ahb_hrdata[2:1]``      setup  5.0    3.6    5.0
+=======================  =====  =====  =====  =====
+
+The ``ingress0_data`` row is the worst of eight bits (11, 21, 24, 31, 67, 84, 108 and 111). The
+check takes each ``ahb_hrdata`` row for the whole bus and the ``ingress1_valid`` row for every
+valid input. The list follows the layout. The layout at e2ffc34 also had setup rows for
+``l2_credit``, ``ingress0_addr[6]``, ``ingress0_data[24]`` and ``ingress3_valid`` and a hold row
+for ``ingress3_valid``, which now agree within 0.7 ps.
+
+No model reads more than 0.6 ps optimistic (``ahb_haddr[7]`` hold at SS). In the derivative's
+placement an input buffer more than 15 um from its pin is moved to it before repair, so the model
+no longer lumps a long wire on the pin. On the layout at e2ffc34 the buffer of ``l2_credit`` stood
+66 um from its pin, and its model read hold 4.9 ps optimistic at SS. The buffers of ``scan_en``
+(43 um) and ``rst_n`` (18 um) were moved in the same way. The models of ``l2_credit`` now agree
+with flat timing within 0.2 ps in every corner.
+
+Trial slice
+-----------
+
+``make slice-l128`` builds the trial slice of section Trial integration in ``build/slice_l128``
+from the derivative's views, with the base slice's constraints. The block is placed at
+(12.096, 15.12), R0, in a die of 189.594 x 151.2 um, with the base slice's rows to its west and
+east. It sits 4.32 um higher than in the base slice because of the slice's M8 grid. The slice's M8
+pairs repeat every 10.8 um, and at a y of 10.8 um the taller block's keep-out would end 0.03 um
+short of a pair. A cluster whose M8 grid was laid out against ``rcb`` should check its straps
+against the derivative's keep-out in the same way.
+
+.. figure:: slice_l128.png
+   :width: 600
+
+   The trial slice of ``rcb-l128`` (figures from the layout at bcb3a7e). The cores' registers lie
+   north of the block, L2's east and the fabric's west.
+
+The slice routed with no overflow and no violation. All 1,097 signal pins are reached on their
+own layers, north 680, east 298, west 84 and south 35, and both supplies are connected. Each of
+the 30 supply stripes carries a strap of its net of exactly its width, and vias join each strap to
+the M8 of its net south of the block (VSS at y 3.0 to 4.6 um, VDD at 5.8 to 7.4 um) and north of
+it (VSS at 132.6 to 134.2 um, VDD at 135.4 to 137.0 um), with the block from y 15.12 to 123.93 um.
+``check_power_grid`` passes for VDD and VSS. The slice's bad inputs (a moved pin, a shifted strap
+and the abstract of release 1.0) are each rejected at their own item.
+
+Worst boundary slack of each interface, flat, before the parent's repair (ps):
+
+=================  ============  =======  =======
+interface          setup at SS   hold TT  hold FF
+=================  ============  =======  =======
+ingress inputs     624.2         62.1     36.9
+ingress outputs    825.3         68.0     44.9
+``l2_credit``      859.4         84.1     56.1
+L2 outputs         799.7         52.2     29.6
+AHB inputs         1842.7        76.6     52.6
+AHB outputs        2132.2        45.5     28.5
+=================  ============  =======  =======
+
+The ``shift`` mode gives the same hold figures. Flat hold at FF is positive on all 1,014 timed
+boundary paths in both modes, the worst 28.5 ps at ``ahb_hresp``, and the worst flat hold at SS
+is 72.3 ps on the same port. The L2 outputs and the ingress inputs hold about as in the base slice
+(29.6 and 36.9 ps at FF against 26.9 and 36.9 ps), as the spine's balance of section Clock
+predicts. The parent's hold repair at FF added no cell and moved no boundary slack. The slice's own
+worst hold, 6.5 ps, is a neighbour's loop from QN to D.
