@@ -41,3 +41,7 @@ l128_pass2,-,finish,0.0722,0,0.0078,,9,,,working tree between a4210a7 and 58e11f
 l128_pass3,58e11ff,finish,0.0693,0,0.0078,,0,6666,,gates at ICGx3, upper files on a row boundary: SIGNOFF PASS rcb-l128 28 passed (--record); CHECKS PASS; HANDOFF CHECK PASS; RTL frozen; power 59.64 mW
 rebuild_compare,58e11ff,finish,,,,,,,,make rebuild-compare: A0 and A1 of both designs from release 1.4 and from 58e11ff: BUILDS SAME 26 files
 l128_signoff_target,e2ffc34,finish,0.0693,0,0.0078,,0,6666,,make signoff-l128 on the final tree: layout equal to the third pass's; SIGNOFF PASS rcb-l128 30 passed (rebuilt, record 20 of 20); CHECKS PASS; HANDOFF CHECK PASS; 18 min
+l128_tree_rounds,dd2cb02,finish,0.0751,0,0.0070,,0,6586,59.44,"gated files measured and moved in rounds: skew 44.5 ps, insertion 280.8 ps at SS; tag read +145.5, data read +515.0 ps; SIGNOFF FAIL rcb-l128 only at rebuilt (spare map, pin table header); again SIGNOFF PASS 30 with --record at cde99c9"
+l128_port_buffers,-,finish,0.0715,0,0.0087,,0,,59.56,"working tree between cde99c9 and 82091dc: input buffers at their pins, rounds as before; two files late (skew 47.1 ps, insertion 283.5 ps); SIGNOFF PASS 30 (--record); slice: l2_credit no longer optimistic"
+l128_closing,bcb3a7e,finish,0.0770,0,0.0081,,0,6621,59.65,"gated files on the best of six measured nets: skew 37.2 ps, insertion 278.6 ps at SS; tag read +170.5, data read +510.6 ps; SIGNOFF PASS rcb-l128 30 passed (--record), die area goal 17759.42 um2; CHECKS PASS; HANDOFF CHECK PASS"
+rebuild_compare_1_5,1b22d13,finish,,,,,,,,"make rebuild-compare: A0 and A1 of both designs from release 1.4 and from 1b22d13, which holds every flow change of the derivative's closure: BUILDS SAME 26 files"

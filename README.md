@@ -9,8 +9,8 @@ counters. The block is one flat ASAP7 layout. Two designs stand side by side: th
 closed at 850 MHz at the slow corner, and the speed grade `rcb-g1000`, the same RTL, outline and
 pins closed at 1.0 GHz. Both carry spare cells in their base layers for metal-only changes, and
 each comes in two steppings: A0 as laid out, and the metal revision A1, in which a flush ends only
-once L2 has returned every credit. A derivative, `rcb-l128`, with 128 lines per bank in twelve
-register files, has reached its RTL freeze and a first sign-off pass, and is not yet released.
+once L2 has returned every credit. The derivative `rcb-l128` carries A1's function with 128 lines
+per bank in twelve register files, on a larger die of its own.
 
 <img src="doc/layout.png" alt="Final layout of the base design: six register files on the south edge, ingress pins on the north edge" width="420"> <img src="doc/layout_spares.png" alt="The same layout with its 54 clusters of spare cells marked" width="420">
 
@@ -20,7 +20,116 @@ Six register files on the south edge, ingress pins north, L2 east, AHB west, clo
 south-west corner. The grade's pictures are `doc/layout_g1000.png` and
 `doc/layout_spares_g1000.png`.*
 
-## Status: Release 1.4
+## Status: Release 1.5
+
+Release 1.5 holds five designs: A0 and A1 of the base `rcb` and of the speed grade `rcb-g1000`,
+unchanged since release 1.4, and the derivative `rcb-l128`, released here for the first time. A0
+and A1 keep release 1.4's RTL and bench, and their layouts are built again byte for byte, since
+every flow change since then is scoped to the derivative (`make rebuild-compare`, runs/ record
+031). `make signoff` signs off all five in turn, each with its checks and path report.
+
+Release 1.5's whole sign-off, `make signoff SIGNOFF_FLAGS=--release`, runs once from a clean
+clone of the release commit with an empty `build/`, and runs/ record 031 gives its verdicts. Until
+then the derivative's figures below are those of the development runs named in each row, which
+that run must repeat: A0's and A1's DEFs must equal release 1.4's, and the derivative's the one
+that its record rows came from (bcb3a7e).
+
+### Derivative rcb-l128
+
+`rcb-l128` is the function of A1 with 128 lines per bank: the index is address bits 12:6 and the
+tag bits 35:13, and each bank holds its lines in pairs of register files (lines 0 to 63 and 64 to
+127), twelve files in all (specification, section Derivative rcb-l128). Ports, pin order per edge,
+clocks, modes, port budgets, latencies, rates and registers are those of `rcb`. An idle flush
+takes 398 cycles where `rcb` takes 206. The released sources stay as they are: `make l128-copy`
+applies A1's patches and then the series in `derivatives/l128/` (RTL, register-file models,
+reference model, bench, protocol models, unit benches, four-state benches, flow settings, formal
+check) to a copy in `build/l128`, and the flow takes it as the variant `l128` with its own
+outline, floorplan, pins, constraints and views (`flow/config_l128.mk`, `flow/outline_l128.mk`,
+`constraints/rcb_l128_*.sdc`, `handoff/rcb_l128_pins.txt`). The top and every view name come from
+the flow variable `RCB_TOP`, which defaults to `rcb`. Its sign-off configuration is
+`signoff/rcb_l128.toml` with the locked `signoff/rcb_l128.limits.toml`, whose outline goal holds
+the die of the RTL freeze.
+
+Its RTL has been frozen since 58e11ff. The closing layout (bcb3a7e) keeps that RTL, outline,
+floorplan and pins, with the register files' clock buffers on measured nets and the far input
+buffers at their pins (runs/ record 031). Its targets, row by row:
+
+| target | limit | `rcb-l128` | run |
+|---|---|---|---|
+| core clock at SS | 1.176 ns | setup +77.0 ps | sign-off, bcb3a7e |
+| hold at FF | 0 ps | +8.1 ps | sign-off, bcb3a7e |
+| hazard-and-ready loop at SS | single cycle, no exception | +150.7 ps into S0, +137.9 ps back to the heads | `make paths-l128`, bcb3a7e |
+| SRAM read into S1 at SS | single cycle, no exception | +510.6 ps data, +170.5 ps tag, est. | `make paths-l128`, bcb3a7e |
+| clock insertion delay at SS | at most 350 ps | 278.6 ps | `make checks-l128`, bcb3a7e |
+| clock skew at SS, register-file clock pins included | at most 80 ps | 37.2 ps, est. (files at 241.4 to 254.6 ps, registers at 244.3 to 278.6 ps) | `make checks-l128`, bcb3a7e |
+| clock slew at TT | at most 60 ps | 40.9 ps | sign-off `clocks`, bcb3a7e |
+| SLVT share | at most 35% of cells | 2.2% of 45,048 | `make checks-l128`, bcb3a7e |
+| static IR drop, VDD / VSS | at most 2% | 0.66% / 0.64%, est. | sign-off `ir`, bcb3a7e |
+| power on the workload, TT | reported | 59.62 mW, of which register files 48.22 mW, est.; leakage 1.57 mW | sign-off `power`, bcb3a7e |
+| die area (locked goal) | 17,759.2 to 17,759.6 um2 | 17,759.42 um2, 163.215 x 108.810 um | sign-off `goals`, bcb3a7e |
+| utilization | 54% at the RTL freeze, every flop at scan area | 54.12% at the freeze; 59.65% placed | `make outline-l128`; sign-off |
+| cells | 92,000 at most; planned 36,000 synthesized, 46,000 placed | 36,281 synthesized, 45,048 placed | sign-off, bcb3a7e |
+| distinct-entry rate per bank (4 lanes) | 1 beat per cycle | 1.0 | sign-off bench, bcb3a7e |
+| same-entry rate | at least 1/7 | 0.25 | sign-off bench |
+| sequential evicting rate per bank | reported | 0.483 | sign-off bench |
+| mutants | 85% and 70% | 28 of 30 (one more proved equivalent), 19 of 20 | sign-off, bcb3a7e |
+| coverage | 90% lines and branches | 99.3% lines, 93.8% branches | sign-off, bcb3a7e |
+| flush lengths seen by software | the specification's, asserted exactly | idle 398, lines at 0 and 127 399, one or two credits held 400, three held 426, lines behind held credits 446, first after a core reset 436 cycles | bench flush_phases, flush_credits |
+| pins in a cluster slice | placed unchanged, every pin reached | 1,097 pins and both supplies, global route overflow 0, no violation | `make slice-l128`, bcb3a7e |
+| supply straps in a cluster slice | land on the M9 pins | 30 of 30 | as above |
+| flat hold at FF in a cluster slice | positive at every boundary path | +28.5 ps worst (`ahb_hresp`), 1,014 paths a mode | as above |
+| hand-off views | as `rcb`'s, checked | `HANDOFF CHECK PASS` on `rcb_l128.*`; ten bad views rejected | `make handoff-l128`, `make handoff-check-cases-l128` |
+| signal layers, DRC, LVS | M1 to M7; no class beyond a stock block's | pass | sign-off |
+
+Figures marked est. rest on the register files' typical-only Liberty or stated power, as in
+`rcb`.
+
+Closed for the derivative in release 1.5 (runs/ record 031):
+
+* The outline goal of its locked limits passes on the closing layout, with no pin, row, site or
+  macro moved.
+* Its file clocks (design review L6): the tree script measured that the files' gates add 19 to 38
+  ps that its pick of a net left out, and the west tag column had no early net in reach. Each
+  gated file now tries the six best-estimated nets within 80 um and keeps the one that measured
+  best. Skew over every sink went from 76.3 to 37.2 ps and insertion from 319.2 to 278.6 ps. The
+  tag read gained 53.9 ps (+170.5, against `rcb`'s +180.0) and the data read 37.1 ps.
+* Mutant 21 is proved equivalent by `make formal-l128` (abc pdr, in CI), with the allocator and
+  both banks in the model and the register files' data free (design review L9).
+* Wrong RTLs aimed at the reset checks: an initialization that resumes after a core reset and a
+  walk that goes on through one each fail run core_reset (`make l128-bench-cases`, in CI; design
+  review L10), and the configuration's two `[[fault]]` entries plant them for the sign-off's
+  `faults` item.
+* The message model with both banks on both files finishes with a symmetry reduction (`make
+  model-l128-full`: 14,992,588 states, 359 s), and the pipeline model has the tag initialization,
+  with four wrong models that fail it (`make model-l128-case`).
+* `[[rebuilt]]` entries hold the pin order and the spare map.
+* The hand-off views with `HANDOFF CHECK PASS`, their bad views rejected, a section Derivative
+  rcb-l128 in the integration notes, and the trial slice (`make slice-l128`: `SLICE TRIAL PASS`,
+  its model check holding the models to the notes' pessimism list). Input buffers more
+  than 15 um from their pins now stand at them, so the timing models no longer read
+  `l2_credit`'s hold 4.9 ps optimistic (design review L11).
+* `make signoff` signs off the derivative too, and A0 and A1 of both designs still build byte for
+  byte (`make rebuild-compare` at 1b22d13: 26 files the same).
+
+Open for the derivative:
+
+* Mutants 22 and 97 survive as on `rcb`, and the sign-off's own proof does not settle mutant 21,
+  which counts as a survivor in its tally (28 of 30).
+* The walk fault is caught first by the resets during a short flush in the same run. The walk
+  check alone catches it only with those left out.
+* The loops read 50 to 80 ps below `rcb`'s and move by up to 30 ps from one tree to the next
+  with the repairs that follow; not traced further.
+* The timing models read up to 19.5 ps more pessimistic than flat timing on some AHB and ingress
+  ports (integration notes, section Derivative rcb-l128); the slice's check holds them to that
+  list.
+* The two-port pipeline models take 188 and 193 s of their 300 s limit.
+
+<img src="doc/layout_l128.png" alt="Final layout of the derivative rcb-l128: twelve register files in six columns of two on the south edge" width="420"> <img src="doc/slice_l128.png" alt="Trial slice of the derivative with its neighbours and the parent's M9 straps" width="420">
+
+*Left: the derivative's closing layout (bcb3a7e), 163.2 x 108.8 um, twelve register files in six
+columns of two on the south edge. Right: its trial slice, built from its hand-off views.*
+
+### A0 and A1 of both designs, as in release 1.4
 
 Release 1.4 holds A0 and A1 of both designs. A0 is release 1.3's stepping, unchanged: the same
 RTL, bench and flow, and a layout that is built again byte for byte. A1 is its first metal
@@ -30,7 +139,7 @@ each design's routed A0 layout by a scripted metal-only change of four spare cel
 off on its own configuration with the same locked limits (`signoff/rcb_a1.toml`,
 `signoff/rcb_g1000_a1.toml`). Its RTL, bench, model and unit-bench changes are patches in
 `eco/a1/` that `make` applies to a copy in `build/a1`, so `tb/` stays as locked and `make` still
-builds A0. `make signoff` now signs off all four, A0 and then A1 of each design.
+builds A0. Release 1.4's `make signoff` signed off these four, A0 and then A1 of each design.
 
 Release 1.4 is commit 7f045c2. Every figure below comes from one clean clone of it with an empty
 `build/` (runs/ record 029), where A0 is built again byte for byte and A1's layouts equal those of
@@ -181,69 +290,6 @@ Open items:
   The leakage at SS and the grade's IR drop with scaled SRAM power come from study
   configurations (`signoff/study/`), not from the sign-offs.
 
-## Derivative rcb-l128: RTL frozen, not released
-
-`rcb-l128` is the function of A1 with 128 lines per bank: the index is address bits 12:6 and the
-tag bits 35:13, and each bank holds its lines in pairs of register files (lines 0 to 63 and 64 to
-127), twelve files in all (specification, section Derivative rcb-l128). Ports, pin order per edge,
-clocks, modes, port budgets, latencies, rates and registers are those of `rcb`; an idle flush takes
-398 cycles where `rcb` takes 206. The released sources stay as they are: `make l128-copy` applies
-A1's patches and then the series in `derivatives/l128/` (RTL, register-file models, reference
-model, bench, protocol models, unit benches, four-state benches) to a copy in `build/l128`, and
-the flow takes it as the variant `l128` with its own outline, floorplan, pins, constraints and
-views (`flow/config_l128.mk`, `flow/outline_l128.mk`, `constraints/rcb_l128_*.sdc`,
-`handoff/rcb_l128_pins.txt`). The top and every view name come from the flow variable `RCB_TOP`,
-which defaults to `rcb`. Its sign-off configuration is `signoff/rcb_l128.toml` with the locked
-`signoff/rcb_l128.limits.toml`.
-
-Its RTL is frozen at 58e11ff (runs/ record 030). Figures from the development tree at the commits
-named:
-
-| figure | `rcb` A1 (7f045c2) | `rcb-l128`, frozen RTL | run |
-|---|---|---|---|
-| sign-off | PASS, 31 | **SIGNOFF PASS**, 28 passed, with `--record` (58e11ff); again 30 passed, with `rebuilt` and `record` 20 of 20, `CHECKS PASS` and `HANDOFF CHECK PASS`, in 18 min (`make signoff-l128`, e2ffc34) | `signoff run signoff/rcb_l128.toml`; `make signoff-l128` |
-| setup at SS / hold at FF | +81.5 / +4.5 ps | +69.3 / +7.8 ps | sign-off, 58e11ff |
-| loop into S0 / back to the heads at SS | +197.8 / +219.3 ps | +150.2 / +168.3 ps | `make paths-l128`, 58e11ff |
-| data / tag read into S1 at SS | +645.9 / +180.0 ps | +473.5 / +116.6 ps | `make paths-l128`, 58e11ff |
-| placed setup, ideal clocks | - | +42.1 ps worst; loops +213.5 / +227.9 ps | `make -f flow/flow.mk timing FLOW_VARIANT=l128 STAGE=3_place`, 58e11ff |
-| clock insertion / skew at SS, SRAM pins included | 267.9 / 34.3 ps | 319.2 / 76.3 ps (350 / 80 allowed) | `make checks-l128`, 58e11ff |
-| clock slew at TT | 52.2 ps | 47.6 ps | sign-off |
-| IR drop, VDD / VSS | 0.75% / 0.90% | 0.48% / 0.45%; floorplan estimate 0.90% | sign-off; `make ir-estimate-l128` |
-| SLVT share | 3.5% of 43,568 | 2.8% of 45,667 | `make checks-l128` |
-| power on the workload, TT (register files) | 55.31 mW (44.55) | 59.64 mW (48.22); 100.44 mW (88.70) before the files' clocks were gated | sign-off |
-| cells synthesized / placed (besides taps) | 35,451 / 39,334 | 36,293 / 40,852 (first synthesis 35,933; plan 36,000 and 46,000) | synthesis, placed layout |
-| die, utilization | 147.825 x 98.550 um | 163.215 x 108.810 um (17,759.4 um2), 54.12% | `make outline-l128` |
-| bench, mutants, coverage | 12 runs; 29/30, 19/20; 99.3 / 93.7% | 12 runs pass; 28/30, 19/20; 99.3 / 93.8% | sign-off |
-| flush, idle / lines at index 0 and 127 | 206 / 207 cycles (lines 0 and 63) | 398 / 399 cycles | bench flush_phases |
-
-Closed for the derivative: the specification and interface sections, design review rows L1 to L9,
-the patch series, the bench's new cases and its rejection of two wrong RTLs (`make
-l128-bench-cases`), the protocol models (`make model-l128`, and `make model-l128-case` for a
-select loaded only with a beat in S0), the unit benches (`make unit`, `make unit-case-l128`), the
-floorplan, spare and derate checks with their bad inputs (`make l128-check-cases`), the hand-off
-views with `HANDOFF CHECK PASS` (`make handoff-l128`), and A0 and A1 of both designs built again
-byte for byte after the flow's changes (`make rebuild-compare`: 26 files equal, the GDS apart from
-its dates). CI runs the derivative's model tests, bench, bad RTLs, early sign-off, and floorplan,
-spare and derate checks on its placed layout.
-
-Open for the derivative:
-
-* Its release (1.5) waits for the die-area goal in its locked limits; the figures above are the
-  outline's at the freeze.
-* The tag files' clock arrives up to 44 ps after the latest register, so the skew over every
-  sink is 76.3 ps against 80 allowed and the tag read lost 63 ps against `rcb` (design review L6).
-* Mutant 21 survives on the derivative, where the check proved it equivalent on `rcb`; no input
-  can show it (design review L9). 22 and 97 survive as on `rcb`.
-* The message model runs with one bank on both files and with two banks on one file; both banks on
-  both files did not finish in 600 s. The pipeline model leaves out the tag initialization.
-* The reset checks during the initialization and the walk were not seen to fail on a fault aimed
-  at them; the faults tried broke every run.
-* The derivative's pin order is held by the hand-off check against its committed table, not by a
-  `[[rebuilt]]` entry (its spare map has one); its configuration has no `[[fault]]`, and no
-  integration notes section or slice was made.
-* Its figures come from the development tree, not a clean clone, and its whole sign-off is not
-  part of `make signoff` (`make signoff-l128` runs it).
-
 ## Layout of the repository
 
 | folder | contents |
@@ -253,7 +299,7 @@ Open for the derivative:
 | `tb/` | the self-checking testbench (eleven runs; A1's patched copy has twelve), unit benches, the four-state and scan benches, the adder's formal check; locked as released |
 | `model/` | reference model in Python, its self-test, the vector generator and the Murphi models |
 | `tests/cases/` | vectors and bad inputs that the project writes, with their generators; `tests/unit_misses.txt`, the listed unit bench misses |
-| `derivatives/l128/` | the derivative's patch series on top of A1's: RTL, register-file models, reference model, bench, protocol models, unit benches, four-state benches, its design file's flow settings |
+| `derivatives/l128/` | the derivative's patch series on top of A1's: RTL, register-file models, reference model, bench, protocol models, unit benches, four-state benches, its design file's flow settings, its tag-forward proof |
 | `eco/` | the patches of the metal-only trials, one for each design; `eco/a1/`, revision A1: patches of the RTL, bench, unit benches and models, and the netlist change of each design |
 | `tests/faults/` | deliberate test bugs that the sign-off's `[[fault]]` entries plant |
 | `constraints/` | SDC of the `func` and `shift` modes, for the base (`rcb_*.sdc`), the grade (`rcb_g1000_*.sdc`) and the derivative (`rcb_l128_*.sdc`) |
@@ -263,8 +309,8 @@ Open for the derivative:
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table and records of the runs that decided something |
-| `handoff/` | the pin order and the spare maps written from the final layouts, A1's with its used spares; the derivative's pin table, generated by `scripts/pin_table.py` |
-| `slice/` | the trial slice `rcb_slice`: its netlist generator, constraints (base and grade), layout flow, checks and boundary timing |
+| `handoff/` | the pin order and the spare maps written from the final layouts, A1's with its used spares; the derivative's pin order, whose rows `scripts/pin_table.py` first wrote from `rcb`'s |
+| `slice/` | the trial slice `rcb_slice`: its netlist generator, constraints (base and grade), layout flow (with the derivative's settings in `config_l128.mk`), checks and boundary timing |
 
 ## Building
 
@@ -275,11 +321,11 @@ committed.
 
 | command | what it does | time |
 |---|---|---|
-| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), the bench from random starts, synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets; for the grade, its bench (`bench-g1000`), its crossing runs at 1.002 ns (`bench-g1000-offset`) and its early sign-off on its own placed layout (`early-g1000`); the spare check of both placed layouts with its bad inputs (`spares`, `spares-g1000`); the unit benches on A0, A1 and the derivative (`unit`), A1's model tests, A1's bench on both designs and A1's bench on A0's RTL; for the derivative, its model tests, bench and wrong RTLs, its early sign-off and its floorplan, spare and derate checks with their bad inputs on its placed layout | about 15 min |
+| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), the bench from random starts, synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets; for the grade, its bench (`bench-g1000`), its crossing runs at 1.002 ns (`bench-g1000-offset`) and its early sign-off on its own placed layout (`early-g1000`); the spare check of both placed layouts with its bad inputs (`spares`, `spares-g1000`); the unit benches on A0, A1 and the derivative (`unit`), A1's model tests, A1's bench on both designs and A1's bench on A0's RTL; for the derivative, its model tests, bench and wrong RTLs, its tag-forward proof with its bad inputs, its early sign-off and its floorplan, spare and derate checks with their bad inputs on its placed layout | about 17 min |
 | `make bench-random-start` | the ten bench runs in the four-state simulator from three random two-state starts of the block (part of `make test`) | about 15 s |
 | `make finish` | synthesis and the whole layout to GDS | about 3 min |
 | `make handoff` | after `finish`, the views in `build/handoff/` (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC for each mode and corner, pin order) and their check, which ends in `HANDOFF CHECK PASS` or fails | about 7 min, 3.5 of it the views and check |
-| `make signoff` | rebuilds everything from the checkout and signs off A0 of the base, its A1, A0 of the grade and its A1, each with its checks and path reports (`signoff-base`, `signoff-a1`, `signoff-g1000`, `signoff-g1000-a1`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv); A0 has its spare cells unused | about 101 min: 24 and 23 for the base, 26 and 28 for the grade |
+| `make signoff` | rebuilds everything from the checkout and signs off A0 of the base, its A1, A0 of the grade, its A1 and the derivative, each with its checks and path reports (`signoff-base`, `signoff-a1`, `signoff-g1000`, `signoff-g1000-a1`, `signoff-l128`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv); A0 has its spare cells unused | about two hours: 24 and 23 min for the base, 26 and 28 for the grade, about 20 for the derivative |
 | `make slice` | after `handoff`, the trial slice: its layout from the hand-off views, pin, route and strap checks with their bad inputs, boundary timing with the models and flat at SS, TT and FF, the model check with its bad input, hold repair and pictures; ends in `SLICE TRIAL PASS` | about 8 min after `handoff` |
 | `make paths` | the worst setup path at SS and hold path at FF by group, from the last whole sign-off's database and extraction | about 3 min |
 | `make finish-g1000`, `make signoff-g1000`, `make handoff-g1000`, `make paths-g1000`, `make slice-g1000` | the same for the 1.0 GHz grade, in `build/flow/results/asap7/rcb/g1000`, `build/signoff/rcb_g1000`, `build/handoff_g1000`, `build/checks_g1000` and `build/slice_g1000`; `signoff-g1000` builds the base layout first (the grade's frozen start), and `handoff-g1000` the base's views, whose pins the grade's must equal | about 3, 30, 10, 3 and 12 min |
@@ -299,10 +345,12 @@ committed.
 | `make unit`, `make unit-case` | every unit bench on A0, A1 and the derivative against the listed misses (in CI); a drain fault that they must catch | about 40 and 11 s |
 | `make model-a1`, `make model-a1-case`, `make model-test-a1` | A1's protocol models (outside CI); A0's message model with A1's assertion, which must fail; A1's reference model tests (in CI) | about 4 min, seconds, seconds |
 | `make l128-copy`, `make bench-l128`, `make function-l128`, `make model-test-l128` | the derivative's copy in `build/l128` with its case files; its bench (in CI); bench, mutants and coverage; its reference model tests (in CI) | seconds, 2, 8 min, seconds |
-| `make l128-bench-cases`, `make unit-case-l128`, `make model-l128`, `make model-l128-case` | the derivative's wrong RTLs in its bench (in CI) and its unit benches; its protocol models (outside CI) and the wrong select in the pipeline model | seconds, 40 s, 8 min, seconds |
+| `make l128-bench-cases`, `make unit-case-l128`, `make model-l128`, `make model-l128-full`, `make model-l128-case` | the derivative's four wrong RTLs in its bench (in CI) and its unit benches; its protocol models (outside CI), the message model with both banks on both files (outside CI) and four wrong pipeline models | seconds, 40 s, 8 min, 6 min, 1 min |
+| `make formal-l128`, `make formal-l128-case` | the proof that S1's tag equals S0's whenever the two hold one index, with its covers, and its two bad inputs (in CI) | about 1 min and 10 s |
 | `make outline-l128`, `make place-l128`, `make finish-l128`, `make handoff-l128`, `make picture-l128` | the derivative's outline (once, at its RTL freeze), layout and views in `build/flow/results/asap7/rcb/l128` and `build/handoff_l128` | seconds, 1, 5 and 8 min |
 | `make early-l128`, `make floorplan-check-l128`, `make spares-l128`, `make derates-l128`, `make ir-estimate-l128`, `make l128-check-cases` | on the derivative's placed layout: early sign-off, floorplan, spare and derate checks, the grid's drop before routing, and the checks' bad inputs (all but the estimate in CI) | about 2 min, then seconds each |
-| `make signoff-l128`, `make checks-l128`, `make paths-l128` | the derivative's synthesis, layout, views, whole sign-off, checks and paths | about 18 min |
+| `make signoff-l128`, `make checks-l128`, `make paths-l128` | the derivative's synthesis, layout, views, whole sign-off, checks and paths | about 20 min |
+| `make handoff-check-cases-l128`, `make handoff-figures-l128`, `make slice-l128` | the derivative's bad views, the figures of its section of the integration notes, and its trial slice (outside CI) | about 1 min, seconds, 25 min |
 | `make rebuild-compare` | A0 and A1 of both designs built in clean clones of release 1.4 and of this commit, compared file by file | about 15 min |
 | `make model` | the Murphi protocol models (outside CI) | minutes |
 | `make formal` | the formal check of the adder's outputs with an all-ones exponent (outside CI) | seconds |
