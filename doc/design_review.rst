@@ -610,8 +610,8 @@ L11 during its closure (record 031).
        file, lines *i* and *i* + 64 valid and different); ``make l128-bench-cases`` (a select by
        the S1 index fails every run, a forward compare on index bits 5:0 fails hotline); the bank
        unit bench (``make unit``, and ``make unit-case-l128``); the pipeline model at the size of
-       two files, which a select loaded only with a beat in S0 fails in 1,150 states (``make
-       model-l128-case``)
+       two files, which a select loaded only with a beat in S0 fails in 965 states (``make
+       model-l128-case``; 1,150 before the model gained the tag initialization)
      - passes at 58e11ff (record 030)
    * - L2
      - medium

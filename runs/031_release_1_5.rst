@@ -115,3 +115,48 @@ run                                        result                               
 
 Before the initialization check timed ``ready`` after the second of two close resets, the
 resuming initialization passed every bench run (design review L10).
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 9426f44. One clean clone of it, beside the main checkout so that the lock
+check reads the locked files, with ``build/`` a link to an empty folder, ran ``make signoff
+SIGNOFF_FLAGS=--release``, which signs off the five designs in turn with the release bars:
+
+::
+
+  SIGNOFF PASS rcb: 32 passed; not applicable: antenna, levels
+  SIGNOFF PASS rcb-a1: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS rcb-g1000: 32 passed; not applicable: antenna, levels
+  SIGNOFF PASS rcb-g1000-a1: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS rcb-l128: 31 passed; not applicable: frozen, antenna, levels
+
+Each part ended in ``CHECKS PASS`` and, where the design has views, ``HANDOFF CHECK PASS``. The
+whole command took 126 min 58 s and ended with exit 0: about 24 min for the base, 27 for its A1,
+25 for the grade, 27 for its A1 and 24 for the derivative. Nothing is pending, and each
+``record`` check passed 20 of 20 items.
+
+The layouts are those of the development runs. The final DEFs of A0 and A1 of both designs equal
+release 1.4's byte for byte, as do their placed, tree and routed DEFs of A0. The derivative's final
+DEF has the digest of the closing run whose rows ``runs/signoff.csv`` holds (de09cc9d18a0...), and
+every figure of its report equals that run's, apart from the simulation's run time.
+
+Beside the sign-off, in the same clone:
+
+=========================================  ================================================  ======
+run                                        result                                            time
+=========================================  ================================================  ======
+``make l128-bench-cases``                  four wrong RTLs rejected, each by its run          8 s
+``make formal-l128``                       PASS (abc pdr), every cover reached               48 s
+``make formal-l128-case``                  both bad inputs fail the proof with a trace       4 s
+``make model-l128-case``                   four wrong models fail (965, 39, 558, 137         35 s
+                                           states)
+``make model-l128``                        633,340, 297,748, 2,266,540, 16,905,957 and       8 min
+                                           16,906,071 states, no error
+``make model-l128-full``                   14,992,588 states, no error                       7 min
+``make unit-case-l128``                    both wrong RTLs caught by the bank bench           26 s
+=========================================  ================================================  ======
+
+Not run in this clone: the slices, the derivative's bad views and the rebuild comparison, whose
+inputs are those of the development runs above (``make slice-l128``: ``SLICE TRIAL PASS``; ``make
+handoff-check-cases-l128``: ten bad views rejected; ``make rebuild-compare``: 26 files the same).

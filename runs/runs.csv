@@ -45,3 +45,4 @@ l128_tree_rounds,dd2cb02,finish,0.0751,0,0.0070,,0,6586,59.44,"gated files measu
 l128_port_buffers,-,finish,0.0715,0,0.0087,,0,,59.56,"working tree between cde99c9 and 82091dc: input buffers at their pins, rounds as before; two files late (skew 47.1 ps, insertion 283.5 ps); SIGNOFF PASS 30 (--record); slice: l2_credit no longer optimistic"
 l128_closing,bcb3a7e,finish,0.0770,0,0.0081,,0,6621,59.65,"gated files on the best of six measured nets: skew 37.2 ps, insertion 278.6 ps at SS; tag read +170.5, data read +510.6 ps; SIGNOFF PASS rcb-l128 30 passed (--record), die area goal 17759.42 um2; CHECKS PASS; HANDOFF CHECK PASS"
 rebuild_compare_1_5,1b22d13,finish,,,,,,,,"make rebuild-compare: A0 and A1 of both designs from release 1.4 and from 1b22d13, which holds every flow change of the derivative's closure: BUILDS SAME 26 files"
+release_1_5,9426f44,finish,0.0770,0,0.0081,,0,6621,59.65,"clean clone, make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS rcb 32, rcb-a1 31, rcb-g1000 32, rcb-g1000-a1 31, rcb-l128 31, each CHECKS PASS, nothing pending, record 20 of 20; A0 and A1 DEFs equal release 1.4's; rcb-l128's DEF equal the closing run's; 127 min (figures of rcb-l128)"

@@ -28,11 +28,17 @@ and A1 keep release 1.4's RTL and bench, and their layouts are built again byte 
 every flow change since then is scoped to the derivative (`make rebuild-compare`, runs/ record
 031). `make signoff` signs off all five in turn, each with its checks and path report.
 
-Release 1.5's whole sign-off, `make signoff SIGNOFF_FLAGS=--release`, runs once from a clean
-clone of the release commit with an empty `build/`, and runs/ record 031 gives its verdicts. Until
-then the derivative's figures below are those of the development runs named in each row, which
-that run must repeat: A0's and A1's DEFs must equal release 1.4's, and the derivative's the one
-that its record rows came from (bcb3a7e).
+Release 1.5 is commit 9426f44. Every figure below comes from one clean clone of it with an empty
+`build/` (runs/ record 031):
+
+* `make signoff SIGNOFF_FLAGS=--release`: **SIGNOFF PASS** for all five, rcb (32 passed), rcb-a1
+  (31), rcb-g1000 (32), rcb-g1000-a1 (31) and rcb-l128 (31), each with `CHECKS PASS` and
+  nothing pending, in 127 min. Every `record` check passed 20 of 20 items.
+* The final DEFs of A0 and A1 of both designs equal release 1.4's byte for byte, and the
+  derivative's equals that of the closing run whose rows `runs/signoff.csv` holds (bcb3a7e).
+* In the same clone: the derivative's four wrong RTLs rejected, its tag-forward proof and both
+  bad inputs, its protocol models at every size and four wrong models, and its unit case.
+* CI (`.ci/run`, that is `make test`) passed on a clean clone with an empty `HOME`.
 
 ### Derivative rcb-l128
 
@@ -52,34 +58,35 @@ the die of the RTL freeze.
 
 Its RTL has been frozen since 58e11ff. The closing layout (bcb3a7e) keeps that RTL, outline,
 floorplan and pins, with the register files' clock buffers on measured nets and the far input
-buffers at their pins (runs/ record 031). Its targets, row by row:
+buffers at their pins (runs/ record 031). Its targets, row by row, from the release's clean clone
+of 9426f44 (marked release) or from the run named:
 
 | target | limit | `rcb-l128` | run |
 |---|---|---|---|
-| core clock at SS | 1.176 ns | setup +77.0 ps | sign-off, bcb3a7e |
-| hold at FF | 0 ps | +8.1 ps | sign-off, bcb3a7e |
-| hazard-and-ready loop at SS | single cycle, no exception | +150.7 ps into S0, +137.9 ps back to the heads | `make paths-l128`, bcb3a7e |
-| SRAM read into S1 at SS | single cycle, no exception | +510.6 ps data, +170.5 ps tag, est. | `make paths-l128`, bcb3a7e |
-| clock insertion delay at SS | at most 350 ps | 278.6 ps | `make checks-l128`, bcb3a7e |
-| clock skew at SS, register-file clock pins included | at most 80 ps | 37.2 ps, est. (files at 241.4 to 254.6 ps, registers at 244.3 to 278.6 ps) | `make checks-l128`, bcb3a7e |
-| clock slew at TT | at most 60 ps | 40.9 ps | sign-off `clocks`, bcb3a7e |
-| SLVT share | at most 35% of cells | 2.2% of 45,048 | `make checks-l128`, bcb3a7e |
-| static IR drop, VDD / VSS | at most 2% | 0.66% / 0.64%, est. | sign-off `ir`, bcb3a7e |
-| power on the workload, TT | reported | 59.62 mW, of which register files 48.22 mW, est.; leakage 1.57 mW | sign-off `power`, bcb3a7e |
-| die area (locked goal) | 17,759.2 to 17,759.6 um2 | 17,759.42 um2, 163.215 x 108.810 um | sign-off `goals`, bcb3a7e |
-| utilization | 54% at the RTL freeze, every flop at scan area | 54.12% at the freeze; 59.65% placed | `make outline-l128`; sign-off |
-| cells | 92,000 at most; planned 36,000 synthesized, 46,000 placed | 36,281 synthesized, 45,048 placed | sign-off, bcb3a7e |
-| distinct-entry rate per bank (4 lanes) | 1 beat per cycle | 1.0 | sign-off bench, bcb3a7e |
-| same-entry rate | at least 1/7 | 0.25 | sign-off bench |
-| sequential evicting rate per bank | reported | 0.483 | sign-off bench |
-| mutants | 85% and 70% | 28 of 30 (one more proved equivalent), 19 of 20 | sign-off, bcb3a7e |
-| coverage | 90% lines and branches | 99.3% lines, 93.8% branches | sign-off, bcb3a7e |
-| flush lengths seen by software | the specification's, asserted exactly | idle 398, lines at 0 and 127 399, one or two credits held 400, three held 426, lines behind held credits 446, first after a core reset 436 cycles | bench flush_phases, flush_credits |
+| core clock at SS | 1.176 ns | setup +77.0 ps | sign-off, release |
+| hold at FF | 0 ps | +8.1 ps | sign-off, release |
+| hazard-and-ready loop at SS | single cycle, no exception | +150.7 ps into S0, +137.9 ps back to the heads | `make paths-l128`, release |
+| SRAM read into S1 at SS | single cycle, no exception | +510.6 ps data, +170.5 ps tag, est. | `make paths-l128`, release |
+| clock insertion delay at SS | at most 350 ps | 278.6 ps | `make checks-l128`, release |
+| clock skew at SS, register-file clock pins included | at most 80 ps | 37.2 ps, est. (files at 241.4 to 254.6 ps, registers at 244.3 to 278.6 ps) | `make checks-l128`, release |
+| clock slew at TT | at most 60 ps | 40.9 ps | sign-off `clocks`, release |
+| SLVT share | at most 35% of cells | 2.2% of 45,048 | `make checks-l128`, release |
+| static IR drop, VDD / VSS | at most 2% | 0.66% / 0.64%, est. | sign-off `ir`, release |
+| power on the workload, TT | reported | 59.62 mW, of which register files 48.22 mW, est.; leakage 1.57 mW | sign-off `power`, release |
+| die area (locked goal) | 17,759.2 to 17,759.6 um2 | 17,759.42 um2, 163.215 x 108.810 um | sign-off `goals`, release |
+| utilization | 54% at the RTL freeze, every flop at scan area | 54.12% at the freeze; 59.65% placed | `make outline-l128`, 58e11ff; sign-off, release |
+| cells | 92,000 at most; planned 36,000 synthesized, 46,000 placed | 36,281 synthesized, 45,048 placed | sign-off, release |
+| distinct-entry rate per bank (4 lanes) | 1 beat per cycle | 1.0 | sign-off bench, release |
+| same-entry rate | at least 1/7 | 0.25 | sign-off bench, release |
+| sequential evicting rate per bank | reported | 0.483 | sign-off bench, release |
+| mutants | 85% and 70% | 28 of 30 (one more proved equivalent), 19 of 20 | sign-off, release |
+| coverage | 90% lines and branches | 99.3% lines, 93.8% branches | sign-off, release |
+| flush lengths seen by software | the specification's, asserted exactly | idle 398, lines at 0 and 127 399, one or two credits held 400, three held 426, lines behind held credits 446, first after a core reset 436 cycles | bench flush_phases, flush_credits, release |
 | pins in a cluster slice | placed unchanged, every pin reached | 1,097 pins and both supplies, global route overflow 0, no violation | `make slice-l128`, bcb3a7e |
 | supply straps in a cluster slice | land on the M9 pins | 30 of 30 | as above |
 | flat hold at FF in a cluster slice | positive at every boundary path | +28.5 ps worst (`ahb_hresp`), 1,014 paths a mode | as above |
-| hand-off views | as `rcb`'s, checked | `HANDOFF CHECK PASS` on `rcb_l128.*`; ten bad views rejected | `make handoff-l128`, `make handoff-check-cases-l128` |
-| signal layers, DRC, LVS | M1 to M7; no class beyond a stock block's | pass | sign-off |
+| hand-off views | as `rcb`'s, checked | `HANDOFF CHECK PASS` on `rcb_l128.*`; ten bad views rejected | `make handoff-l128`, release; `make handoff-check-cases-l128`, bcb3a7e |
+| signal layers, DRC, LVS | M1 to M7; no class beyond a stock block's | pass | sign-off, release |
 
 Figures marked est. rest on the register files' typical-only Liberty or stated power, as in
 `rcb`.
