@@ -124,3 +124,29 @@ equiv:
 	sed -e 's|@LIBERTY@|$(subst $(tools_space),$(tools_comma) ,$(strip $(EQ_LIBS)))|' \
 		-e 's|@BUDGET@|$(EQ_BUDGET)|' tools/eqcheck/rcb.yaml.in > $(EQ_DIR)/job.yaml
 	$(EQ)
+
+# Stepping B0 of both designs: the same script on its patched copy in build/b0
+# (the main Makefile's b0-copy: A1's patches, then steppings/b0), under each
+# design's constraints
+B0_RTL = $(patsubst rtl/%,build/b0/rtl/%,$(RCB_RTL))
+SYNTH_B0_DIR = build/synth_b0
+SYNTH_G1000_B0_DIR = build/synth_g1000_b0
+
+$(SYNTH_B0_DIR)/rcb.v: tools/synth.tcl constraints/rcb_func.sdc $(B0_RTL)
+	mkdir -p $(SYNTH_B0_DIR)
+	$(GATESYN) tools/synth.tcl rcb $(SYNTH_B0_DIR) $(B0_RTL) > $(SYNTH_B0_DIR)/synth.log 2>&1 || \
+	  { tail -20 $(SYNTH_B0_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|FLOW-046' $(SYNTH_B0_DIR)/synth.log
+
+$(SYNTH_G1000_B0_DIR)/rcb.v: tools/synth.tcl $(SYNTH_G1000_SDC) $(B0_RTL)
+	mkdir -p $(SYNTH_G1000_B0_DIR)
+	RCB_SYNTH_SDC=$(SYNTH_G1000_SDC) $(GATESYN) tools/synth.tcl rcb $(SYNTH_G1000_B0_DIR) $(B0_RTL) \
+	  > $(SYNTH_G1000_B0_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_G1000_B0_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|FLOW-046' $(SYNTH_G1000_B0_DIR)/synth.log
+
+.PHONY: synth-b0 synth-g1000-b0
+synth-b0: b0-copy
+	$(MAKE) --no-print-directory $(SYNTH_B0_DIR)/rcb.v
+
+synth-g1000-b0: b0-copy
+	$(MAKE) --no-print-directory $(SYNTH_G1000_B0_DIR)/rcb.v
