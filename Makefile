@@ -703,3 +703,97 @@ rebuild-compare:
 	done
 	python3 scripts/compare_builds.py --reference $(REBUILD_DIR)/release/build/flow/results/asap7/rcb \
 	  --rebuilt $(REBUILD_DIR)/current/build/flow/results/asap7/rcb base g1000 a1_base a1_g1000
+
+# Stepping B0 of both designs: the register files clocked per port, and A1's
+# function in the RTL. Its RTL, bench, models and unit benches are A1's copy
+# with the patch series of steppings/b0 on top, in build/b0; rtl/ and tb/
+# stay as released. Its layouts are the flow's variants b0 and g1000_b0, on
+# each design's constraints, outline, pins, grid and spare plan.
+B0_COPY = build/b0
+B0_PATCHES = $(sort $(wildcard steppings/b0/*.patch))
+SIGNOFF_B0 = signoff run signoff/rcb_b0.toml
+SIGNOFF_G1000_B0 = signoff run signoff/rcb_g1000_b0.toml
+B0_FLOW = $(FLOW) FLOW_VARIANT=b0
+G1000_B0_FLOW = $(FLOW) FLOW_VARIANT=g1000_b0
+B0_RESULTS = build/flow/results/asap7/rcb/b0
+G1000_B0_RESULTS = build/flow/results/asap7/rcb/g1000_b0
+
+.PHONY: b0-copy bench-b0 bench-g1000-b0 function-b0 place-b0 route-b0 finish-b0 handoff-b0 picture-b0 early-b0 floorplan-check-b0 \
+	place-g1000-b0 route-g1000-b0 finish-g1000-b0 handoff-g1000-b0 picture-g1000-b0
+
+b0-copy:
+	python3 scripts/patched_copy.py --out $(B0_COPY) $(A1_PATCHES) $(B0_PATCHES)
+
+bench-b0: b0-copy
+	$(SIGNOFF_B0) --only lock,design,bench --out build/signoff/bench_b0
+
+bench-g1000-b0: b0-copy
+	$(SIGNOFF_G1000_B0) --only lock,design,bench --out build/signoff/bench_g1000_b0
+
+function-b0: b0-copy
+	$(SIGNOFF_B0) --only lock,design,bench,mutants,coverage --out build/signoff/function_b0
+
+place-b0: synth-b0
+	$(B0_FLOW) place
+
+route-b0: synth-b0
+	$(B0_FLOW) route
+
+finish-b0: synth-b0
+	$(B0_FLOW) finish
+
+picture-b0: finish-b0
+	$(B0_FLOW) picture
+
+early-b0: place-b0
+	$(SIGNOFF_B0) --early $(B0_RESULTS)/3_place.def --out build/signoff/early_b0
+
+floorplan-check-b0: place-b0
+	$(B0_FLOW) check
+
+place-g1000-b0: synth-g1000-b0
+	$(G1000_B0_FLOW) place
+
+route-g1000-b0: synth-g1000-b0
+	$(G1000_B0_FLOW) route
+
+finish-g1000-b0: synth-g1000-b0
+	$(G1000_B0_FLOW) finish
+
+picture-g1000-b0: finish-g1000-b0
+	$(G1000_B0_FLOW) picture
+
+# B0's views. The LEF and the pin order must equal A0's byte for byte.
+B0_HANDOFF = build/handoff_b0
+G1000_B0_HANDOFF = build/handoff_g1000_b0
+
+.PHONY: handoff-check-cases-b0 handoff-check-cases-g1000-b0 handoff-figures-b0 slice-b0 spares-b0
+handoff-b0: finish-b0 handoff
+	$(B0_FLOW) handoff
+	cmp build/handoff/rcb.lef $(B0_HANDOFF)/rcb.lef && echo "PASS  B0's LEF is A0's byte for byte"
+	cmp build/handoff/rcb_pins.txt $(B0_HANDOFF)/rcb_pins.txt && echo "PASS  B0's pin order is A0's"
+
+handoff-g1000-b0: finish-g1000-b0 handoff-g1000
+	$(G1000_B0_FLOW) handoff
+	cmp build/handoff_g1000/rcb.lef $(G1000_B0_HANDOFF)/rcb.lef && echo "PASS  B0's LEF is A0's byte for byte"
+	cmp build/handoff_g1000/rcb_pins.txt $(G1000_B0_HANDOFF)/rcb_pins.txt && echo "PASS  B0's pin order is A0's"
+
+# B0's views against the hand-off check's bad inputs, and the figures of its
+# section of the integration notes, outside CI
+handoff-check-cases-b0: handoff-b0
+	$(B0_FLOW) handoff-check-cases
+
+handoff-check-cases-g1000-b0: handoff-g1000-b0
+	$(G1000_B0_FLOW) handoff-check-cases
+
+handoff-figures-b0: handoff-b0
+	$(B0_FLOW) handoff-figures
+
+# Trial slice of the base B0's views, outside CI
+slice-b0: handoff-b0
+	$(MAKE) --no-print-directory -f slice/slice.mk slice HANDOFF=$(CURDIR)/$(B0_HANDOFF) \
+	  REFERENCE=$(CURDIR)/$(B0_HANDOFF) SLICE_BUILD=$(CURDIR)/build/slice_b0 \
+	  CASES=$(CURDIR)/build/slice_cases_b0 SLICE_DESIGN=rcb-b0
+
+spares-b0: place-b0
+	$(B0_FLOW) spares-placed

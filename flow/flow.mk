@@ -30,6 +30,24 @@ SIGNOFF_REPORT ?= $(RCB_ROOT)/build/signoff/rcb_l128/report.json
 RCB_TOP ?= rcb_l128
 endif
 
+# Stepping B0 of each design: its own netlist and views on the design's
+# constraints, settings, outline and pins
+ifeq ($(FLOW_VARIANT),b0)
+NETLIST ?= $(RCB_ROOT)/build/synth_b0/rcb.v
+HANDOFF ?= $(RCB_ROOT)/build/handoff_b0
+HANDOFF_CHECK ?= $(RCB_ROOT)/build/handoff_check_b0
+SIGNOFF_REPORT ?= $(RCB_ROOT)/build/signoff/rcb_b0/report.json
+endif
+ifeq ($(FLOW_VARIANT),g1000_b0)
+NETLIST ?= $(RCB_ROOT)/build/synth_g1000_b0/rcb.v
+CONSTRAINTS ?= $(RCB_ROOT)/constraints/rcb_g1000
+FLOW_CONFIG ?= $(RCB_ROOT)/flow/config_g1000.mk
+HANDOFF ?= $(RCB_ROOT)/build/handoff_g1000_b0
+HANDOFF_CHECK ?= $(RCB_ROOT)/build/handoff_check_g1000_b0
+SIGNOFF_REPORT ?= $(RCB_ROOT)/build/signoff/rcb_g1000_b0/report.json
+SPARE_MAP_DESIGN ?= rcb-g1000-b0
+endif
+
 # Top module, and the name of every hand-off view. The results stay under
 # rcb/<variant> whatever the top, since the flow's nickname is rcb.
 RCB_TOP ?= rcb

@@ -14,7 +14,7 @@ CHECKS_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
 RCB_TOP ?= rcb
 CHECKS_BENCH ?= tb/xcheck
 
-.PHONY: signoff signoff-base signoff-a1 signoff-g1000 signoff-g1000-a1 signoff-l128 checks-l128 paths-l128 a1-paths a1-paths-g1000 signoff-eco-trial signoff-eco-trial-g1000 reading-g1000 checks-g1000 paths-g1000 checks paths clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
+.PHONY: signoff signoff-base signoff-a1 signoff-g1000 signoff-g1000-a1 signoff-l128 signoff-b0 signoff-g1000-b0 checks-b0 paths-b0 checks-g1000-b0 paths-g1000-b0 checks-l128 paths-l128 a1-paths a1-paths-g1000 signoff-eco-trial signoff-eco-trial-g1000 reading-g1000 checks-g1000 paths-g1000 checks paths clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
 
 # Whole sign-off of every design and revision: A0 of the base, its metal
 # revision A1, the same for the 1.0 GHz grade, then the derivative rcb-l128.
@@ -103,6 +103,44 @@ signoff-l128:
 	$(MAKE) --no-print-directory checks $(L128_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory paths $(L128_CHECKS) || status=1; \
 	exit $$status
+
+# Sign-off of B0 of each design: its synthesis from the patched copy, its own
+# layout and views, the sign-off command, then the checks on its layout with
+# the design's constraints, and the worst paths with the twelve gate enables
+B0_CHECKS = CHECKS_DIR=build/checks_b0 CHECKS_RESULTS=build/flow/results/asap7/rcb/b0 \
+	XCHECK_RTL='$(B0_RTL)' PATHS_SIGNOFF=build/signoff/rcb_b0 GATE_ENABLES=12
+G1000_B0_CHECKS = CHECKS_DIR=build/checks_g1000_b0 CHECKS_RESULTS=build/flow/results/asap7/rcb/g1000_b0 \
+	CHECKS_CONSTRAINTS=constraints/rcb_g1000 XCHECK_RTL='$(B0_RTL)' PATHS_SIGNOFF=build/signoff/rcb_g1000_b0 GATE_ENABLES=12
+
+signoff-b0:
+	$(MAKE) --no-print-directory synth-b0
+	$(MAKE) --no-print-directory handoff-b0
+	@status=0; \
+	signoff run signoff/rcb_b0.toml --out build/signoff/rcb_b0 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks $(B0_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory paths $(B0_CHECKS) || status=1; \
+	exit $$status
+
+signoff-g1000-b0:
+	$(MAKE) --no-print-directory synth-g1000-b0
+	$(MAKE) --no-print-directory handoff-g1000-b0
+	@status=0; \
+	signoff run signoff/rcb_g1000_b0.toml --out build/signoff/rcb_g1000_b0 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks $(G1000_B0_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory paths $(G1000_B0_CHECKS) || status=1; \
+	exit $$status
+
+checks-b0:
+	$(MAKE) --no-print-directory checks $(B0_CHECKS)
+
+paths-b0:
+	$(MAKE) --no-print-directory paths $(B0_CHECKS)
+
+checks-g1000-b0:
+	$(MAKE) --no-print-directory checks $(G1000_B0_CHECKS)
+
+paths-g1000-b0:
+	$(MAKE) --no-print-directory paths $(G1000_B0_CHECKS)
 
 checks-l128:
 	$(MAKE) --no-print-directory checks $(L128_CHECKS)
