@@ -1,4 +1,4 @@
-# Unit benches of tb/unit on A0, on the A1 copy and on the rcb-l128 copy, for the main Makefile
+# Unit benches of tb/unit on A0, on the A1 copy, on the rcb-l128 copy and on the B0 copy, for the main Makefile
 
 UNIT_DIR = build/unit
 UNIT_MISSES = tests/unit_misses.txt
@@ -22,10 +22,19 @@ L128_COPY ?= build/l128
 L128_COPY_TARGET ?= l128-copy
 L128_PATCHES ?= $(sort $(wildcard derivatives/l128/*.patch))
 
+# B0's copy is made by the main Makefile's b0-copy, and can be passed in the same way. Its bank runs
+# take the bench's own register-file models, whose read word goes unknown after a cycle without an
+# rclk edge, since B0 gates each port's clock and the macro's model would hold its last word.
+B0_COPY ?= build/b0
+B0_COPY_TARGET ?= b0-copy
+B0_PATCHES ?= $(sort $(wildcard steppings/b0/*.patch))
+UNIT_BANK_MEMORIES_b0 = $$benches/bank
+
 # Runs of one revision: $(call unit_runs,FOLDER,REVISION,RTL,BENCHES,MACROS). Each run adds a
 # line to FOLDER/results: revision, bench/run, pass or FAIL, log. A run passes when the simulator
 # exits 0 and the log holds the bench's closing line with no failure. The register-file models
-# come from the revision's own macros, because a revision may patch them.
+# come from the revision's own macros, because a revision may patch them, and those of the bank
+# runs from UNIT_BANK_MEMORIES_REVISION where it is set.
 define unit_runs
 out=$(UNIT_DIR)/$(1); rtl=$(3); benches=$(4); macros=$(5); \
 rm -rf $$out; mkdir -p $$out; \
@@ -55,7 +64,7 @@ done; \
 for lanes in $(UNIT_LANES); do \
   for seed in $(UNIT_BANK_SEEDS); do \
     run bank lanes$${lanes}_seed$$seed --seed $$seed $$rtl/rcb_pkg.sv $$rtl/rcb_clock_gate.sv $(UNIT_MODELS) \
-      $(addprefix $$macros/,$(UNIT_MEMORIES)) $$rtl/rcb_sram_data.sv $$rtl/rcb_sram_tag.sv $$rtl/rcb_fp32_add.sv $$rtl/rcb_line_buffer.sv \
+      $(addprefix $(or $(UNIT_BANK_MEMORIES_$(2)),$$macros)/,$(UNIT_MEMORIES)) $$rtl/rcb_sram_data.sv $$rtl/rcb_sram_tag.sv $$rtl/rcb_fp32_add.sv $$rtl/rcb_line_buffer.sv \
       $$rtl/rcb_bank.sv $$benches/bank/rcb_bank_tb.sv --top rcb_bank_tb -G ADDER_LANES=$$lanes +seed=$$seed; \
   done; \
 done; \
@@ -110,11 +119,12 @@ fi
 endef
 
 .PHONY: unit unit-case
-unit: a1-copy $(L128_COPY_TARGET)
+unit: a1-copy $(L128_COPY_TARGET) $(B0_COPY_TARGET)
 	@$(call unit_runs,a0,a0,rtl,tb/unit,macros); \
 	$(call unit_runs,a1,a1,$(A1_COPY)/rtl,$(A1_COPY)/tb/unit,$(A1_COPY)/macros); \
 	$(call unit_runs,l128,l128,$(L128_COPY)/rtl,$(L128_COPY)/tb/unit,$(L128_COPY)/macros); \
-	$(call unit_verdict,a0 a1 l128,a0 a1 l128)
+	$(call unit_runs,b0,b0,$(B0_COPY)/rtl,$(B0_COPY)/tb/unit,$(B0_COPY)/macros); \
+	$(call unit_verdict,a0 a1 l128 b0,a0 a1 l128 b0)
 
 # Bad input, outside CI: A0 with the drain's empty blind to its egress register, run as A0 through
 # the same runs and verdict. It passes only when the verdict fails, and every failure that is
@@ -160,6 +170,35 @@ unit-case-l128-%:
 	  awk '{split($$2, part, "/"); print part[1]}' | sort -u | paste -sd ' '); \
 	if [ "$$benches" = bank ]; then \
 	  echo "PASS  $* is caught by the bank bench: $$(grep -m1 '^ERROR' $(UNIT_DIR)/l128_$*/bank/lanes4_seed1.log)"; \
+	else \
+	  echo "FAIL  $* failed the benches $$benches, not the bank bench alone"; exit 1; \
+	fi
+
+# Bad input of B0, outside CI: the data files' read clock without the flush walk's reads, while
+# their read enable stays as it is. It is run as b0 through the same runs and verdict, and passes
+# only when the verdict fails, every failure that is not a listed miss of b0 is a run of the bank
+# bench, and a walked line comes out unknown there, as the bench's models give it.
+UNIT_CASE_B0_FAULTS = walk_read_unclocked
+
+.PHONY: unit-case-b0
+unit-case-b0: $(addprefix unit-case-b0-,$(UNIT_CASE_B0_FAULTS))
+
+unit-case-b0-%:
+	rm -rf $(UNIT_DIR)/b0_$*_copy
+	python3 scripts/patched_copy.py --out $(UNIT_DIR)/b0_$*_copy $(A1_PATCHES) $(B0_PATCHES) tests/cases/b0/$*.patch
+	@copy=$(UNIT_DIR)/b0_$*_copy; \
+	$(call unit_runs,b0_$*,b0,$$copy/rtl,$$copy/tb/unit,$$copy/macros); \
+	if ($(call unit_verdict,b0_$*,b0)) > $(UNIT_DIR)/b0_$*/verdict.log; then \
+	  cat $(UNIT_DIR)/b0_$*/verdict.log; echo "FAIL  $* passed the unit benches"; exit 1; \
+	fi; \
+	cat $(UNIT_DIR)/b0_$*/verdict.log; \
+	benches=$$(sed -n 's/.*unexpected failures: \([^;]*\);.*/\1/p' $(UNIT_DIR)/b0_$*/verdict.log | tr ',' '\n' | \
+	  awk '{split($$2, part, "/"); print part[1]}' | sort -u | paste -sd ' '); \
+	unknown=$$(grep -m1 -E '^ERROR line [0-9]+ lane [0-9]+ is x+,' $(UNIT_DIR)/b0_$*/bank/lanes4_seed1.log); \
+	if [ "$$benches" = bank ] && [ -n "$$unknown" ]; then \
+	  echo "PASS  $* is caught by the bank bench: $$unknown"; \
+	elif [ "$$benches" = bank ]; then \
+	  echo "FAIL  $* failed the bank bench, but no line came out unknown"; exit 1; \
 	else \
 	  echo "FAIL  $* failed the benches $$benches, not the bank bench alone"; exit 1; \
 	fi
