@@ -797,3 +797,32 @@ slice-b0: handoff-b0
 
 spares-b0: place-b0
 	$(B0_FLOW) spares-placed
+
+# Bad B0 RTL, which the bench must reject: the data files' write clock
+# enabled a cycle late, a data read clock without the flush walk's reads,
+# and a tag write clock without the tag initialization. Each case is B0's
+# copy with one more patch from tests/cases/b0, and passes when its run ends
+# in BENCH FAIL with the message given.
+B0_BAD_RTL = \
+  'data_write_late|workload|request to line 0000808a' \
+  'walk_read_unclocked|flush|flushed line 00088880' \
+  'tag_init_unclocked|core_reset|unknown control output'
+B0_BAD_DIR = build/b0_bad_rtl
+
+.PHONY: b0-bench-cases
+b0-bench-cases:
+	@failed=0; \
+	for entry in $(B0_BAD_RTL); do \
+	  case=$${entry%%|*}; rest=$${entry#*|}; run=$${rest%%|*}; text=$${rest#*|}; copy=$(B0_BAD_DIR)/$$case; \
+	  python3 scripts/patched_copy.py --out $$copy $(A1_PATCHES) $(B0_PATCHES) tests/cases/b0/$$case.patch > /dev/null || exit 1; \
+	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + sys.argv[2:] + d["bench"]["files"]))' \
+	    $$copy/design.json $$copy/macros/fakeregfile_128x64.sv $$copy/macros/fakeregfile_64x64.sv sim/cells/ICGx1_ASAP7_75t_L.sv > $$copy/files.f; \
+	  log=$$copy/$$run.log; \
+	  $(BENCH_SIM) -f $$copy/files.f -I$$copy/tb --top rcb_tb +test=$$run +period_ns=1.176 > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH FAIL" ] && grep -q -F "$$text" $$log; then \
+	    echo "PASS  $$case rejected by $$run: $$(grep -m1 -F "$$text" $$log | cut -c1-120)"; \
+	  else \
+	    echo "FAIL  $$case was not rejected by $$run with '$$text' ($$log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed

@@ -113,3 +113,17 @@ built = "build/handoff_g1000_b0/rcb_pins.txt"
 [[rebuilt]]
 committed = "handoff/rcb_g1000_b0_spares.csv"
 built = "build/handoff_g1000_b0/rcb_spares.csv"
+
+# Faults of B0. Each adds a patch to the end of its series and remakes the
+# copy in build/b0, which the bench reads through design.json.
+# The data files' read clock leaves out the flush walk's reads
+[[fault]]
+patch = "tests/faults/b0_walk_read_unclocked.patch"
+build = "make b0-copy"
+fails = "bench:run/test=flush"
+
+# The data files' write clock is enabled a cycle late
+[[fault]]
+patch = "tests/faults/b0_data_write_late.patch"
+build = "make b0-copy"
+fails = "bench:run/test=workload"
