@@ -14,7 +14,7 @@ CHECKS_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
 RCB_TOP ?= rcb
 CHECKS_BENCH ?= tb/xcheck
 
-.PHONY: signoff signoff-base signoff-a1 signoff-g1000 signoff-g1000-a1 signoff-l128 signoff-b0 signoff-g1000-b0 checks-b0 paths-b0 checks-g1000-b0 paths-g1000-b0 checks-l128 paths-l128 a1-paths a1-paths-g1000 signoff-eco-trial signoff-eco-trial-g1000 reading-g1000 checks-g1000 paths-g1000 checks paths clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
+.PHONY: signoff signoff-base signoff-a1 signoff-g1000 signoff-g1000-a1 signoff-l128 signoff-b0 signoff-g1000-b0 checks-b0 paths-b0 checks-g1000-b0 paths-g1000-b0 checks-l128 paths-l128 a1-paths a1-paths-g1000 signoff-eco-trial signoff-eco-trial-g1000 reading-g1000 checks-g1000 paths-g1000 checks paths gate-enables gate-enables-case gate-enables-case-b0 clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
 
 # Whole sign-off of every design and revision: A0 of the base, its metal
 # revision A1, the same for the 1.0 GHz grade, then the derivative rcb-l128.
@@ -275,6 +275,67 @@ paths:
 	  echo "Hold at FF, $$mode (ps):"; \
 	  python3 scripts/path_groups.py $(PATHS_DIR)/hold_$${mode}_FF $(HOLD_CLASSES) || exit 1; \
 	done
+	$(if $(GATE_ENABLES),@$(MAKE) --no-print-directory gate-enables)
+
+# Clock gates of the register files: enable slack, setup at SS and hold at FF
+# in func mode, and the rule that keeps every enable out of the allocator's
+# loops. GATE_ENABLES is the number of gates that the layout must have, and
+# paths runs this only when it is set.
+GATE_ENABLES_DIR ?= $(PATHS_DIR)/gate_enables
+GATE_ENABLES_ODB ?= $(PATHS_SIGNOFF)/layout/final.odb
+
+gate-enables:
+	@rm -rf $(GATE_ENABLES_DIR)
+	@mkdir -p $(GATE_ENABLES_DIR)
+	@test -n "$(GATE_ENABLES)" || { echo "FAIL  gate_enables  GATE_ENABLES is not set"; exit 1; }
+	@status=0; \
+	for run in max:SS min:FF; do \
+	  delay=$${run%%:*}; corner=$${run##*:}; log=$(GATE_ENABLES_DIR)/$${delay}_$$corner.log; \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ODB=$(GATE_ENABLES_ODB) SPEF=$(PATHS_SIGNOFF)/parasitics/$$corner.spef \
+	    SDC=$(CHECKS_CONSTRAINTS)_func.sdc CORNER=$$corner DELAY=$$delay GATE_ENABLES=$(GATE_ENABLES) \
+	    OUT=$(GATE_ENABLES_DIR) openroad -no_splash -exit scripts/gate_enables.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) ' $$log; \
+	  grep -q '^PASS  gate_enables ' $$log || { status=1; grep -q '^FAIL  gate_enables ' $$log || \
+	    echo "FAIL  gate_enables  $$delay $$corner ended without a result, see $$log"; }; \
+	done; \
+	echo "Register-file clock gates, enable slack at SS and FF, func (ps):"; \
+	python3 scripts/gate_table.py $(GATE_ENABLES_DIR) || status=1; \
+	exit $$status
+
+# The gate check on inputs that it must reject, outside CI: one gate more
+# than the layout has, a tag read enable moved onto bank 0's grant, a
+# register file clocked past its gate, and an enable taken out of timing. Each
+# must fail for its own reason.
+GATE_CASE_DIR ?= $(CHECKS_DIR)/gate_enables_case
+GATE_CASE = $(MAKE) --no-print-directory gate-enables
+
+define expect_gate_failure
+	@if $(3) > $(GATE_CASE_DIR)/$(1).log 2>&1; then \
+	  echo "FAIL  $(1) was accepted"; exit 1; \
+	elif ! grep -qE '$(2)' $(GATE_CASE_DIR)/$(1).log; then \
+	  echo "FAIL  $(1) failed for another reason: $$(grep -m1 -E '^FAIL' $(GATE_CASE_DIR)/$(1).log)"; exit 1; \
+	else \
+	  echo "PASS  $(1) rejected: $$(grep -m1 -E '$(2)' $(GATE_CASE_DIR)/$(1).log)"; \
+	fi
+endef
+
+GATE_CASE_COUNT = $(shell expr $(GATE_ENABLES) + 1)
+
+gate-enables-case:
+	rm -rf $(GATE_CASE_DIR)
+	mkdir -p $(GATE_CASE_DIR)
+	@test -n "$(GATE_ENABLES)" || { echo "FAIL  gate_enables_case  GATE_ENABLES is not set"; exit 1; }
+	$(call expect_gate_failure,gate_count,expected $(GATE_CASE_COUNT)$$,$(GATE_CASE) GATE_ENABLES=$(GATE_CASE_COUNT) GATE_ENABLES_DIR=$(GATE_CASE_DIR)/gate_count)
+	for edit in grant bypass; do \
+	  EDIT=$$edit ODB=$(PATHS_SIGNOFF)/layout/final.odb OUT=$(GATE_CASE_DIR)/$$edit.odb \
+	    openroad -no_splash -exit scripts/gate_enables_case.tcl > $(GATE_CASE_DIR)/$$edit.odb.log 2>&1 || \
+	    { tail -5 $(GATE_CASE_DIR)/$$edit.odb.log; exit 1; }; \
+	done
+	$(call expect_gate_failure,enable_on_grant,^FAIL  loop .*allocator registers,$(GATE_CASE) GATE_ENABLES_ODB=$(GATE_CASE_DIR)/grant.odb GATE_ENABLES_DIR=$(GATE_CASE_DIR)/enable_on_grant)
+	$(call expect_gate_failure,file_past_gate,has no clock gate,$(GATE_CASE) GATE_ENABLES_ODB=$(GATE_CASE_DIR)/bypass.odb GATE_ENABLES_DIR=$(GATE_CASE_DIR)/file_past_gate)
+	cp $(CHECKS_CONSTRAINTS)_func.sdc $(GATE_CASE_DIR)/untimed_func.sdc
+	echo 'set_false_path -to [get_pins {u_bank0.u_tag*u_read_gate.u_icg/ENA}]' >> $(GATE_CASE_DIR)/untimed_func.sdc
+	$(call expect_gate_failure,enable_untimed,is unconstrained,$(GATE_CASE) CHECKS_CONSTRAINTS=$(GATE_CASE_DIR)/untimed GATE_ENABLES_DIR=$(GATE_CASE_DIR)/enable_untimed)
 
 # Cell models for gate-level simulation
 # The kit ships models of its RVT cells only. The LVT and SLVT cells behave
@@ -368,3 +429,6 @@ check-faults:
 	cp -r rtl $(FAULTS_DIR)/rtl
 	patch -s -d $(FAULTS_DIR) -p1 < tests/cases/xcheck_unreset_count.patch
 	$(call expect_failure,xcheck_unreset_count,$(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(addprefix $(FAULTS_DIR)/,$(RCB_RTL))" XCHECK_DIR=$(FAULTS_DIR)/xcheck_unreset_count)
+
+gate-enables-case-b0:
+	$(MAKE) --no-print-directory gate-enables-case $(B0_CHECKS)
