@@ -685,11 +685,11 @@ ir-estimate-l128: place-l128
 l128-check-cases: place-l128
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 tests/cases/l128/run_cases.sh $(L128_RESULTS)
 
-# A0 and A1 of both designs built in clean clones of release 1.4 and of this
-# commit, compared file by file at every stage (GDS apart from the dates that
-# it records), outside CI
+# A0 and A1 of both designs and the derivative built in clean clones of
+# release 1.5 and of this commit, compared file by file at every stage (GDS
+# apart from the dates that it records), outside CI
 REBUILD_DIR = build/rebuild
-REBUILD_RELEASE = 7f045c2
+REBUILD_RELEASE = 9426f44
 
 .PHONY: rebuild-compare
 rebuild-compare:
@@ -698,11 +698,11 @@ rebuild-compare:
 	  name=$${tree%%:*}; commit=$${tree#*:}; \
 	  git clone -q $(CURDIR) $(REBUILD_DIR)/$$name && git -C $(REBUILD_DIR)/$$name checkout -q $$commit || exit 1; \
 	  echo "$$name: $$commit"; \
-	  $(MAKE) --no-print-directory -C $(REBUILD_DIR)/$$name a1 a1-g1000 > $(REBUILD_DIR)/$$name.log 2>&1 || \
+	  $(MAKE) --no-print-directory -C $(REBUILD_DIR)/$$name a1 a1-g1000 finish-l128 > $(REBUILD_DIR)/$$name.log 2>&1 || \
 	    { tail -20 $(REBUILD_DIR)/$$name.log; exit 1; }; \
 	done
 	python3 scripts/compare_builds.py --reference $(REBUILD_DIR)/release/build/flow/results/asap7/rcb \
-	  --rebuilt $(REBUILD_DIR)/current/build/flow/results/asap7/rcb base g1000 a1_base a1_g1000
+	  --rebuilt $(REBUILD_DIR)/current/build/flow/results/asap7/rcb base g1000 a1_base a1_g1000 l128
 
 # Stepping B0 of both designs: the register files clocked per port, and A1's
 # function in the RTL. Its RTL, bench, models and unit benches are A1's copy
