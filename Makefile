@@ -19,16 +19,19 @@ all: finish
 # CI: sign-off of the function, the bench from random starts, the flow through global placement,
 # equivalence, early sign-off, floorplan targets; for the 1.0 GHz grade, its bench
 # (also at 1.002 ns) and its early sign-off on the layout that its flow placed; the unit
-# benches on A0, A1 and the derivative rcb-l128, A1's model tests and bench for each design, and
-# A1's bench on A0's RTL, where its new checks must fail; for rcb-l128, its model tests, bench and
-# bad RTL, its tag-forward proof with its bad inputs, its early sign-off, and its floorplan, spare
-# and derate checks with their bad inputs on the layout that its flow placed
+# benches on A0, A1, the derivative rcb-l128 and B0, A1's model tests and bench for each design,
+# and A1's bench on A0's RTL, where its new checks must fail; for rcb-l128, its model tests, bench
+# and bad RTL, its tag-forward proof with its bad inputs, its early sign-off, and its floorplan,
+# spare and derate checks with their bad inputs on the layout that its flow placed; for B0, its
+# bench and wrong RTLs, and the base B0's early sign-off and floorplan check on the layout that
+# its flow placed
 test: ci
 
 ci: model-test function bench-random-start place equiv-placed early floorplan-check spares bench-g1000 bench-g1000-offset early-g1000 spares-g1000 \
 	unit model-test-a1 bench-a1 bench-g1000-a1 a1-bench-on-a0 \
 	model-test-l128 bench-l128 bench-random-start-l128 l128-bench-cases formal-l128 formal-l128-case early-l128 floorplan-check-l128 spares-l128 \
-	derates-l128 l128-check-cases
+	derates-l128 l128-check-cases \
+	bench-b0 b0-bench-cases early-b0 floorplan-check-b0
 
 model-test:
 	python3 model/test_model.py
