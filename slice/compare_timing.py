@@ -13,7 +13,8 @@ TOLERANCE = (3.0, 0.02)
 # beyond the tolerance too, or beyond what the integration notes allow the
 # port, in ps by check, port and corner: for the base rcb in section Views,
 # for the 1.0 GHz grade rcb-g1000 in section Speed grade rcb-g1000, for the
-# derivative rcb-l128 in section Derivative rcb-l128.
+# derivative rcb-l128 in section Derivative rcb-l128, for the base's stepping
+# B0 in section Stepping B0.
 ALLOWED = {
     "rcb": {
         ("hold", "ahb_hwdata[1]"): {"SS": 16.5, "TT": 13.0, "FF": 9.5},
@@ -49,6 +50,19 @@ ALLOWED = {
         ("hold", "ahb_hrdata[*]"): {"SS": 3.5, "TT": 4.5, "FF": 3.5},
         ("setup", "ahb_hwdata[1]"): {"SS": 6.0, "TT": 3.5, "FF": 3.0},
         ("setup", "ahb_hrdata[*]"): {"SS": 5.0, "TT": 4.0, "FF": 5.0},
+    },
+    "rcb-b0": {
+        ("hold", "ahb_hwdata[1]"): {"SS": 19.5, "TT": 11.0, "FF": 9.0},
+        ("hold", "ahb_hresetn"): {"SS": 8.0, "TT": 5.5, "FF": 4.0},
+        ("hold", "ingress*_data[*]"): {"SS": 14.5, "TT": 10.5, "FF": 8.0},
+        ("hold", "ingress*_mask[*]"): {"SS": 15.0, "TT": 11.0, "FF": 8.0},
+        ("hold", "ingress*_addr[*]"): {"SS": 13.0, "TT": 10.0, "FF": 7.0},
+        ("hold", "ingress*_valid"): {"SS": 9.0, "TT": 6.0, "FF": 4.5},
+        ("setup", "ahb_hwdata[1]"): {"SS": 6.0, "TT": 4.0, "FF": 3.0},
+        ("setup", "ahb_hrdata[*]"): {"SS": 3.0, "TT": 6.5, "FF": 5.0},
+        ("setup", "ingress*_data[*]"): {"SS": 8.5, "TT": 5.5, "FF": 4.0},
+        ("setup", "ingress*_mask[*]"): {"SS": 8.0, "TT": 5.0, "FF": 4.0},
+        ("setup", "ingress*_addr[*]"): {"SS": 3.0, "TT": 3.5, "FF": 3.0},
     },
 }
 
