@@ -17,14 +17,41 @@ CHECKS_BENCH ?= tb/xcheck
 .PHONY: signoff signoff-base signoff-a1 signoff-g1000 signoff-g1000-a1 signoff-l128 signoff-b0 signoff-g1000-b0 checks-b0 paths-b0 checks-g1000-b0 paths-g1000-b0 checks-l128 paths-l128 a1-paths a1-paths-g1000 signoff-eco-trial signoff-eco-trial-g1000 reading-g1000 checks-g1000 paths-g1000 checks paths gate-enables gate-enables-case gate-enables-case-b0 clock-tree vt-mix scan-shift xcheck xcheck-rtl xcheck-netlist check-faults
 
 # Whole sign-off of every design and revision: A0 of the base, its metal
-# revision A1, the same for the 1.0 GHz grade, then the derivative rcb-l128.
-# Each part goes on when an earlier one fails, so that every miss is seen at
-# once.
+# revision A1, the derivative rcb-l128 and the base's stepping B0 in one lane,
+# and A0, A1 and B0 of the 1.0 GHz grade in a second lane beside it. Each part
+# goes on when an earlier one fails, so that every miss is seen at once. A0's
+# layout and views come first, since parts of both lanes read them. Each
+# part's output goes to build/signoff_parts, and is printed in full once both
+# lanes have ended.
+SIGNOFF_LANES = 'signoff-base signoff-a1 signoff-l128 signoff-b0' 'signoff-g1000 signoff-g1000-a1 signoff-g1000-b0'
+SIGNOFF_PARTS_DIR = build/signoff_parts
+
 signoff:
-	@status=0; \
-	for part in signoff-base signoff-a1 signoff-g1000 signoff-g1000-a1 signoff-l128; do \
-	  $(MAKE) --no-print-directory $$part || status=1; \
+	rm -rf $(SIGNOFF_PARTS_DIR)
+	mkdir -p $(SIGNOFF_PARTS_DIR)
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory -f flow/flow.mk finish
+	$(MAKE) --no-print-directory -f flow/flow.mk handoff
+	@for lane in $(SIGNOFF_LANES); do \
+	  ( for part in $$lane; do \
+	      start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory $$part > $(SIGNOFF_PARTS_DIR)/$$part.log 2>&1; then result=pass; else result=FAIL; fi; \
+	      echo "$$result  $$part  $$(( ($$(date +%s) - start) / 60 )) min"; \
+	      echo "$$result" > $(SIGNOFF_PARTS_DIR)/$$part.result; \
+	    done ) & \
 	done; \
+	wait; \
+	status=0; \
+	for lane in $(SIGNOFF_LANES); do \
+	  for part in $$lane; do \
+	    echo "===== $$part"; \
+	    cat $(SIGNOFF_PARTS_DIR)/$$part.log; \
+	    grep -qx pass $(SIGNOFF_PARTS_DIR)/$$part.result 2>/dev/null || status=1; \
+	  done; \
+	done; \
+	echo "Parts:"; \
+	for lane in $(SIGNOFF_LANES); do for part in $$lane; do \
+	  echo "  $$(cat $(SIGNOFF_PARTS_DIR)/$$part.result 2>/dev/null || echo missing)  $$part"; done; done; \
 	exit $$status
 
 # Sign-off of A0: synthesis, the layout through finish, the hand-off views
