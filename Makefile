@@ -23,15 +23,15 @@ all: finish
 # and A1's bench on A0's RTL, where its new checks must fail; for rcb-l128, its model tests, bench
 # and bad RTL, its tag-forward proof with its bad inputs, its early sign-off, and its floorplan,
 # spare and derate checks with their bad inputs on the layout that its flow placed; for B0, its
-# bench and wrong RTLs, and the base B0's early sign-off and floorplan check on the layout that
-# its flow placed
+# bench and wrong RTLs, its tag-forward proof with its bad inputs, and the base B0's early
+# sign-off and floorplan check on the layout that its flow placed
 test: ci
 
 ci: model-test function bench-random-start place equiv-placed early floorplan-check spares bench-g1000 bench-g1000-offset early-g1000 spares-g1000 \
 	unit model-test-a1 bench-a1 bench-g1000-a1 a1-bench-on-a0 \
 	model-test-l128 bench-l128 bench-random-start-l128 l128-bench-cases formal-l128 formal-l128-case early-l128 floorplan-check-l128 spares-l128 \
 	derates-l128 l128-check-cases \
-	bench-b0 b0-bench-cases early-b0 floorplan-check-b0
+	bench-b0 b0-bench-cases formal-b0-forward formal-b0-forward-case early-b0 floorplan-check-b0
 
 model-test:
 	python3 model/test_model.py
@@ -381,6 +381,48 @@ formal-l128-case:
 	  tree=$${entry%%|*}; rest=$${entry#*|}; task=$${rest%%|*}; name=$${rest#*|}; out=$(FORMAL_L128)/$$name; \
 	  rm -rf $$out; \
 	  (cd $(FORMAL_L128)/$$tree && sby -f $(FORMAL_L128_SBY) -d ../$$name $$task > /dev/null); \
+	  if grep -q '^FAIL ' $$out/status && grep -q 'failed assertion .*s1_tag_is_s0_tag' $$out/logfile.txt \
+	     && [ -s $$out/engine_0/trace.vcd ]; then \
+	    echo "PASS  $$name fails the proof: $$(grep -m1 'failed assertion' $$out/logfile.txt | sed 's/.*failed assertion //')"; \
+	  else \
+	    echo "FAIL  $$name did not fail the proof with a trace ($$out/logfile.txt)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Proof on stepping B0 that S1 holds the tag of S0 whenever the two stages of a bank hold one
+# index, with the allocator and both banks in the model (abc pdr), and its covers. Only a PASS of
+# both counts. The bad inputs are the banks loaded from free inputs and grant rule 2 without S0,
+# and each must fail the assertion with a trace.
+FORMAL_B0_FORWARD = build/formal_b0_forward
+FORMAL_B0_FORWARD_SBY = tb/formal/rcb_b0_tag_forward.sby
+FORMAL_B0_FORWARD_BAD = 'copy|free_load|free_load' 'case|prove|rule2_without_s0'
+
+.PHONY: formal-b0-forward formal-b0-forward-case
+formal-b0-forward:
+	python3 scripts/patched_copy.py --out $(FORMAL_B0_FORWARD)/copy $(A1_PATCHES) $(B0_PATCHES)
+	@for task in prove cover; do \
+	  rm -rf $(FORMAL_B0_FORWARD)/$$task; \
+	  (cd $(FORMAL_B0_FORWARD)/copy && sby -f $(FORMAL_B0_FORWARD_SBY) -d ../$$task $$task > /dev/null); \
+	  status=$$?; \
+	  grep -E 'summary: (Elapsed clock|engine|  reached|  unreached)|DONE' $(FORMAL_B0_FORWARD)/$$task/logfile.txt | sed 's/^SBY *[0-9:]* //'; \
+	  if [ $$status != 0 ] || ! grep -q '^PASS ' $(FORMAL_B0_FORWARD)/$$task/status; then \
+	    echo "FORMAL B0 FORWARD FAIL: $$task (exit $$status, $(FORMAL_B0_FORWARD)/$$task/logfile.txt)"; exit 1; \
+	  fi; \
+	done
+	@grep -q 'summary: engine_0 (abc pdr) returned PASS' $(FORMAL_B0_FORWARD)/prove/logfile.txt || \
+	  { echo "FORMAL B0 FORWARD FAIL: the proof did not come from abc pdr"; exit 1; }
+	@echo "FORMAL B0 FORWARD PASS: s1_tag_is_s0_tag proved in both banks, every cover reached"
+
+formal-b0-forward-case:
+	python3 scripts/patched_copy.py --out $(FORMAL_B0_FORWARD)/copy $(A1_PATCHES) $(B0_PATCHES)
+	python3 scripts/patched_copy.py --out $(FORMAL_B0_FORWARD)/case $(A1_PATCHES) $(B0_PATCHES) \
+	  $(FORMAL_B0_FORWARD)/copy/tb/formal/rule2_without_s0.patch
+	@failed=0; \
+	for entry in $(FORMAL_B0_FORWARD_BAD); do \
+	  tree=$${entry%%|*}; rest=$${entry#*|}; task=$${rest%%|*}; name=$${rest#*|}; out=$(FORMAL_B0_FORWARD)/$$name; \
+	  rm -rf $$out; \
+	  (cd $(FORMAL_B0_FORWARD)/$$tree && sby -f $(FORMAL_B0_FORWARD_SBY) -d ../$$name $$task > /dev/null); \
 	  if grep -q '^FAIL ' $$out/status && grep -q 'failed assertion .*s1_tag_is_s0_tag' $$out/logfile.txt \
 	     && [ -s $$out/engine_0/trace.vcd ]; then \
 	    echo "PASS  $$name fails the proof: $$(grep -m1 'failed assertion' $$out/logfile.txt | sed 's/.*failed assertion //')"; \
