@@ -871,3 +871,42 @@ b0-bench-cases:
 	  fi; \
 	done; \
 	exit $$failed
+
+# Proof on stepping B0 that credits_home in the EMPTY phase, once settled, leaves both line
+# buffers and the drain empty (design review A1-6), with the whole core in the model (abc pdr):
+# once with L2 held to its credits and once with the credit input free. Only a PASS of both
+# proofs and of the covers counts. The bad input judges every cycle of EMPTY, settled or not, and
+# must fail the assertion with a trace.
+FORMAL_B0 = build/formal_b0
+FORMAL_B0_SBY = tb/formal/rcb_b0_flush_empty.sby
+
+.PHONY: formal-b0 formal-b0-case
+formal-b0:
+	python3 scripts/patched_copy.py --out $(FORMAL_B0)/copy $(A1_PATCHES) $(B0_PATCHES)
+	@for task in prove free_credit cover; do \
+	  rm -rf $(FORMAL_B0)/$$task; \
+	  (cd $(FORMAL_B0)/copy && sby -f $(FORMAL_B0_SBY) -d ../$$task $$task > /dev/null); \
+	  status=$$?; \
+	  grep -E 'summary: (Elapsed clock|engine|  reached|  unreached)|DONE' $(FORMAL_B0)/$$task/logfile.txt | sed 's/^SBY *[0-9:]* //' | awk '!seen[$$0]++'; \
+	  if [ $$status != 0 ] || ! grep -q '^PASS ' $(FORMAL_B0)/$$task/status; then \
+	    echo "FORMAL B0 FAIL: $$task (exit $$status, $(FORMAL_B0)/$$task/logfile.txt)"; exit 1; \
+	  fi; \
+	done
+	@for task in prove free_credit; do \
+	  grep -q 'summary: engine_0 (abc pdr) returned PASS' $(FORMAL_B0)/$$task/logfile.txt || \
+	    { echo "FORMAL B0 FAIL: the $$task proof did not come from abc pdr"; exit 1; }; \
+	done
+	@echo "FORMAL B0 PASS: credits_home_means_empty proved with and without the credit rule, every cover reached"
+
+formal-b0-case:
+	python3 scripts/patched_copy.py --out $(FORMAL_B0)/copy $(A1_PATCHES) $(B0_PATCHES)
+	@rm -rf $(FORMAL_B0)/unsettled
+	@(cd $(FORMAL_B0)/copy && sby -f $(FORMAL_B0_SBY) -d ../unsettled unsettled > /dev/null); \
+	out=$(FORMAL_B0)/unsettled; \
+	grep -E 'summary: (Elapsed clock|engine|counterexample|  failed)' $$out/logfile.txt | sed 's/^SBY *[0-9:]* //'; \
+	if grep -q '^FAIL ' $$out/status && grep -q 'failed assertion .*credits_home_means_empty' $$out/logfile.txt \
+	   && [ -s $$out/engine_0/trace.vcd ]; then \
+	  echo "PASS  unsettled fails the proof: $$(grep -m1 'failed assertion' $$out/logfile.txt | sed 's/.*failed assertion //')"; \
+	else \
+	  echo "FAIL  unsettled did not fail the proof with a trace ($$out/logfile.txt)"; exit 1; \
+	fi
