@@ -553,10 +553,15 @@ were found while it was done. Runs/ record 028 holds the figures.
        ``drain_empty`` or ``&bank_line_buffer_empty`` from it fail no bench run. A line still in
        the drain would hold a credit out, so the credit term seems to imply the others whenever
        EMPTY has settled. This is not proved.
-     - None. The terms are A0's logic and stay. The sign-off's mutant draw picked none of them,
-       so its figures are unchanged, but a draw that picks them would leave survivors.
-     - none
-     - open
+     - None in A1, whose terms are A0's logic. Settled on B0's RTL by a proof (row B3): once EMPTY
+       has settled, ``credits_home`` implies both line buffers and the drain empty, so the two
+       terms never change when the flush ends and the mutants that drop them are equivalent. B0
+       keeps the terms, since the proof rests on the four-cycle minimum of the phase and on a
+       drain that sends whenever it holds a line and a credit, and a later change of either
+       would need them again.
+     - ``make formal-b0`` (abc pdr, with the credit rule and with the credit input free), ``make
+       formal-b0-case``
+     - proved at 8f8cdc8
    * - A1-7
      - low
      - The scoreboard's check that L2 holds no request runs when software reads busy clear, 8 to
@@ -730,6 +735,89 @@ L11 during its closure (record 031).
      - ``make slice-l128``, its model-against-flat check
      - closed at bcb3a7e: the most optimistic model check reads +0.5 ps at SS (``ahb_haddr[7]``
        hold)
+
+Stepping B0
+-----------
+
+Stepping B0 of both designs gates each register file's read and write clocks by the port's own
+enable and carries A1's function in its RTL (specification, section Stepping B0). B1 to B3 came
+from a reading of its plan against the released RTL, the derivative's patches and tree scripts,
+and the runs records, before any of its work, and B4 and B5 from its first layouts. Scan shift with the gates' test enable tied low, the
+tag initialization behind the write gate, the four-state start and the power arithmetic were
+worked through and held. Runs/ record 032 holds the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 22 8
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - state
+   * - B1
+     - medium
+     - The plan took the read enable as driven by the grant, expected the loops to lose about
+       38 ps, and then required the loops and SRAM reads within 10 ps of A1. In ``rcb_bank`` every
+       gate enable starts at a register (``s0_valid``, the second-half and walk state,
+       ``stage_valid``, ``init_busy``), so the loop never reaches a gate. An all-layer layout also
+       moves these figures by about 30 ps with unchanged RTL (the tag read from +211.2 to
+       +180.0 ps between releases 1.2 and 1.3), so a B0 tag read of +165 ps would meet every
+       requirement and fail the plan.
+     - The loop estimate is dropped. The twelve gate enables are register-to-gate endpoints,
+       clocked a gate delay ahead of their files. Loops and reads are judged by the requirement
+       (setup met at SS at 1.176 and 1.0 ns, no exception), and their change against A1 is
+       reported, with its cause for any figure that loses more than 10 ps.
+     - ``make paths-b0`` and ``make paths-g1000-b0`` (every enable's start points in its own
+       bank, none of the allocator or the heads; worst setup at SS and hold at FF at each enable
+       pin), ``make gate-enables-case-b0``; the B0 against A1 table of record 032
+     - passes: no gate in either loop; the worst enable reads +351.4 ps setup and +108.9 ps hold
+       on ``rcb``. The loops lose 60 and 92 ps against A1 and stay above +127 ps (record 032)
+   * - B2
+     - low
+     - The grade's goal of 51.0 mW is 17.9% below A0's 62.12 mW, not the 18% that the plan
+       claims, so 50.98 mW would pass the goal and contradict the claim.
+     - The grade's goal is 50.9 mW.
+     - the sign-off's ``goals`` item under ``rcb-g1000-b0``
+     - passes at 47.16 mW
+   * - B3
+     - low
+     - A proof of A1-6 (EMPTY's line-buffer and drain terms redundant) with the credit input free
+       fails or misleads: L2 returning a fifth credit brings the count to 4 with a line still in
+       the drain.
+     - The proof assumes the link's rule that L2 never returns more credits than the block sent,
+       and states it.
+     - ``make formal-b0`` on B0's RTL, and ``make formal-b0-case``, which drops the assumption and
+       must fail
+     - proved at 8f8cdc8 under the rule; the bad input that drops the rule does not fail.
+       With the credit input free abc pdr proves the property too: a line can meet a full count
+       only in EMPTY's first cycle, when bank 0's last line enters the transfer register as the
+       walk ends, and the phase's four settling cycles cover it. The bad input that fails is the
+       same property judged in every cycle of EMPTY, settled or not (trace: count at 4 with the
+       line in the transfer register in EMPTY's first cycle)
+   * - B4
+     - low
+     - The grade B0's sign-off counts mutant 21 (``s1_tag == s0_entry.tag`` stuck at 1 in bank
+       1's tag forward) as a survivor, 28 of 30, where A1's runs proved it equivalent with the
+       check's own proof. Grant rule 2 keeps one tag per index in S0 to S5, so the compare is
+       always true when it is used.
+     - ``make formal-b0-forward`` proves on B0's RTL that S1's tag equals S0's whenever the two
+       hold one index, as ``make formal-l128`` does for the derivative.
+     - ``make formal-b0-forward`` (abc pdr, 19 s, in CI), ``make formal-b0-forward-case`` (the
+       banks loaded without the allocator, and grant rule 2 without S0, each fail with a trace)
+     - proved at 03c4354; the sign-off's tally still counts it
+   * - B5
+     - low
+     - The first trial slice of the base B0's views failed the model check on 31 port checks
+       against the base's allowances, every one pessimistic: up to 19.0 ps of hold at
+       ``ahb_hwdata[1]`` and 14.9 ps at the ingress masks, 8.2 ps of setup at the ingress data.
+       The most optimistic check read +1.26 ps.
+     - The integration notes list B0's own pessimism by port class and corner (section Stepping
+       B0), and the slice's check holds the models to that list. The cause is not traced, as for
+       the grade's views of release 1.2.
+     - ``make slice-b0``
+     - passes at f99bc70 with the list
 
 Mutants
 -------

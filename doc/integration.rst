@@ -966,3 +966,137 @@ is 72.3 ps on the same port. The L2 outputs and the ingress inputs hold about as
 (29.6 and 36.9 ps at FF against 26.9 and 36.9 ps), as the spine's balance of section Clock
 predicts. The parent's hold repair at FF added no cell and moved no boundary slack. The slice's own
 worst hold, 6.5 ps, is a neighbour's loop from QN to D.
+
+
+Stepping B0
+===========
+
+Stepping B0 of ``rcb`` and of ``rcb-g1000`` replaces A0 and A1 in the same place of the cluster
+(specification, section Stepping B0). Its function is A1's. The top ``rcb``, its LEF and its pin
+order equal A0's byte for byte, and so do the outline, the keep-out, the supply pins and the port
+budgets. ``make handoff-b0`` writes the base's views to ``build/handoff_b0`` and ``make
+handoff-g1000-b0`` the grade's to ``build/handoff_g1000_b0``, with the same names as A0's
+(``rcb.gds``, ``rcb.lef``, ``rcb_SS.lib``, ``rcb_func_SS.sdc`` and so on) and the spare maps
+``handoff/rcb_b0_spares.csv`` and ``handoff/rcb_g1000_b0_spares.csv``. Both pass the hand-off
+check, and ``make handoff-check-cases-b0`` rejects the ten bad views at their own items. The
+figures of this section come from the layouts at f99bc70, their sign-off and the trial slice built
+on the base's views.
+
+What changes
+------------
+
+Only the inside of the block. Each register file's read and write clocks pass a clock gate of
+their own, and every layer was laid out again on A0's floorplan, grid and spare plan. For the
+cluster this means:
+
+* Less power and less current on the straps. The sign-off's workload draws 42.35 mW at TT in
+  ``rcb`` B0 against 55.31 mW in A1, which is 60.5 mA against 79.0 mA from the 0.7 V supply, or
+  about 4.7 mA for each of the 13 VDD stripes. The grade draws 47.16 mW against 62.13 mW (67.4 mA
+  against 88.8 mA).
+* A new timing model, SDC and parasitics for each corner. The budgets are A0's, but the clock
+  arrivals at the block's registers moved by a few ps, so the hand-off constraints hold slightly
+  different numbers and each file must be used with the views of its own stepping.
+* A new spare map. A metal-only change of B0 starts from ``handoff/rcb_b0_spares.csv`` (or the
+  grade's), not from A0's.
+
+Power and drop, from the sign-off at TT on the workload:
+
+==================================  ============  ============  =================  =================
+figure                              ``rcb`` B0    ``rcb`` A1    ``rcb-g1000`` B0   ``rcb-g1000`` A1
+==================================  ============  ============  =================  =================
+power                               42.35 mW      55.31 mW      47.16 mW           62.13 mW
+register files                      31.72 mW      44.55 mW      34.32 mW           49.44 mW
+clock tree                          2.07 mW       2.16 mW       2.57 mW            2.50 mW
+registers                           4.82 mW       4.83 mW       5.72 mW            5.64 mW
+logic                               3.75 mW       3.76 mW       4.55 mW            4.55 mW
+leakage                             0.81 mW       0.80 mW       0.82 mW            0.82 mW
+static IR drop, VDD / VSS           0.53% / 0.61%  0.75% / 0.90%  0.61% / 0.66%   0.84% / 1.01%
+==================================  ============  ============  =================  =================
+
+The worst drop of the base sits at the tag files (4.24 mV on VSS at ``u_bank1.u_tag``), as in A1.
+The register files' figures rest on their typical Liberty and remain estimates.
+
+Clock and port timing
+---------------------
+
+The spine delivers ``clk`` to the same pin. In the base B0 the tree's insertion at SS is 275.0 ps
+and its skew over every sink 34.9 ps (A1: 267.9 and 34.3 ps). The files' gates hang on their own
+buffers, and the files arrive at 241.3 to 247.4 ps against the registers' 240.1 to 275.0 ps.
+
+Clock latency in the base B0's models and the sign-off's mean register arrival (ps):
+
+======  =====  ===========  ===========  ============  ============  ============  ==============
+corner  clock  min at 0 ps  max at 0 ps  min at 20 ps  max at 20 ps  mean arrival  A1 mean arrival
+======  =====  ===========  ===========  ============  ============  ============  ==============
+SS      clk    206.3        251.4        212.2         257.2         233.6         231.4
+SS      hclk   48.9         52.4         54.7          58.2          57.4          58.3
+TT      clk    152.4        184.8        157.8         190.3         172.3         169.8
+TT      hclk   36.8         39.3         42.3          44.8          42.3          42.7
+FF      clk    120.6        147.0        125.3         151.7         137.8         135.3
+FF      hclk   29.9         31.9         34.6          36.6          33.9          34.1
+======  =====  ===========  ===========  ============  ============  ============  ==============
+
+The mean arrival of ``clk`` is 2.2 to 2.5 ps later than A1's, and a spine balanced for A1 needs
+no change. The hand-off constraints' reference registers at SS arrive at 250.275 ps late and
+215.204 ps early on ``clk`` (A1: 247.897 and 212.499 ps), so ``rcb_func_SS.sdc`` of B0 sets the
+ingress inputs to 780.275 ps late and 215.204 ps early.
+
+Models against flat timing
+--------------------------
+
+The base B0's models read more pessimistic than flat timing on more ports than A0's. The table
+gives the largest difference of slack in each corner, model less flat, over every boundary path of
+the trial slice, for the port classes beyond 3 ps or 2% in some corner (a dash is within that).
+The slice's model check takes each row, rounded up by at most 0.5 ps, as the allowance of its
+ports.
+
+=======================  =====  =====  =====  =====
+ports                    check  SS     TT     FF
+=======================  =====  =====  =====  =====
+``ahb_hwdata[1]``        hold   19.0   10.6   8.5
+``ingress*_mask[*]``     hold   14.9   10.5   7.5
+``ingress*_data[*]``     hold   14.5   10.2   7.7
+``ingress*_addr[*]``     hold   12.9   9.6    6.6
+``ingress*_valid``       hold   8.7    5.7    4.0
+``ahb_hresetn``          hold   7.7    5.4    3.5
+``ingress*_data[*]``     setup  8.2    5.3    3.9
+``ingress*_mask[*]``     setup  7.6    5.0    3.7
+``ahb_hwdata[1]``        setup  5.8    3.7    --
+``ahb_hrdata[*]``        setup  --     6.4    4.9
+``ingress*_addr[*]``     setup  --     3.4    --
+=======================  =====  =====  =====  =====
+
+No model reads more than 1.3 ps optimistic (``l2_credit`` hold at SS).
+
+Trial slice
+-----------
+
+``make slice-b0`` builds the trial slice of section Trial integration from the base B0's views, in
+``build/slice_b0``, with the block at A0's place in the slice.
+
+.. figure:: slice_b0.png
+   :width: 600
+
+   The trial slice of ``rcb`` B0. The cores' registers lie north of the block, L2's east and the
+   fabric's west.
+
+The slice routed with no overflow and no violation, all 1,097 signal pins are reached on their
+own layers, and each of the 26 supply stripes carries a strap of its net of exactly its width,
+joined to the M8 of its net south and north of the block. The slice's bad inputs (a moved pin, a
+shifted strap and the abstract of release 1.0) are each rejected at their own item. Worst boundary
+slack of each interface, flat, before the parent's repair (ps):
+
+=================  ============  =======  =======
+interface          setup at SS   hold TT  hold FF
+=================  ============  =======  =======
+ingress inputs     648.3         60.3     35.2
+ingress outputs    829.4         83.7     55.3
+``l2_credit``      861.9         84.3     54.7
+L2 outputs         819.2         59.8     37.5
+AHB inputs         1841.4        59.1     40.3
+AHB outputs        2129.4        42.0     27.4
+=================  ============  =======  =======
+
+The ``shift`` mode gives the same hold figures. Flat hold at FF is positive on all 1,014 timed
+boundary paths in both modes, the worst 27.4 ps at ``ahb_hresp``. The parent's hold repair at FF
+added no cell and moved no boundary slack.

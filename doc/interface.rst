@@ -423,3 +423,16 @@ Lines *i* and *i* + 64 of a bank are different lines. Two beats to them never me
 tag or a line buffer entry, so the cases of section Where requests meet apply to them as to any
 two lines with different indices. A beat meets another tag on its line only when its full 7-bit
 index matches.
+
+
+Stepping B0
+===========
+
+Stepping B0 of ``rcb`` and of ``rcb-g1000`` has the function of A1, now in its RTL, and the pins,
+pin order, outline, port timing, registers and link protocol of A1. Everything that software and
+the cluster see is A1's, including the flush lengths (206 cycles of ``ready`` low for an idle
+flush with every credit home, 207 when L2 returns the last line's credit in the next cycle) and
+the outcomes of section Where requests meet in A1. Inside the block each register file's read and
+write clocks are gated by the port's own enable, which takes the power on the sign-off's workload
+from 55.31 to 42.35 mW for ``rcb`` and from 62.12 to 47.16 mW for ``rcb-g1000`` at TT. No port
+or budget changes with it.

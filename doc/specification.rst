@@ -1428,3 +1428,156 @@ timing model, which lumps the pin's wire on the pin, read the hold of ``l2_credi
 optimistic in the trial slice (integration notes, section Derivative rcb-l128). The pin table
 ``handoff/rcb_l128_pins.txt`` is now the hand-off's own pin order, as ``rcb``'s is: the rows that
 ``scripts/pin_table.py`` wrote, under the header of the flow's pin order script.
+
+
+Stepping B0
+===========
+
+B0 is the next all-layer stepping of both designs, ``rcb`` at 850 MHz and ``rcb-g1000`` at
+1.0 GHz. It is a drop-in part for A0 and A1: the top ``rcb``, its ports, pin positions and pin
+order, the outline, the macros' places and orientations and the supply pins are unchanged, and its
+LEF and pin order equal A0's byte for byte. Its RTL carries A1's function, since a new base layer
+takes the metal fix into its source, and it clocks each port of each register file only in the
+cycles that use it. Beats, latencies, rates, the order of lines, the registers and the flush
+lengths are those of A1.
+
+=============================  ================================  ==================================
+item                           A1                                B0
+=============================  ================================  ==================================
+EMPTY condition                waits for ``credits_home``, by a  the same, in the RTL
+                               change of the metal layers
+register-file clocks           ``rclk`` and ``wclk`` on the      each port behind its own clock
+                               free-running ``clk``              gate, enabled by the port's enable
+layout                         A0's base layers, spare cells     every layer new, on A0's
+                               rewired                           floorplan, grid and spare plan
+spare map                      A0's, with the spares A1 takes    its own
+power at TT on the workload    55.31 mW (``rcb-g1000``:          at most 45.0 mW (50.9 mW)
+                               62.12 mW)
+=============================  ================================  ==================================
+
+The sources stay as released. ``make b0-copy`` applies A1's patches and then B0's own series
+(``steppings/b0``) to a copy in ``build/b0``, and the flow lays it out as the variants ``b0`` and
+``g1000_b0`` of the two designs. A0, A1 and the derivative therefore still build byte for byte.
+
+Register-file clock gates
+-------------------------
+
+The register files' Liberty views put their internal power on the clock pins, 1.345 pJ at each
+edge of ``rclk`` and of ``wclk`` whether the port is enabled or not. That is 4.58 mW a file at
+850 MHz, and about 27.5 mW of A1's 55.31 mW for the six files. In B0 each file wrapper
+(``rcb_sram_data``, ``rcb_sram_tag``) holds two ``rcb_clock_gate`` cells, ``u_read_gate`` for
+``rclk`` and ``u_write_gate`` for ``wclk``. Each gate is enabled by the wrapper's ``read_enable``
+or ``write_enable``, the same net that drives the file's ``ren_in`` or ``wen_in``, so no enable
+logic is added and a file port is clocked exactly when it reads or writes. Each bank has six
+gates:
+
+=============================================  ======================  ==========================================
+gate                                           enable in ``rcb_bank``  sources
+=============================================  ======================  ==========================================
+``u_data_low``, ``u_data_high``: read          ``data_read_enable``    the S0 beat (``s0_valid``), the second-half
+                                                                       read of an eviction, the flush walk's two
+                                                                       reads (``walk_read``, ``walk_high``)
+``u_data_low``, ``u_data_high``: write         ``data_write_enable``   S5 with a lane of that half in its mask,
+                                                                       the sum or the direct write to an empty
+                                                                       line
+``u_tag``: read                                ``tag_read_enable``     the S0 beat, the walk's first read
+``u_tag``: write                               ``tag_write_enable``    the tag initialization after a core reset
+                                                                       (``init_busy``), the walk's clear, S2's
+                                                                       allocation and eviction
+=============================================  ======================  ==========================================
+
+Every enable is a function of registers in its own bank, and the grant reaches the bank only at
+S0's inputs, so neither the allocator's single-cycle loop nor the loop back to the heads passes a
+file's gate. The twelve enable pins are new timing endpoints, each clocked a gate delay (19 to
+38 ps) ahead of its file's pin. The tree takes each gate's clock pin, not the file's, off the
+tree while it is built, and hangs it on the file's own clock buffer afterwards. That buffer goes
+on the free-running net that measured nearest the earliest register, as in the derivative
+(section Register-file clocks of the derivative). On the base B0 the six files arrive at 241.3
+to 247.4 ps at SS and the registers at 240.1 to 275.0 ps.
+
+Scan shift
+----------
+
+The gates' test enable is tied low. The files hold no scan state, so shift never needs their
+clocks. In the ``shift`` mode the file ports are clocked only in the cycles in which the shifting
+registers happen to raise an enable, and such a cycle can write any word, as in A0, whose files
+were clocked in every shift cycle with the same enables. After scan the core reset starts the tag
+initialization, which clears every valid bit and touched mask before a beat is accepted, so a word
+written during shift is never taken for data, as in A0. A read during shift only loads registers
+that the shift overwrites. The scan shift simulation passes through all
+sixteen chains of both B0 layouts, and the four-state simulation finds no control output unknown
+after reset, on the RTL and on the final netlists (``make checks-b0``, ``make checks-g1000-b0``).
+
+Power targets
+-------------
+
+The sign-off's workload puts A0 and A1 at 55.31 mW (``rcb``) and 62.12 mW (``rcb-g1000``) at TT.
+Of ``rcb``'s figure, 44.55 mW are the register files: 16 mW of the locked per-file figures
+(3 mW a data file, 2 mW a tag file) and the rest the clock-pin power above. The derivative's gated
+files drew 29% of their ungated clock power with one file of each pair idle, which puts ``rcb``
+at about 16 mW locked, 15 mW of access power and 11 mW of logic, 42 mW in all, and the grade at
+about 47 mW. The goals leave about 2 mW of margin over taking the derivative's 16.2 mW of access
+power as it stands (43.0 and 48.5 mW) and keep each design at least 18% below A0:
+
+=============  ========  ==========  =============  =================
+design         A0, A1    goal        reduction      B0, sign-off
+=============  ========  ==========  =============  =================
+``rcb``        55.31 mW  45.0 mW     18.6%          42.35 mW (23.4%)
+``rcb-g1000``  62.12 mW  50.9 mW     18.1%          47.16 mW (24.1%)
+=============  ========  ==========  =============  =================
+
+The grade's goal is 50.9 mW and not 51.0 mW, since 51.0 mW is only 17.9% below 62.12 mW. Both
+goals stand in the B0 sign-off configurations as goals on ``power_mw``. The register files'
+figures rest on their typical Liberty and remain estimates.
+
+The EMPTY terms
+---------------
+
+With ``credits_home`` in the EMPTY condition, the line-buffer and drain terms that A1 kept from A0
+looked redundant (design review A1-6). ``make formal-b0`` settles it on B0's RTL. Its model holds
+the whole core with every input free, the register files' read data free and the register slave's
+requests free in every cycle, and it proves with abc pdr that once EMPTY has settled
+(``phase_settled``), ``credits_home`` implies ``&bank_line_buffer_empty && drain_empty``. The
+proof assumes the link's rule that L2 returns a credit only while it holds a request of ours,
+and it holds with the credit input free as well. In EMPTY no beat is granted, the walk has ended
+and every line-buffer entry is complete, so no new line can appear, and the drain sends in every
+cycle in which it holds a line and a credit. A line can meet a full count only in EMPTY's first
+cycle, when bank 0's last line enters the transfer register as the walk ends, and the phase's four
+settling cycles cover that cycle. The same property judged in every cycle of EMPTY fails with that
+trace (``make formal-b0-case``).
+
+The two terms therefore never change the cycle in which EMPTY ends, and the mutants that drop them
+are equivalent. B0 keeps them: the proof rests on the four-cycle minimum of the phase and on the
+drain's sending rule, and a later change of either would need the terms again.
+
+Verification of B0
+------------------
+
+A1's patched bench runs unchanged on B0 and passes every run on both designs, the flush lengths
+included. The bench, the unit benches and the proofs gain these checks:
+
+=====================================  ===============================================================
+check                                  what it covers
+=====================================  ===============================================================
+``make b0-bench-cases`` (CI)           three wrong RTLs aimed at the gates, each rejected by one run: a
+                                       data write gate enabled a cycle late (workload), a data read
+                                       gate without the flush walk's reads (flush), a tag write gate
+                                       without the initialization (core_reset, unknown ``ready``)
+``make unit`` (CI)                     every unit bench on B0; the bank bench's register-file models
+                                       turn the read word to X after a cycle without an ``rclk`` edge,
+                                       since the macro's model would hold the last word of a port whose
+                                       clock was gated off (``make unit-case-b0``: the walk read without
+                                       its clock is caught by the bank bench alone)
+``make formal-b0-forward`` (CI)        S1's tag equals S0's whenever the two stages hold one index, as
+                                       for the derivative, so mutant 21 is equivalent; two bad inputs
+                                       fail (``make formal-b0-forward-case``)
+``make formal-b0``                     the EMPTY terms, above
+``make checks-b0``                     scan shift through all sixteen chains and the four-state
+                                       simulation, on each design's final netlist
+sign-off ``faults``                    two of the wrong gate RTLs, planted on the copy, must fail the
+                                       runs flush and workload
+=====================================  ===============================================================
+
+The sign-off's mutants and coverage on B0 equal A1's, apart from mutant 21 of the grade's draw,
+which its own proof did not settle this time. Mutants 22 and 97 survive as in A0 and A1 (design
+review, section Mutants).

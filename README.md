@@ -8,39 +8,109 @@ link. An AHB-Lite slave on the fabric clock holds the enable, the flush command 
 counters. The block is one flat ASAP7 layout. Two designs stand side by side: the base `rcb`,
 closed at 850 MHz at the slow corner, and the speed grade `rcb-g1000`, the same RTL, outline and
 pins closed at 1.0 GHz. Both carry spare cells in their base layers for metal-only changes, and
-each comes in two steppings: A0 as laid out, and the metal revision A1, in which a flush ends only
-once L2 has returned every credit. The derivative `rcb-l128` carries A1's function with 128 lines
-per bank in twelve register files, on a larger die of its own.
+each comes in three steppings: A0 as laid out, the metal revision A1, in which a flush ends only
+once L2 has returned every credit, and the all-layer stepping B0, which carries A1's function in
+its RTL and clocks each register-file port only in the cycles that use it. The derivative
+`rcb-l128` carries A1's function with 128 lines per bank in twelve register files, on a larger die
+of its own.
 
-<img src="doc/layout.png" alt="Final layout of the base design: six register files on the south edge, ingress pins on the north edge" width="420"> <img src="doc/layout_spares.png" alt="The same layout with its 54 clusters of spare cells marked" width="420">
+<img src="doc/layout.png" alt="Final layout of the base design A0: six register files on the south edge, ingress pins on the north edge" width="420"> <img src="doc/layout_b0.png" alt="Final layout of the base design's stepping B0 on the same floorplan" width="420">
 
-*Final layout of the base `rcb` from the clean checkout of a22fcaf, 147.8 x 98.6 um: left with
-its clock nets, right with the 54 spare clusters marked (gates blue, flops red, ties yellow).
-Six register files on the south edge, ingress pins north, L2 east, AHB west, clock at the
-south-west corner. The grade's pictures are `doc/layout_g1000.png` and
+*Final layouts of the base `rcb`, 147.8 x 98.6 um, with their clock nets: left A0 from the clean
+checkout of a22fcaf, right B0 from f99bc70. Six register files on the south edge, ingress pins
+north, L2 east, AHB west, clock at the south-west corner. B0 keeps A0's floorplan, pins and grid
+and is laid out again on every layer. A0's spare clusters are marked in
+`doc/layout_spares.png`; the grade's pictures are `doc/layout_g1000.png` and
 `doc/layout_spares_g1000.png`.*
 
-## Status: Release 1.5
+## Status: Release 1.6
 
-Release 1.5 holds five designs: A0 and A1 of the base `rcb` and of the speed grade `rcb-g1000`,
-unchanged since release 1.4, and the derivative `rcb-l128`, released here for the first time. A0
-and A1 keep release 1.4's RTL and bench, and their layouts are built again byte for byte, since
-every flow change since then is scoped to the derivative (`make rebuild-compare`, runs/ record
-031). `make signoff` signs off all five in turn, each with its checks and path report.
+Release 1.6 holds seven designs: A0 and A1 of the base `rcb` and of the speed grade `rcb-g1000`,
+unchanged since release 1.4, the derivative `rcb-l128`, unchanged since release 1.5, and stepping
+B0 of both designs, released here for the first time. A0, A1 and the derivative keep their RTL
+and bench, and their layouts are built again byte for byte (`make rebuild-compare`). `make
+signoff` signs off all seven, each with its checks and path report, in two lanes side by side.
 
-Release 1.5 is commit 9426f44. Every figure below comes from one clean clone of it with an empty
-`build/` (runs/ record 031):
+The figures below come from the development runs named in each table. The release's run of `make signoff SIGNOFF_FLAGS=--release` on a clean clone is recorded in runs/ record 032.
 
-* `make signoff SIGNOFF_FLAGS=--release`: **SIGNOFF PASS** for all five, rcb (32 passed), rcb-a1
-  (31), rcb-g1000 (32), rcb-g1000-a1 (31) and rcb-l128 (31), each with `CHECKS PASS` and
-  nothing pending, in 127 min. Every `record` check passed 20 of 20 items.
-* The final DEFs of A0 and A1 of both designs equal release 1.4's byte for byte, and the
-  derivative's equals that of the closing run whose rows `runs/signoff.csv` holds (bcb3a7e).
-* In the same clone: the derivative's four wrong RTLs rejected, its tag-forward proof and both
-  bad inputs, its protocol models at every size and four wrong models, and its unit case.
-* CI (`.ci/run`, that is `make test`) passed on a clean clone with an empty `HOME`.
+### Stepping B0 of both designs
 
-### Derivative rcb-l128
+B0 is an all-layer stepping and a drop-in part for A0 and A1: the same top `rcb`, ports, pin
+positions and order, outline, macro placement and supply pins, with its LEF and pin order equal
+to A0's byte for byte. Its function is A1's, now in the RTL. In each register-file wrapper the
+read and write clocks pass clock gates of their own (`u_read_gate`, `u_write_gate`), enabled by
+the port's own enable, so a file port is clocked only in the cycles that use it (specification,
+section Stepping B0). The released sources stay as they are: `make b0-copy` applies A1's patches
+and then `steppings/b0/` (RTL, the bank bench's register-file models, proofs) to a copy in
+`build/b0`, and the flow lays it out as the variants `b0` and `g1000_b0` on A0's floorplan, grid
+and spare plan. Its sign-off configurations are `signoff/rcb_b0.toml` (`rcb-b0`) and
+`signoff/rcb_g1000_b0.toml` (`rcb-g1000-b0`), with the locked `signoff/rcb.limits.toml` and power
+goals of 45.0 and 50.9 mW. Its views are in `build/handoff_b0` and `build/handoff_g1000_b0`.
+
+Its targets row by row, against A1 of the same design, from the layouts at f99bc70, their sign-offs, checks and paths (runs/ record 032):
+
+| target | limit | `rcb` B0 (A1) | `rcb-g1000` B0 (A1) | run |
+|---|---|---|---|---|
+| power on the workload, TT | at most 45.0 / 50.9 mW (goal) | 42.35 mW (55.31), est. | 47.16 mW (62.13), est. | sign-off `goals` |
+| of which register files | reported | 31.72 mW (44.55) | 34.32 mW (49.44) | sign-off `power` |
+| core clock at SS | 1.176 / 1.000 ns | setup +70.3 ps (+81.5) | setup +75.5 ps (+73.0) | sign-off |
+| hold at FF | 0 ps | +7.5 ps (+4.5) | +5.2 ps (+8.5) | sign-off |
+| hazard-and-ready loop at SS | single cycle, no exception | +137.7 ps into S0 (+197.8), +127.1 ps back to the heads (+219.3) | +149.4 (+152.6), +145.5 ps (+150.0) | `make paths-b0`, `make paths-g1000-b0` |
+| SRAM read into S1 at SS | single cycle, no exception | +614.9 ps data (+645.9), +169.9 ps tag (+179.8), est. | +477.7 (+439.2), +188.4 ps (+182.2), est. | as above |
+| register-file clock gate enables | setup at SS and hold at FF met; no gate in either loop | 12 gates, worst +351.4 ps setup, +108.9 ps hold; every start point in its own bank | 12 gates, +293.7 ps, +102.3 ps; the same | as above |
+| clock insertion delay at SS | at most 350 ps | 275.0 ps (267.9) | 276.6 ps (264.2) | `make checks-b0`, `make checks-g1000-b0` |
+| clock skew at SS, register-file pins included | at most 80 ps | 34.9 ps (34.3), est. | 42.6 ps (36.8), est. | as above |
+| clock slew at TT | at most 60 ps | 44.3 ps (52.2) | 49.7 ps (49.0) | sign-off `clocks` |
+| static IR drop, VDD / VSS | at most 2% | 0.53% / 0.61% (0.75% / 0.90%), est. | 0.61% / 0.66% (0.84% / 1.01%), est. | sign-off `ir` |
+| SLVT share | at most 35% of cells | 3.9% of 43,517 (3.5% of 43,568) | 5.5% of 43,805 (3.4% of 44,128) | `make checks-b0`, `make checks-g1000-b0` |
+| cells | about 48,000 placed | 35,534 synthesized, 43,517 placed (35,445, 43,568) | 35,459, 43,805 (36,028, 44,128) | sign-off |
+| distinct-entry, same-entry, sequential rates | 1, at least 1/7, reported | 1.0, 0.25, 0.483 (the same) | the same | sign-off bench |
+| flush lengths seen by software | A1's, asserted exactly | idle 206, last credit back at the walk's end 207 cycles (the same) | the same | bench flush_phases, flush_credits |
+| mutants | 85% and 70% | 29 of 30, 19 of 20 (the same) | 28 of 30, 19 of 20 (29, 19) | sign-off |
+| coverage | 90% lines and branches | 99.3% lines, 93.7% branches (the same) | the same | sign-off |
+| outline, pins, pin order | A0's | equal (sign-off `frozen`; LEF and pin order equal to A0's byte for byte) | the same | sign-off, `make handoff-b0`, `make handoff-g1000-b0` |
+| hand-off views | as A0's, checked | `HANDOFF CHECK PASS`; ten bad views rejected | `HANDOFF CHECK PASS` | `make handoff-b0`, `make handoff-check-cases-b0`, `make handoff-g1000-b0` |
+| trial slice | every pin reached, straps on the pins, flat hold positive | 1,097 pins, 26 of 26 straps, +27.4 ps worst flat hold at FF; models within the notes' pessimism list | - | `make slice-b0` |
+| scan, four-state start | every chain flushed; no control output unknown after reset | 16 chains; pass on RTL and netlist | the same | `make checks-b0`, `make checks-g1000-b0` |
+
+Figures marked est. rest on the register files' typical-only Liberty or stated power. A1's figures
+are those of release 1.5's clean clone.
+
+Closed for B0 in release 1.6 (runs/ record 032):
+
+* Power: 23.4% and 24.1% below A0 and A1, both goals met at the first layout of each design.
+  The register files' power fell by 12.8 and 15.1 mW, and every other part moved by 0.1 mW at
+  most.
+* The twelve gates of each design, their enables and the scan argument for tying their test
+  enable low are in the specification; `make paths-b0` and `make paths-g1000-b0` show every gate
+  enable starting at registers of its own bank, none in either loop (design review B1).
+* The grade's power goal is 50.9 mW, 18.1% below A0 (design review B2).
+* Design review A1-6: the line-buffer and drain terms of EMPTY are proved redundant on B0's RTL by `make formal-b0` (abc pdr, the whole core in the model), both under the link's credit rule and with the credit input free, and B0 keeps them (specification, section The EMPTY terms). The bad input that drops the credit rule does not fail, against what design review B3 expected; the bad input that fails judges every cycle of EMPTY, settled or not (`make formal-b0-case`).
+* Wrong RTLs aimed at the gates (a write gate a cycle late, a data read gate without the flush
+  walk, a tag write gate without the initialization) each fail a bench run (`make
+  b0-bench-cases`, in CI), and two of them are `[[fault]]` entries of both configurations. The
+  bank unit bench runs on B0 with register-file models that read X after a cycle without a clock
+  edge (`make unit`, `make unit-case-b0`).
+* Mutant 21, which the grade B0's sign-off counts as a survivor, is proved equivalent on B0's RTL by `make formal-b0-forward` (abc pdr, in CI), whose two bad inputs fail (design review B4).
+* CI runs B0's bench and wrong RTLs and the base B0's placement with its early sign-off and
+  floorplan check (about 3.5 min more).
+
+Open for B0:
+
+* The base's loops lost 60 and 92 ps against A1 (and the data read 31 ps, the worst setup
+  11 ps), since the new synthesis and the repair left slower cells on them; each still meets its
+  requirement, and nothing was changed for it (record 032). The grade lost no figure by more than
+  10 ps.
+* The base B0's timing models read up to 19.0 ps more pessimistic than flat timing (hold at
+  `ahb_hwdata[1]`) and up to 14.9 ps on the ingress inputs (integration notes, section Stepping
+  B0); the slice's check holds them to that list. The grade's views had no slice.
+* Mutants 22 and 97 survive, as on A0 and A1, and no input can show them.
+* The bank bench's register-file models are stricter than the macro (a read word lasts one cycle)
+  and caught nothing that the macro's model missed in four wrong read gates, only earlier and as X.
+* With the initialization unclocked, the four-state bench fails at power-up on unknown outputs
+  before any core reset, so that wrong RTL never reaches the core-reset check itself.
+
+### Derivative rcb-l128, as in release 1.5
 
 `rcb-l128` is the function of A1 with 128 lines per bank: the index is address bits 12:6 and the
 tag bits 35:13, and each bank holds its lines in pairs of register files (lines 0 to 63 and 64 to
@@ -58,7 +128,7 @@ the die of the RTL freeze.
 
 Its RTL has been frozen since 58e11ff. The closing layout (bcb3a7e) keeps that RTL, outline,
 floorplan and pins, with the register files' clock buffers on measured nets and the far input
-buffers at their pins (runs/ record 031). Its targets, row by row, from the release's clean clone
+buffers at their pins (runs/ record 031). Its targets, row by row, from release 1.5's clean clone
 of 9426f44 (marked release) or from the run named:
 
 | target | limit | `rcb-l128` | run |
@@ -306,17 +376,18 @@ Open items:
 | `tb/` | the self-checking testbench (eleven runs; A1's patched copy has twelve), unit benches, the four-state and scan benches, the adder's formal check; locked as released |
 | `model/` | reference model in Python, its self-test, the vector generator and the Murphi models |
 | `tests/cases/` | vectors and bad inputs that the project writes, with their generators; `tests/unit_misses.txt`, the listed unit bench misses |
+| `steppings/b0/` | stepping B0's patch series on top of A1's: the register-file clock gates in the RTL, the bank bench's register-file models, its proofs |
 | `derivatives/l128/` | the derivative's patch series on top of A1's: RTL, register-file models, reference model, bench, protocol models, unit benches, four-state benches, its design file's flow settings, its tag-forward proof |
 | `eco/` | the patches of the metal-only trials, one for each design; `eco/a1/`, revision A1: patches of the RTL, bench, unit benches and models, and the netlist change of each design |
 | `tests/faults/` | deliberate test bugs that the sign-off's `[[fault]]` entries plant |
 | `constraints/` | SDC of the `func` and `shift` modes, for the base (`rcb_*.sdc`), the grade (`rcb_g1000_*.sdc`) and the derivative (`rcb_l128_*.sdc`) |
 | `flow/` | layout settings and hooks: floorplan, pins, macros, grid, scan, spare cells, clock tree, metal-only changes, hand-off; `config_g1000.mk` for the grade, `config_l128.mk` and `outline_l128.mk` for the derivative |
 | `scripts/` | the project's own layout checks |
-| `signoff/` | sign-off configurations of the base (`rcb.toml`), the grade (`rcb_g1000.toml`), their A1 revisions (`rcb_a1.toml`, `rcb_g1000_a1.toml`) and their metal-only trials (`rcb_eco_trial.toml`, `rcb_g1000_eco_trial.toml`), the derivative (`rcb_l128.toml`), the locked limits of `rcb` and of the derivative, the frozen reference of release 1.2 (`frozen/`) and study configurations (`study/`) |
+| `signoff/` | sign-off configurations of the base (`rcb.toml`), the grade (`rcb_g1000.toml`), their A1 revisions (`rcb_a1.toml`, `rcb_g1000_a1.toml`) and their metal-only trials (`rcb_eco_trial.toml`, `rcb_g1000_eco_trial.toml`), the derivative (`rcb_l128.toml`), stepping B0 of both designs (`rcb_b0.toml`, `rcb_g1000_b0.toml`), the locked limits of `rcb` and of the derivative, the frozen reference of release 1.2 (`frozen/`) and study configurations (`study/`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table and records of the runs that decided something |
-| `handoff/` | the pin order and the spare maps written from the final layouts, A1's with its used spares; the derivative's pin order, whose rows `scripts/pin_table.py` first wrote from `rcb`'s |
+| `handoff/` | the pin order and the spare maps written from the final layouts, A1's with its used spares, B0's of both designs; the derivative's pin order, whose rows `scripts/pin_table.py` first wrote from `rcb`'s |
 | `slice/` | the trial slice `rcb_slice`: its netlist generator, constraints (base and grade), layout flow (with the derivative's settings in `config_l128.mk`), checks and boundary timing |
 
 ## Building
@@ -328,11 +399,11 @@ committed.
 
 | command | what it does | time |
 |---|---|---|
-| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), the bench from random starts, synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets; for the grade, its bench (`bench-g1000`), its crossing runs at 1.002 ns (`bench-g1000-offset`) and its early sign-off on its own placed layout (`early-g1000`); the spare check of both placed layouts with its bad inputs (`spares`, `spares-g1000`); the unit benches on A0, A1 and the derivative (`unit`), A1's model tests, A1's bench on both designs and A1's bench on A0's RTL; for the derivative, its model tests, bench and wrong RTLs, its tag-forward proof with its bad inputs, its early sign-off and its floorplan, spare and derate checks with their bad inputs on its placed layout | about 17 min |
+| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), the bench from random starts, synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets; for the grade, its bench (`bench-g1000`), its crossing runs at 1.002 ns (`bench-g1000-offset`) and its early sign-off on its own placed layout (`early-g1000`); the spare check of both placed layouts with its bad inputs (`spares`, `spares-g1000`); the unit benches on A0, A1, the derivative and B0 (`unit`), A1's model tests, A1's bench on both designs and A1's bench on A0's RTL; for the derivative, its model tests, bench and wrong RTLs, its tag-forward proof with its bad inputs, its early sign-off and its floorplan, spare and derate checks with their bad inputs on its placed layout; for B0, its bench, its wrong RTLs, its tag-forward proof with its bad inputs, and the base B0's early sign-off and floorplan check on its placed layout | about @CITIME@ min |
 | `make bench-random-start` | the ten bench runs in the four-state simulator from three random two-state starts of the block (part of `make test`) | about 15 s |
 | `make finish` | synthesis and the whole layout to GDS | about 3 min |
 | `make handoff` | after `finish`, the views in `build/handoff/` (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC for each mode and corner, pin order) and their check, which ends in `HANDOFF CHECK PASS` or fails | about 7 min, 3.5 of it the views and check |
-| `make signoff` | rebuilds everything from the checkout and signs off A0 of the base, its A1, A0 of the grade, its A1 and the derivative, each with its checks and path reports (`signoff-base`, `signoff-a1`, `signoff-g1000`, `signoff-g1000-a1`, `signoff-l128`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv); A0 has its spare cells unused | about two hours: 24 and 23 min for the base, 26 and 28 for the grade, about 20 for the derivative |
+| `make signoff` | rebuilds everything from the checkout and signs off all seven designs, each with its checks and path reports: A0's layout and views first, then A0, A1, the derivative and B0 of the base in one lane (`signoff-base`, `signoff-a1`, `signoff-l128`, `signoff-b0`) and A0, A1 and B0 of the grade in another beside it (`signoff-g1000`, `signoff-g1000-a1`, `signoff-g1000-b0`); each part's output goes to `build/signoff_parts` and is printed once both lanes end; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv; A0 has its spare cells unused | about 100 min in two lanes (the base's lane the longer) |
 | `make slice` | after `handoff`, the trial slice: its layout from the hand-off views, pin, route and strap checks with their bad inputs, boundary timing with the models and flat at SS, TT and FF, the model check with its bad input, hold repair and pictures; ends in `SLICE TRIAL PASS` | about 8 min after `handoff` |
 | `make paths` | the worst setup path at SS and hold path at FF by group, from the last whole sign-off's database and extraction | about 3 min |
 | `make finish-g1000`, `make signoff-g1000`, `make handoff-g1000`, `make paths-g1000`, `make slice-g1000` | the same for the 1.0 GHz grade, in `build/flow/results/asap7/rcb/g1000`, `build/signoff/rcb_g1000`, `build/handoff_g1000`, `build/checks_g1000` and `build/slice_g1000`; `signoff-g1000` builds the base layout first (the grade's frozen start), and `handoff-g1000` the base's views, whose pins the grade's must equal | about 3, 30, 10, 3 and 12 min |
@@ -349,7 +420,7 @@ committed.
 | `make handoff-a1`, `make handoff-g1000-a1` | A1's views in `build/handoff_a1` and `build/handoff_g1000_a1`, their check, the LEF and pin order against A0's, and the list of GDS layers that differ from A0's | about 8 min |
 | `make a1-copy`, `make bench-a1`, `make bench-g1000-a1` | the patched copy in `build/a1`; A1's bench on each design (in CI) | about 1 min each |
 | `make a1-equiv-cases`, `make a1-bench-on-a0`, `make gds-layers-case` | A1's bad inputs: equivalence of a one-literal and a `credits[2]` patch, the patched bench on A0's RTL (in CI), a moved cell in the GDS layer check | about 4 min, seconds, 1 min |
-| `make unit`, `make unit-case` | every unit bench on A0, A1 and the derivative against the listed misses (in CI); a drain fault that they must catch | about 40 and 11 s |
+| `make unit`, `make unit-case` | every unit bench on A0, A1, the derivative and B0 against the listed misses (in CI); a drain fault that they must catch | about 75 and 11 s |
 | `make model-a1`, `make model-a1-case`, `make model-test-a1` | A1's protocol models (outside CI); A0's message model with A1's assertion, which must fail; A1's reference model tests (in CI) | about 4 min, seconds, seconds |
 | `make l128-copy`, `make bench-l128`, `make function-l128`, `make model-test-l128` | the derivative's copy in `build/l128` with its case files; its bench (in CI); bench, mutants and coverage; its reference model tests (in CI) | seconds, 2, 8 min, seconds |
 | `make l128-bench-cases`, `make unit-case-l128`, `make model-l128`, `make model-l128-full`, `make model-l128-case` | the derivative's four wrong RTLs in its bench (in CI) and its unit benches; its protocol models (outside CI), the message model with both banks on both files (outside CI) and four wrong pipeline models | seconds, 40 s, 8 min, 6 min, 1 min |
@@ -358,7 +429,14 @@ committed.
 | `make early-l128`, `make floorplan-check-l128`, `make spares-l128`, `make derates-l128`, `make ir-estimate-l128`, `make l128-check-cases` | on the derivative's placed layout: early sign-off, floorplan, spare and derate checks, the grid's drop before routing, and the checks' bad inputs (all but the estimate in CI) | about 2 min, then seconds each |
 | `make signoff-l128`, `make checks-l128`, `make paths-l128` | the derivative's synthesis, layout, views, whole sign-off, checks and paths | about 20 min |
 | `make handoff-check-cases-l128`, `make handoff-figures-l128`, `make slice-l128` | the derivative's bad views, the figures of its section of the integration notes, and its trial slice (outside CI) | about 1 min, seconds, 25 min |
-| `make rebuild-compare` | A0 and A1 of both designs built in clean clones of release 1.4 and of this commit, compared file by file | about 15 min |
+| `make rebuild-compare` | A0 and A1 of both designs and the derivative built in clean clones of release 1.5 and of this commit, compared file by file | about @REBUILDTIME@ min |
+| `make b0-copy`, `make bench-b0`, `make bench-g1000-b0`, `make function-b0` | B0's copy in `build/b0`; its bench on each design (the base's in CI); bench, mutants and coverage | seconds, 1.5 min each, 8 min |
+| `make b0-bench-cases`, `make unit-case-b0` | B0's three wrong gate RTLs in its bench (in CI); the walk read without its clock in the unit benches | 8 s, 20 s |
+| `make formal-b0-forward`, `make formal-b0-forward-case`, `make formal-b0`, `make formal-b0-case` | the tag-forward proof on B0 and its two bad inputs (in CI); the proof of the EMPTY terms with and without the credit rule, and its bad input (outside CI) | 25 s, 5 s, 2 min, 2 min |
+| `make finish-b0`, `make finish-g1000-b0`, `make handoff-b0`, `make handoff-g1000-b0`, `make picture-b0` | B0's layouts in `build/flow/results/asap7/rcb/b0` and `g1000_b0`, its views in `build/handoff_b0` and `build/handoff_g1000_b0` with their check and the LEF and pin order against A0's | about 2 min each; 9 min |
+| `make early-b0`, `make floorplan-check-b0`, `make spares-b0` | on the base B0's placed layout: early sign-off, floorplan and scan targets (in CI), spare check | about 2 min |
+| `make signoff-b0`, `make signoff-g1000-b0`, `make checks-b0`, `make paths-b0`, `make checks-g1000-b0`, `make paths-g1000-b0` | B0's synthesis, layout, views, whole sign-off, checks and paths, the paths with the twelve gate enables | about 25 min each |
+| `make gate-enables-case-b0`, `make handoff-check-cases-b0`, `make handoff-check-cases-g1000-b0`, `make handoff-figures-b0`, `make slice-b0` | the gate-enable check's four bad inputs, B0's bad views, the figures of its section of the integration notes, and the base B0's trial slice (outside CI) | about 7 min, 2 min each, seconds, 12 min |
 | `make model` | the Murphi protocol models (outside CI) | minutes |
 | `make formal` | the formal check of the adder's outputs with an all-ones exponent (outside CI) | seconds |
 
