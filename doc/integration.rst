@@ -978,7 +978,8 @@ budgets. ``make handoff-b0`` writes the base's views to ``build/handoff_b0`` and
 handoff-g1000-b0`` the grade's to ``build/handoff_g1000_b0``, with the same names as A0's
 (``rcb.gds``, ``rcb.lef``, ``rcb_SS.lib``, ``rcb_func_SS.sdc`` and so on) and the spare maps
 ``handoff/rcb_b0_spares.csv`` and ``handoff/rcb_g1000_b0_spares.csv``. Both pass the hand-off
-check, and ``make handoff-check-cases-b0`` rejects the ten bad views at their own items. The
+check, and ``make handoff-check-cases-b0`` and ``make handoff-check-cases-g1000-b0`` reject the ten
+bad views of each at their own items. The
 figures of this section come from the layouts at f99bc70, their sign-off and the trial slice built
 on the base's views.
 

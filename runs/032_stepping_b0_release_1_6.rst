@@ -105,8 +105,22 @@ What else was run
 * ``make checks-b0`` and ``make checks-g1000-b0``: CHECKS PASS, the scan shift through all
   sixteen chains and the four-state simulation on the RTL and the final netlist included.
 * ``make handoff-b0``, ``make handoff-g1000-b0``: HANDOFF CHECK PASS, and each LEF and pin order
-  equal to A0's (``cmp``). ``make handoff-check-cases-b0`` rejects the ten bad views.
+  equal to A0's (``cmp``). ``make handoff-check-cases-b0`` and ``make
+  handoff-check-cases-g1000-b0`` reject the ten bad views of each.
 * ``make slice-b0``: SLICE TRIAL PASS. Its model check first failed on 31 ports against the base's
   allowances, every one pessimistic (the worst -19.0 ps at ``ahb_hwdata[1]`` hold), with the most
   optimistic check at +1.26 ps. The B0 allowances of the integration notes now hold them.
 * ``make early-b0``, ``make floorplan-check-b0``: pass on the base B0's placed layout.
+* ``make formal-b0-forward`` (22.7 s) and ``make formal-b0-forward-case`` (3.3 s): mutant 21 of
+  the grade's draw proved equivalent, both bad inputs fail with a trace. ``make formal-b0``
+  (2 min 10 s): the EMPTY terms of A1-6 proved redundant with and without the credit rule, and
+  ``make formal-b0-case`` (3 min 28 s) fails with a trace at step 268.
+* ``signoff run signoff/rcb_b0.toml --only lock,design,bench,faults``: the faults item catches
+  both planted gate faults (2 of 2, 176 s).
+* ``make gate-enables-case-b0``: the gate check rejects its four bad inputs.
+* CI (``.ci/run`` on a clean clone of 0316939 with an empty ``HOME``) passed in 20 min 44 s,
+  against 16 min 10 s at release 1.5. B0's bench and wrong RTLs, its tag-forward proof and the
+  base B0's placement with its early sign-off and floorplan check add about 4.5 min.
+* ``make rebuild-compare`` at c7e45ce, which holds every flow change of B0: A0 and A1 of both
+  designs and the derivative built from release 1.5 and from that commit, BUILDS SAME, 34 files,
+  in 14 min.

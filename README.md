@@ -69,7 +69,7 @@ Its targets row by row, against A1 of the same design, from the layouts at f99bc
 | mutants | 85% and 70% | 29 of 30, 19 of 20 (the same) | 28 of 30, 19 of 20 (29, 19) | sign-off |
 | coverage | 90% lines and branches | 99.3% lines, 93.7% branches (the same) | the same | sign-off |
 | outline, pins, pin order | A0's | equal (sign-off `frozen`; LEF and pin order equal to A0's byte for byte) | the same | sign-off, `make handoff-b0`, `make handoff-g1000-b0` |
-| hand-off views | as A0's, checked | `HANDOFF CHECK PASS`; ten bad views rejected | `HANDOFF CHECK PASS` | `make handoff-b0`, `make handoff-check-cases-b0`, `make handoff-g1000-b0` |
+| hand-off views | as A0's, checked | `HANDOFF CHECK PASS`; ten bad views rejected | the same | `make handoff-b0`, `make handoff-check-cases-b0`, and the grade's |
 | trial slice | every pin reached, straps on the pins, flat hold positive | 1,097 pins, 26 of 26 straps, +27.4 ps worst flat hold at FF; models within the notes' pessimism list | - | `make slice-b0` |
 | scan, four-state start | every chain flushed; no control output unknown after reset | 16 chains; pass on RTL and netlist | the same | `make checks-b0`, `make checks-g1000-b0` |
 
@@ -93,7 +93,7 @@ Closed for B0 in release 1.6 (runs/ record 032):
   edge (`make unit`, `make unit-case-b0`).
 * Mutant 21, which the grade B0's sign-off counts as a survivor, is proved equivalent on B0's RTL by `make formal-b0-forward` (abc pdr, in CI), whose two bad inputs fail (design review B4).
 * CI runs B0's bench and wrong RTLs and the base B0's placement with its early sign-off and
-  floorplan check (about 3.5 min more).
+  floorplan check: CI took 20 min 44 s on a clean clone of 0316939, against 16 min 10 s at release 1.5.
 
 Open for B0:
 
@@ -399,7 +399,7 @@ committed.
 
 | command | what it does | time |
 |---|---|---|
-| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), the bench from random starts, synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets; for the grade, its bench (`bench-g1000`), its crossing runs at 1.002 ns (`bench-g1000-offset`) and its early sign-off on its own placed layout (`early-g1000`); the spare check of both placed layouts with its bad inputs (`spares`, `spares-g1000`); the unit benches on A0, A1, the derivative and B0 (`unit`), A1's model tests, A1's bench on both designs and A1's bench on A0's RTL; for the derivative, its model tests, bench and wrong RTLs, its tag-forward proof with its bad inputs, its early sign-off and its floorplan, spare and derate checks with their bad inputs on its placed layout; for B0, its bench, its wrong RTLs, its tag-forward proof with its bad inputs, and the base B0's early sign-off and floorplan check on its placed layout | about @CITIME@ min |
+| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), the bench from random starts, synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets; for the grade, its bench (`bench-g1000`), its crossing runs at 1.002 ns (`bench-g1000-offset`) and its early sign-off on its own placed layout (`early-g1000`); the spare check of both placed layouts with its bad inputs (`spares`, `spares-g1000`); the unit benches on A0, A1, the derivative and B0 (`unit`), A1's model tests, A1's bench on both designs and A1's bench on A0's RTL; for the derivative, its model tests, bench and wrong RTLs, its tag-forward proof with its bad inputs, its early sign-off and its floorplan, spare and derate checks with their bad inputs on its placed layout; for B0, its bench, its wrong RTLs, its tag-forward proof with its bad inputs, and the base B0's early sign-off and floorplan check on its placed layout | about 21 min |
 | `make bench-random-start` | the ten bench runs in the four-state simulator from three random two-state starts of the block (part of `make test`) | about 15 s |
 | `make finish` | synthesis and the whole layout to GDS | about 3 min |
 | `make handoff` | after `finish`, the views in `build/handoff/` (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC for each mode and corner, pin order) and their check, which ends in `HANDOFF CHECK PASS` or fails | about 7 min, 3.5 of it the views and check |
@@ -429,7 +429,7 @@ committed.
 | `make early-l128`, `make floorplan-check-l128`, `make spares-l128`, `make derates-l128`, `make ir-estimate-l128`, `make l128-check-cases` | on the derivative's placed layout: early sign-off, floorplan, spare and derate checks, the grid's drop before routing, and the checks' bad inputs (all but the estimate in CI) | about 2 min, then seconds each |
 | `make signoff-l128`, `make checks-l128`, `make paths-l128` | the derivative's synthesis, layout, views, whole sign-off, checks and paths | about 20 min |
 | `make handoff-check-cases-l128`, `make handoff-figures-l128`, `make slice-l128` | the derivative's bad views, the figures of its section of the integration notes, and its trial slice (outside CI) | about 1 min, seconds, 25 min |
-| `make rebuild-compare` | A0 and A1 of both designs and the derivative built in clean clones of release 1.5 and of this commit, compared file by file | about @REBUILDTIME@ min |
+| `make rebuild-compare` | A0 and A1 of both designs and the derivative built in clean clones of release 1.5 and of this commit, compared file by file | about 15 min |
 | `make b0-copy`, `make bench-b0`, `make bench-g1000-b0`, `make function-b0` | B0's copy in `build/b0`; its bench on each design (the base's in CI); bench, mutants and coverage | seconds, 1.5 min each, 8 min |
 | `make b0-bench-cases`, `make unit-case-b0` | B0's three wrong gate RTLs in its bench (in CI); the walk read without its clock in the unit benches | 8 s, 20 s |
 | `make formal-b0-forward`, `make formal-b0-forward-case`, `make formal-b0`, `make formal-b0-case` | the tag-forward proof on B0 and its two bad inputs (in CI); the proof of the EMPTY terms with and without the credit rule, and its bad input (outside CI) | 25 s, 5 s, 2 min, 2 min |
