@@ -806,7 +806,7 @@ worked through and held. Runs/ record 032 holds the figures.
        hold one index, as ``make formal-l128`` does for the derivative.
      - ``make formal-b0-forward`` (abc pdr, 19 s, in CI), ``make formal-b0-forward-case`` (the
        banks loaded without the allocator, and grant rule 2 without S0, each fail with a trace)
-     - proved at 03c4354; the sign-off's tally still counts it
+     - proved at 03c4354; the release run's own proof settled it too (29 of 30)
    * - B5
      - low
      - The first trial slice of the base B0's views failed the model check on 31 port checks

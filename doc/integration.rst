@@ -980,8 +980,8 @@ handoff-g1000-b0`` the grade's to ``build/handoff_g1000_b0``, with the same name
 ``handoff/rcb_b0_spares.csv`` and ``handoff/rcb_g1000_b0_spares.csv``. Both pass the hand-off
 check, and ``make handoff-check-cases-b0`` and ``make handoff-check-cases-g1000-b0`` reject the ten
 bad views of each at their own items. The
-figures of this section come from the layouts at f99bc70, their sign-off and the trial slice built
-on the base's views.
+figures of this section come from the layouts at f99bc70, which release 1.6 built again byte for
+byte, their sign-off and the trial slice built on the base's views.
 
 What changes
 ------------
@@ -1002,17 +1002,17 @@ cluster this means:
 
 Power and drop, from the sign-off at TT on the workload:
 
-==================================  ============  ============  =================  =================
-figure                              ``rcb`` B0    ``rcb`` A1    ``rcb-g1000`` B0   ``rcb-g1000`` A1
-==================================  ============  ============  =================  =================
-power                               42.35 mW      55.31 mW      47.16 mW           62.13 mW
-register files                      31.72 mW      44.55 mW      34.32 mW           49.44 mW
-clock tree                          2.07 mW       2.16 mW       2.57 mW            2.50 mW
-registers                           4.82 mW       4.83 mW       5.72 mW            5.64 mW
-logic                               3.75 mW       3.76 mW       4.55 mW            4.55 mW
-leakage                             0.81 mW       0.80 mW       0.82 mW            0.82 mW
-static IR drop, VDD / VSS           0.53% / 0.61%  0.75% / 0.90%  0.61% / 0.66%   0.84% / 1.01%
-==================================  ============  ============  =================  =================
+=========================  =============  =============  ================  ================
+figure                     ``rcb`` B0     ``rcb`` A1     ``rcb-g1000`` B0  ``rcb-g1000`` A1
+=========================  =============  =============  ================  ================
+power                      42.35 mW       55.31 mW       47.16 mW          62.13 mW
+register files             31.72 mW       44.55 mW       34.32 mW          49.44 mW
+clock tree                 2.07 mW        2.16 mW        2.57 mW           2.50 mW
+registers                  4.82 mW        4.83 mW        5.72 mW           5.64 mW
+logic                      3.75 mW        3.76 mW        4.55 mW           4.55 mW
+leakage                    0.81 mW        0.80 mW        0.82 mW           0.82 mW
+static IR drop, VDD / VSS  0.53% / 0.61%  0.75% / 0.90%  0.61% / 0.66%     0.84% / 1.01%
+=========================  =============  =============  ================  ================
 
 The worst drop of the base sits at the tag files (4.24 mV on VSS at ``u_bank1.u_tag``), as in A1.
 The register files' figures rest on their typical Liberty and remain estimates.

@@ -1578,6 +1578,6 @@ sign-off ``faults``                    two of the wrong gate RTLs, planted on th
                                        runs flush and workload
 =====================================  ===============================================================
 
-The sign-off's mutants and coverage on B0 equal A1's, apart from mutant 21 of the grade's draw,
-which its own proof did not settle this time. Mutants 22 and 97 survive as in A0 and A1 (design
+The sign-off's mutants and coverage on B0 equal A1's. The grade's first sign-off counted mutant 21
+as a survivor, where its own proof did not settle it, and the release run's proof did. Mutants 22 and 97 survive as in A0 and A1 (design
 review, section Mutants).

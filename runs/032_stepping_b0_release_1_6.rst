@@ -36,36 +36,39 @@ A1's figures are those of release 1.5's sign-off, checks and paths. The loops an
 ``make checks-g1000-b0``, all on the sign-off's database and extraction, and every figure is at
 SS unless named otherwise:
 
-==================================  ==============  ==============  ==============  ==============
-figure                              ``rcb`` A1      ``rcb`` B0      grade A1        grade B0
-==================================  ==============  ==============  ==============  ==============
-power at TT on the workload         55.31 mW        42.35 mW        62.13 mW        47.16 mW
-  register files                    44.55 mW        31.72 mW        49.44 mW        34.32 mW
-  clock tree                        2.16 mW         2.07 mW         2.50 mW         2.57 mW
-  registers                         4.83 mW         4.82 mW         5.64 mW         5.72 mW
-  logic                             3.76 mW         3.75 mW         4.55 mW         4.55 mW
-  leakage                           0.80 mW         0.81 mW         0.82 mW         0.82 mW
-setup (worst, an adder stage)       +81.5 ps        +70.3 ps        +73.0 ps        +75.5 ps
-hold at FF                          +4.5 ps         +7.5 ps         +8.5 ps         +5.2 ps
-loop into S0                        +197.8 ps       +137.7 ps       +152.6 ps       +149.4 ps
-loop back to the heads              +219.3 ps       +127.1 ps       +150.0 ps       +145.5 ps
-data read                           +645.9 ps       +614.9 ps       +439.2 ps       +477.7 ps
-tag read                            +179.8 ps       +169.9 ps       +182.2 ps       +188.4 ps
-gate enables, setup / hold at FF    --              +351.4 / +108.9 --              +293.7 / +102.3
-clock insertion / skew              267.9 / 34.3    275.0 / 34.9    264.2 / 36.8    276.6 / 42.6
-clock slew at TT                    52.2 ps         44.3 ps         49.0 ps         49.7 ps
-IR drop, VDD / VSS                  0.75% / 0.90%   0.53% / 0.61%   0.84% / 1.01%   0.61% / 0.66%
-SLVT share of logic cells           3.49%           3.94%           3.37%           5.48%
-cells synthesized / placed          35,445 / 43,568 35,534 / 43,517 36,028 / 44,128 35,459 / 43,805
-rates (distinct, same, sequential)  1.0, 0.25, 0.483  the same      the same        the same
-flush lengths, idle / last credit   206 / 207       206 / 207       206 / 207       206 / 207
-mutants, all / control              29/30, 19/20    29/30, 19/20    29/30, 19/20    28/30, 19/20
-coverage, lines / branches          99.3% / 93.7%   the same        the same        the same
-==================================  ==============  ==============  ==============  ==============
+==================================  ================  ==================  ===============  ==================
+figure                              ``rcb`` A1        ``rcb`` B0          grade A1         grade B0
+==================================  ================  ==================  ===============  ==================
+power at TT on the workload         55.31 mW          42.35 mW            62.13 mW         47.16 mW
+  register files                    44.55 mW          31.72 mW            49.44 mW         34.32 mW
+  clock tree                        2.16 mW           2.07 mW             2.50 mW          2.57 mW
+  registers                         4.83 mW           4.82 mW             5.64 mW          5.72 mW
+  logic                             3.76 mW           3.75 mW             4.55 mW          4.55 mW
+  leakage                           0.80 mW           0.81 mW             0.82 mW          0.82 mW
+setup (worst, an adder stage)       +81.5 ps          +70.3 ps            +73.0 ps         +75.5 ps
+hold at FF                          +4.5 ps           +7.5 ps             +8.5 ps          +5.2 ps
+loop into S0                        +197.8 ps         +137.7 ps           +152.6 ps        +149.4 ps
+loop back to the heads              +219.3 ps         +127.1 ps           +150.0 ps        +145.5 ps
+data read                           +645.9 ps         +614.9 ps           +439.2 ps        +477.7 ps
+tag read                            +179.8 ps         +169.9 ps           +182.2 ps        +188.4 ps
+gate enables, setup / hold at FF    --                +351.4 / +108.9 ps  --               +293.7 / +102.3 ps
+clock insertion / skew              267.9 / 34.3 ps   275.0 / 34.9 ps     264.2 / 36.8 ps  276.6 / 42.6 ps
+clock slew at TT                    52.2 ps           44.3 ps             49.0 ps          49.7 ps
+IR drop, VDD / VSS                  0.75% / 0.90%     0.53% / 0.61%       0.84% / 1.01%    0.61% / 0.66%
+SLVT share of logic cells           3.49%             3.94%               3.37%            5.48%
+cells synthesized / placed          35,445 / 43,568   35,534 / 43,517     36,028 / 44,128  35,459 / 43,805
+rates (distinct, same, sequential)  1.0, 0.25, 0.483  the same            the same         the same
+flush lengths, idle / last credit   206 / 207         206 / 207           206 / 207        206 / 207
+mutants, all / control              29/30, 19/20      29/30, 19/20        29/30, 19/20     28/30 [#]_, 19/20
+coverage, lines / branches          99.3% / 93.7%     the same            the same         the same
+==================================  ================  ==================  ===============  ==================
+
+.. [#] 29/30 in the release run, whose mutant check proved mutant 21 equivalent.
 
 The power goals of 45.0 and 50.9 mW pass with 2.65 and 3.74 mW in hand, 23.4% and 24.1% below A0
-and A1. The register files' figure fell by 12.8 and 15.1 mW, close to the 12.5 mW that the plan
-took from the derivative's duty, and every other part stayed within 0.1 mW. The cells
+and A1. The register files' figure fell by 12.8 and 15.1 mW. The base's 31.72 mW lies close to the
+plan's estimate of 31 mW (16 mW locked and 15 mW of access power, from the derivative's duty),
+and every other part stayed within 0.1 mW. The cells
 synthesized are the sign-off's count of the netlist that it proves. The flush lengths are the
 bench run flush_phases' checks, which pass on B0 unchanged.
 
@@ -124,3 +127,37 @@ What else was run
 * ``make rebuild-compare`` at c7e45ce, which holds every flow change of B0: A0 and A1 of both
   designs and the derivative built from release 1.5 and from that commit, BUILDS SAME, 34 files,
   in 14 min.
+
+Release 1.6
+-----------
+
+Release 1.6 is d2d67ba. A clean clone of it with an empty ``build/`` ran ``make signoff
+SIGNOFF_FLAGS=--release`` once, with A0's views first and then the two lanes side by side::
+
+  pass  signoff-base  20 min
+  pass  signoff-g1000  27 min
+  pass  signoff-a1  28 min
+  pass  signoff-g1000-a1  31 min
+  pass  signoff-l128  27 min
+  pass  signoff-g1000-b0  33 min
+  pass  signoff-b0  25 min
+  SIGNOFF PASS rcb: 32 passed; not applicable: antenna, levels
+  SIGNOFF PASS rcb-a1: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS rcb-g1000: 32 passed; not applicable: antenna, levels
+  SIGNOFF PASS rcb-g1000-a1: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS rcb-l128: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS rcb-b0: 32 passed; not applicable: antenna, levels
+  SIGNOFF PASS rcb-g1000-b0: 32 passed; not applicable: antenna, levels
+
+The run took 107 min and exited 0, against 127 min for five designs in turn at release 1.5. Every
+part printed ``CHECKS PASS`` and ``HANDOFF CHECK PASS``, nothing was pending, and every
+``record`` item passed 20 of 20. B0's ``faults`` items caught both planted gate faults in each
+design, and the ``goals`` items passed at 42.35 and 47.16 mW. The grade B0's mutant check proved
+mutant 21 equivalent this time and counted 29 of 30.
+
+The final DEFs of A0, A1 and the derivative equal release 1.5's byte for byte, and B0's equal
+those of f99bc70 (sha256 2c0c8eaca727 and ec8afa91127a), so every figure above holds for the
+release. In the same clone ``make b0-bench-cases`` (4 s), ``make formal-b0-forward`` (25 s),
+``make formal-b0-forward-case`` (5 s), ``make formal-b0`` (116 s), ``make formal-b0-case``
+(183 s) and ``make unit-case-b0`` (29 s) passed. The slices, the hand-off bad views and the
+rebuild comparison were not run in the clone, since their inputs equal those of the runs above.

@@ -49,3 +49,4 @@ release_1_5,9426f44,finish,0.0770,0,0.0081,,0,6621,59.65,"clean clone, make sign
 b0_first,f99bc70,finish,0.0703,0,0.0075,,0,6472,60.1,"stepping B0 of the base, first layout: SIGNOFF PASS rcb-b0 30 passed (--record), power 42.35 mW (goal 45.0); loops +137.7/+127.1 ps, tag read +169.9 ps; 12 gate enables worst +351.4 ps setup, +108.9 ps hold; CHECKS PASS; HANDOFF CHECK PASS, LEF and pin order equal A0's; SLICE TRIAL PASS"
 g1000_b0_first,f99bc70,finish,0.0755,0,0.0052,,0,6522,60.6,"stepping B0 of the grade, first layout: SIGNOFF PASS rcb-g1000-b0 30 passed (--record), power 47.16 mW (goal 50.9); loops +149.4/+145.5 ps; 12 gate enables worst +293.7 ps setup, +102.3 ps hold; CHECKS PASS; HANDOFF CHECK PASS, LEF and pin order equal A0's"
 rebuild_compare_1_6,c7e45ce,finish,,,,,,,,"make rebuild-compare: A0 and A1 of both designs and the derivative from release 1.5 and from c7e45ce, which holds every flow change of B0: BUILDS SAME 34 files in 14 min"
+release_1_6,d2d67ba,finish,0.0703,0,0.0075,,0,6472,60.1,"clean clone, make signoff SIGNOFF_FLAGS=--release in two lanes: SIGNOFF PASS rcb 32, rcb-a1 31, rcb-g1000 32, rcb-g1000-a1 31, rcb-l128 31, rcb-b0 32, rcb-g1000-b0 32, each CHECKS PASS, nothing pending, record 20 of 20; A0, A1 and derivative DEFs equal release 1.5's; B0 DEFs equal f99bc70's; 107 min (figures of rcb-b0)"

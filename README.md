@@ -31,7 +31,19 @@ B0 of both designs, released here for the first time. A0, A1 and the derivative 
 and bench, and their layouts are built again byte for byte (`make rebuild-compare`). `make
 signoff` signs off all seven, each with its checks and path report, in two lanes side by side.
 
-The figures below come from the development runs named in each table. The release's run of `make signoff SIGNOFF_FLAGS=--release` on a clean clone is recorded in runs/ record 032.
+Release 1.6 is commit d2d67ba. Every figure below comes from one clean clone of it with an empty
+`build/` (runs/ record 032):
+
+* `make signoff SIGNOFF_FLAGS=--release`: **SIGNOFF PASS** for all seven, rcb (32 passed),
+  rcb-a1 (31), rcb-g1000 (32), rcb-g1000-a1 (31), rcb-l128 (31), rcb-b0 (32) and rcb-g1000-b0
+  (32), each with `CHECKS PASS` and nothing pending, in 107 min with the two lanes side by side.
+  Every `record` check passed 20 of 20 items, and B0's `faults` items caught both planted gate
+  faults.
+* The final DEFs of A0, A1 and the derivative equal release 1.5's byte for byte, and B0's equal
+  those of the first B0 runs, whose rows `runs/signoff.csv` holds (f99bc70).
+* In the same clone: B0's three wrong RTLs rejected, its two proofs and their bad inputs, and its
+  unit case.
+* CI (`.ci/run`, that is `make test`) passed on a clean clone with an empty `HOME`.
 
 ### Stepping B0 of both designs
 
@@ -47,7 +59,7 @@ and spare plan. Its sign-off configurations are `signoff/rcb_b0.toml` (`rcb-b0`)
 `signoff/rcb_g1000_b0.toml` (`rcb-g1000-b0`), with the locked `signoff/rcb.limits.toml` and power
 goals of 45.0 and 50.9 mW. Its views are in `build/handoff_b0` and `build/handoff_g1000_b0`.
 
-Its targets row by row, against A1 of the same design, from the layouts at f99bc70, their sign-offs, checks and paths (runs/ record 032):
+Its targets row by row, against A1 of the same design, from the release's clean clone of d2d67ba, whose B0 layouts equal those of f99bc70 byte for byte (runs/ record 032):
 
 | target | limit | `rcb` B0 (A1) | `rcb-g1000` B0 (A1) | run |
 |---|---|---|---|---|
@@ -66,7 +78,7 @@ Its targets row by row, against A1 of the same design, from the layouts at f99bc
 | cells | about 48,000 placed | 35,534 synthesized, 43,517 placed (35,445, 43,568) | 35,459, 43,805 (36,028, 44,128) | sign-off |
 | distinct-entry, same-entry, sequential rates | 1, at least 1/7, reported | 1.0, 0.25, 0.483 (the same) | the same | sign-off bench |
 | flush lengths seen by software | A1's, asserted exactly | idle 206, last credit back at the walk's end 207 cycles (the same) | the same | bench flush_phases, flush_credits |
-| mutants | 85% and 70% | 29 of 30, 19 of 20 (the same) | 28 of 30, 19 of 20 (29, 19) | sign-off |
+| mutants | 85% and 70% | 29 of 30, 19 of 20 (the same) | 29 of 30, 19 of 20 (the same); 28 of 30 in its first run | sign-off |
 | coverage | 90% lines and branches | 99.3% lines, 93.7% branches (the same) | the same | sign-off |
 | outline, pins, pin order | A0's | equal (sign-off `frozen`; LEF and pin order equal to A0's byte for byte) | the same | sign-off, `make handoff-b0`, `make handoff-g1000-b0` |
 | hand-off views | as A0's, checked | `HANDOFF CHECK PASS`; ten bad views rejected | the same | `make handoff-b0`, `make handoff-check-cases-b0`, and the grade's |
@@ -74,7 +86,7 @@ Its targets row by row, against A1 of the same design, from the layouts at f99bc
 | scan, four-state start | every chain flushed; no control output unknown after reset | 16 chains; pass on RTL and netlist | the same | `make checks-b0`, `make checks-g1000-b0` |
 
 Figures marked est. rest on the register files' typical-only Liberty or stated power. A1's figures
-are those of release 1.5's clean clone.
+are those of release 1.5's clean clone, whose A1 layouts release 1.6 built again byte for byte.
 
 Closed for B0 in release 1.6 (runs/ record 032):
 
@@ -91,7 +103,7 @@ Closed for B0 in release 1.6 (runs/ record 032):
   b0-bench-cases`, in CI), and two of them are `[[fault]]` entries of both configurations. The
   bank unit bench runs on B0 with register-file models that read X after a cycle without a clock
   edge (`make unit`, `make unit-case-b0`).
-* Mutant 21, which the grade B0's sign-off counts as a survivor, is proved equivalent on B0's RTL by `make formal-b0-forward` (abc pdr, in CI), whose two bad inputs fail (design review B4).
+* Mutant 21, which the grade B0's first sign-off counted as a survivor, is proved equivalent on B0's RTL by `make formal-b0-forward` (abc pdr, in CI), whose two bad inputs fail (design review B4). The release run's own proof settled it too.
 * CI runs B0's bench and wrong RTLs and the base B0's placement with its early sign-off and
   floorplan check: CI took 20 min 44 s on a clean clone of 0316939, against 16 min 10 s at release 1.5.
 
@@ -403,7 +415,7 @@ committed.
 | `make bench-random-start` | the ten bench runs in the four-state simulator from three random two-state starts of the block (part of `make test`) | about 15 s |
 | `make finish` | synthesis and the whole layout to GDS | about 3 min |
 | `make handoff` | after `finish`, the views in `build/handoff/` (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC for each mode and corner, pin order) and their check, which ends in `HANDOFF CHECK PASS` or fails | about 7 min, 3.5 of it the views and check |
-| `make signoff` | rebuilds everything from the checkout and signs off all seven designs, each with its checks and path reports: A0's layout and views first, then A0, A1, the derivative and B0 of the base in one lane (`signoff-base`, `signoff-a1`, `signoff-l128`, `signoff-b0`) and A0, A1 and B0 of the grade in another beside it (`signoff-g1000`, `signoff-g1000-a1`, `signoff-g1000-b0`); each part's output goes to `build/signoff_parts` and is printed once both lanes end; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv; A0 has its spare cells unused | about 100 min in two lanes (the base's lane the longer) |
+| `make signoff` | rebuilds everything from the checkout and signs off all seven designs, each with its checks and path reports: A0's layout and views first, then A0, A1, the derivative and B0 of the base in one lane (`signoff-base`, `signoff-a1`, `signoff-l128`, `signoff-b0`) and A0, A1 and B0 of the grade in another beside it (`signoff-g1000`, `signoff-g1000-a1`, `signoff-g1000-b0`); each part's output goes to `build/signoff_parts` and is printed once both lanes end; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv; A0 has its spare cells unused | 107 min in release 1.6's clean clone: 5 min for A0's views, then 100 min in the base's lane (20, 28, 27 and 25 min) beside 91 in the grade's (27, 31 and 33 min) |
 | `make slice` | after `handoff`, the trial slice: its layout from the hand-off views, pin, route and strap checks with their bad inputs, boundary timing with the models and flat at SS, TT and FF, the model check with its bad input, hold repair and pictures; ends in `SLICE TRIAL PASS` | about 8 min after `handoff` |
 | `make paths` | the worst setup path at SS and hold path at FF by group, from the last whole sign-off's database and extraction | about 3 min |
 | `make finish-g1000`, `make signoff-g1000`, `make handoff-g1000`, `make paths-g1000`, `make slice-g1000` | the same for the 1.0 GHz grade, in `build/flow/results/asap7/rcb/g1000`, `build/signoff/rcb_g1000`, `build/handoff_g1000`, `build/checks_g1000` and `build/slice_g1000`; `signoff-g1000` builds the base layout first (the grade's frozen start), and `handoff-g1000` the base's views, whose pins the grade's must equal | about 3, 30, 10, 3 and 12 min |
