@@ -122,7 +122,8 @@ What else was run
   both planted gate faults (2 of 2, 176 s).
 * ``make gate-enables-case-b0``: the gate check rejects its four bad inputs.
 * CI (``.ci/run`` on a clean clone of 0316939 with an empty ``HOME``) passed in 20 min 44 s,
-  against 16 min 10 s at release 1.5. B0's bench and wrong RTLs, its tag-forward proof and the
+  against 16 min 10 s at release 1.5, and on a clean clone of 67a3362, after the release, in
+  23 min 49 s. B0's bench and wrong RTLs, its tag-forward proof and the
   base B0's placement with its early sign-off and floorplan check add about 4.5 min.
 * ``make rebuild-compare`` at c7e45ce, which holds every flow change of B0: A0 and A1 of both
   designs and the derivative built from release 1.5 and from that commit, BUILDS SAME, 34 files,

@@ -105,7 +105,7 @@ Closed for B0 in release 1.6 (runs/ record 032):
   edge (`make unit`, `make unit-case-b0`).
 * Mutant 21, which the grade B0's first sign-off counted as a survivor, is proved equivalent on B0's RTL by `make formal-b0-forward` (abc pdr, in CI), whose two bad inputs fail (design review B4). The release run's own proof settled it too.
 * CI runs B0's bench and wrong RTLs and the base B0's placement with its early sign-off and
-  floorplan check: CI took 20 min 44 s on a clean clone of 0316939, against 16 min 10 s at release 1.5.
+  floorplan check: CI took 20 min 44 s on a clean clone of 0316939 and 23 min 49 s on one of 67a3362, against 16 min 10 s at release 1.5.
 
 Open for B0:
 
@@ -411,7 +411,7 @@ committed.
 
 | command | what it does | time |
 |---|---|---|
-| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), the bench from random starts, synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets; for the grade, its bench (`bench-g1000`), its crossing runs at 1.002 ns (`bench-g1000-offset`) and its early sign-off on its own placed layout (`early-g1000`); the spare check of both placed layouts with its bad inputs (`spares`, `spares-g1000`); the unit benches on A0, A1, the derivative and B0 (`unit`), A1's model tests, A1's bench on both designs and A1's bench on A0's RTL; for the derivative, its model tests, bench and wrong RTLs, its tag-forward proof with its bad inputs, its early sign-off and its floorplan, spare and derate checks with their bad inputs on its placed layout; for B0, its bench, its wrong RTLs, its tag-forward proof with its bad inputs, and the base B0's early sign-off and floorplan check on its placed layout | about 21 min |
+| `make test` | CI: model self-test, function sign-off (bench, coverage, mutants), the bench from random starts, synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan and scan targets; for the grade, its bench (`bench-g1000`), its crossing runs at 1.002 ns (`bench-g1000-offset`) and its early sign-off on its own placed layout (`early-g1000`); the spare check of both placed layouts with its bad inputs (`spares`, `spares-g1000`); the unit benches on A0, A1, the derivative and B0 (`unit`), A1's model tests, A1's bench on both designs and A1's bench on A0's RTL; for the derivative, its model tests, bench and wrong RTLs, its tag-forward proof with its bad inputs, its early sign-off and its floorplan, spare and derate checks with their bad inputs on its placed layout; for B0, its bench, its wrong RTLs, its tag-forward proof with its bad inputs, and the base B0's early sign-off and floorplan check on its placed layout | 21 to 24 min |
 | `make bench-random-start` | the ten bench runs in the four-state simulator from three random two-state starts of the block (part of `make test`) | about 15 s |
 | `make finish` | synthesis and the whole layout to GDS | about 3 min |
 | `make handoff` | after `finish`, the views in `build/handoff/` (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC for each mode and corner, pin order) and their check, which ends in `HANDOFF CHECK PASS` or fails | about 7 min, 3.5 of it the views and check |
