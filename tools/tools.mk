@@ -90,6 +90,15 @@ ROUTER_WIRING_CHECK ?= check_wiring
 # where they meet it; the slice's hold repair takes these options
 HOLD_REPAIR_OPTIONS ?= -hold_missed_only
 
+# laypnr's timer takes inputs of a gate that carry one signal as switching
+# together (set_joint_inputs 1, its default), which shortens early arcs of
+# stacked cells such as OA331x1 and AO332x1 by up to 10 ps at SS. OpenSTA, the
+# sign-off's timer, times them one by one, so the models are written so
+# (flow/timing_model.tcl).
+MODEL_TIMER_SETTING ?= set_joint_inputs 0
+# laypnr's own default, for the slice check's case of a model written so
+MODEL_TIMER_DEFAULT ?= set_joint_inputs 1
+
 # Metal-only change (flow/eco.tcl): laypnr's detailed_route mends antennas
 # with metal bridges alone under -bridge_antennas, where it would otherwise add
 # repeaters, and its finish_route mends the markers left and returns their count
