@@ -294,9 +294,16 @@ $(VIEW).v: $(RESULTS)/6_final.v
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(VIEW).spef: $(RESULTS)/6_final.spef
+# Parasitics as sign-off extracts them: OpenROAD's extraction of the final
+# DEF with the platform's rules and cut resistances. The date line is emptied,
+# so that the same layout gives the same file.
+$(VIEW).spef: $(RESULTS)/6_final.def $(RCB_ROOT)/flow/parasitics.tcl
 	mkdir -p $(HANDOFF)
-	cp $< $@
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< SPEF=$@.partial \
+	  openroad -no_splash -exit -no_init -threads 1 $(RCB_ROOT)/flow/parasitics.tcl > $(RESULTS)/parasitics.log 2>&1 || \
+	  { tail -20 $(RESULTS)/parasitics.log; rm -f $@.partial; exit 1; }
+	sed -i '1,10s/^\*DATE .*/*DATE ""/' $@.partial
+	mv $@.partial $@
 
 # The supply pins are cut out of the abstract's M9 blockage for the parent's straps
 $(VIEW).lef: $(RESULTS)/6_final.odb $(RCB_ROOT)/flow/abstract.tcl $(RCB_ROOT)/flow/abstract_supplies.py
@@ -344,12 +351,16 @@ $(VIEW)_%.sdc: $(VIEW).v $(VIEW).spef $(CONSTRAINTS)_func.sdc \
 $(RESULTS)/$(RCB_TOP)_model.sdc: $(SDC)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(VIEW)_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/$(RCB_TOP)_model.sdc $(RCB_ROOT)/flow/timing_model.tcl
+# They are written from the hand-off netlist and parasitics, and the router's
+# timer takes MODEL_TIMER_SETTING (tools/tools.mk) to time as sign-off does.
+$(VIEW)_%.lib: $(VIEW).v $(VIEW).spef $(RESULTS)/$(RCB_TOP)_model.sdc $(RCB_ROOT)/flow/timing_model.tcl \
+		$(RCB_ROOT)/flow/read_corner.tcl
 	mkdir -p $(HANDOFF)
-	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* DESIGN=$(RESULTS)/6_final.odb \
-	  SDC=$(RESULTS)/$(RCB_TOP)_model.sdc SPEF=$(RESULTS)/6_final.spef LIB=$@ \
-	  $(PNR_EXE) -exit -no_init $(RCB_ROOT)/flow/timing_model.tcl > $(RESULTS)/$(RCB_TOP)_$*_model.log 2>&1 || \
-	  { tail -20 $(RESULTS)/$(RCB_TOP)_$*_model.log; exit 1; }
+	$(CORNER_SESSION) CORNER=$* SDC=$(RESULTS)/$(RCB_TOP)_model.sdc LIB=$@.partial \
+	  MODEL_TIMER_SETTING='$(MODEL_TIMER_SETTING)' \
+	  $(PNR_EXE) -exit -no_init -threads 4 $(RCB_ROOT)/flow/timing_model.tcl > $(RESULTS)/$(RCB_TOP)_$*_model.log 2>&1 || \
+	  { tail -20 $(RESULTS)/$(RCB_TOP)_$*_model.log; rm -f $@.partial; exit 1; }
+	mv $@.partial $@
 
 # Check of the views
 # Slacks under the project's and the hand-off constraints, port timing of the
@@ -394,9 +405,16 @@ $(HANDOFF_CHECK)/timing/model_%.txt: $(VIEW)_%.lib $(VIEW)_func_%.sdc $(VIEW).v 
 handoff-check:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j4 $(HANDOFF_VIEWS) $(HANDOFF_FIGURES)
 	rm -f $(filter-out $(HANDOFF_VIEWS),$(wildcard $(HANDOFF)/*))
-	$(CHECK_HANDOFF) --views $(HANDOFF) --timing $(HANDOFF_CHECK)/timing \
-	  --signoff-report $(SIGNOFF_REPORT) > $(HANDOFF_CHECK)/check.log; \
+	$(CHECK_HANDOFF) --views $(HANDOFF) --timing $(HANDOFF_CHECK)/timing > $(HANDOFF_CHECK)/check.log; \
 	status=$$?; cat $(HANDOFF_CHECK)/check.log; exit $$status
+
+# The same once the sign-off has run, with its worst slacks of each mode and
+# corner held to those of the hand-off constraints and parasitics
+.PHONY: handoff-signoff-check
+handoff-signoff-check: handoff-check
+	$(CHECK_HANDOFF) --views $(HANDOFF) --timing $(HANDOFF_CHECK)/timing \
+	  --signoff-report $(SIGNOFF_REPORT) > $(HANDOFF_CHECK)/check_signoff.log; \
+	status=$$?; grep -E '^(PASS|FAIL|INFO)  sign-off|^HANDOFF' $(HANDOFF_CHECK)/check_signoff.log; exit $$status
 
 # The check must fail on each bad input of tests/cases/handoff, at its own item
 HANDOFF_CASES = lef_pin_moved lef_m5_open lef_supplies_blocked lef_supply_ends_blocked gds_m9_in_column gds_renamed lib_ff_slow sdc_ss_at_ff sdc_sourced view_missing
@@ -429,6 +447,68 @@ handoff-check-cases: handoff-check
 	  fi; \
 	done; \
 	exit $$status
+
+# The sign-off comparison must fail on parasitics of the router's own
+# extraction, the hand-off's way before release 1.7, which read worst setup at
+# SS 4.2 ps below sign-off's on the base layout
+SIGNOFF_CASE = $(HANDOFF_CHECK)/cases/spef_router
+.PHONY: handoff-signoff-check-case
+handoff-signoff-check-case: handoff-signoff-check
+	rm -rf $(SIGNOFF_CASE)
+	mkdir -p $(SIGNOFF_CASE)/timing
+	cp $(HANDOFF_CHECK)/timing/*.txt $(SIGNOFF_CASE)/timing/
+	$(CORNER_SESSION) SPEF=$(RESULTS)/6_final.spef ROLE=slacks MODE=func CORNER=SS SDC=$(VIEW)_func_SS.sdc \
+	  OUTPUT=$(SIGNOFF_CASE)/timing/slacks_handoff_func_SS.txt openroad -no_splash -exit $(HANDOFF_TIMING) \
+	  > $(SIGNOFF_CASE)/session.log 2>&1 || { tail -5 $(SIGNOFF_CASE)/session.log; exit 1; }
+	@if $(CHECK_HANDOFF) --views $(HANDOFF) --timing $(SIGNOFF_CASE)/timing \
+	    --signoff-report $(SIGNOFF_REPORT) > $(SIGNOFF_CASE)/check.log 2>&1; then \
+	  echo "FAIL  spef_router was accepted"; exit 1; \
+	elif grep -q '^FAIL  sign-off func SS  ' $(SIGNOFF_CASE)/check.log; then \
+	  echo "PASS  spef_router rejected: $$(grep -m1 '^FAIL  sign-off func SS' $(SIGNOFF_CASE)/check.log)"; \
+	else \
+	  echo "FAIL  spef_router was rejected elsewhere: $$(grep -m1 -E '^FAIL|Error' $(SIGNOFF_CASE)/check.log)"; exit 1; \
+	fi
+
+# Trace of the views against sign-off, outside CI: the worst setup path at SS
+# and the worst hold path at FF with the router's extraction and with the
+# hand-off's (sign-off's), and the hold path from TRACE_PORT through the block
+# as the router's timer times it by default and as OpenSTA times it. Each pair
+# is timed on the same path, side by side in $(TRACE)/*.txt.
+TRACE = $(HANDOFF_CHECK)/trace
+TRACE_PORT ?= ahb_hwdata[1]
+TRACE_EDGE ?= fall
+TRACE_PATH = $(RCB_ROOT)/scripts/trace_path.tcl
+TRACE_TABLE = $(PYTHON_EXE) $(RCB_ROOT)/scripts/trace_table.py
+TRACE_SESSION = $(CORNER_SESSION) MODE=func
+ends_of = from=$$(sed -n '1s/^\# from \(.*\) to .*/\1/p' $(1)); to=$$(sed -n '1s/^\# from .* to \(.*\)$$/\1/p' $(1))
+
+.PHONY: trace
+trace: $(VIEW).v $(VIEW).spef $(RESULTS)/$(RCB_TOP)_model.sdc
+	mkdir -p $(TRACE)
+	@for check in setup:SS:max hold:FF:min; do \
+	  set -- $$(echo $$check | tr : ' '); \
+	  $(TRACE_SESSION) SDC=$(SDC) CORNER=$$2 MIN_MAX=$$3 OUTPUT=$(TRACE)/$$1_signoff.rpt \
+	    openroad -no_splash -exit $(TRACE_PATH) > $(TRACE)/$$1_signoff.log 2>&1 || { tail -5 $(TRACE)/$$1_signoff.log; exit 1; }; \
+	  $(call ends_of,$(TRACE)/$$1_signoff.rpt); \
+	  $(TRACE_SESSION) SDC=$(SDC) SPEF=$(RESULTS)/6_final.spef CORNER=$$2 MIN_MAX=$$3 FROM="$$from" TO="$$to" \
+	    OUTPUT=$(TRACE)/$$1_router.rpt openroad -no_splash -exit $(TRACE_PATH) > $(TRACE)/$$1_router.log 2>&1 || \
+	    { tail -5 $(TRACE)/$$1_router.log; exit 1; }; \
+	  $(TRACE_TABLE) $(TRACE)/$$1_router.rpt $(TRACE)/$$1_signoff.rpt --names router-spef,handoff-spef \
+	    --title "$(RCB_TOP) $(FLOW_VARIANT) worst $$1 at $$2: $$from to $$to" > $(TRACE)/$$1.txt || exit 1; \
+	  tail -3 $(TRACE)/$$1.txt; \
+	done
+	@$(TRACE_SESSION) SDC=$(RESULTS)/$(RCB_TOP)_model.sdc MODEL_SESSION=1 CORNER=SS MIN_MAX=min FROM='$(TRACE_PORT)' \
+	  EDGE=$(TRACE_EDGE) OUTPUT=$(TRACE)/model_hold_sta.rpt openroad -no_splash -exit $(TRACE_PATH) \
+	  > $(TRACE)/model_hold_sta.log 2>&1 || { tail -5 $(TRACE)/model_hold_sta.log; exit 1; }; \
+	$(call ends_of,$(TRACE)/model_hold_sta.rpt); \
+	$(TRACE_SESSION) SDC=$(RESULTS)/$(RCB_TOP)_model.sdc MODEL_SESSION=1 CORNER=SS MIN_MAX=min FROM='$(TRACE_PORT)' \
+	  EDGE=$(TRACE_EDGE) TO="$$to" MODEL_TIMER_SETTING='$(MODEL_TIMER_DEFAULT)' OUTPUT=$(TRACE)/model_hold_router.rpt \
+	  $(PNR_EXE) -exit -no_init $(TRACE_PATH) > $(TRACE)/model_hold_router.log 2>&1 || \
+	  { tail -5 $(TRACE)/model_hold_router.log; exit 1; }; \
+	$(TRACE_TABLE) $(TRACE)/model_hold_router.rpt $(TRACE)/model_hold_sta.rpt --names router-timer,opensta \
+	  --title "$(RCB_TOP) $(FLOW_VARIANT) hold at SS from $(TRACE_PORT) ($(TRACE_EDGE)) to $$to, block alone" \
+	  > $(TRACE)/model_hold.txt || exit 1; \
+	tail -3 $(TRACE)/model_hold.txt
 
 # Figures of the integration notes, from the views in build/handoff
 handoff-figures: $(HANDOFF_VIEWS)

@@ -12,10 +12,10 @@ SIGNAL_LAYERS = [f"M{number}" for number in range(1, 8)]
 SDC_KEYS = ["setup", "hold", "setup_inputs", "hold_inputs", "setup_outputs", "hold_outputs"]
 SDC_TOLERANCE = 1.0  # ps
 MODEL_TOLERANCE = (3.0, 0.02)  # ps, or this share of the flat figure if larger
+MODEL_OPTIMISM = 1.0  # ps, at most, whatever the tolerance
 # Pessimism of the models beyond the tolerance, accepted only where the
-# integration notes list it (section Views): the latest clock to output of
-# ahb_hrdata[1:2] reads up to 6.3 ps late in the models
-LISTED_PESSIMISM = {"late:ahb_outputs": 6.3}  # ps
+# integration notes list it with its cause (section Views)
+LISTED_PESSIMISM = {}  # ps
 FAST_RATIO = 0.8  # FF over SS clock-to-output of the models, at most
 WIDE_SPACING = 1.0  # um, M9 beside a wire of 1 um or more over 1.8 um
 
@@ -363,21 +363,15 @@ def check_sdc(views, folder, top, modes, corners, signoff):
             figures = signoff.get("figures", {})
             setup = figures.get(f"setup_slack_{mode}_{corner}_ns")
             hold = figures.get(f"hold_slack_{mode}_{corner}_ns")
-            outputs = {}
-            for item in signoff.get("checks", {}).get("slack", {}).get("items", []):
-                found = re.match(r"(output_setup|output_hold)/" + mode + "/" + corner + r"$", item["name"])
-                value = re.match(r"(-?[0-9.]+) ns", item.get("text", ""))
-                if found and value:
-                    outputs[found.group(1)] = float(value.group(1)) * 1000
             if setup is None or hold is None:
-                info(f"sign-off {mode} {corner}", "the report has no slack figures for this mode and corner")
+                report(False, f"sign-off {mode} {corner}", "the report has no slack figures for this mode and corner")
                 continue
-            text = (f"setup {setup * 1000:.3f} ps, hold {hold * 1000:.3f} ps against "
-                    f"{handoff['setup']:.3f} and {handoff['hold']:.3f} here")
-            if len(outputs) == 2:
-                text += (f"; outputs setup {outputs['output_setup']:.3f}, hold {outputs['output_hold']:.3f} "
-                         f"against {handoff['setup_outputs']:.3f} and {handoff['hold_outputs']:.3f}")
-            info(f"sign-off {mode} {corner}", text)
+            setup, hold = setup * 1000, hold * 1000
+            difference = max(abs(handoff["setup"] - setup), abs(handoff["hold"] - hold))
+            report(difference <= SDC_TOLERANCE, f"sign-off {mode} {corner}",
+                   f"setup {handoff['setup']:.3f} ps, hold {handoff['hold']:.3f} ps with the hand-off SDC and SPEF; "
+                   f"sign-off {setup:.3f} and {hold:.3f}; largest difference {difference:.3f} ps "
+                   f"(at most {SDC_TOLERANCE:g})")
 
 
 def check_models(folder, corners):
@@ -408,9 +402,10 @@ def check_models(folder, corners):
                     "early": "clock to output, early"}[kind]
             pessimism = -difference if kind == "early" else difference
             listed = pessimism > limit and pessimism <= LISTED_PESSIMISM.get(key, 0.0)
-            report(abs(difference) <= limit or listed, f"lib {corner} {name} {kind}",
+            within = -MODEL_OPTIMISM <= pessimism <= limit or listed
+            report(within, f"lib {corner} {name} {kind}",
                    f"{what} {model[key]:.2f} ps, flat {flat[key]:.2f} ps, "
-                   f"difference {difference:+.2f} (at most {limit:.2f}"
+                   f"difference {difference:+.2f} (pessimism at most {limit:.2f}, optimism at most {MODEL_OPTIMISM:g}"
                    + (f"; pessimism up to {LISTED_PESSIMISM[key]:g} listed)" if listed else ")"))
     if "SS" in models and "FF" in models:
         ratios = [models["FF"][key] / models["SS"][key] for key in models["SS"]
@@ -430,7 +425,7 @@ def main():
     parser.add_argument("--timing", required=True, help="folder of the timing figures")
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--corners", default="SS TT FF")
-    parser.add_argument("--signoff-report")
+    parser.add_argument("--signoff-report", help="the sign-off's report.json, whose slacks must agree")
     args = parser.parse_args()
     modes = args.modes.split()
     corners = args.corners.split()
@@ -448,13 +443,17 @@ def main():
         ("sdc", lambda: check_sdc(args.views, args.timing, top, modes, corners, signoff)),
         ("lib", lambda: check_models(args.timing, corners)),
     ]
+    # The sign-off's slacks are compared only where its report is named, after
+    # its run. A report named but missing fails.
     signoff = None
-    if args.signoff_report and os.path.exists(args.signoff_report):
-        with open(args.signoff_report) as source:
-            signoff = json.load(source)
-        info("sign-off report", f"{args.signoff_report}, compared for information only")
+    if args.signoff_report:
+        try:
+            with open(args.signoff_report) as source:
+                signoff = json.load(source)
+        except (OSError, ValueError) as error:
+            report(False, "sign-off report", f"{args.signoff_report} cannot be read: {error}")
     else:
-        info("sign-off report", f"{args.signoff_report or 'none given'} is missing, so no sign-off figures are compared")
+        info("sign-off report", "none named, so the sign-off's slacks are not compared in this run")
     for name, step in steps:
         try:
             step()

@@ -64,6 +64,7 @@ signoff-base:
 	if grep -qE '^handoff[[:space:]]*:' flow/flow.mk; then $(MAKE) --no-print-directory -f flow/flow.mk handoff; fi
 	@status=0; \
 	signoff run signoff/rcb.toml --out build/signoff/rcb $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk handoff-signoff-check-case || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory paths || status=1; \
 	exit $$status
@@ -80,6 +81,7 @@ signoff-g1000:
 	$(G1000_FLOW) handoff
 	@status=0; \
 	signoff run signoff/rcb_g1000.toml --out build/signoff/rcb_g1000 $(SIGNOFF_FLAGS) || status=1; \
+	$(G1000_FLOW) handoff-signoff-check || status=1; \
 	$(MAKE) --no-print-directory checks $(G1000_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory paths $(G1000_CHECKS) || status=1; \
 	exit $$status
@@ -98,6 +100,8 @@ signoff-a1:
 	$(MAKE) --no-print-directory handoff-a1
 	@status=0; \
 	signoff run signoff/rcb_a1.toml --out build/signoff/rcb_a1 $(SIGNOFF_FLAGS) || status=1; \
+	$(A1_BASE) handoff-signoff-check HANDOFF=$(CURDIR)/$(A1_HANDOFF) HANDOFF_CHECK=$(CURDIR)/build/handoff_check_a1 \
+	  SIGNOFF_REPORT=$(CURDIR)/build/signoff/rcb_a1/report.json SPARE_MAP_DESIGN=rcb-a1 || status=1; \
 	$(MAKE) --no-print-directory checks $(A1_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory paths $(A1_CHECKS) PATHS_SIGNOFF=build/signoff/rcb_a1 || status=1; \
 	$(MAKE) --no-print-directory a1-paths || status=1; \
@@ -108,6 +112,9 @@ signoff-g1000-a1:
 	$(MAKE) --no-print-directory handoff-g1000-a1
 	@status=0; \
 	signoff run signoff/rcb_g1000_a1.toml --out build/signoff/rcb_g1000_a1 $(SIGNOFF_FLAGS) || status=1; \
+	$(A1_G1000) handoff-signoff-check HANDOFF=$(CURDIR)/$(A1_G1000_HANDOFF) \
+	  HANDOFF_CHECK=$(CURDIR)/build/handoff_check_g1000_a1 \
+	  SIGNOFF_REPORT=$(CURDIR)/build/signoff/rcb_g1000_a1/report.json SPARE_MAP_DESIGN=rcb-g1000-a1 || status=1; \
 	$(MAKE) --no-print-directory checks $(G1000_A1_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory paths $(G1000_A1_CHECKS) PATHS_SIGNOFF=build/signoff/rcb_g1000_a1 || status=1; \
 	$(MAKE) --no-print-directory a1-paths-g1000 || status=1; \
@@ -127,6 +134,7 @@ signoff-l128:
 	$(MAKE) --no-print-directory handoff-l128
 	@status=0; \
 	signoff run signoff/rcb_l128.toml --out build/signoff/rcb_l128 $(SIGNOFF_FLAGS) || status=1; \
+	$(L128_FLOW) handoff-signoff-check || status=1; \
 	$(MAKE) --no-print-directory checks $(L128_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory paths $(L128_CHECKS) || status=1; \
 	exit $$status
@@ -144,6 +152,7 @@ signoff-b0:
 	$(MAKE) --no-print-directory handoff-b0
 	@status=0; \
 	signoff run signoff/rcb_b0.toml --out build/signoff/rcb_b0 $(SIGNOFF_FLAGS) || status=1; \
+	$(B0_FLOW) handoff-signoff-check || status=1; \
 	$(MAKE) --no-print-directory checks $(B0_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory paths $(B0_CHECKS) || status=1; \
 	exit $$status
@@ -153,6 +162,7 @@ signoff-g1000-b0:
 	$(MAKE) --no-print-directory handoff-g1000-b0
 	@status=0; \
 	signoff run signoff/rcb_g1000_b0.toml --out build/signoff/rcb_g1000_b0 $(SIGNOFF_FLAGS) || status=1; \
+	$(G1000_B0_FLOW) handoff-signoff-check || status=1; \
 	$(MAKE) --no-print-directory checks $(G1000_B0_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory paths $(G1000_B0_CHECKS) || status=1; \
 	exit $$status
