@@ -25,13 +25,51 @@ all: finish
 # spare and derate checks with their bad inputs on the layout that its flow placed; for B0, its
 # bench and wrong RTLs, its tag-forward proof with its bad inputs, and the base B0's early
 # sign-off and floorplan check on the layout that its flow placed
+#
+# The checks run in eight groups at once, the targets of a group one after another, and no two
+# groups write the same folder. The revision copies are made once, before the groups, which are
+# told not to make them again (-o): remaking a copy deletes the case files that its model wrote
+# there while another group may be reading them. Each group's make takes -j1, so that the layout
+# flow's own make never runs its steps at once, even under make -j. A group goes on past a
+# failure, and the output of every group is printed whole once all of them have ended.
 test: ci
 
-ci: model-test function bench-random-start place equiv-placed early floorplan-check spares bench-g1000 bench-g1000-offset early-g1000 spares-g1000 \
-	unit model-test-a1 bench-a1 bench-g1000-a1 a1-bench-on-a0 \
-	model-test-l128 bench-l128 bench-random-start-l128 l128-bench-cases formal-l128 formal-l128-case early-l128 floorplan-check-l128 spares-l128 \
-	derates-l128 l128-check-cases \
-	bench-b0 b0-bench-cases formal-b0-forward formal-b0-forward-case early-b0 floorplan-check-b0
+ci:
+	@rm -rf build/ci
+	@mkdir -p build/ci
+	@$(MAKE) --no-print-directory -j1 a1-copy l128-copy b0-copy > build/ci/copies.log 2>&1 || \
+	  { cat build/ci/copies.log; echo "CI FAIL: the revision copies"; exit 1; }
+	@groups=( \
+	  'function' \
+	  'place equiv-placed early floorplan-check spares' \
+	  'early-g1000 spares-g1000 bench-g1000 bench-g1000-offset' \
+	  'early-l128 floorplan-check-l128 spares-l128 derates-l128 l128-check-cases' \
+	  'early-b0 floorplan-check-b0 bench-b0 b0-bench-cases' \
+	  'bench-l128 model-test-l128 bench-random-start-l128 l128-bench-cases' \
+	  'unit model-test-a1 bench-a1 bench-g1000-a1 a1-bench-on-a0' \
+	  'model-test bench-random-start formal-l128 formal-l128-case formal-b0-forward formal-b0-forward-case'); \
+	for group in "$${groups[@]}"; do \
+	  name=$${group%% *}; \
+	  ( start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory -j1 -k -o a1-copy -o l128-copy -o b0-copy $$group > build/ci/$$name.log 2>&1; then \
+	      result=pass; else result=FAIL; fi; \
+	    echo "$$result" > build/ci/$$name.result; \
+	    echo "$$result  $$group  $$(( $$(date +%s) - start )) s" ) & \
+	done; \
+	wait; \
+	status=0; \
+	for group in "$${groups[@]}"; do \
+	  name=$${group%% *}; \
+	  echo "===== $$group"; \
+	  cat build/ci/$$name.log; \
+	  grep -qx pass build/ci/$$name.result 2>/dev/null || status=1; \
+	done; \
+	echo "Groups:"; \
+	for group in "$${groups[@]}"; do \
+	  echo "  $$(cat build/ci/$${group%% *}.result 2>/dev/null || echo missing)  $$group"; \
+	done; \
+	if [ $$status = 0 ]; then echo "CI PASS in $$SECONDS s"; else echo "CI FAIL in $$SECONDS s"; fi; \
+	exit $$status
 
 model-test:
 	python3 model/test_model.py
