@@ -194,7 +194,7 @@ A1_PATCHES = $(sort $(wildcard eco/a1/*.patch))
 SIGNOFF_A1 = signoff run signoff/rcb_a1.toml
 SIGNOFF_G1000_A1 = signoff run signoff/rcb_g1000_a1.toml
 
-.PHONY: a1-copy bench-a1 bench-g1000-a1 a1 a1-g1000 handoff-a1 handoff-g1000-a1
+.PHONY: a1-copy bench-a1 bench-g1000-a1 a1 a1-g1000 handoff-a1 handoff-g1000-a1 slice-a1 slice-g1000-a1
 a1-copy:
 	python3 scripts/patched_copy.py --out $(A1_COPY) $(A1_PATCHES)
 
@@ -237,6 +237,18 @@ handoff-g1000-a1: a1-g1000 handoff-g1000
 	cmp build/handoff_g1000/rcb_pins.txt $(A1_G1000_HANDOFF)/rcb_pins.txt && echo "PASS  A1's pin order is A0's"
 	$(GDS_LAYERS) --start build/handoff_g1000/rcb.gds --revised $(A1_G1000_HANDOFF)/rcb.gds \
 	  --out $(A1_G1000_HANDOFF)/rcb_gds_layers.txt
+
+# Trial slices of A1's views, outside CI
+slice-a1: handoff-a1
+	$(MAKE) --no-print-directory -f slice/slice.mk slice HANDOFF=$(CURDIR)/$(A1_HANDOFF) \
+	  REFERENCE=$(CURDIR)/$(A1_HANDOFF) SLICE_BUILD=$(CURDIR)/build/slice_a1 \
+	  CASES=$(CURDIR)/build/slice_cases_a1 SLICE_DESIGN=rcb-a1
+
+slice-g1000-a1: handoff-g1000-a1
+	$(MAKE) --no-print-directory -f slice/slice.mk slice HANDOFF=$(CURDIR)/$(A1_G1000_HANDOFF) \
+	  REFERENCE=$(CURDIR)/$(A1_G1000_HANDOFF) SLICE_BUILD=$(CURDIR)/build/slice_g1000_a1 \
+	  SLICE_CONSTRAINTS=$(CURDIR)/slice/constraints/rcb_slice_g1000 CASES=$(CURDIR)/build/slice_cases_g1000_a1 \
+	  SLICE_DESIGN=rcb-g1000-a1 BLOCK_CONSTRAINTS=$(CURDIR)/constraints/rcb_g1000
 
 bench-a1: a1-copy
 	$(SIGNOFF_A1) --only lock,design,bench --out build/signoff/bench_a1
@@ -522,7 +534,7 @@ slice-g1000: handoff-g1000
 	$(MAKE) --no-print-directory -f slice/slice.mk slice HANDOFF=$(CURDIR)/build/handoff_g1000 \
 	  REFERENCE=$(CURDIR)/build/handoff_g1000 SLICE_BUILD=$(CURDIR)/build/slice_g1000 \
 	  SLICE_CONSTRAINTS=$(CURDIR)/slice/constraints/rcb_slice_g1000 CASES=$(CURDIR)/build/slice_cases_g1000 \
-	  SLICE_DESIGN=rcb-g1000
+	  SLICE_DESIGN=rcb-g1000 BLOCK_CONSTRAINTS=$(CURDIR)/constraints/rcb_g1000
 
 spares-g1000: place-g1000
 	$(G1000_FLOW) spares-placed
@@ -741,7 +753,8 @@ handoff-figures-l128: handoff-l128
 slice-l128: handoff-l128
 	$(MAKE) --no-print-directory -f slice/slice.mk slice RCB_TOP=rcb_l128 SLICE_CONFIG=$(CURDIR)/slice/config_l128.mk \
 	  HANDOFF=$(CURDIR)/build/handoff_l128 REFERENCE=$(CURDIR)/build/handoff_l128 SLICE_BUILD=$(CURDIR)/build/slice_l128 \
-	  CASES=$(CURDIR)/build/slice_cases_l128 SLICE_DESIGN=rcb-l128 NORTH_AREA='36 122 45 128'
+	  CASES=$(CURDIR)/build/slice_cases_l128 SLICE_DESIGN=rcb-l128 NORTH_AREA='36 122 45 128' \
+	  BLOCK_CONSTRAINTS=$(CURDIR)/constraints/rcb_l128
 
 picture-l128: finish-l128
 	$(L128_FLOW) picture
@@ -768,11 +781,11 @@ ir-estimate-l128: place-l128
 l128-check-cases: place-l128
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 tests/cases/l128/run_cases.sh $(L128_RESULTS)
 
-# A0 and A1 of both designs and the derivative built in clean clones of
-# release 1.5 and of this commit, compared file by file at every stage (GDS
-# apart from the dates that it records), outside CI
+# A0, A1 and B0 of both designs and the derivative built in clean clones of
+# release 1.6 and of this commit, side by side, compared file by file at every
+# stage (GDS apart from the dates that it records), outside CI
 REBUILD_DIR = build/rebuild
-REBUILD_RELEASE = 9426f44
+REBUILD_RELEASE = d2d67ba
 
 .PHONY: rebuild-compare
 rebuild-compare:
@@ -781,11 +794,15 @@ rebuild-compare:
 	  name=$${tree%%:*}; commit=$${tree#*:}; \
 	  git clone -q $(CURDIR) $(REBUILD_DIR)/$$name && git -C $(REBUILD_DIR)/$$name checkout -q $$commit || exit 1; \
 	  echo "$$name: $$commit"; \
-	  $(MAKE) --no-print-directory -C $(REBUILD_DIR)/$$name a1 a1-g1000 finish-l128 > $(REBUILD_DIR)/$$name.log 2>&1 || \
-	    { tail -20 $(REBUILD_DIR)/$$name.log; exit 1; }; \
+	  ( $(MAKE) --no-print-directory -C $(REBUILD_DIR)/$$name a1 a1-g1000 finish-l128 finish-b0 finish-g1000-b0 \
+	      > $(REBUILD_DIR)/$$name.log 2>&1; echo $$? > $(REBUILD_DIR)/$$name.status ) & \
+	done; \
+	wait; \
+	for name in release current; do \
+	  grep -qx 0 $(REBUILD_DIR)/$$name.status || { echo "FAIL  the $$name build"; tail -20 $(REBUILD_DIR)/$$name.log; exit 1; }; \
 	done
 	python3 scripts/compare_builds.py --reference $(REBUILD_DIR)/release/build/flow/results/asap7/rcb \
-	  --rebuilt $(REBUILD_DIR)/current/build/flow/results/asap7/rcb base g1000 a1_base a1_g1000 l128
+	  --rebuilt $(REBUILD_DIR)/current/build/flow/results/asap7/rcb base g1000 a1_base a1_g1000 l128 b0 g1000_b0
 
 # Stepping B0 of both designs: the register files clocked per port, and A1's
 # function in the RTL. Its RTL, bench, models and unit benches are A1's copy
@@ -850,7 +867,7 @@ picture-g1000-b0: finish-g1000-b0
 B0_HANDOFF = build/handoff_b0
 G1000_B0_HANDOFF = build/handoff_g1000_b0
 
-.PHONY: handoff-check-cases-b0 handoff-check-cases-g1000-b0 handoff-figures-b0 slice-b0 spares-b0
+.PHONY: handoff-check-cases-b0 handoff-check-cases-g1000-b0 handoff-figures-b0 slice-b0 slice-g1000-b0 spares-b0
 handoff-b0: finish-b0 handoff
 	$(B0_FLOW) handoff
 	cmp build/handoff/rcb.lef $(B0_HANDOFF)/rcb.lef && echo "PASS  B0's LEF is A0's byte for byte"
@@ -877,6 +894,13 @@ slice-b0: handoff-b0
 	$(MAKE) --no-print-directory -f slice/slice.mk slice HANDOFF=$(CURDIR)/$(B0_HANDOFF) \
 	  REFERENCE=$(CURDIR)/$(B0_HANDOFF) SLICE_BUILD=$(CURDIR)/build/slice_b0 \
 	  CASES=$(CURDIR)/build/slice_cases_b0 SLICE_DESIGN=rcb-b0
+
+# Trial slice of the grade B0's views, its core clock at 1.0 GHz, outside CI
+slice-g1000-b0: handoff-g1000-b0
+	$(MAKE) --no-print-directory -f slice/slice.mk slice HANDOFF=$(CURDIR)/$(G1000_B0_HANDOFF) \
+	  REFERENCE=$(CURDIR)/$(G1000_B0_HANDOFF) SLICE_BUILD=$(CURDIR)/build/slice_g1000_b0 \
+	  SLICE_CONSTRAINTS=$(CURDIR)/slice/constraints/rcb_slice_g1000 CASES=$(CURDIR)/build/slice_cases_g1000_b0 \
+	  SLICE_DESIGN=rcb-g1000-b0 BLOCK_CONSTRAINTS=$(CURDIR)/constraints/rcb_g1000
 
 spares-b0: place-b0
 	$(B0_FLOW) spares-placed

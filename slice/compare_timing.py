@@ -8,61 +8,59 @@ from figures import CHECKS, Unreadable, read_session
 
 # ps, or this share of the block's time in the flat path if larger
 TOLERANCE = (3.0, 0.02)
+# ps: no model may read more optimistic than this, whatever the tolerance
+OPTIMISM = 1.0
 
-# An optimistic model fails beyond the tolerance. A pessimistic one fails
-# beyond the tolerance too, or beyond what the integration notes allow the
-# port, in ps by check, port and corner: for the base rcb in section Views,
-# for the 1.0 GHz grade rcb-g1000 in section Speed grade rcb-g1000, for the
-# derivative rcb-l128 in section Derivative rcb-l128, for the base's stepping
-# B0 in section Stepping B0.
+# Differences beyond these that the integration notes list with their cause,
+# in ps by check, port and corner, for each design: pessimism (the model's
+# slack below flat timing) in ALLOWED, optimism in ALLOWED_OPTIMISM.
 ALLOWED = {
+    "rcb": {},
+    "rcb-a1": {},
+    "rcb-g1000": {},
+    "rcb-g1000-a1": {},
+    "rcb-l128": {},
+    "rcb-b0": {},
+    "rcb-g1000-b0": {},
+}
+# The model gives the parent a port's wire inside the block as a capacitance
+# only, without its resistance, so a port whose input or output buffer stands
+# away from its pin (l2_credit's input buffer 44 um, the grade B0's
+# l2_req_data[107] output buffer 23 um with 486 ohm) reads slow in the model
+# against flat timing: optimistic for hold, as listed, and pessimistic for
+# setup within the tolerance. The buffers stay where they are until the next
+# stepping (integration notes, section Views).
+ALLOWED_OPTIMISM = {
     "rcb": {
-        ("hold", "ahb_hwdata[1]"): {"SS": 16.5, "TT": 13.0, "FF": 9.5},
-        ("hold", "ahb_hresetn"): {"SS": 9.0, "TT": 6.5, "FF": 3.0},
-        ("hold", "ingress0_valid"): {"SS": 9.5, "TT": 7.0, "FF": 4.5},
-        ("hold", "ingress1_valid"): {"SS": 9.5, "TT": 7.0, "FF": 4.5},
-        ("setup", "ahb_hrdata[1]"): {"SS": 5.5, "TT": 6.5, "FF": 5.0},
-        ("setup", "ahb_hrdata[2]"): {"SS": 5.5, "TT": 6.5, "FF": 5.0},
-        ("setup", "ingress*_valid"): {"SS": 7.0, "TT": 5.0, "FF": 4.0},
+        ("hold", "l2_credit"): {"SS": 1.2, "TT": 1.1},
+        ("hold", "ahb_hrdata[2]"): {"SS": 1.1},
+    },
+    "rcb-a1": {
+        ("hold", "l2_credit"): {"SS": 1.2, "TT": 1.1},
+        ("hold", "ahb_hrdata[2]"): {"SS": 1.1},
     },
     "rcb-g1000": {
-        ("hold", "ingress*_data[*]"): {"SS": 15.5, "TT": 11.5, "FF": 8.5},
-        ("hold", "ingress*_addr[*]"): {"SS": 13.5, "TT": 10.0, "FF": 8.0},
-        ("hold", "ingress*_mask[*]"): {"SS": 14.0, "TT": 10.5, "FF": 8.0},
-        ("hold", "ingress*_valid"): {"SS": 8.5, "TT": 6.0, "FF": 4.5},
-        ("hold", "ahb_hwdata[1]"): {"SS": 19.5, "TT": 13.5, "FF": 10.0},
-        ("hold", "ahb_hresetn"): {"SS": 4.5, "TT": 3.5, "FF": 3.0},
-        ("setup", "ingress*_addr[*]"): {"SS": 13.5, "TT": 9.0, "FF": 6.5},
-        ("setup", "ingress*_data[*]"): {"SS": 9.5, "TT": 6.0, "FF": 5.0},
-        ("setup", "ingress*_mask[*]"): {"SS": 3.0, "TT": 3.5, "FF": 3.0},
-        ("setup", "ingress*_valid"): {"SS": 9.5, "TT": 6.0, "FF": 5.0},
-        ("setup", "ahb_hwdata[1]"): {"SS": 6.0, "TT": 4.0, "FF": 3.0},
-        ("setup", "ahb_hrdata[1]"): {"SS": 3.0, "TT": 3.0, "FF": 5.0},
-        ("setup", "ahb_hrdata[2]"): {"SS": 3.0, "TT": 3.0, "FF": 5.0},
+        ("hold", "l2_req_addr[13]"): {"SS": 1.4},
+        ("hold", "l2_req_data[159]"): {"SS": 1.4},
+    },
+    "rcb-g1000-a1": {
+        ("hold", "l2_req_addr[13]"): {"SS": 1.4},
+        ("hold", "l2_req_data[159]"): {"SS": 1.4},
     },
     "rcb-l128": {
-        ("hold", "ahb_hwdata[1]"): {"SS": 19.5, "TT": 13.5, "FF": 10.0},
-        ("hold", "ahb_hsize[*]"): {"SS": 16.0, "TT": 11.0, "FF": 8.0},
-        ("hold", "ingress0_data[*]"): {"SS": 13.0, "TT": 9.5, "FF": 7.5},
-        ("hold", "ingress0_addr[6]"): {"SS": 11.5, "TT": 9.0, "FF": 6.5},
-        ("hold", "ahb_hresetn"): {"SS": 9.0, "TT": 6.0, "FF": 5.0},
-        ("hold", "ingress*_valid"): {"SS": 6.5, "TT": 4.5, "FF": 3.0},
-        ("hold", "ahb_hrdata[*]"): {"SS": 3.5, "TT": 4.5, "FF": 3.5},
-        ("setup", "ahb_hwdata[1]"): {"SS": 6.0, "TT": 3.5, "FF": 3.0},
-        ("setup", "ahb_hrdata[*]"): {"SS": 5.0, "TT": 4.0, "FF": 5.0},
+        ("hold", "l2_req_data[164]"): {"SS": 1.2},
     },
     "rcb-b0": {
-        ("hold", "ahb_hwdata[1]"): {"SS": 19.5, "TT": 11.0, "FF": 9.0},
-        ("hold", "ahb_hresetn"): {"SS": 8.0, "TT": 5.5, "FF": 4.0},
-        ("hold", "ingress*_data[*]"): {"SS": 14.5, "TT": 10.5, "FF": 8.0},
-        ("hold", "ingress*_mask[*]"): {"SS": 15.0, "TT": 11.0, "FF": 8.0},
-        ("hold", "ingress*_addr[*]"): {"SS": 13.0, "TT": 10.0, "FF": 7.0},
-        ("hold", "ingress*_valid"): {"SS": 9.0, "TT": 6.0, "FF": 4.5},
-        ("setup", "ahb_hwdata[1]"): {"SS": 6.0, "TT": 4.0, "FF": 3.0},
-        ("setup", "ahb_hrdata[*]"): {"SS": 3.0, "TT": 6.5, "FF": 5.0},
-        ("setup", "ingress*_data[*]"): {"SS": 8.5, "TT": 5.5, "FF": 4.0},
-        ("setup", "ingress*_mask[*]"): {"SS": 8.0, "TT": 5.0, "FF": 4.0},
-        ("setup", "ingress*_addr[*]"): {"SS": 3.0, "TT": 3.5, "FF": 3.0},
+        ("hold", "l2_credit"): {"SS": 1.4, "TT": 1.3, "FF": 1.2},
+        ("hold", "l2_req_data[4]"): {"SS": 1.7, "TT": 1.3},
+        ("hold", "ahb_hrdata[2]"): {"SS": 1.3},
+    },
+    "rcb-g1000-b0": {
+        ("hold", "l2_req_data[107]"): {"SS": 4.5, "TT": 3.7, "FF": 2.2},
+        ("hold", "l2_req_data[250]"): {"SS": 4.1, "TT": 3.5, "FF": 2.2},
+        ("hold", "l2_req_data[4]"): {"SS": 2.8, "TT": 2.5, "FF": 1.4},
+        ("hold", "l2_req_addr[7]"): {"SS": 1.7, "TT": 1.1},
+        ("hold", "l2_credit"): {"SS": 1.2, "TT": 1.1},
     },
 }
 
@@ -81,7 +79,7 @@ def allowance(allowances, check, name, corner):
 TOP = 10
 
 
-def compare(folder, mode, corner, allowances):
+def compare(folder, mode, corner, allowances, optimism_allowances=None):
     """Failures, notes and differences of one mode and corner."""
     model = read_session(folder, "model", mode, corner)
     flat = read_session(folder, "flat", mode, corner)
@@ -105,11 +103,15 @@ def compare(folder, mode, corner, allowances):
             difference = ours[0] - theirs[0]
             limit = max(TOLERANCE[0], TOLERANCE[1] * abs(theirs[1]))
             allowed = max(limit, allowance(allowances, check, name, corner))
+            optimism = min(limit, OPTIMISM)
+            allowed_optimism = max(optimism, allowance(optimism_allowances or {}, check, name, corner))
             differences.append((difference, name, check, ours[0], theirs[0], limit))
             text = (f"{name} {check}: model {ours[0]:.2f} ps, flat {theirs[0]:.2f} ps, "
                     f"difference {difference:+.2f}")
-            if difference > limit:
-                failures.append(f"{text}, optimistic beyond {limit:.2f}")
+            if difference > allowed_optimism:
+                failures.append(f"{text}, optimistic beyond {allowed_optimism:.2f}")
+            elif difference > optimism:
+                notes.append(f"{text}, optimistic within the notes' {allowed_optimism:.2f}")
             elif -difference > allowed:
                 failures.append(f"{text}, pessimistic beyond {allowed:.2f}")
             elif -difference > limit:
@@ -131,7 +133,8 @@ def main():
     for mode in args.modes.split():
         for corner in args.corners.split():
             try:
-                failures, notes, differences, untimed = compare(args.timing, mode, corner, ALLOWED[args.design])
+                failures, notes, differences, untimed = compare(args.timing, mode, corner, ALLOWED[args.design],
+                                                                ALLOWED_OPTIMISM[args.design])
             except Unreadable as error:
                 print(f"FAIL  {mode} {corner}  {error}")
                 failed += 1

@@ -277,20 +277,44 @@ timing-check: timing
 	$(COMPARE) --timing $(TIMING) --modes '$(MODES)' --corners '$(CORNERS)' > $(TIMING)/check.log; \
 	status=$$?; cat $(TIMING)/check.log; exit $$status
 
-# The check must fail on a FF model whose hold of one input is 20 ps too low,
-# at that input and as optimistic
+# The check must fail on a FF model whose hold of one input is 2 ps too low,
+# at that input and as optimistic, and on a SS model written as the router's
+# timer times by default (inputs that carry one signal switching together),
+# as pessimistic
 CASE = $(TIMING)/cases/hold_lowered
 CASE_PIN = ingress2_data[5]
+JOINT_CASE = $(TIMING)/cases/joint_inputs
+# The block's constraints of each mode: $(BLOCK_CONSTRAINTS)_func.sdc
+BLOCK_CONSTRAINTS ?= $(RCB_ROOT)/constraints/rcb
 
 $(CASE)/$(RCB_TOP)_FF.lib: $(VIEW)_FF.lib $(RCB_ROOT)/tests/cases/slice/lower_hold.py
 	mkdir -p $(CASE)
-	$(PYTHON_EXE) $(RCB_ROOT)/tests/cases/slice/lower_hold.py --lib $< --pin '$(CASE_PIN)' --by 20 --output $@
+	$(PYTHON_EXE) $(RCB_ROOT)/tests/cases/slice/lower_hold.py --lib $< --pin '$(CASE_PIN)' --by 2 --output $@
+
+$(JOINT_CASE)/$(RCB_TOP)_SS.lib: $(VIEW).v $(VIEW).spef $(BLOCK_CONSTRAINTS)_func.sdc $(RCB_ROOT)/flow/timing_model.tcl
+	mkdir -p $(JOINT_CASE)
+	grep -v '^ *set_driving_cell' $(BLOCK_CONSTRAINTS)_func.sdc > $(JOINT_CASE)/model.sdc
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(RCB_ROOT)/flow NETLIST=$(VIEW).v SPEF=$(VIEW).spef CORNER=SS \
+	  SDC=$(JOINT_CASE)/model.sdc LIB=$@ MODEL_TIMER_SETTING='$(MODEL_TIMER_DEFAULT)' \
+	  $(PNR_EXE) -exit -no_init -threads 4 $(RCB_ROOT)/flow/timing_model.tcl > $(JOINT_CASE)/model.log 2>&1 || \
+	  { tail -20 $(JOINT_CASE)/model.log; exit 1; }
+
+$(JOINT_CASE)/model_%.txt: $(JOINT_CASE)/$(RCB_TOP)_SS.lib $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(TIMING_SCRIPT) $(SLICE_SDC)
+	$(call timing_session,model,$(RESULTS)/6_final.v,$(RESULTS)/6_final.spef,MODEL_LIB=$<)
 
 $(CASE)/model_%.txt: $(CASE)/$(RCB_TOP)_FF.lib $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(TIMING_SCRIPT) $(SLICE_SDC)
 	$(call timing_session,model,$(RESULTS)/6_final.v,$(RESULTS)/6_final.spef,MODEL_LIB=$<)
 
-timing-check-cases: $(CASE)/model_func_FF.txt $(TIMING)/flat_func_FF.txt $(TIMING)/model_func_FF.txt
+timing-check-cases: $(CASE)/model_func_FF.txt $(TIMING)/flat_func_FF.txt $(TIMING)/model_func_FF.txt \
+		$(JOINT_CASE)/model_func_SS.txt $(TIMING)/flat_func_SS.txt
 	ln -sf $(TIMING)/flat_func_FF.txt $(CASE)/flat_func_FF.txt
+	ln -sf $(TIMING)/flat_func_SS.txt $(JOINT_CASE)/flat_func_SS.txt
+	@if $(COMPARE) --timing $(JOINT_CASE) --modes func --corners SS > $(JOINT_CASE)/check.log; then \
+	  echo "FAIL  the model written with joint inputs was accepted"; exit 1; \
+	elif grep -q '^FAIL  func SS  .*pessimistic beyond' $(JOINT_CASE)/check.log; then \
+	  echo "PASS  joint_inputs rejected: $$(grep -c '^FAIL  func SS  .*pessimistic beyond' $(JOINT_CASE)/check.log) ports pessimistic beyond the tolerance, first $$(grep -m1 '^FAIL  func SS' $(JOINT_CASE)/check.log | cut -c15-)"; \
+	else \
+	  echo "FAIL  joint_inputs was rejected elsewhere:"; grep -m3 '^FAIL' $(JOINT_CASE)/check.log; exit 1; fi
 	@expected='^FAIL  func FF  $(subst [,\[,$(subst ],\],$(CASE_PIN))) hold: .*optimistic'; \
 	$(COMPARE) --timing $(TIMING) --modes func --corners FF > $(CASE)/good.log; \
 	if grep -q "$$expected" $(CASE)/good.log; then \
