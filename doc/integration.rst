@@ -80,8 +80,9 @@ Clock
 ``clk`` enters at the south-west corner, where the cluster spine delivers it. The block's own
 tree is built from that pin. Its insertion delay is at most 350 ps at the slow corner, which
 matches the neighbouring blocks, and its skew is at most 80 ps over every sink, SRAM clock pins
-included. The integrator balances the spine to the pin and takes the block's latency from its
-timing model. ``hclk`` enters on the west edge and is asynchronous to ``clk``.
+included. The integrator balances the spine to the pin and lines the neighbours up with the
+block's registers as described below. ``hclk`` enters on the west edge and is asynchronous to
+``clk``.
 
 The models give the latency from the pin to the registers as a clock tree path, early (min) and
 late (max), against the transition at the pin. The mean register arrival is the figure that the
@@ -92,26 +93,68 @@ the models' latency at 0 ps.
 ======  =====  ===============  ===============  ================  ================  ============
 corner  clock  min at 0 ps      max at 0 ps      min at 20 ps      max at 20 ps      mean arrival
 ======  =====  ===============  ===============  ================  ================  ============
-SS      clk    203.6            245.7            209.4             251.5             231.4
-SS      hclk   49.8             54.0             55.6              59.8              58.3
-TT      clk    148.4            182.2            153.9             187.7             169.8
-TT      hclk   37.2             40.4             42.7              45.9              42.7
-FF      clk    116.9            146.2            121.7             150.9             135.3
-FF      hclk   30.1             32.8             34.8              37.5              34.1
+SS      clk    204.7            245.1            210.5             250.8             231.4
+SS      hclk   49.4             53.3             55.2              59.1              58.3
+TT      clk    149.2            182.2            154.6             187.6             169.8
+TT      hclk   37.0             39.9             42.4              45.4              42.7
+FF      clk    117.8            146.4            122.5             151.1             135.3
+FF      hclk   29.9             32.4             34.6              37.1              34.1
 ======  =====  ===============  ===============  ================  ================  ============
 
-All times are in ps. The spine must deliver the rising edge of ``clk`` at the pin earlier than at
-the neighbouring blocks' registers by the block's latency, so that the registers on both sides of
-a port see it together. For example, if the cluster's registers see ``clk`` 300 ps after the
-spine's root at SS, the spine must reach the ``clk`` pin of ``rcb`` about 231 ps earlier, at
-69 ps. The latency grows by about 0.3 ps per ps of transition at the pin.
+All times are in ps. The latency grows by about 0.3 ps per ps of transition at the pin.
 
-A cluster tree builder that reads the models' clock tree paths balances the neighbours against
-the early (min) path, not the mean arrival. In the trial slice the neighbours' registers saw
-``clk`` 15.6 ps before the block's mean register arrival at SS and 9.3 ps before it at FF (on
-``hclk`` they saw it 5.0 and 3.3 ps after it). Such a spine takes that much from the hold margin
-of the block's inputs and adds it to that of its outputs. The flat hold figures of section Trial
-integration include it.
+Balancing the neighbours
+------------------------
+
+The registers on both sides of a port must see the clock edge together. The block's registers see
+it, on average, *L_mean* after it reaches the block's clock pin. Here *L_mean* is the block's mean
+register arrival less the pin's arrival, taken as the mean of the early and late arrival at the
+pin (the slices take it at the input of the block's first clock buffer, just inside the pin). The
+neighbours' tree must therefore be balanced to the pin's arrival plus *L_mean*. For
+example, if the cluster's registers see ``clk`` 300 ps after the spine's root at SS, the spine must
+reach the ``clk`` pin of ``rcb`` 225.0 ps earlier, at 75 ps.
+
+A tree builder that reads the models (as the trial slice's does) balances the neighbours against
+``min_clock_tree_path``, which is the block's earliest register at the early derate, and not
+against the mean. It leaves the neighbours' registers ahead of the block's mean register arrival
+by a gap, which the table gives for the trial slices as the block's mean register arrival less
+the neighbours' mean. With such a builder, the neighbours' leaves must be delayed by the gap, for
+example with buffers inserted on the neighbours' leaf nets after the tree is built. A builder
+that accepts an insertion delay for the block should be given *L_mean* instead. A negative gap
+means that the neighbours lag the block, and their leaves must be made earlier by that much. A
+gap left in place takes that much from the hold margin of the block's inputs and adds it to that
+of its outputs. The flat hold figures of the trial slices include it.
+
+The figures come from flat timing of each design's trial slice, as the means of the early and late
+arrivals (ps):
+
+====================  =====  ======  ======  ======  =====  =====  =====
+\                            *L_mean*                gap
+---------------------------  ----------------------  -------------------
+design                clock  SS      TT      FF      SS     TT     FF
+====================  =====  ======  ======  ======  =====  =====  =====
+``rcb``               clk    225.0   165.9   132.6   18.4   12.3   9.6
+``rcb``               hclk   54.1    40.1    32.2    2.7    2.8    2.9
+``rcb`` A1            clk    224.6   165.6   132.3   8.4    5.3    4.5
+``rcb`` A1            hclk   54.1    40.1    32.2    -1.2   0.3    1.1
+``rcb-g1000``         clk    223.9   165.3   132.2   17.5   10.4   7.2
+``rcb-g1000``         hclk   54.8    40.8    32.8    3.3    3.3    3.3
+``rcb-g1000`` A1      clk    224.0   165.4   132.3   25.3   17.9   14.2
+``rcb-g1000`` A1      hclk   54.8    40.8    32.9    0.6    1.8    2.4
+``rcb-l128``          clk    236.2   175.0   140.1   18.9   14.2   12.0
+``rcb-l128``          hclk   30.9    22.8    18.2    -1.6   -1.1   -0.7
+``rcb`` B0            clk    226.3   167.7   134.6   24.7   17.1   13.1
+``rcb`` B0            hclk   53.2    39.6    31.9    3.2    3.3    3.3
+``rcb-g1000`` B0      clk    226.4   167.9   134.7   22.2   14.6   10.7
+``rcb-g1000`` B0      hclk   32.0    23.9    19.2    -3.4   -1.4   -0.2
+====================  =====  ======  ======  ======  =====  =====  =====
+
+*L_mean* is a property of the block, and A0 and A1 of each design agree on it within 0.4 ps. The
+gap depends on the builder and on the parent's own tree as well. The slices of A0 and A1, built
+alike, show gaps 5 to 10 ps apart, so the cluster should measure its own gap once its tree is
+built (the neighbours' mean register arrival against the pin's arrival plus *L_mean*) and take
+the table only as a guide to its size. *L_mean* is counted from the pin itself, so it reads below
+the sign-off's mean arrival in the latency table, which includes the BUFx4 of our constraints.
 
 Port timing
 ===========
@@ -138,8 +181,8 @@ That arrival differs by corner (231 ps at SS and 135 ps at FF on ``clk``), so th
 for each mode and corner, ``rcb_func_SS.sdc`` to ``rcb_shift_FF.sdc``, and each is to be used
 with the model and the parasitics of its own corner. A single file would put the ports of one
 corner about 96 ps off. Each file gives its reference registers and their arrivals in its first
-lines. For example, ``rcb_func_SS.sdc`` sets the ingress inputs to 777.897 ps late and
-212.499 ps early against ``clk`` (530 ps and 0 ps plus the late and early arrival).
+lines. For example, ``rcb_func_SS.sdc`` sets the ingress inputs to 777.946 ps late and
+214.766 ps early against ``clk`` (530 ps and 0 ps plus the late and early arrival).
 
 In the ``shift`` mode ``scan_en`` is held high, and OpenSTA then drops the rising arc of the
 clock gates whose enable it cannot evaluate, leaving their registers unclocked. Our timing reads
@@ -233,49 +276,79 @@ view                            contents
 GDS                             the block with the kit's cells and the SRAM boxes
 LEF                             abstract: size, pins on their layers, M1 to M9
                                 blocked except the M9 supply pins
-Liberty, one per corner         SS, TT and FF timing models, each written alone
+Liberty, one per corner         SS, TT and FF timing models, each written in a
+                                session of its own
 netlist                         the final Verilog netlist
-SPEF                            parasitics of the final layout
+SPEF                            parasitics of the final layout as sign-off
+                                extracts them
 SDC, one per mode and corner    the ``func`` and ``shift`` constraints with the
                                 port budgets as numbers
 pin order                       edge, order, name, layer and centre of every pin
 ==============================  ===================================================
 
-The check of ``make handoff`` holds each model to flat timing of the netlist at its corner,
-within 3 ps or 2%, for one register input of each interface and for the latest and earliest
-clock to output of each output group. Three things about the models are worth knowing:
+The SPEF is extracted from the final DEF exactly as the sign-off extracts it, by OpenROAD's
+extraction with the platform's rules and cut resistances, and it equals the sign-off's parasitics
+byte for byte apart from the header. Timed with it, the hand-off netlist and constraints give the
+sign-off's worst setup and hold slack in every mode and corner of every design within 0.001 ps.
+The hand-off check compares the two after each sign-off run and fails beyond 1 ps. Worst slack
+in the ``func`` mode from the hand-off views (ps):
+
+====================  ========  =======  ========  =======  ========  =======
+design                setup SS  hold SS  setup TT  hold TT  setup FF  hold FF
+====================  ========  =======  ========  =======  ========  =======
+``rcb``               81.525    23.866   317.916   12.315   376.498   4.513
+``rcb`` A1            81.525    23.871   317.950   12.352   376.498   4.512
+``rcb-g1000``         73.023    26.313   183.593   14.615   233.936   8.216
+``rcb-g1000`` A1      73.023    26.310   185.300   16.323   234.529   8.481
+``rcb-l128``          76.949    29.497   297.036   18.265   370.131   8.103
+``rcb`` B0            70.259    27.241   301.694   16.808   367.648   7.495
+``rcb-g1000`` B0      75.472    28.386   176.734   16.630   229.317   5.234
+====================  ========  =======  ========  =======  ========  =======
+
+The sign-off's figures differ from these by 0.001 ps at most, and the ``shift`` mode agrees as
+closely.
+
+The models are written from the hand-off netlist and SPEF, one corner at a time, with the
+router's timer set to time the inputs of a gate one by one, as OpenSTA does. Note that the
+router's timer otherwise takes inputs of a gate that carry one signal as switching together,
+which takes up to 10 ps off the early arcs of stacked cells (an OA331x1 on the hold path of
+``ahb_hwdata[1]``, an AO332x1 on that of ``ingress0_valid``) and makes the models that much too
+pessimistic on hold. Runs/ record 033 gives the figures of the earlier views and their cause.
+
+The check of ``make handoff`` holds each model to flat timing of the netlist at its corner, for
+one register input of each interface and for the latest and earliest clock to output of each
+output group. A model may read up to 3 ps or 2% pessimistic and up to 1 ps optimistic. Three
+things about the models are worth knowing:
 
 * The clock-to-output arcs leave out the block's 5% on-chip derate, while the setup and hold
   arcs include it. Timed with the same derates as the block (``set_timing_derate`` 0.95 and
   1.05 on cell delays, as in our constraints), the models give the flat figures. Without them
   the latest clock to output reads about 5% early.
-* A few ports read more pessimistic in the models than flat, because the router's delay
-  calculation, which writes the models, times some cells differently from OpenSTA (on release
-  1.1's layout, an AO33x2 on the hold path of ``ingress0_valid`` by 7 ps). The table gives the
-  largest difference of slack in each corner, model less flat, on every boundary path of the
-  trial slice built on release 1.3's views. Every other port agrees within 3 ps or 2%, and no
-  model reads more than 1.0 ps optimistic (``l2_credit`` hold).
+* The models read within 3 ps or 2% of flat timing on every boundary path of the trial slice,
+  and no port needs an allowance for pessimism. A few ports read more than 1 ps optimistic on
+  hold, for a reason in the layout. An NLDM model gives the parent the block's port wire as a
+  capacitance only (the input pin's capacitance, or the output pin's, which the model's output
+  tables count in), without the wire's resistance. Where a port's input or output buffer stands
+  some distance from its pin, the neighbour's driver (for an input) or the block's output buffer
+  (for an output) sees that wire's capacitance unshielded in the model and reads slow against
+  flat timing, by up to about 1.7 ps in the base. The model is then optimistic for hold and
+  pessimistic for setup. In the base these are the ports (model less flat, ps, the ``shift``
+  mode alike):
 
-  ==================  =====  =====  =====  =====
-  port                check  SS     TT     FF
-  ==================  =====  =====  =====  =====
-  ``ahb_hwdata[1]``   hold   16.1   12.7   9.4
-  ``ingress0_valid``  hold   9.0    6.6    4.4
-  ``ingress1_valid``  hold   9.0    6.4    4.3
-  ``ahb_hresetn``     hold   8.5    6.1    1.0
-  ``ingress3_valid``  setup  6.6    4.3    1.6
-  ``ahb_hrdata[2]``   setup  5.2    6.2    4.7
-  ``ingress0_valid``  setup  6.0    4.0    3.0
-  ``ahb_hrdata[1]``   setup  4.9    6.0    4.6
-  ``ingress2_valid``  setup  0.0    4.9    3.9
-  ``ingress1_valid``  setup  0.6    4.5    3.4
-  ==================  =====  =====  =====  =====
+  =================  ============================  =====  =====  =====  =====
+  port               buffer's distance from pin    check  SS     TT     FF
+  =================  ============================  =====  =====  =====  =====
+  ``l2_credit``      44 um (input)                 hold   +1.15  +1.05  +0.96
+  ``l2_credit``      44 um (input)                 setup  -1.10  -0.91  -0.82
+  ``ahb_hrdata[2]``  5 um (output)                 hold   +1.07  +0.70  +0.43
+  ``ahb_hrdata[2]``  5 um (output)                 setup  -1.68  -1.12  -0.84
+  =================  ============================  =====  =====  =====  =====
 
-  The list follows the layout. Release 1.2's, from the layout without spare cells, had
-  ``ingress3_valid`` on hold at 8.5 ps and no setup rows for ``ingress0_valid`` to
-  ``ingress2_valid``; release 1.0's, from the layout of 5ebbe20, was shorter still. The
-  hand-off check takes the latest clock to output of ``ahb_hrdata[1:2]`` at up to 6.3 ps late,
-  and the slice's model check every row of the table, each rounded up by at most 0.5 ps.
+  Take these figures off the models' hold slack at these ports. Every other port reads within
+  1 ps optimistic, and the most pessimistic path is the setup of ``ahb_hrdata[2]`` above. Setting
+  the output pins' capacitance to zero is no cure, since the output tables count it in (it gave
+  errors of up to 54 ps). The next stepping will put the buffers at their pins, as the
+  derivative's placement already does for inputs more than 15 um from their pin.
 * The ``rst_n`` arcs carry no bound, since the models leave out its path exceptions. Time
   ``rst_n`` as the asynchronous input it is.
 
@@ -302,8 +375,9 @@ Trial integration
 =================
 
 We built a small parent, ``rcb_slice``, from the views of ``make handoff`` alone, as a cluster
-integrator would, and timed and routed it (``make slice``, runs/ record 017 and 018, and record
-027 for the clean checkout of a22fcaf). The slice is a trial of the views and not a product.
+integrator would, and timed and routed it (``make slice``, runs/ records 017 and 018). The
+figures below come from the slice built on the views of release 1.7. The slice is a trial of the
+views and not a product.
 The sign-off command does not run on it, and the router's own design rule count stands for DRC.
 
 The integrator's steps were these:
@@ -317,13 +391,14 @@ The integrator's steps were these:
 #. Draw the M9 straps at 10.8 um from the block's supply pins, so that 26 of them lie on the
    pins. Build the lower grid with a blockage over the block and its keep-out on M5 to M8, which
    is removed after, and join the M9 straps to M8 with vias.
-#. Let the tree builder balance the neighbours against the block's clock tree paths. ``clk``
-   enters at the south edge below the block's ``clk`` pin and ``hclk`` from the west.
+#. Let the tree builder balance the neighbours against the block's clock tree paths, which
+   leaves the gap of section Clock, Balancing the neighbours, in place. ``clk`` enters at the
+   south edge below the block's ``clk`` pin and ``hclk`` from the west.
 #. Route signals on M2 to M7, with no repair of timing in the flow.
 #. Time every boundary path at SS, TT and FF in both modes, once with the block as its model
    and once flat from its netlist and SPEF (read with ``-path u_rcb``), with the block's clocks,
    uncertainty and derates.
-#. Repair hold of the slice's own nets at FF with a 5 ps margin. Nothing needed it.
+#. Repair hold of the slice's own nets at FF with a 5 ps margin.
 
 The slice routed with no overflow and no violation. Every one of the 1,097 signal pins and both
 supplies is connected, and each of the 26 supply stripes carries a strap of its net of exactly
@@ -340,23 +415,31 @@ OpenROAD's ``check_power_grid`` passes for VDD and VSS.
    the first rows of the cores' registers.
 
 The worst boundary slack of each interface, flat, is given below in ps. The hold figures are
-before the repair, which changed nothing, and include the spine's imbalance (section Clock).
+before the repair and include the gap of section Clock, Balancing the neighbours.
 
 =================  ============  =======  =======
 interface          setup at SS   hold TT  hold FF
 =================  ============  =======  =======
-ingress inputs     652.5         57.7     36.9
-ingress outputs    778.7         64.1     42.4
-``l2_credit``      857.6         91.2     62.0
-L2 outputs         823.3         45.0     26.9
-AHB inputs         1831.5        69.5     48.9
-AHB outputs        2139.2        33.5     20.6
+ingress inputs     653.5         56.3     36.6
+ingress outputs    793.5         66.2     43.6
+``l2_credit``      864.5         88.5     60.3
+L2 outputs         828.7         48.5     29.2
+AHB inputs         1844.8        62.2     42.5
+AHB outputs        2136.8        41.3     27.5
 =================  ============  =======  =======
 
-The ``shift`` mode gives the same hold figures. The inputs gain the clock to output of the
-neighbour's register over the zero delay of section Hold at the ports and lose the spine's 9.3 ps
-at FF, so they keep 36.9 ps. This replaces the estimate of release 1.0, which took hold in flat
-timing as 4 to 6 ps worse than the block alone.
+The ``shift`` mode gives the same hold figures. Flat hold at FF is positive on all 1,014 timed
+boundary paths in both modes, the worst 27.48 ps at ``ahb_hresp``, and the slice's own paths hold
+at FF with 6.75 ps or more. The inputs gain the clock to output of the neighbour's register over
+the zero delay of section Hold at the ports and lose the gap of 9.6 ps at FF, so they keep
+36.6 ps. This replaces the estimate of release 1.0, which took hold in flat timing as 4 to 6 ps
+worse than the block alone.
+
+The slice's model check times the 1,014 boundary paths for setup and hold with the models and
+flat, in both modes and at every corner, and holds each model to flat timing within 3 ps or 2%
+and 1 ps of optimism. Every path of the base is within 3 ps or 2%. The most optimistic is the
+hold of ``l2_credit`` (+1.15 ps at SS) and the most pessimistic the setup of ``ahb_hrdata[2]``
+(-1.68 ps at SS), and only the two ports of section Views read more than 1 ps optimistic.
 
 The trial found these faults in the notes and views of release 1.0, now mended:
 
@@ -365,7 +448,7 @@ The trial found these faults in the notes and views of release 1.0, now mended:
 * The north pins are on M5 only, not on M5 and M7.
 * An M8 strap of 1.6 um does not fit in the keep-out, because of the wide-metal spacing.
 * A tree builder that reads the clock tree paths balances against the early path, not the mean.
-* The model differences were those of the layout of 5ebbe20 (section Views).
+* The model differences given were those of an older layout.
 
 Speed grade rcb-g1000
 =====================
@@ -399,19 +482,19 @@ Clock latency in the grade's models and the sign-off's mean register arrival (ps
 ======  =====  ===============  ===============  ================  ================  ============
 corner  clock  min at 0 ps      max at 0 ps      min at 20 ps      max at 20 ps      mean arrival
 ======  =====  ===============  ===============  ================  ================  ============
-SS      clk    202.3            242.5            208.1             248.3             228.9
-SS      hclk   50.4             54.0             56.2              59.8              58.6
-TT      clk    149.2            180.0            154.6             185.5             168.3
-TT      hclk   37.9             40.5             43.4              46.0              43.2
-FF      clk    117.4            144.5            122.1             149.2             134.3
-FF      hclk   30.7             32.8             35.4              37.5              34.6
+SS      clk    202.5            241.1            208.3             246.9             228.9
+SS      hclk   50.0             53.6             55.8              59.4              58.6
+TT      clk    149.4            179.2            154.8             184.6             168.3
+TT      hclk   37.6             40.2             43.1              45.7              43.2
+FF      clk    117.3            143.9            122.1             148.6             134.3
+FF      hclk   30.6             32.6             35.3              37.3              34.6
 ======  =====  ===============  ===============  ================  ================  ============
 
 The mean arrival of ``clk`` is 2.5 ps earlier at SS than the base's and the spread from early to
-late is 40 ps at SS (the base's 42). The hand-off constraints give the grade's own reference
-registers; at SS in ``func`` ``clk`` counts from ``u_bank0.g_lane[0].u_add.s3_invalid`` (late
-248.2 ps, early 211.1 ps), so the ingress inputs are 778.176 ps late and 211.074 ps early. Use
-the grade's files with the grade's models only.
+late is 39 ps at SS (the base's 40). The hand-off constraints give the grade's own reference
+registers. At SS in ``func``, ``clk`` counts from ``g_ingress[0].u_fifo.g_entry[2].beat[52]``
+(late 246.7 ps, early 211.0 ps), so the ingress inputs are 776.730 ps late and 210.985 ps early.
+Use the grade's files with the grade's models only.
 
 Hold at the ports at FF, ``func``, against the zero delay outside (``make paths-g1000``, ps):
 
@@ -440,34 +523,22 @@ At 1.0 GHz six ``clk`` cycles are exactly 2 *Th* + *Tc*, with no time to spare: 
 ``rst_n`` length in ``clk`` cycles at the block's pin, or take the three ``hclk`` cycles. The
 bench's core_reset and reset_both runs apply six cycles at 1.000 and at 1.002 ns.
 
-Model differences. The grade's models read more pessimistic than flat timing on many more ports
-than the base's, most of them ingress inputs. The table gives the largest difference of slack
-(model less flat) for each group of ports over every boundary path of the trial slice built on
-release 1.3's views, with the number of ports beyond 3 ps at SS. No model reads more than
-0.9 ps optimistic. The cause is not traced; the base's came from the router's delay
-calculation, which writes the models. The slice's model check takes each row, rounded up by at
-most 0.5 ps, as the allowance of its ports.
+Model differences. The grade's models read within 3 ps or 2% of flat timing on every boundary
+path of its trial slice. Two L2 outputs read more than 1 ps optimistic on hold at SS, for the
+reason given in section Views. Take these figures off the models' hold slack at these ports
+(model less flat, ps, the ``shift`` mode alike):
 
-=======================  =====  =====  =====  =====  ==============
-ports                    check  SS     TT     FF     beyond 3 ps, SS
-=======================  =====  =====  =====  =====  ==============
-``ahb_hwdata[1]``        hold   19.3   13.0   9.6    1
-``ingress*_data[*]``     hold   15.4   11.1   8.0    183
-``ingress*_mask[*]``     hold   13.8   10.0   7.8    11
-``ingress*_addr[*]``     hold   13.2   9.5    7.5    32
-``ingress*_valid``       hold   8.2    5.6    4.3    3
-``ahb_hresetn``          hold   4.1    3.2    2.5    1
-``ingress*_addr[*]``     setup  12.9   8.5    6.2    23
-``ingress*_data[*]``     setup  9.0    5.7    4.7    28
-``ingress*_valid``       setup  9.0    5.7    4.5    3
-``ahb_hwdata[1]``        setup  5.8    3.7    2.7    1
-``ahb_hrdata[1:2]``      setup  4.9    3.4    4.7    2
-``ingress*_mask[*]``     setup  0.6    3.4    2.6    0
-=======================  =====  =====  =====  =====  ==============
+====================  =====  =====  =====  =====
+port                  check  SS     TT     FF
+====================  =====  =====  =====  =====
+``l2_req_addr[13]``   hold   +1.35  +0.90  +0.59
+``l2_req_addr[13]``   setup  -2.46  -1.56  -1.15
+``l2_req_data[159]``  hold   +1.37  +0.99  +0.53
+``l2_req_data[159]``  setup  -1.83  -1.20  -0.84
+====================  =====  =====  =====  =====
 
-Release 1.2's table, from the layout without spare cells, had 249 ports beyond 3 ps at SS (288
-now), ``ahb_hrdata[0]`` on hold at 8.0 ps and no rows for ``ahb_hresetn`` or the setup of
-``ahb_hwdata[1]``.
+Every other port reads within 1 ps optimistic, and the setup of ``l2_req_addr[13]`` at SS is the
+most pessimistic path.
 
 Power on the sign-off's workload: 62.12 mW at TT against the base's 55.31 mW (register files
 49.44 mW), leakage 0.816 mW at TT and 1.107 mW at SS (base 0.802 and 1.002). Static IR drop
@@ -478,27 +549,25 @@ Trial slice at 1.0 GHz
 ----------------------
 
 ``make slice-g1000`` builds the trial slice of section Trial integration from the grade's views,
-with the slice's core clock at 1.000 ns and its scan and crossing bounds to match, and ends in
-``SLICE TRIAL PASS``: all 1,097 signal pins and both supplies connected, no overflow, no
-violation, 26 of 26 straps landed and joined, and the models within the table above. Flat,
-before the parent's repair (ps):
+with the slice's core clock at 1.000 ns and its scan and crossing bounds to match. All 1,097
+signal pins and both supplies are connected, with no overflow and no violation, and 26 of 26
+straps are landed and joined. Flat, before the parent's repair (ps):
 
 =================  ============  =======  =======
 interface          setup at SS   hold TT  hold FF
 =================  ============  =======  =======
-ingress inputs     545.7         60.2     34.4
-ingress outputs    711.5         62.1     43.1
-``l2_credit``      677.5         90.1     58.4
-L2 outputs         679.3         46.9     28.9
-AHB inputs         1859.1        64.0     41.7
-AHB outputs        2150.5        36.3     24.8
+ingress inputs     543.9         61.1     41.7
+ingress outputs    718.2         55.6     35.4
+``l2_credit``      669.4         94.8     61.9
+L2 outputs         681.0         43.5     26.7
+AHB inputs         1862.6        67.1     44.2
+AHB outputs        2151.8        34.5     23.3
 =================  ============  =======  =======
 
-Flat hold at FF is positive on all 1,014 boundary paths in both modes, the worst 24.84 ps at
-``ahb_hresp``. The tree builder, balancing against the early clock path, left the neighbours'
-registers 18.8 ps ahead of the block's mean arrival at SS, 13.9 ps at TT and 11.6 ps at FF (the
-base: 15.6, 11.3 and 9.3 ps), which the hold figures include. The parent's hold repair at FF
-added no cell and moved no boundary slack.
+The ``shift`` mode gives the same hold figures. Flat hold at FF is positive on all 1,014 boundary
+paths in both modes, the worst 23.34 ps at ``ahb_hresp``, and the slice's own paths hold at FF
+with 6.70 ps or more. The hold figures include the gap that the tree builder left (section Clock,
+Balancing the neighbours).
 
 Spare cells and metal-only changes
 ==================================
@@ -657,9 +726,11 @@ byte for byte, and its pin order file too. A cluster floorplan built for A0 take
 A1 ships its own GDS, netlist, SPEF, Liberty for each corner, constraints and spare map (``make
 handoff-a1``, ``make handoff-g1000-a1``). In the base, no table entry of A1's Liberty differs from
 A0's by more than 0.01 ps at any corner. The hand-off constraints count their budgets from a
-register near the mean clock arrival, and A1's extraction picks another register there, so its
-budgets differ from A0's by up to 1.1 ps at SS and 2.1 ps at TT (0.001 ps at FF). Its spare map marks the four spares that A1 uses as ``used``; the other 860
-stay free for later changes.
+register near the mean clock arrival, and in A1 another register is nearest it, so its budgets
+differ slightly from A0's. On ``clk`` they differ by at most 0.04 ps in the base, and in the
+grade by 0.08 ps at SS, 1.7 ps at TT and 0.6 ps at FF. On ``hclk`` they are A0's. Its spare
+map marks the four spares that A1 uses as ``used``, and the other 860 stay free for later
+changes.
 
 ==========================  =============================  ==============================
 item                        ``rcb``                        ``rcb-g1000``
@@ -692,15 +763,59 @@ M1 shapes were redrawn where vias to M2 were moved, but the merged M1 geometry i
 mask stays. Wells, diffusion, poly, gate cut, implants, threshold layers, local interconnect, V0
 and M1 are the base layers that A1 keeps.
 
+Trial slices
+------------
+
+``make slice-a1`` and ``make slice-g1000-a1`` build the trial slice of section Trial integration
+from A1's views, the grade's with the slice's core clock at 1.000 ns as in section Speed grade
+rcb-g1000. Both route with no overflow and no violation, reach all 1,097 signal pins on their
+own layers, connect both supplies, and land and join 26 of 26 straps.
+
+The models read within 3 ps or 2% of flat timing on every boundary path. The ports that read more
+than 1 ps optimistic on hold are A0's, by about as much (model less flat, ps, the ``shift`` mode
+alike):
+
+====================  ====================  =====  =====  =====  =====
+design                port                  check  SS     TT     FF
+====================  ====================  =====  =====  =====  =====
+``rcb`` A1            ``l2_credit``         hold   +1.12  +1.02  +0.93
+``rcb`` A1            ``ahb_hrdata[2]``     hold   +1.08  +0.70  +0.43
+``rcb-g1000`` A1      ``l2_req_addr[13]``   hold   +1.34  +0.91  +0.59
+``rcb-g1000`` A1      ``l2_req_data[159]``  hold   +1.39  +0.98  +0.52
+====================  ====================  =====  =====  =====  =====
+
+The same ports read pessimistic on setup, at most by 1.68 ps in the base (``ahb_hrdata[2]``) and
+2.47 ps in the grade (``l2_req_addr[13]``), both at SS. Worst boundary slack of each interface,
+flat, before the parent's repair (ps):
+
+=================  ============  =======  =======  ============  =======  =======
+\                  ``rcb`` A1                      ``rcb-g1000`` A1
+-----------------  ------------------------------  ------------------------------
+interface          setup at SS   hold TT  hold FF  setup at SS   hold TT  hold FF
+=================  ============  =======  =======  ============  =======  =======
+ingress inputs     647.1         65.0     41.0     567.3         54.3     34.0
+ingress outputs    799.4         58.5     37.4     707.1         67.2     46.4
+``l2_credit``      851.8         94.4     63.5     676.0         90.3     58.2
+L2 outputs         840.0         43.1     27.5     674.6         47.0     29.6
+AHB inputs         1839.8        67.3     46.9     1856.9        65.9     43.4
+AHB outputs        2139.2        39.4     26.4     2152.9        33.9     22.6
+=================  ============  =======  =======  ============  =======  =======
+
+The ``shift`` mode gives the same hold figures. Flat hold at FF is positive on all 1,014 boundary
+paths in both modes, the worst at ``ahb_hresp`` (26.35 ps in the base, 22.59 ps in the grade),
+and the slices' own paths hold at FF with 6.75 ps or more. The *L_mean* and gap of both are in
+section Clock, Balancing the neighbours.
+
 Figures
 =======
 
 The figures in the tables come from the layout of the clean checkout of a22fcaf, with the whole
-sign-off of that layout for the mean arrivals. The model differences and the figures of section
-Trial integration come from the trial slice built on the views of that checkout; those of
-section Speed grade rcb-g1000 from the grade's layout and slice. They change
-with each layout, and ``make -f flow/flow.mk handoff-figures`` prints the tables of pins, spans,
-latencies, supply pins and scan chains again from the views in ``build/handoff``.
+sign-off of that layout for the mean arrivals. The model differences, the figures of section
+Clock, Balancing the neighbours, and those of section Trial integration come from the trial
+slices built on the views of release 1.7, and those of section Speed grade rcb-g1000 from the
+grade's layout and its slice. They change with each layout, and ``make -f flow/flow.mk
+handoff-figures`` prints the tables of pins, spans, latencies, supply pins and scan chains again
+from the views in ``build/handoff``.
 
 Derivative rcb-l128
 ===================
@@ -806,26 +921,23 @@ Clock latency in the models and the sign-off's mean register arrival (ps):
 ======  =====  ===========  ===========  ============  ============  ============
 corner  clock  min at 0 ps  max at 0 ps  min at 20 ps  max at 20 ps  mean arrival
 ======  =====  ===========  ===========  ============  ============  ============
-SS      clk    211.8        254.8        217.6         260.6         243.0
-SS      hclk   25.6         29.2         31.4          35.0          48.0
-TT      clk    155.5        189.3        161.0         194.8         179.1
-TT      hclk   19.6         22.4         25.0          27.7          33.7
-FF      clk    121.7        154.4        126.3         159.1         143.0
-FF      hclk   16.2         18.4         20.7          22.9          26.1
+SS      clk    212.3        254.8        218.1         260.6         243.0
+SS      hclk   25.4         28.8         31.2          34.5          48.0
+TT      clk    156.5        189.9        161.9         195.4         179.1
+TT      hclk   19.5         22.1         24.8          27.4          33.7
+FF      clk    122.5        155.0        127.2         159.7         143.0
+FF      hclk   16.0         18.2         20.5          22.6          26.1
 ======  =====  ===========  ===========  ============  ============  ============
 
 The mean arrival of ``clk`` is 11.6 ps later at SS than the base's, and the early and late paths
-lie 43 ps apart at SS against the base's 42 ps. With the example of section Clock, a spine whose
-neighbouring registers see ``clk`` 300 ps after its root at SS must reach the ``clk`` pin of
-``rcb_l128`` at about 57 ps. Note that the mean arrival of ``hclk`` lies 19 to 22 ps above the
-models' latency at 0 ps at SS, where the base's lies 4 to 9 ps above it.
+lie 42.5 ps apart at SS against the base's 40.4 ps. Note that the mean arrival of ``hclk`` lies 19
+to 23 ps above the models' latency at 0 ps at SS, where the base's lies 5 to 9 ps above it.
 
-A tree builder that reads the models' clock tree paths puts the neighbours ahead of the block, as
-it does for the base. In the trial slice below the neighbours' registers saw ``clk`` 21.4 ps
-before the block's mean register arrival at SS, 15.0 ps at TT and 11.7 ps at FF (the base: 15.6 ps
-at SS and 9.3 ps at FF). On ``hclk`` they saw it 2.3 ps after it at SS and 1.3 ps at FF. Such a
-spine takes that much hold margin from the block's inputs and gives it to the outputs, and the
-hold figures of the slice include it.
+Section Clock, Balancing the neighbours, gives the derivative's *L_mean* and the gap that a tree
+builder reading the models leaves. With its example, a spine whose neighbouring registers see
+``clk`` 300 ps after its root at SS must reach the ``clk`` pin of ``rcb_l128`` at about 64 ps.
+On ``hclk`` the derivative's slice has its neighbours slightly behind the block, by 1.6 ps at
+SS.
 
 Port timing
 -----------
@@ -837,26 +949,15 @@ lines of each file, are the derivative's own:
 ======  ===================  ====================  ======================================================
 corner  ``clk`` late, early  ``hclk`` late, early  ``clk`` reference register
 ======  ===================  ====================  ======================================================
-SS      260.720, 223.662     53.297, 44.539        ``u_bank0.u_line_buffer.g_entry[1].half_data[0][101]``
-TT      191.713, 165.088     37.194, 31.347        ``u_bank1.write_behind_word[1][1]``
-FF      152.714, 131.987     28.649, 24.323        ``u_bank0.u_line_buffer.g_entry[0].half_data[0][111]``
+SS      261.217, 224.708     52.396, 43.656        ``u_bank1.s1_addend[3][30]``
+TT      192.272, 165.893     36.607, 30.787        ``u_bank1.s1_addend[2][6]``
+FF      153.598, 132.372     28.251, 23.951        ``u_bank0.u_line_buffer.g_entry[1].half_data[1][75]``
 ======  ===================  ====================  ======================================================
 
-All times are in ps. For example, ``rcb_l128_func_SS.sdc`` sets the ingress inputs to 790.720 ps
-late and 223.662 ps early against ``clk``. Use the derivative's files with its own models only.
-
-In one timer the hand-off constraints give the slacks of the project's constraints within
-0.001 ps in every mode and corner, as the hand-off check measures. Against the sign-off, which
-extracts and times the layout its own way, they read setup 0.2 to 6.6 ps lower and hold within
-1.1 ps of it (``func``, ps):
-
-======  ==============  =================  =============  ================
-corner  setup sign-off  setup hand-off     hold sign-off  hold hand-off
-======  ==============  =================  =============  ================
-SS      +76.9           +70.4              +29.5          +30.6
-TT      +297.0          +293.8             +18.3          +18.7
-FF      +370.1          +370.0             +8.1           +8.0
-======  ==============  =================  =============  ================
+All times are in ps. For example, ``rcb_l128_func_SS.sdc`` sets the ingress inputs to 791.217 ps
+late and 224.708 ps early against ``clk``. Use the derivative's files with its own models only.
+With the hand-off SPEF they give the sign-off's worst slacks within 0.001 ps, as section Views
+gives for every design.
 
 Power
 -----
@@ -890,37 +991,22 @@ estimates.
 Models against flat timing
 --------------------------
 
-The models read more pessimistic than flat timing on more ports than the base's. The table gives
-the largest difference of slack in each corner, model less flat, over every boundary path of the
-trial slice, for the ports beyond 3 ps or 2% in some corner. The slice's model check takes each
-row, rounded up by at most 0.5 ps, as the allowance of its ports.
+The derivative's models read within 3 ps or 2% of flat timing on every boundary path of its trial
+slice. One L2 output reads more than 1 ps optimistic on hold at SS, for the reason given in
+section Views. Take these figures off the models' hold slack at this port (model less flat, ps,
+the ``shift`` mode alike):
 
-=======================  =====  =====  =====  =====
-ports                    check  SS     TT     FF
-=======================  =====  =====  =====  =====
-``ahb_hwdata[1]``        hold   19.5   13.2   9.8
-``ahb_hsize[2:0]``       hold   15.6   10.6   7.8
-``ingress0_data[*]``     hold   12.5   9.3    7.2
-``ingress0_addr[6]``     hold   11.3   8.5    6.2
-``ahb_hresetn``          hold   8.9    6.0    4.5
-``ingress1_valid``       hold   6.3    4.4    2.9
-``ahb_hrdata[0]``        hold   3.4    4.1    3.5
-``ahb_hwdata[1]``        setup  5.6    3.5    2.5
-``ahb_hrdata[2:1]``      setup  5.0    3.6    5.0
-=======================  =====  =====  =====  =====
+====================  =====  =====  =====  =====
+port                  check  SS     TT     FF
+====================  =====  =====  =====  =====
+``l2_req_data[164]``  hold   +1.17  +0.78  +0.52
+``l2_req_data[164]``  setup  -1.68  -1.03  -0.74
+====================  =====  =====  =====  =====
 
-The ``ingress0_data`` row is the worst of eight bits (11, 21, 24, 31, 67, 84, 108 and 111). The
-check takes each ``ahb_hrdata`` row for the whole bus and the ``ingress1_valid`` row for every
-valid input. The list follows the layout. The layout at e2ffc34 also had setup rows for
-``l2_credit``, ``ingress0_addr[6]``, ``ingress0_data[24]`` and ``ingress3_valid`` and a hold row
-for ``ingress3_valid``, which now agree within 0.7 ps.
-
-No model reads more than 0.6 ps optimistic (``ahb_haddr[7]`` hold at SS). In the derivative's
-placement an input buffer more than 15 um from its pin is moved to it before repair, so the model
-no longer lumps a long wire on the pin. On the layout at e2ffc34 the buffer of ``l2_credit`` stood
-66 um from its pin, and its model read hold 4.9 ps optimistic at SS. The buffers of ``scan_en``
-(43 um) and ``rst_n`` (18 um) were moved in the same way. The models of ``l2_credit`` now agree
-with flat timing within 0.2 ps in every corner.
+Every other port reads within 1 ps optimistic. In the derivative's placement an input buffer more
+than 15 um from its pin is moved to it before repair, so the model lumps no long wire on the pin.
+This moves the buffers of ``l2_credit``, ``scan_en`` and ``rst_n``, and the models of
+``l2_credit`` agree with flat timing within 0.2 ps in every corner.
 
 Trial slice
 -----------
@@ -952,20 +1038,19 @@ Worst boundary slack of each interface, flat, before the parent's repair (ps):
 =================  ============  =======  =======
 interface          setup at SS   hold TT  hold FF
 =================  ============  =======  =======
-ingress inputs     624.2         62.1     36.9
-ingress outputs    825.3         68.0     44.9
-``l2_credit``      859.4         84.1     56.1
-L2 outputs         799.7         52.2     29.6
-AHB inputs         1842.7        76.6     52.6
-AHB outputs        2132.2        45.5     28.5
+ingress inputs     622.8         62.6     36.4
+ingress outputs    827.3         62.2     39.8
+``l2_credit``      859.4         81.7     52.4
+L2 outputs         804.6         54.0     33.8
+AHB inputs         1848.6        80.0     54.0
+AHB outputs        2131.8        45.6     29.1
 =================  ============  =======  =======
 
 The ``shift`` mode gives the same hold figures. Flat hold at FF is positive on all 1,014 timed
-boundary paths in both modes, the worst 28.5 ps at ``ahb_hresp``, and the worst flat hold at SS
-is 72.3 ps on the same port. The L2 outputs and the ingress inputs hold about as in the base slice
-(29.6 and 36.9 ps at FF against 26.9 and 36.9 ps), as the spine's balance of section Clock
-predicts. The parent's hold repair at FF added no cell and moved no boundary slack. The slice's own
-worst hold, 6.5 ps, is a neighbour's loop from QN to D.
+boundary paths in both modes, the worst 29.05 ps at ``ahb_hresp``, and the worst flat hold at SS
+is 72.2 ps on the same port. The ingress inputs and the L2 outputs hold at FF with 36.4 and
+33.8 ps, against 36.6 and 29.2 ps in the base slice. The slice's own worst hold at FF, 6.46 ps,
+is on a neighbour's own loop.
 
 
 Stepping B0
@@ -981,7 +1066,7 @@ handoff-g1000-b0`` the grade's to ``build/handoff_g1000_b0``, with the same name
 check, and ``make handoff-check-cases-b0`` and ``make handoff-check-cases-g1000-b0`` reject the ten
 bad views of each at their own items. The
 figures of this section come from the layouts at f99bc70, which release 1.6 built again byte for
-byte, their sign-off and the trial slice built on the base's views.
+byte, their sign-off and the trial slices built on the views of both.
 
 What changes
 ------------
@@ -1029,48 +1114,68 @@ Clock latency in the base B0's models and the sign-off's mean register arrival (
 ======  =====  ===========  ===========  ============  ============  ============  ==============
 corner  clock  min at 0 ps  max at 0 ps  min at 20 ps  max at 20 ps  mean arrival  A1 mean arrival
 ======  =====  ===========  ===========  ============  ============  ============  ==============
-SS      clk    206.3        251.4        212.2         257.2         233.6         231.4
-SS      hclk   48.9         52.4         54.7          58.2          57.4          58.3
-TT      clk    152.4        184.8        157.8         190.3         172.3         169.8
-TT      hclk   36.8         39.3         42.3          44.8          42.3          42.7
-FF      clk    120.6        147.0        125.3         151.7         137.8         135.3
-FF      hclk   29.9         31.9         34.6          36.6          33.9          34.1
+SS      clk    206.9        250.6        212.7         256.4         233.6         231.4
+SS      hclk   48.6         52.0         54.5          57.8          57.4          58.3
+TT      clk    152.7        184.5        158.1         190.0         172.3         169.8
+TT      hclk   36.5         39.0         42.0          44.5          42.3          42.7
+FF      clk    121.0        146.9        125.6         151.6         137.8         135.3
+FF      hclk   29.7         31.7         34.5          36.4          33.9          34.1
 ======  =====  ===========  ===========  ============  ============  ============  ==============
 
 The mean arrival of ``clk`` is 2.2 to 2.5 ps later than A1's, and a spine balanced for A1 needs
-no change. The hand-off constraints' reference registers at SS arrive at 250.275 ps late and
-215.204 ps early on ``clk`` (A1: 247.897 and 212.499 ps), so ``rcb_func_SS.sdc`` of B0 sets the
-ingress inputs to 780.275 ps late and 215.204 ps early.
+no change. Section Clock, Balancing the neighbours, gives the *L_mean* and gap of both B0 designs.
+The hand-off constraints' reference registers at SS arrive at 252.064 ps late and 215.194 ps
+early on ``clk`` (A1: 247.944 and 214.771 ps), so ``rcb_func_SS.sdc`` of B0 sets the ingress
+inputs to 782.064 ps late and 215.194 ps early.
 
 Models against flat timing
 --------------------------
 
-The base B0's models read more pessimistic than flat timing on more ports than A0's. The table
-gives the largest difference of slack in each corner, model less flat, over every boundary path of
-the trial slice, for the port classes beyond 3 ps or 2% in some corner (a dash is within that).
-The slice's model check takes each row, rounded up by at most 0.5 ps, as the allowance of its
-ports.
+The base B0's models read within 3 ps or 2% of flat timing on every boundary path of its trial
+slice. Three ports read more than 1 ps optimistic on hold, for the reason given in section Views.
+The input buffer of ``l2_credit`` stands 44 um from its pin, as in A0, and the output buffers of
+``l2_req_data[4]`` and ``ahb_hrdata[2]`` 13.5 and 5.5 um from theirs. Take these figures off the
+models' hold slack at these ports (model less flat, ps, the ``shift`` mode alike):
 
-=======================  =====  =====  =====  =====
-ports                    check  SS     TT     FF
-=======================  =====  =====  =====  =====
-``ahb_hwdata[1]``        hold   19.0   10.6   8.5
-``ingress*_mask[*]``     hold   14.9   10.5   7.5
-``ingress*_data[*]``     hold   14.5   10.2   7.7
-``ingress*_addr[*]``     hold   12.9   9.6    6.6
-``ingress*_valid``       hold   8.7    5.7    4.0
-``ahb_hresetn``          hold   7.7    5.4    3.5
-``ingress*_data[*]``     setup  8.2    5.3    3.9
-``ingress*_mask[*]``     setup  7.6    5.0    3.7
-``ahb_hwdata[1]``        setup  5.8    3.7    --
-``ahb_hrdata[*]``        setup  --     6.4    4.9
-``ingress*_addr[*]``     setup  --     3.4    --
-=======================  =====  =====  =====  =====
+===================  =====  =====  =====  =====
+port                 check  SS     TT     FF
+===================  =====  =====  =====  =====
+``l2_credit``        hold   +1.39  +1.25  +1.13
+``l2_credit``        setup  -1.32  -1.07  -0.95
+``l2_req_data[4]``   hold   +1.66  +1.23  +0.79
+``l2_req_data[4]``   setup  -2.54  -1.41  -1.05
+``ahb_hrdata[2]``    hold   +1.27  +0.86  +0.53
+``ahb_hrdata[2]``    setup  -2.00  -1.34  -1.00
+===================  =====  =====  =====  =====
 
-No model reads more than 1.3 ps optimistic (``l2_credit`` hold at SS).
+Every other port reads within 1 ps optimistic, and the setup of ``l2_req_data[4]`` at SS is the
+most pessimistic path.
 
-Trial slice
------------
+The grade B0's models, timed in its own trial slice (section Trial slices below), also read
+within 3 ps or 2% of flat timing on every boundary path. Five ports read more than 1 ps
+optimistic on hold, three of them by more than any port of the other designs (up to 4.46 ps).
+Their buffers stand away from their pins, the case of section Views, but these L2 outputs read
+more than ports of the other designs at like distances, and why has not been traced further.
+Take these figures off the models' hold slack at these ports (model less flat, ps, the ``shift``
+mode alike):
+
+====================  ====================  =====  =====  =====  =====
+port                  buffer from pin       check  SS     TT     FF
+====================  ====================  =====  =====  =====  =====
+``l2_req_data[107]``  23 um (output)        hold   +4.46  +3.65  +2.14
+``l2_req_data[107]``  23 um (output)        setup  -7.73  -4.63  -3.33
+``l2_req_data[250]``  24 um (output)        hold   +4.08  +3.41  +2.10
+``l2_req_data[250]``  24 um (output)        setup  -7.12  -4.26  -3.08
+``l2_req_data[4]``    22 um (output)        hold   +2.78  +2.47  +1.36
+``l2_req_data[4]``    22 um (output)        setup  -4.77  -2.85  -2.04
+``l2_req_addr[7]``    27 um (output)        hold   +1.63  +1.04  +0.86
+``l2_req_addr[7]``    27 um (output)        setup  -2.76  -1.71  -1.22
+``l2_credit``         43 um (input)         hold   +1.13  +1.03  +0.92
+``l2_credit``         43 um (input)         setup  -1.07  -0.83  -0.77
+====================  ====================  =====  =====  =====  =====
+
+Trial slices
+------------
 
 ``make slice-b0`` builds the trial slice of section Trial integration from the base B0's views, in
 ``build/slice_b0``, with the block at A0's place in the slice.
@@ -1090,14 +1195,34 @@ slack of each interface, flat, before the parent's repair (ps):
 =================  ============  =======  =======
 interface          setup at SS   hold TT  hold FF
 =================  ============  =======  =======
-ingress inputs     648.3         60.3     35.2
-ingress outputs    829.4         83.7     55.3
-``l2_credit``      861.9         84.3     54.7
-L2 outputs         819.2         59.8     37.5
-AHB inputs         1841.4        59.1     40.3
-AHB outputs        2129.4        42.0     27.4
+ingress inputs     648.9         61.4     35.7
+ingress outputs    839.6         80.3     53.6
+``l2_credit``      858.5         85.3     54.5
+L2 outputs         829.5         57.7     35.6
+AHB inputs         1848.4        62.4     42.3
+AHB outputs        2132.7        44.4     29.3
 =================  ============  =======  =======
 
 The ``shift`` mode gives the same hold figures. Flat hold at FF is positive on all 1,014 timed
-boundary paths in both modes, the worst 27.4 ps at ``ahb_hresp``. The parent's hold repair at FF
-added no cell and moved no boundary slack.
+boundary paths in both modes, the worst 29.34 ps at ``ahb_hresp``, and the slice's own paths
+hold at FF with 6.75 ps or more.
+
+``make slice-g1000-b0`` builds the same slice from the grade B0's views, with the slice's core
+clock at 1.000 ns as in section Speed grade rcb-g1000. It routes with no overflow and no
+violation, reaches all 1,097 signal pins, connects both supplies, and lands and joins 26 of 26
+straps. Worst boundary slack of each interface, flat, before the parent's repair (ps):
+
+=================  ============  =======  =======
+interface          setup at SS   hold TT  hold FF
+=================  ============  =======  =======
+ingress inputs     556.8         57.5     35.7
+ingress outputs    682.2         65.0     40.9
+``l2_credit``      702.4         74.7     50.1
+L2 outputs         702.1         38.0     20.5
+AHB inputs         1845.9        67.9     46.9
+AHB outputs        2182.4        32.1     21.7
+=================  ============  =======  =======
+
+The ``shift`` mode gives the same hold figures. Flat hold at FF is positive on all 1,014 boundary
+paths in both modes, the worst 20.52 ps at ``l2_req_mask[6]``, and the slice's own paths hold at
+FF with 6.69 ps or more.
