@@ -50,3 +50,5 @@ b0_first,f99bc70,finish,0.0703,0,0.0075,,0,6472,60.1,"stepping B0 of the base, f
 g1000_b0_first,f99bc70,finish,0.0755,0,0.0052,,0,6522,60.6,"stepping B0 of the grade, first layout: SIGNOFF PASS rcb-g1000-b0 30 passed (--record), power 47.16 mW (goal 50.9); loops +149.4/+145.5 ps; 12 gate enables worst +293.7 ps setup, +102.3 ps hold; CHECKS PASS; HANDOFF CHECK PASS, LEF and pin order equal A0's"
 rebuild_compare_1_6,c7e45ce,finish,,,,,,,,"make rebuild-compare: A0 and A1 of both designs and the derivative from release 1.5 and from c7e45ce, which holds every flow change of B0: BUILDS SAME 34 files in 14 min"
 release_1_6,d2d67ba,finish,0.0703,0,0.0075,,0,6472,60.1,"clean clone, make signoff SIGNOFF_FLAGS=--release in two lanes: SIGNOFF PASS rcb 32, rcb-a1 31, rcb-g1000 32, rcb-g1000-a1 31, rcb-l128 31, rcb-b0 32, rcb-g1000-b0 32, each CHECKS PASS, nothing pending, record 20 of 20; A0, A1 and derivative DEFs equal release 1.5's; B0 DEFs equal f99bc70's; 107 min (figures of rcb-b0)"
+views_1_7,a961fe7,handoff,0.0815,0,0.0045,,,,,"views of all seven designs written again from release 1.6's layouts (final DEFs equal): HANDOFF CHECK PASS each, bad views rejected; hand-off SDC and SPEF against sign-off within 0.001 ps in every mode and corner (base SS setup 81.525 where 1.6's views read 77.280, grade 73.023 where they read 66.6); LEFs and pin orders equal 1.6's (figures of rcb)"
+slices_1_7,89806cc,slice,,,,0,0,,,"trial slices of all seven designs on the new views: SLICE TRIAL PASS each; models against flat timing on 12,168 checks a design within 3 ps or 2%, worst pessimism 1.68 ps (base) to 7.73 ps (grade B0 l2_req_data[107] setup, within 2%), optimism beyond 1 ps only on ports with buffers away from their pins (base l2_credit +1.15, grade B0 l2_req_data[107] +4.46); flat hold at FF positive on all 1,014 boundary paths a mode, worst +20.5 ps (grade B0)"
