@@ -313,7 +313,7 @@ router's timer set to time the inputs of a gate one by one, as OpenSTA does. Not
 router's timer otherwise takes inputs of a gate that carry one signal as switching together,
 which takes up to 10 ps off the early arcs of stacked cells (an OA331x1 on the hold path of
 ``ahb_hwdata[1]``, an AO332x1 on that of ``ingress0_valid``) and makes the models that much too
-pessimistic on hold. Runs/ record 033 gives the figures of the earlier views and their cause.
+pessimistic on hold. The figures of the earlier views and their cause are in runs/ record 033.
 
 The check of ``make handoff`` holds each model to flat timing of the netlist at its corner, for
 one register input of each interface and for the latest and earliest clock to output of each
@@ -347,7 +347,7 @@ things about the models are worth knowing:
   Take these figures off the models' hold slack at these ports. Every other port reads within
   1 ps optimistic, and the most pessimistic path is the setup of ``ahb_hrdata[2]`` above. Setting
   the output pins' capacitance to zero is no cure, since the output tables count it in (it gave
-  errors of up to 54 ps). The next stepping will put the buffers at their pins, as the
+  errors of up to 54 ps). A later stepping can put the buffers at their pins, as the
   derivative's placement already does for inputs more than 15 um from their pin.
 * The ``rst_n`` arcs carry no bound, since the models leave out its path exceptions. Time
   ``rst_n`` as the asynchronous input it is.
@@ -440,6 +440,11 @@ flat, in both modes and at every corner, and holds each model to flat timing wit
 and 1 ps of optimism. Every path of the base is within 3 ps or 2%. The most optimistic is the
 hold of ``l2_credit`` (+1.15 ps at SS) and the most pessimistic the setup of ``ahb_hrdata[2]``
 (-1.68 ps at SS), and only the two ports of section Views read more than 1 ps optimistic.
+
+The hold repair at FF added no cell in the slice of any of the seven designs, and each slice ends
+in ``SLICE TRIAL PASS``: its pins, routing, straps, model check and their bad inputs all pass
+(``make slice``, ``slice-a1``, ``slice-g1000``, ``slice-g1000-a1``, ``slice-l128``, ``slice-b0``
+and ``slice-g1000-b0``).
 
 The trial found these faults in the notes and views of release 1.0, now mended:
 

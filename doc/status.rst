@@ -15,6 +15,47 @@ has returned every credit. The all-layer stepping B0 carries A1's function in it
 each register-file port only in the cycles that use it. The derivative ``rcb-l128`` carries A1's
 function with 128 lines per bank in twelve register files, on a larger die of its own.
 
+Release 1.7
+===========
+
+Release 1.7 changes no layout and no RTL. It writes the hand-off views so that they agree with
+the sign-off, adds the trial slices of A1 of both designs and of the grade's B0, and brings CI
+back to a few minutes. The final DEFs of all seven designs equal release 1.6's byte for byte
+(``make rebuild-compare`` at e0f46ee: 50 files the same, runs/ record 033).
+
+* The hand-off SPEF is the sign-off's extraction of the final DEF, so the hand-off SDC and SPEF
+  give the sign-off's worst setup and hold in every mode and corner of every design within
+  0.001 ps (release 1.6: 4.2 ps short on the base A0, 6.5 ps on the grade).
+* The models are written with the router's timer set to time a gate's inputs one by one, as the
+  sign-off does. Every boundary path of every design's trial slice reads within 3 ps or 2% (up to
+  19.5 ps pessimistic before). The ports that read more than 1 ps optimistic, up to 4.46 ps on
+  the grade B0, are those whose buffers stand away from their pins (integration notes, section
+  Views).
+* The hand-off check compares its slacks with the sign-off's after each sign-off run, and both
+  model checks hold the models to 1 ps of optimism with no pessimism listed.
+* CI runs its checks in eight groups at once: 5 min 15 s on a clean clone of bf55a74, against
+  23 min 49 s at release 1.6.
+
+Release 1.7 is commit bf55a74. One clean clone of it, with an empty ``build/``, ran ``make
+signoff SIGNOFF_FLAGS=--release`` and then the seven slices and the views' bad inputs:
+
+* **SIGNOFF PASS** for all seven, rcb (32 passed), rcb-a1 (31), rcb-g1000 (32), rcb-g1000-a1
+  (31), rcb-l128 (31), rcb-b0 (32) and rcb-g1000-b0 (32), each with ``CHECKS PASS`` and nothing
+  pending, in 108 min with the two lanes side by side. Every ``record`` check passed 20 of 20,
+  and the ``faults`` items caught their planted faults. Every figure of the seven reports equals
+  release 1.6's, apart from the time of the RTL simulation.
+* After each sign-off, the hand-off SDC and SPEF gave its worst setup and hold in every mode and
+  corner within 0.001 ps (42 of 42 comparisons), and the router's SPEF was rejected at ``func``
+  SS by 4.245 ps.
+* The final DEFs of all seven designs equal release 1.6's byte for byte, and so do their LEFs and
+  pin orders.
+* Then, in the same clone, all seven slices (``make slice``, ``slice-a1``, ``slice-g1000``,
+  ``slice-g1000-a1``, ``slice-l128``, ``slice-b0`` and ``slice-g1000-b0``) ended in ``SLICE TRIAL
+  PASS``, 10 to 15 min each in three lanes. Each model check passed its 12,168 checks and
+  rejected both bad models, and the hold repair added no cell. The views' bad inputs of the base,
+  the derivative and both B0 designs were rejected, each at its own item (those of A1 and the
+  grade run inside ``make signoff``).
+
 Release 1.6
 ===========
 
@@ -634,6 +675,10 @@ Each release was signed off in the clean clone or checkout named below, with an 
 +---------+---------+-------------------------------+----------------------------------------------------+
 | release | commit  | run of its figures            | what it holds                                      |
 +=========+=========+===============================+====================================================+
+| 1.7     | bf55a74 | clean clone of bf55a74, runs/ | hand-off views that agree with sign-off and trial  |
+|         |         | record 033                    | slices of all seven designs; every layout          |
+|         |         |                               | unchanged and built again byte for byte            |
++---------+---------+-------------------------------+----------------------------------------------------+
 | 1.6     | d2d67ba | clean clone of d2d67ba, runs/ | stepping B0 of both designs, new; A0, A1 and the   |
 |         |         | record 032                    | derivative unchanged and built again byte for byte |
 |         |         |                               | (``make rebuild-compare`` at c7e45ce: 34 files the |

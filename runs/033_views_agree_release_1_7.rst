@@ -86,6 +86,8 @@ design              path, hold at SS              router      OpenSTA     stage 
                     to its ``beat[36]``                                   +14.88 ps
 ``rcb-l128``        ``ahb_hwdata[1]`` fall to     64.32 ps    83.33 ps    ``_64232_`` OA331x1,
                     ``flush_busy``                                        +18.98 ps
+``rcb-b0``          ``ahb_hwdata[1]`` fall to     62.54 ps    81.39 ps    ``_62383_`` OA331x1,
+                    ``flush_busy``                                        +18.86 ps
 ==================  ============================  ==========  ==========  ==========================
 
 Every other stage, the clocks and the check itself agree to 0.01 ps::
@@ -176,7 +178,10 @@ Checks and their bad inputs
   (``handoff-signoff-check``). Fed the router's SPEF, it fails at ``func`` SS by 4.245 ps
   (``handoff-signoff-check-case``). Its model figures may read no more than 1 ps optimistic, and
   its list of accepted pessimism is empty; the ten bad views are still rejected, each at its own
-  item.
+  item. Release 1.6's base models, timed against the new flat figures, fail it on 15 items, for
+  example the early clock to output of ``l2_link_reset`` at SS 3.56 ps optimistic and the late
+  one of the AHB outputs at TT 5.98 ps pessimistic, which release 1.6's check had listed up to
+  6.3 ps (a one-off run on this commit's base views).
 * The slice's model check keeps its 3 ps or 2% and now fails any model more than 1 ps optimistic
   beyond the allowances above. Its pessimism allowances are gone for every design. Its bad
   inputs: a FF model with one input's hold 2 ps low (20 ps before), rejected as optimistic, and
@@ -189,6 +194,53 @@ All seven designs' views were written again from release 1.6's layouts, which th
 byte for byte, and each ended in ``HANDOFF CHECK PASS`` with its bad views rejected. Each LEF and
 pin order equals release 1.6's byte for byte. ``make slice-a1``, ``slice-g1000-a1`` and
 ``slice-g1000-b0`` are new, so all seven designs have a trial slice.
+
+Layouts
+-------
+
+``make rebuild-compare`` now builds A0, A1 and B0 of both designs and the derivative from release
+1.6 and from the checkout, side by side, and compares them file by file. At e0f46ee, which holds
+every change to the flow, it printed::
+
+  same  g1000_b0             6_final.spef     byte for byte
+  same  g1000_b0             6_final.gds      6800520 records equal, 247 of them apart from their dates
+  BUILDS SAME: 50 files
+
+in 21 min 46 s, beside the slices.
+
+CI
+--
+
+CI runs its checks in eight groups at once, each group's targets one after another, and no two
+groups write the same folder. Nothing left CI. A clean clone of bf55a74 with an empty ``HOME``
+passed in 5 min 15 s (release 1.6: 23 min 49 s), while the release run below went on::
+
+  pass  place equiv-placed early floorplan-check spares  249 s
+  pass  early-b0 floorplan-check-b0 bench-b0 b0-bench-cases  315 s
+  CI PASS in 315 s
+
+Release 1.7
+-----------
+
+Release 1.7 is commit bf55a74. One clean clone of it, with an empty ``build/``, ran ``make
+signoff SIGNOFF_FLAGS=--release`` and then the seven slices and the views' bad inputs:
+
+* **SIGNOFF PASS** for all seven, rcb (32 passed), rcb-a1 (31), rcb-g1000 (32), rcb-g1000-a1
+  (31), rcb-l128 (31), rcb-b0 (32) and rcb-g1000-b0 (32), each with ``CHECKS PASS`` and nothing
+  pending, in 108 min with the two lanes side by side. Every ``record`` check passed 20 of 20,
+  and the ``faults`` items caught their planted faults. Every figure of the seven reports equals
+  release 1.6's, apart from the time of the RTL simulation.
+* After each sign-off, the hand-off SDC and SPEF gave its worst setup and hold in every mode and
+  corner within 0.001 ps (42 of 42 comparisons), and the router's SPEF was rejected at ``func``
+  SS by 4.245 ps.
+* The final DEFs of all seven designs equal release 1.6's byte for byte, and so do their LEFs and
+  pin orders.
+* Then, in the same clone, all seven slices (``make slice``, ``slice-a1``, ``slice-g1000``,
+  ``slice-g1000-a1``, ``slice-l128``, ``slice-b0`` and ``slice-g1000-b0``) ended in ``SLICE TRIAL
+  PASS``, 10 to 15 min each in three lanes. Each model check passed its 12,168 checks and
+  rejected both bad models, and the hold repair added no cell. The views' bad inputs of the base,
+  the derivative and both B0 designs were rejected, each at its own item (those of A1 and the
+  grade run inside ``make signoff``).
 
 Not run here
 ------------

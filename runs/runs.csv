@@ -52,3 +52,6 @@ rebuild_compare_1_6,c7e45ce,finish,,,,,,,,"make rebuild-compare: A0 and A1 of bo
 release_1_6,d2d67ba,finish,0.0703,0,0.0075,,0,6472,60.1,"clean clone, make signoff SIGNOFF_FLAGS=--release in two lanes: SIGNOFF PASS rcb 32, rcb-a1 31, rcb-g1000 32, rcb-g1000-a1 31, rcb-l128 31, rcb-b0 32, rcb-g1000-b0 32, each CHECKS PASS, nothing pending, record 20 of 20; A0, A1 and derivative DEFs equal release 1.5's; B0 DEFs equal f99bc70's; 107 min (figures of rcb-b0)"
 views_1_7,a961fe7,handoff,0.0815,0,0.0045,,,,,"views of all seven designs written again from release 1.6's layouts (final DEFs equal): HANDOFF CHECK PASS each, bad views rejected; hand-off SDC and SPEF against sign-off within 0.001 ps in every mode and corner (base SS setup 81.525 where 1.6's views read 77.280, grade 73.023 where they read 66.6); LEFs and pin orders equal 1.6's (figures of rcb)"
 slices_1_7,89806cc,slice,,,,0,0,,,"trial slices of all seven designs on the new views: SLICE TRIAL PASS each; models against flat timing on 12,168 checks a design within 3 ps or 2%, worst pessimism 1.68 ps (base) to 7.73 ps (grade B0 l2_req_data[107] setup, within 2%), optimism beyond 1 ps only on ports with buffers away from their pins (base l2_credit +1.15, grade B0 l2_req_data[107] +4.46); flat hold at FF positive on all 1,014 boundary paths a mode, worst +20.5 ps (grade B0)"
+rebuild_compare_1_7,e0f46ee,finish,,,,,,,,"make rebuild-compare: A0, A1 and B0 of both designs and the derivative from release 1.6 and from e0f46ee, which holds every flow change of release 1.7: BUILDS SAME 50 files in 21 min 46 s"
+ci_1_7,bf55a74,place,,,,,,,,"CI (.ci/run, clean clone, empty HOME) in eight groups at once: CI PASS in 315 s (release 1.6: 23 min 49 s), with the release run going at the same time"
+release_1_7,bf55a74,finish,0.0703,0,0.0075,,0,6472,60.1,"clean clone, make signoff SIGNOFF_FLAGS=--release in two lanes: SIGNOFF PASS rcb 32, rcb-a1 31, rcb-g1000 32, rcb-g1000-a1 31, rcb-l128 31, rcb-b0 32, rcb-g1000-b0 32, each CHECKS PASS, nothing pending, record 20 of 20; hand-off SDC and SPEF against each sign-off within 0.001 ps, 42 of 42; every final DEF, LEF and pin order equal release 1.6's, every sign-off figure too; 108 min; then all seven slices SLICE TRIAL PASS (figures of rcb-b0)"

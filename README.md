@@ -1,6 +1,6 @@
 # Orangutan-RCB
 
-Status of release 1.6 (commit d2d67ba).
+Status of release 1.7 (commit bf55a74).
 
 `rcb` is the reduction combining buffer of a GPU processing cluster. It adds the bulk
 reduce-stores of the cluster's cores into on-chip lines and sends each combined line to L2 once.
@@ -24,7 +24,7 @@ first row, and a figure that names another run in parentheses comes from that ru
 | target | limit | `rcb` | `rcb-a1` | `rcb-g1000` | `rcb-g1000-a1` | `rcb-l128` | `rcb-b0` | `rcb-g1000-b0` |
 |---|---|---|---|---|---|---|---|---|
 | release run | | 1.3 | 1.5 | 1.3 | 1.5 | 1.5 | 1.6 | 1.6 |
-| sign-off items passed (1.6) | SIGNOFF PASS | 32 | 31 | 32 | 31 | 31 | 32 | 32 |
+| sign-off items passed (1.7) | SIGNOFF PASS | 32 | 31 | 32 | 31 | 31 | 32 | 32 |
 | core clock setup at SS (ps) | period 1.176 ns, grade 1.000 ns | +81.5 | +81.5 | +73.0 | +73.0 | +77.0 | +70.3 | +75.5 |
 | hold at FF (ps) | at least 0 | +4.5 | +4.5 | +8.2 | +8.5 | +8.1 | +7.5 | +5.2 |
 | hazard-and-ready loop at SS, into S0 / back to the heads (ps) | single cycle, no exception | +197.8 / +219.3 | +197.8 / +219.3 | +152.6 / +150.0 | +152.6 / +150.0 | +150.7 / +137.9 | +137.7 / +127.1 | +149.4 / +145.5 |
@@ -49,29 +49,30 @@ first row, and a figure that names another run in parentheses comes from that ru
 
 The release runs are these:
 
+* 1.7: the clean clone of release 1.7, commit bf55a74, runs/ record 033
 * 1.6: the clean clone of release 1.6, commit d2d67ba, runs/ record 032 (af13424)
 * 1.5: the clean clone of release 1.5, commit 9426f44, runs/ record 031
 * 1.4: the clean clone of release 1.4, commit 7f045c2, runs/ records 028 and 029
 * 1.3: the clean checkout of a22fcaf, release 1.3, runs/ records 025 to 027
 * bcb3a7e: the derivative's closing layout, `make slice-l128` (runs/ record 031)
 
-Release 1.6's run built the layouts of A0, A1 and the derivative again byte for byte and signed
-off every design. Figures marked est. rest on the register files' typical-only Liberty or
-stated power.
+Release 1.7's run built all seven layouts again byte for byte and signed off every design, and
+every sign-off figure of its reports equals release 1.6's. Figures marked est. rest on the
+register files' typical-only Liberty or stated power.
 
 ## Status
 
-All seven designs of release 1.6 are signed off with SIGNOFF PASS and nothing pending (record
-032). B0 meets its power goals and draws 23.4% less than A1 on the base and 24.1% less on the
+All seven designs of release 1.7 are signed off with SIGNOFF PASS and nothing pending (record
+033). B0 meets its power goals and draws 23.4% less than A1 on the base and 24.1% less on the
 grade. What stays open is known and within the targets. Mutants 22 and 97 survive in every
 design, and no input can show them. The hand-off SDC and SPEF give the sign-off's worst setup and
 hold in every mode and corner within 0.001 ps, and the timing models read within 3 ps or 2% of
 flat timing on every boundary path of every design's trial slice. A few ports whose buffers stand
 away from their pins read up to 4.5 ps optimistic on hold in the models, and a tree builder that
 reads the models leaves the neighbours ahead of the block's registers (integration notes, sections
-Views and Clock). DRC is judged on 36 of the die's 150 windows. The closed and
-open lists of every design and release, B0 against A1 row by row and the release history are in
-*Release status and history* ([doc/status.rst](doc/status.rst)).
+Views and Clock). DRC is judged on 36 of the die's 150 windows. The closed and open lists of
+every design and release, B0 against A1 row by row and the release history are in *Release
+status and history* ([doc/status.rst](doc/status.rst)).
 
 ## Tools
 
@@ -87,8 +88,8 @@ a design counts as signed off only when it prints `SIGNOFF PASS`.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run` calls it): model tests, function sign-off, benches, synthesis, placement with its checks, equivalence and early sign-off, in eight groups at once; 6 min 54 s on a clean clone |
-| `make signoff` | rebuilds everything from the checkout and signs off all seven designs in two lanes; 107 min in release 1.6's run. `SIGNOFF_FLAGS=--release` makes a release run, `--record` renews `runs/signoff.csv` |
+| `make test` | what CI runs (`.ci/run` calls it): model tests, function sign-off, benches, synthesis, placement with its checks, equivalence and early sign-off, in eight groups at once; 5 min 15 s on a clean clone of bf55a74 |
+| `make signoff` | rebuilds everything from the checkout and signs off all seven designs in two lanes; 108 min in release 1.7's run. `SIGNOFF_FLAGS=--release` makes a release run, `--record` renews `runs/signoff.csv` |
 | `make signoff-base`, `signoff-a1`, `signoff-g1000`, `signoff-g1000-a1`, `signoff-l128`, `signoff-b0`, `signoff-g1000-b0` | one design's synthesis, layout, views, sign-off, checks and paths |
 | `make finish` | synthesis and the base A0's layout to GDS |
 | `make handoff`, `handoff-a1`, `handoff-g1000`, `handoff-g1000-a1`, `handoff-l128`, `handoff-b0`, `handoff-g1000-b0` | each design's views in `build/handoff*` and their check, which ends in `HANDOFF CHECK PASS` |
