@@ -43,6 +43,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
 .PHONY: slice netlist floorplan place cts route finish
 slice:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) finish checks check-cases
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-caps-check flat-caps-check-case
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) timing-check timing-check-cases
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hold-repair pictures
 	@echo "SLICE TRIAL PASS"
@@ -235,17 +236,60 @@ STA_model = openroad -no_splash -exit -threads 4
 STA_flat = sta -no_splash -exit -threads 4
 PYTHON_EXE ?= python3
 TIMING_SCRIPT = $(SLICE_ROOT)/timing.tcl
+TIMING_SCRIPTS = $(TIMING_SCRIPT) $(SLICE_ROOT)/read_slice.tcl
 SLICE_SDC = $(SLICE_CONSTRAINTS)_func.sdc $(SLICE_CONSTRAINTS)_shift.sdc
 MODELS = $(foreach corner,$(CORNERS),$(VIEW)_$(corner).lib)
 mode_of = $(firstword $(subst _, ,$(1)))
 corner_of = $(lastword $(subst _, ,$(1)))
 figures_in = $(foreach way,model flat,$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(1)/$(way)_$(mode)_$(corner).txt)))
 
+# The block's parasitics as the flat session reads them, each coupling
+# capacitance grounded at its own net's node: read under the block instance,
+# the timer drops those that touch a node named after a block pin
+BLOCK_SPEF = $(SLICE_BUILD)/block_grounded.spef
+
+$(BLOCK_SPEF): $(VIEW).spef $(SLICE_ROOT)/ground_couplings.py
+	mkdir -p $(SLICE_BUILD)
+	$(PYTHON_EXE) $(SLICE_ROOT)/ground_couplings.py --spef $< --output $@
+
+# The flat session must keep every capacitance of both SPEFs at the block's
+# pins: the wire capacitance that it gives each net at a block pin equals the
+# slice's D_NET total plus the block's. Its bad input is the block's SPEF as
+# handed off, which the timer reads under the instance without the couplings
+# at the pins' nodes.
+FLAT_CAPS = $(STA_flat) $(SLICE_ROOT)/flat_caps.tcl
+CHECK_FLAT_CAPS = $(PYTHON_EXE) $(SLICE_ROOT)/check_flat_caps.py --slice-spef $(RESULTS)/6_final.spef \
+	--block-spef $(VIEW).spef
+flat_caps_session = WAY=flat MODE=func CORNER=SS PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF=$(HANDOFF) \
+	NETLIST=$(RESULTS)/6_final.v SPEF=$(RESULTS)/6_final.spef SDC=$(SDC)
+
+$(TIMING)/flat_caps.txt: $(RESULTS)/6_final.def $(BLOCK_SPEF) $(SLICE_ROOT)/flat_caps.tcl $(SLICE_ROOT)/read_slice.tcl
+	mkdir -p $(TIMING)
+	$(flat_caps_session) BLOCK_SPEF=$(BLOCK_SPEF) OUTPUT=$@ $(FLAT_CAPS) > $(TIMING)/flat_caps.log 2>&1 || \
+	  { tail -5 $(TIMING)/flat_caps.log; exit 1; }
+
+$(TIMING)/cases/flat_caps/flat_caps.txt: $(RESULTS)/6_final.def $(VIEW).spef $(SLICE_ROOT)/flat_caps.tcl $(SLICE_ROOT)/read_slice.tcl
+	mkdir -p $(dir $@)
+	$(flat_caps_session) BLOCK_SPEF=$(VIEW).spef OUTPUT=$@ $(FLAT_CAPS) > $(dir $@)flat_caps.log 2>&1 || \
+	  { tail -5 $(dir $@)flat_caps.log; exit 1; }
+
+.PHONY: flat-caps-check flat-caps-check-case
+flat-caps-check: $(TIMING)/flat_caps.txt
+	$(CHECK_FLAT_CAPS) --caps $<
+
+flat-caps-check-case: $(TIMING)/cases/flat_caps/flat_caps.txt
+	@if $(CHECK_FLAT_CAPS) --caps $< > $(dir $<)check.log; then \
+	  echo "FAIL  the flat session with the block's SPEF as handed off was accepted"; exit 1; \
+	elif grep -q '^FAIL  capacitance ' $(dir $<)check.log; then \
+	  echo "PASS  the block's SPEF as handed off rejected: $$(tail -1 $(dir $<)check.log)"; \
+	else \
+	  echo "FAIL  the block's SPEF as handed off was rejected elsewhere:"; grep -m3 '^FAIL' $(dir $<)check.log; exit 1; fi
+
 # $(1) way, $(2) netlist, $(3) parasitics, $(4) more of the environment
 define timing_session
 	@mkdir -p $(dir $@)
 	@$(4) WAY=$(1) MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  HANDOFF=$(HANDOFF) NETLIST=$(2) SPEF=$(3) SDC=$(SLICE_CONSTRAINTS)_$(call mode_of,$*).sdc \
+	  HANDOFF=$(HANDOFF) NETLIST=$(2) SPEF=$(3) BLOCK_SPEF=$(BLOCK_SPEF) SDC=$(SLICE_CONSTRAINTS)_$(call mode_of,$*).sdc \
 	  OUTPUT=$@ REPORT=$(@:.txt=.rpt) $(STA_$(1)) $(TIMING_SCRIPT) > $(@:.txt=.log) 2>&1 || \
 	  { echo "FAIL  $(notdir $@) ended without a result:"; tail -5 $(@:.txt=.log); exit 1; }
 	@echo "timing: $@"
@@ -253,10 +297,10 @@ endef
 
 # $(1) folder of the figures, $(2) netlist, $(3) parasitics of the slice
 define timing_rules
-$(1)/model_%.txt: $(2) $(3) $(TIMING_SCRIPT) $(SLICE_SDC) $(VIEW).lef $(VIEW)_pins.txt $(MODELS)
+$(1)/model_%.txt: $(2) $(3) $(TIMING_SCRIPTS) $(SLICE_SDC) $(VIEW).lef $(VIEW)_pins.txt $(MODELS)
 	$$(call timing_session,model,$(2),$(3))
 
-$(1)/flat_%.txt: $(2) $(3) $(TIMING_SCRIPT) $(SLICE_SDC) $(VIEW).v $(VIEW).spef $(VIEW)_pins.txt
+$(1)/flat_%.txt: $(2) $(3) $(TIMING_SCRIPTS) $(SLICE_SDC) $(VIEW).v $(BLOCK_SPEF) $(VIEW)_pins.txt
 	$$(call timing_session,flat,$(2),$(3))
 endef
 
@@ -299,10 +343,10 @@ $(JOINT_CASE)/$(RCB_TOP)_SS.lib: $(VIEW).v $(VIEW).spef $(BLOCK_CONSTRAINTS)_fun
 	  $(PNR_EXE) -exit -no_init -threads 4 $(RCB_ROOT)/flow/timing_model.tcl > $(JOINT_CASE)/model.log 2>&1 || \
 	  { tail -20 $(JOINT_CASE)/model.log; exit 1; }
 
-$(JOINT_CASE)/model_%.txt: $(JOINT_CASE)/$(RCB_TOP)_SS.lib $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(TIMING_SCRIPT) $(SLICE_SDC)
+$(JOINT_CASE)/model_%.txt: $(JOINT_CASE)/$(RCB_TOP)_SS.lib $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(TIMING_SCRIPTS) $(SLICE_SDC)
 	$(call timing_session,model,$(RESULTS)/6_final.v,$(RESULTS)/6_final.spef,MODEL_LIB=$<)
 
-$(CASE)/model_%.txt: $(CASE)/$(RCB_TOP)_FF.lib $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(TIMING_SCRIPT) $(SLICE_SDC)
+$(CASE)/model_%.txt: $(CASE)/$(RCB_TOP)_FF.lib $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(TIMING_SCRIPTS) $(SLICE_SDC)
 	$(call timing_session,model,$(RESULTS)/6_final.v,$(RESULTS)/6_final.spef,MODEL_LIB=$<)
 
 timing-check-cases: $(CASE)/model_func_FF.txt $(TIMING)/flat_func_FF.txt $(TIMING)/model_func_FF.txt \
@@ -350,3 +394,41 @@ hold-repair: $(REPAIRED).v
 	  $(call figures_in,$(TIMING)) $(call figures_in,$(TIMING)/repaired)
 	$(TABLES) --timing $(TIMING) --repaired $(TIMING)/repaired --repair-log $(REPAIR)/hold_repair.log \
 	  --output $(TIMING)/summary.txt
+
+# Trace of the model against flat timing at TRACE_PORTS, stage by stage: the
+# worst path through each port both ways side by side, with the delay
+# calculation of the stages at the pin, and the port's wire inside the block
+# from BLOCK_DEF (the block's final DEF), its SPEF and its model
+TRACE = $(TIMING)/trace
+TRACE_PORTS ?=
+TRACE_MODE ?= func
+TRACE_CORNER ?= SS
+TRACE_MIN_MAX ?= min
+BLOCK_DEF ?=
+file_name = $(subst [,_,$(subst ],,$(1)))
+
+.PHONY: trace
+trace: $(BLOCK_SPEF)
+	@test -f $(RESULTS)/6_final.def || { echo "FAIL  the slice has no final layout: make -f slice/slice.mk finish"; exit 1; }
+	@test -n "$(TRACE_PORTS)" || { echo "FAIL  TRACE_PORTS names no port"; exit 1; }
+	@test -f "$(BLOCK_DEF)" || { echo "FAIL  BLOCK_DEF ($(BLOCK_DEF)) is no file"; exit 1; }
+	mkdir -p $(TRACE)
+	@for port in $(TRACE_PORTS); do \
+	  name=$$(echo $$port | sed 's/\[/_/; s/\]//'); \
+	  for way in model flat; do \
+	    if [ $$way = model ]; then sta="$(STA_model)"; else sta="$(STA_flat)"; fi; \
+	    WAY=$$way MODE=$(TRACE_MODE) CORNER=$(TRACE_CORNER) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF=$(HANDOFF) \
+	      NETLIST=$(RESULTS)/6_final.v SPEF=$(RESULTS)/6_final.spef BLOCK_SPEF=$(BLOCK_SPEF) \
+	      SDC=$(SLICE_CONSTRAINTS)_$(TRACE_MODE).sdc PORT=$$port MIN_MAX=$(TRACE_MIN_MAX) \
+	      OUTPUT=$(TRACE)/$${name}_$$way.rpt $$sta $(SLICE_ROOT)/trace_port.tcl > $(TRACE)/$${name}_$$way.log 2>&1 & \
+	  done; wait; \
+	  for way in model flat; do \
+	    test -f $(TRACE)/$${name}_$$way.rpt || { echo "FAIL  no $$way trace of $$port:"; tail -3 $(TRACE)/$${name}_$$way.log; exit 1; }; \
+	  done; \
+	  { $(PYTHON_EXE) $(SLICE_ROOT)/port_wire.py --def $(BLOCK_DEF) --spef $(VIEW).spef \
+	      --lib $(VIEW)_$(TRACE_CORNER).lib "$$port" && \
+	    $(PYTHON_EXE) $(RCB_ROOT)/scripts/trace_table.py $(TRACE)/$${name}_flat.rpt $(TRACE)/$${name}_model.rpt \
+	      --names flat,model --title "$$port $(TRACE_MODE) $(TRACE_CORNER) $(TRACE_MIN_MAX): flat against model"; } \
+	    > $(TRACE)/$${name}.txt || { cat $(TRACE)/$${name}.txt; exit 1; }; \
+	  echo "trace: $(TRACE)/$${name}.txt"; \
+	done
