@@ -34,6 +34,8 @@ endif
 # constraints, settings, outline and pins
 ifeq ($(FLOW_VARIANT),b0)
 NETLIST ?= $(RCB_ROOT)/build/synth_b0/rcb.v
+FLOW_CONFIG ?= $(RCB_ROOT)/flow/config_b0.mk
+PLACE_SETTINGS = $(RCB_ROOT)/flow/b0.mk
 HANDOFF ?= $(RCB_ROOT)/build/handoff_b0
 HANDOFF_CHECK ?= $(RCB_ROOT)/build/handoff_check_b0
 SIGNOFF_REPORT ?= $(RCB_ROOT)/build/signoff/rcb_b0/report.json
@@ -41,7 +43,8 @@ endif
 ifeq ($(FLOW_VARIANT),g1000_b0)
 NETLIST ?= $(RCB_ROOT)/build/synth_g1000_b0/rcb.v
 CONSTRAINTS ?= $(RCB_ROOT)/constraints/rcb_g1000
-FLOW_CONFIG ?= $(RCB_ROOT)/flow/config_g1000.mk
+FLOW_CONFIG ?= $(RCB_ROOT)/flow/config_g1000_b0.mk
+PLACE_SETTINGS = $(RCB_ROOT)/flow/b0.mk
 HANDOFF ?= $(RCB_ROOT)/build/handoff_g1000_b0
 HANDOFF_CHECK ?= $(RCB_ROOT)/build/handoff_check_g1000_b0
 SIGNOFF_REPORT ?= $(RCB_ROOT)/build/signoff/rcb_g1000_b0/report.json
@@ -84,7 +87,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(RCB_ROOT)/flow/pic
 
 FLOORPLAN_HOOKS = $(FLOW_CONFIG) $(addprefix $(RCB_ROOT)/flow/,config.mk pre_floorplan.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl) $(RCB_OUTLINE) \
 	$(RCB_ROOT)/handoff/$(RCB_TOP)_pins.txt
-PLACE_HOOKS = $(addprefix $(RCB_ROOT)/flow/,post_global_place.tcl scan_stitch.tcl spares.tcl port_buffers.tcl)
+PLACE_HOOKS = $(addprefix $(RCB_ROOT)/flow/,post_global_place.tcl scan_stitch.tcl spares.tcl port_buffers.tcl) $(PLACE_SETTINGS)
 CTS_HOOKS = $(RCB_ROOT)/flow/cts.tcl $(RCB_ROOT)/flow/post_cts.tcl
 FINISH_HOOKS = $(RCB_ROOT)/flow/final.tcl
 
