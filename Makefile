@@ -785,7 +785,9 @@ l128-check-cases: place-l128
 # release 1.6 and of this commit, side by side, compared file by file at every
 # stage (GDS apart from the dates that it records), outside CI
 REBUILD_DIR = build/rebuild
-REBUILD_RELEASE = d2d67ba
+# Release 1.7; this release changes only B0's two layouts
+REBUILD_RELEASE = bf55a74
+REBUILD_CHANGED = b0 g1000_b0
 
 .PHONY: rebuild-compare
 rebuild-compare:
@@ -802,7 +804,8 @@ rebuild-compare:
 	  grep -qx 0 $(REBUILD_DIR)/$$name.status || { echo "FAIL  the $$name build"; tail -20 $(REBUILD_DIR)/$$name.log; exit 1; }; \
 	done
 	python3 scripts/compare_builds.py --reference $(REBUILD_DIR)/release/build/flow/results/asap7/rcb \
-	  --rebuilt $(REBUILD_DIR)/current/build/flow/results/asap7/rcb base g1000 a1_base a1_g1000 l128 b0 g1000_b0
+	  --rebuilt $(REBUILD_DIR)/current/build/flow/results/asap7/rcb base g1000 a1_base a1_g1000 l128 \
+	  --changed $(REBUILD_CHANGED)
 
 # Stepping B0 of both designs: the register files clocked per port, and A1's
 # function in the RTL. Its RTL, bench, models and unit benches are A1's copy
@@ -901,6 +904,24 @@ slice-g1000-b0: handoff-g1000-b0
 	  REFERENCE=$(CURDIR)/$(G1000_B0_HANDOFF) SLICE_BUILD=$(CURDIR)/build/slice_g1000_b0 \
 	  SLICE_CONSTRAINTS=$(CURDIR)/slice/constraints/rcb_slice_g1000 CASES=$(CURDIR)/build/slice_cases_g1000_b0 \
 	  SLICE_DESIGN=rcb-g1000-b0 BLOCK_CONSTRAINTS=$(CURDIR)/constraints/rcb_g1000
+
+# The models against flat timing at B0's boundary ports, stage by stage, in
+# each B0 slice: the ports that read more than 0.5 ps optimistic in release
+# 1.7's slices (runs/ record 034)
+SLICE_TRACE_B0 = l2_req_data[4] l2_credit ahb_hrdata[2] ahb_hrdata[1] l2_req_data[58]
+SLICE_TRACE_G1000_B0 = l2_req_data[107] l2_req_data[250] l2_req_data[4] l2_req_addr[7] l2_credit \
+	l2_req_data[142] ahb_hrdata[2] l2_req_mask[5] l2_req_data[124] ahb_hrdata[1] l2_req_addr[12]
+
+.PHONY: slice-trace-b0 slice-trace-g1000-b0
+slice-trace-b0:
+	$(MAKE) --no-print-directory -f slice/slice.mk trace HANDOFF=$(CURDIR)/$(B0_HANDOFF) \
+	  SLICE_BUILD=$(CURDIR)/build/slice_b0 BLOCK_DEF=$(CURDIR)/$(B0_RESULTS)/6_final.def \
+	  TRACE_PORTS='$(SLICE_TRACE_B0)'
+
+slice-trace-g1000-b0:
+	$(MAKE) --no-print-directory -f slice/slice.mk trace HANDOFF=$(CURDIR)/$(G1000_B0_HANDOFF) \
+	  SLICE_BUILD=$(CURDIR)/build/slice_g1000_b0 SLICE_CONSTRAINTS=$(CURDIR)/slice/constraints/rcb_slice_g1000 \
+	  BLOCK_DEF=$(CURDIR)/$(G1000_B0_RESULTS)/6_final.def TRACE_PORTS='$(SLICE_TRACE_G1000_B0)'
 
 spares-b0: place-b0
 	$(B0_FLOW) spares-placed

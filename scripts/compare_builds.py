@@ -46,10 +46,27 @@ def main():
     parser.add_argument("--reference", required=True, help="results folder of the reference build")
     parser.add_argument("--rebuilt", required=True, help="results folder of the rebuild")
     parser.add_argument("variants", nargs="+", help="variant, or reference:rebuilt for folders of other names")
+    parser.add_argument("--changed", nargs="*", default=[],
+                        help="variants that this release changes: their final DEF must differ from the reference's")
     args = parser.parse_args()
 
     failures = 0
     compared = 0
+    changed = []
+    for variant in args.changed:
+        reference = os.path.join(args.reference, variant, "6_final.def")
+        rebuilt = os.path.join(args.rebuilt, variant, "6_final.def")
+        if not (os.path.exists(reference) and os.path.exists(rebuilt)):
+            print(f"FAIL  {variant:20} 6_final.def      missing in the {'reference' if not os.path.exists(reference) else 'rebuild'}")
+            failures += 1
+            continue
+        compared += 1
+        if open(reference, "rb").read() == open(rebuilt, "rb").read():
+            print(f"FAIL  {variant:20} 6_final.def      equal to the reference's, though this release changes it")
+            failures += 1
+        else:
+            print(f"changed  {variant:17} 6_final.def      differs from the reference's, as this release changes it")
+            changed.append(variant)
     for variant in args.variants:
         reference_name, _, rebuilt_name = variant.partition(":")
         rebuilt_name = rebuilt_name or reference_name
@@ -78,7 +95,8 @@ def main():
     if failures:
         print(f"BUILDS FAIL: {failures} of {compared} files differ or are missing")
         sys.exit(1)
-    print(f"BUILDS SAME: {compared} files")
+    suffix = f", {', '.join(changed)} changed as this release intends" if changed else ""
+    print(f"BUILDS SAME: {compared - len(changed)} files{suffix}")
 
 
 if __name__ == "__main__":
