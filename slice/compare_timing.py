@@ -23,45 +23,25 @@ ALLOWED = {
     "rcb-b0": {},
     "rcb-g1000-b0": {},
 }
-# The model gives the parent a port's wire inside the block as a capacitance
-# only, without its resistance, so a port whose input or output buffer stands
-# away from its pin (l2_credit's input buffer 44 um, the grade B0's
-# l2_req_data[107] output buffer 23 um with 486 ohm) reads slow in the model
-# against flat timing: optimistic for hold, as listed, and pessimistic for
-# setup within the tolerance. The buffers stay where they are until the next
-# stepping (integration notes, section Views).
+# The model gives the parent an input's wire inside the block as a lumped
+# capacitance on the pin, where flat timing sees it behind the wire's
+# resistance. In A0 and A1 of the base the input buffer of l2_credit stands
+# 44 um from its pin, so the neighbour's register that
+# drives the pin reads 1.2 ps slower in the model: optimistic for hold, as
+# listed, and pessimistic for setup within the tolerance (runs/ record 034).
+# Their layouts stay as released; B0 moves its buffers to their pins.
 ALLOWED_OPTIMISM = {
     "rcb": {
         ("hold", "l2_credit"): {"SS": 1.2, "TT": 1.1},
-        ("hold", "ahb_hrdata[2]"): {"SS": 1.1},
     },
     "rcb-a1": {
         ("hold", "l2_credit"): {"SS": 1.2, "TT": 1.1},
-        ("hold", "ahb_hrdata[2]"): {"SS": 1.1},
     },
-    "rcb-g1000": {
-        ("hold", "l2_req_addr[13]"): {"SS": 1.4},
-        ("hold", "l2_req_data[159]"): {"SS": 1.4},
-    },
-    "rcb-g1000-a1": {
-        ("hold", "l2_req_addr[13]"): {"SS": 1.4},
-        ("hold", "l2_req_data[159]"): {"SS": 1.4},
-    },
-    "rcb-l128": {
-        ("hold", "l2_req_data[164]"): {"SS": 1.2},
-    },
-    "rcb-b0": {
-        ("hold", "l2_credit"): {"SS": 1.4, "TT": 1.3, "FF": 1.2},
-        ("hold", "l2_req_data[4]"): {"SS": 1.7, "TT": 1.3},
-        ("hold", "ahb_hrdata[2]"): {"SS": 1.3},
-    },
-    "rcb-g1000-b0": {
-        ("hold", "l2_req_data[107]"): {"SS": 4.5, "TT": 3.7, "FF": 2.2},
-        ("hold", "l2_req_data[250]"): {"SS": 4.1, "TT": 3.5, "FF": 2.2},
-        ("hold", "l2_req_data[4]"): {"SS": 2.8, "TT": 2.5, "FF": 1.4},
-        ("hold", "l2_req_addr[7]"): {"SS": 1.7, "TT": 1.1},
-        ("hold", "l2_credit"): {"SS": 1.2, "TT": 1.1},
-    },
+    "rcb-g1000": {},
+    "rcb-g1000-a1": {},
+    "rcb-l128": {},
+    "rcb-b0": {},
+    "rcb-g1000-b0": {},
 }
 
 
