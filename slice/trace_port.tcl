@@ -64,6 +64,16 @@ set previous ""
 puts $output "# delay calculation"
 foreach pin $path_pins {
   set name [get_full_name $pin]
+  # The path starts at a register's output: its clock to output arc
+  if {$previous eq "" && [get_property $pin direction] eq "output"} {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    set clock_pin [get_pins -quiet $cell/CLK]
+    if {[llength $clock_pin] == 1} {
+      with_output_to_variable text [list report_dcalc -from $clock_pin -to $pin -$min_max -digits 3]
+      puts $output "## stage $cell/CLK to $name"
+      puts $output $text
+    }
+  }
   if {$previous ne "" && [get_property $pin direction] eq "output"} {
     set cell [get_full_name [get_cells -of_objects $pin]]
     set before [get_full_name [get_cells -of_objects $previous]]
