@@ -39,20 +39,20 @@ rcb-b0,bench_adder_lanes,4
 rcb-b0,bench_distinct_entry_rate,1
 rcb-b0,bench_same_entry_rate,0.25
 rcb-b0,bench_sequential_rate,0.483
-rcb-b0,cell_area_um2,6472.44
+rcb-b0,cell_area_um2,6495.2
 rcb-b0,core_area_um2,13519.9
 rcb-b0,die_area_um2,14568.2
 rcb-b0,distinct_entry_rate_per_four_lanes,1
 rcb-b0,excepted_endpoints,292
 rcb-b0,exceptions,14
-rcb-b0,hold_slack_ns,0.007495
+rcb-b0,hold_slack_ns,0.007972
 rcb-b0,max_delays_ns,1.176
 rcb-b0,period_ns,1.176
-rcb-b0,power_mw,42.3548
-rcb-b0,setup_slack_ns,0.070259
+rcb-b0,power_mw,42.5289
+rcb-b0,setup_slack_ns,0.092603
 rcb-b0,synth_cells,35534
 rcb-b0,timed_endpoints,36216
-rcb-b0,wire_length_um,262657
+rcb-b0,wire_length_um,263490
 rcb-eco-trial,bench_adder_lanes,4
 rcb-eco-trial,bench_distinct_entry_rate,1
 rcb-eco-trial,bench_same_entry_rate,0.25
@@ -111,20 +111,20 @@ rcb-g1000-b0,bench_adder_lanes,4
 rcb-g1000-b0,bench_distinct_entry_rate,1
 rcb-g1000-b0,bench_same_entry_rate,0.25
 rcb-g1000-b0,bench_sequential_rate,0.483
-rcb-g1000-b0,cell_area_um2,6522.36
+rcb-g1000-b0,cell_area_um2,6560.94
 rcb-g1000-b0,core_area_um2,13519.9
 rcb-g1000-b0,die_area_um2,14568.2
 rcb-g1000-b0,distinct_entry_rate_per_four_lanes,1
 rcb-g1000-b0,excepted_endpoints,292
 rcb-g1000-b0,exceptions,14
-rcb-g1000-b0,hold_slack_ns,0.005234
+rcb-g1000-b0,hold_slack_ns,0.007748
 rcb-g1000-b0,max_delays_ns,1
 rcb-g1000-b0,period_ns,1
-rcb-g1000-b0,power_mw,47.1585
-rcb-g1000-b0,setup_slack_ns,0.075472
+rcb-g1000-b0,power_mw,47.1461
+rcb-g1000-b0,setup_slack_ns,0.078674
 rcb-g1000-b0,synth_cells,35459
 rcb-g1000-b0,timed_endpoints,36216
-rcb-g1000-b0,wire_length_um,278565
+rcb-g1000-b0,wire_length_um,279371
 rcb-g1000-eco-trial,bench_adder_lanes,4
 rcb-g1000-eco-trial,bench_distinct_entry_rate,1
 rcb-g1000-eco-trial,bench_same_entry_rate,0.25
