@@ -317,7 +317,7 @@ pessimistic on hold. The figures of the earlier views and their cause are in run
 
 The check of ``make handoff`` holds each model to flat timing of the netlist at its corner, for
 one register input of each interface and for the latest and earliest clock to output of each
-output group. A model may read up to 3 ps or 2% pessimistic and up to 1 ps optimistic. Three
+output group. A model may read up to 3 ps or 2% pessimistic and up to 1 ps optimistic. Four
 things about the models are worth knowing:
 
 * The clock-to-output arcs leave out the block's 5% on-chip derate, while the setup and hold
@@ -325,30 +325,34 @@ things about the models are worth knowing:
   1.05 on cell delays, as in our constraints), the models give the flat figures. Without them
   the latest clock to output reads about 5% early.
 * The models read within 3 ps or 2% of flat timing on every boundary path of the trial slice,
-  and no port needs an allowance for pessimism. A few ports read more than 1 ps optimistic on
-  hold, for a reason in the layout. An NLDM model gives the parent the block's port wire as a
-  capacitance only (the input pin's capacitance, or the output pin's, which the model's output
-  tables count in), without the wire's resistance. Where a port's input or output buffer stands
-  some distance from its pin, the neighbour's driver (for an input) or the block's output buffer
-  (for an output) sees that wire's capacitance unshielded in the model and reads slow against
-  flat timing, by up to about 1.7 ps in the base. The model is then optimistic for hold and
-  pessimistic for setup. In the base these are the ports (model less flat, ps, the ``shift``
-  mode alike):
+  and no port needs an allowance for pessimism. One input of A0 and A1 of the base reads more
+  than 1 ps optimistic on hold. An NLDM model gives the parent an input's wire inside the block
+  as a capacitance on the pin, without the wire's resistance. The input buffer of ``l2_credit``
+  stands 44 um from its pin in A0 and A1, so L2's register that drives the pin sees the whole
+  wire's capacitance in the model, where flat timing sees it behind the wire's resistance, and
+  reads about 1.2 ps slower. The model is then optimistic for hold and pessimistic for setup
+  (model less flat, ps, the ``shift`` mode alike):
 
   =================  ============================  =====  =====  =====  =====
   port               buffer's distance from pin    check  SS     TT     FF
   =================  ============================  =====  =====  =====  =====
   ``l2_credit``      44 um (input)                 hold   +1.15  +1.05  +0.96
   ``l2_credit``      44 um (input)                 setup  -1.10  -0.91  -0.82
-  ``ahb_hrdata[2]``  5 um (output)                 hold   +1.07  +0.70  +0.43
-  ``ahb_hrdata[2]``  5 um (output)                 setup  -1.68  -1.12  -0.84
   =================  ============================  =====  =====  =====  =====
 
-  Take these figures off the models' hold slack at these ports. Every other port reads within
-  1 ps optimistic, and the most pessimistic path is the setup of ``ahb_hrdata[2]`` above. Setting
-  the output pins' capacitance to zero is no cure, since the output tables count it in (it gave
-  errors of up to 54 ps). A later stepping can put the buffers at their pins, as the
-  derivative's placement already does for inputs more than 15 um from their pin.
+  Take these figures off the models' hold slack at this port in A0 and A1. Every other port of
+  every design reads within 1 ps optimistic. Outputs need no such care: the output tables are
+  written with the wire inside the block, and an output reads within 0.25 ps of flat timing
+  however far its buffer stands. B0 places its boundary buffers at their pins (section Stepping
+  B0), as the derivative does for its inputs.
+* Flat timing of the block inside a parent with OpenSTA, the block's SPEF read under its instance
+  (``read_spef -path``), loses every coupling capacitance on a node named after a block pin,
+  though it keeps the rest. That is up to 2.0 fF of an L2 output's 4.7 fF in the grade B0, and it
+  makes flat timing read those outputs fast. Release 1.7's figures of up to 4.46 ps of optimism
+  at outputs came from this, not from the models. Ground the couplings at their own net's node
+  before reading the SPEF, as ``slice/ground_couplings.py`` does for the trial slices, and check
+  that each net at a block pin holds the two SPEFs' totals (``slice/check_flat_caps.py``; runs/
+  record 034).
 * The ``rst_n`` arcs carry no bound, since the models leave out its path exceptions. Time
   ``rst_n`` as the asynchronous input it is.
 
@@ -437,9 +441,11 @@ worse than the block alone.
 
 The slice's model check times the 1,014 boundary paths for setup and hold with the models and
 flat, in both modes and at every corner, and holds each model to flat timing within 3 ps or 2%
-and 1 ps of optimism. Every path of the base is within 3 ps or 2%. The most optimistic is the
-hold of ``l2_credit`` (+1.15 ps at SS) and the most pessimistic the setup of ``ahb_hrdata[2]``
-(-1.68 ps at SS), and only the two ports of section Views read more than 1 ps optimistic.
+and 1 ps of optimism. It first checks that the flat session holds every capacitance of both
+SPEFs at the block's pins (section Views). Every path of the base is within 3 ps or 2%. The most
+optimistic is the hold of ``l2_credit`` (+1.15 ps at SS) and the most pessimistic its setup
+(-1.10 ps at SS), and only ``l2_credit``, the port of section Views, reads more than 1 ps
+optimistic.
 
 The hold repair at FF added no cell in the slice of any of the seven designs, and each slice ends
 in ``SLICE TRIAL PASS``: its pins, routing, straps, model check and their bad inputs all pass
@@ -529,21 +535,10 @@ At 1.0 GHz six ``clk`` cycles are exactly 2 *Th* + *Tc*, with no time to spare: 
 bench's core_reset and reset_both runs apply six cycles at 1.000 and at 1.002 ns.
 
 Model differences. The grade's models read within 3 ps or 2% of flat timing on every boundary
-path of its trial slice. Two L2 outputs read more than 1 ps optimistic on hold at SS, for the
-reason given in section Views. Take these figures off the models' hold slack at these ports
-(model less flat, ps, the ``shift`` mode alike):
-
-====================  =====  =====  =====  =====
-port                  check  SS     TT     FF
-====================  =====  =====  =====  =====
-``l2_req_addr[13]``   hold   +1.35  +0.90  +0.59
-``l2_req_addr[13]``   setup  -2.46  -1.56  -1.15
-``l2_req_data[159]``  hold   +1.37  +0.99  +0.53
-``l2_req_data[159]``  setup  -1.83  -1.20  -0.84
-====================  =====  =====  =====  =====
-
-Every other port reads within 1 ps optimistic, and the setup of ``l2_req_addr[13]`` at SS is the
-most pessimistic path.
+path of its trial slice, and at most 1 ps optimistic, with no allowance: the most optimistic is
+the hold of ``l2_credit`` (+0.85 ps at SS) and the most pessimistic its setup (-0.89 ps at SS).
+Release 1.7 listed two L2 outputs at up to +1.37 ps; that came from the slice's flat timing,
+which lost the couplings at the block's pins (section Views), and not from the models.
 
 Power on the sign-off's workload: 62.12 mW at TT against the base's 55.31 mW (register files
 49.44 mW), leakage 0.816 mW at TT and 1.107 mW at SS (base 0.802 and 1.002). Static IR drop
@@ -776,22 +771,19 @@ from A1's views, the grade's with the slice's core clock at 1.000 ns as in secti
 rcb-g1000. Both route with no overflow and no violation, reach all 1,097 signal pins on their
 own layers, connect both supplies, and land and join 26 of 26 straps.
 
-The models read within 3 ps or 2% of flat timing on every boundary path. The ports that read more
-than 1 ps optimistic on hold are A0's, by about as much (model less flat, ps, the ``shift`` mode
-alike):
+The models read within 3 ps or 2% of flat timing on every boundary path. The one port that reads
+more than 1 ps optimistic on hold is A0's ``l2_credit`` of the base, by about as much (model less
+flat, ps, the ``shift`` mode alike):
 
 ====================  ====================  =====  =====  =====  =====
 design                port                  check  SS     TT     FF
 ====================  ====================  =====  =====  =====  =====
 ``rcb`` A1            ``l2_credit``         hold   +1.12  +1.02  +0.93
-``rcb`` A1            ``ahb_hrdata[2]``     hold   +1.08  +0.70  +0.43
-``rcb-g1000`` A1      ``l2_req_addr[13]``   hold   +1.34  +0.91  +0.59
-``rcb-g1000`` A1      ``l2_req_data[159]``  hold   +1.39  +0.98  +0.52
+``rcb`` A1            ``l2_credit``         setup  -1.08  -0.88  -0.80
 ====================  ====================  =====  =====  =====  =====
 
-The same ports read pessimistic on setup, at most by 1.68 ps in the base (``ahb_hrdata[2]``) and
-2.47 ps in the grade (``l2_req_addr[13]``), both at SS. Worst boundary slack of each interface,
-flat, before the parent's repair (ps):
+The grade's A1 reads at most +0.87 ps (``l2_credit`` hold) and -0.92 ps (its setup), both at SS.
+Worst boundary slack of each interface, flat, before the parent's repair (ps):
 
 =================  ============  =======  =======  ============  =======  =======
 \                  ``rcb`` A1                      ``rcb-g1000`` A1
@@ -997,18 +989,12 @@ Models against flat timing
 --------------------------
 
 The derivative's models read within 3 ps or 2% of flat timing on every boundary path of its trial
-slice. One L2 output reads more than 1 ps optimistic on hold at SS, for the reason given in
-section Views. Take these figures off the models' hold slack at this port (model less flat, ps,
-the ``shift`` mode alike):
+slice, and at most 0.37 ps optimistic (``ahb_hrdata[13]`` hold at FF), with no allowance; the most
+pessimistic path is the setup of ``ahb_hresp`` at SS, -0.74 ps. Release 1.7 listed
+``l2_req_data[164]`` at +1.17 ps; that came from the slice's flat timing, which lost the couplings
+at the block's pins (section Views), and not from the models.
 
-====================  =====  =====  =====  =====
-port                  check  SS     TT     FF
-====================  =====  =====  =====  =====
-``l2_req_data[164]``  hold   +1.17  +0.78  +0.52
-``l2_req_data[164]``  setup  -1.68  -1.03  -0.74
-====================  =====  =====  =====  =====
-
-Every other port reads within 1 ps optimistic. In the derivative's placement an input buffer more
+In the derivative's placement an input buffer more
 than 15 um from its pin is moved to it before repair, so the model lumps no long wire on the pin.
 This moves the buffers of ``l2_credit``, ``scan_en`` and ``rst_n``, and the models of
 ``l2_credit`` agree with flat timing within 0.2 ps in every corner.
@@ -1070,8 +1056,28 @@ handoff-g1000-b0`` the grade's to ``build/handoff_g1000_b0``, with the same name
 ``handoff/rcb_b0_spares.csv`` and ``handoff/rcb_g1000_b0_spares.csv``. Both pass the hand-off
 check, and ``make handoff-check-cases-b0`` and ``make handoff-check-cases-g1000-b0`` reject the ten
 bad views of each at their own items. The
-figures of this section come from the layouts at f99bc70, which release 1.6 built again byte for
-byte, their sign-off and the trial slices built on the views of both.
+figures of this section come from release 1.8's layouts, their sign-off and the trial slices built
+on the views of both.
+
+Release 1.8
+-----------
+
+Release 1.8 lays both B0 designs out again. Before repair, every input and output buffer that
+stood more than 15 um from its pin moves to it, and repair sizes it for what it then drives (86
+buffers in the base, 90 in the grade; runs/ record 034). The input buffer of ``l2_credit``, which
+stood 44 um from its pin, now stands 4.3 um from it. Nothing else changes: the RTL, the netlist
+from synthesis, the pins, the pin order, the LEF, the outline, the macro placement, the grid, the
+spare plan and the tree method are release 1.7's, and the LEF and pin order still equal A0's byte
+for byte.
+
+An integrator who took release 1.7's B0 views takes these again: the GDS, the netlist, the SPEF,
+the three Liberty models, the six SDC files and the spare map (``handoff/rcb_b0_spares.csv`` and
+the grade's, whose cells keep their clusters but moved by up to 3 um within them). The LEF and
+the pin order need not be taken again, so floorplans and pin routing made on release 1.7's B0 or
+on A0 stand. Timing closed on release 1.7's B0 models should be run again: the models now read at
+most 0.23 ps optimistic and 0.61 ps pessimistic against flat timing at any port, and the clock
+latencies moved (section Clock and port timing). A metal-only change of B0 starts from release 1.8's spare map.
+
 
 What changes
 ------------
@@ -1136,48 +1142,25 @@ inputs to 782.064 ps late and 215.194 ps early.
 Models against flat timing
 --------------------------
 
-The base B0's models read within 3 ps or 2% of flat timing on every boundary path of its trial
-slice. Three ports read more than 1 ps optimistic on hold, for the reason given in section Views.
-The input buffer of ``l2_credit`` stands 44 um from its pin, as in A0, and the output buffers of
-``l2_req_data[4]`` and ``ahb_hrdata[2]`` 13.5 and 5.5 um from theirs. Take these figures off the
-models' hold slack at these ports (model less flat, ps, the ``shift`` mode alike):
+Both B0 designs' models read within 3 ps or 2% of flat timing on every boundary path of their
+trial slices, and no port reads more than 1 ps optimistic in any mode or corner. No port needs an
+allowance. Worst at each corner, model less flat (ps, the ``shift`` mode alike):
 
-===================  =====  =====  =====  =====
-port                 check  SS     TT     FF
-===================  =====  =====  =====  =====
-``l2_credit``        hold   +1.39  +1.25  +1.13
-``l2_credit``        setup  -1.32  -1.07  -0.95
-``l2_req_data[4]``   hold   +1.66  +1.23  +0.79
-``l2_req_data[4]``   setup  -2.54  -1.41  -1.05
-``ahb_hrdata[2]``    hold   +1.27  +0.86  +0.53
-``ahb_hrdata[2]``    setup  -2.00  -1.34  -1.00
-===================  =====  =====  =====  =====
+====================  ======  ==================================  ====================================
+design                corner  most optimistic                     most pessimistic
+====================  ======  ==================================  ====================================
+``rcb`` B0            SS      +0.21 ``ahb_hwdata[0]`` setup       -0.61 ``l2_req_data[190]`` setup
+``rcb`` B0            TT      +0.20 ``ingress3_addr[24]`` hold    -0.46 ``ahb_hrdata[2]`` setup
+``rcb`` B0            FF      +0.23 ``ahb_hrdata[3]`` hold        -0.43 ``ahb_hrdata[3]`` setup
+``rcb-g1000`` B0      SS      +0.16 ``ahb_hwdata[1]`` setup       -0.58 ``ahb_hrdata[1]`` setup
+``rcb-g1000`` B0      TT      +0.14 ``ingress2_addr[20]`` hold    -0.48 ``l2_req_data[4]`` setup
+``rcb-g1000`` B0      FF      +0.15 ``ahb_hrdata[19]`` hold       -0.41 ``ahb_hrdata[30]`` setup
+====================  ======  ==================================  ====================================
 
-Every other port reads within 1 ps optimistic, and the setup of ``l2_req_data[4]`` at SS is the
-most pessimistic path.
-
-The grade B0's models, timed in its own trial slice (section Trial slices below), also read
-within 3 ps or 2% of flat timing on every boundary path. Five ports read more than 1 ps
-optimistic on hold, three of them by more than any port of the other designs (up to 4.46 ps).
-Their buffers stand away from their pins, the case of section Views, but these L2 outputs read
-more than ports of the other designs at like distances, and why has not been traced further.
-Take these figures off the models' hold slack at these ports (model less flat, ps, the ``shift``
-mode alike):
-
-====================  ====================  =====  =====  =====  =====
-port                  buffer from pin       check  SS     TT     FF
-====================  ====================  =====  =====  =====  =====
-``l2_req_data[107]``  23 um (output)        hold   +4.46  +3.65  +2.14
-``l2_req_data[107]``  23 um (output)        setup  -7.73  -4.63  -3.33
-``l2_req_data[250]``  24 um (output)        hold   +4.08  +3.41  +2.10
-``l2_req_data[250]``  24 um (output)        setup  -7.12  -4.26  -3.08
-``l2_req_data[4]``    22 um (output)        hold   +2.78  +2.47  +1.36
-``l2_req_data[4]``    22 um (output)        setup  -4.77  -2.85  -2.04
-``l2_req_addr[7]``    27 um (output)        hold   +1.63  +1.04  +0.86
-``l2_req_addr[7]``    27 um (output)        setup  -2.76  -1.71  -1.22
-``l2_credit``         43 um (input)         hold   +1.13  +1.03  +0.92
-``l2_credit``         43 um (input)         setup  -1.07  -0.83  -0.77
-====================  ====================  =====  =====  =====  =====
+Release 1.7's B0 views read up to 1.66 ps optimistic in the base and 4.46 ps in the grade. At the
+outputs that came from the slice's flat timing, which lost the couplings at the block's pins
+(section Views). At ``l2_credit`` it came from the input buffer 44 um from its pin, which B0 now
+places 4.3 um from it: the port reads -0.06 ps at SS in the base B0 against +1.39 ps before.
 
 Trial slices
 ------------

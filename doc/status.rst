@@ -29,8 +29,9 @@ back to a few minutes. The final DEFs of all seven designs equal release 1.6's b
 * The models are written with the router's timer set to time a gate's inputs one by one, as the
   sign-off does. Every boundary path of every design's trial slice reads within 3 ps or 2% (up to
   19.5 ps pessimistic before). The ports that read more than 1 ps optimistic, up to 4.46 ps on
-  the grade B0, are those whose buffers stand away from their pins (integration notes, section
-  Views).
+  the grade B0, were taken then for those whose buffers stand away from their pins. Release 1.8
+  traced them: at the outputs the slice's flat timing was short of the couplings at the block's
+  pins, and only ``l2_credit``'s input wire is the models' own (runs/ record 034).
 * The hand-off check compares its slacks with the sign-off's after each sign-off run, and both
   model checks hold the models to 1 ps of optimism with no pessimism listed.
 * CI runs its checks in eight groups at once: 5 min 15 s on a clean clone of bf55a74, against
@@ -223,9 +224,13 @@ Open for B0:
   11 ps), since the new synthesis and the repair left slower cells on them. Each still meets its
   requirement, and nothing was changed for it (record 032). The grade lost no figure by more
   than 10 ps.
-* The base B0's timing models read up to 19.0 ps more pessimistic than flat timing (hold at
-  ``ahb_hwdata[1]``) and up to 14.9 ps on the ingress inputs (integration notes, section Stepping
-  B0). The slice's check holds them to that list. The grade's views had no slice.
+* Closed in release 1.7 (runs/ record 033): the base B0's timing models read up to 19.0 ps more
+  pessimistic than flat timing, and the grade's views had no slice. Release 1.7's models read
+  within 3 ps or 2% on every boundary path, and ``make slice-g1000-b0`` builds the grade's slice.
+* Closed in release 1.8 (runs/ record 034): release 1.7's B0 models read up to 1.66 ps (base)
+  and 4.46 ps (grade) optimistic on hold at some ports. B0 now places its boundary buffers at
+  their pins, the slice's flat timing keeps the couplings at the block's pins, and both B0 slices
+  read at most 0.23 ps optimistic with no allowance.
 * Mutants 22 and 97 survive, as on A0 and A1, and no input can show them.
 * The bank bench's register-file models are stricter than the macro (a read word lasts one
   cycle) and caught nothing that the macro's model missed in four wrong read gates, only earlier
@@ -373,9 +378,10 @@ Open for the derivative:
   check alone catches it only with those left out.
 * The loops read 50 to 80 ps below ``rcb``'s and move by up to 30 ps from one tree to the next
   with the repairs that follow. They are not traced further.
-* The timing models read up to 19.5 ps more pessimistic than flat timing on some AHB and ingress
-  ports (integration notes, section Derivative rcb-l128). The slice's check holds them to that
-  list.
+* Closed in release 1.7 (runs/ record 033): the timing models read up to 19.5 ps more
+  pessimistic than flat timing on some AHB and ingress ports. They now read within 3 ps or 2%
+  with no pessimism listed, and since release 1.8 at most 0.37 ps optimistic with no allowance
+  (runs/ record 034).
 * The two-port pipeline models take 188 and 193 s of their 300 s limit.
 
 .. figure:: layout_l128.png
@@ -636,19 +642,25 @@ Open items of A0 and A1:
 * Six unit bench runs fail for reasons in the benches, not the design, and are listed in
   ``tests/unit_misses.txt`` (design review A1-8).
 * DRC is judged on 36 of the die's 150 windows, as the sign-off command draws them.
-* The timing models read more pessimistic than flat timing on some ports, and never more than
-  1.0 ps optimistic. On the base they read up to 16.1 ps of hold (``ahb_hwdata[1]`` at SS) and
-  6.6 ps of setup on ten port checks (integration notes, section Views), from the router's own
-  delay calculation, which writes the models. On the grade they read, on 288 port checks at SS,
-  mostly ingress inputs, up to 19.3 ps of hold and 12.9 ps of setup (integration notes, section
-  Speed grade rcb-g1000), and the cause is not traced. The lists follow each layout, and the
-  checks hold the models to them. Neither is mended.
-* The hand-off constraints read less setup at SS than the sign-off, which extracts its own
-  parasitics, by 4.2 ps on the base (77.3 against 81.5 ps) and 6.5 ps on the grade (66.6 against
-  73.0 ps). The difference is not traced.
+* Closed in release 1.7 (runs/ record 033): the timing models read more pessimistic than flat
+  timing on some ports, up to 16.1 ps of hold on the base and 19.3 ps on the grade. The cause was
+  the router's timer, which wrote the models taking a gate's inputs that carry one signal as
+  switching together; the models are now written with it set to take them one by one, and read
+  within 3 ps or 2% on every boundary path with no pessimism listed.
+* Closed in release 1.7 (runs/ record 033): the hand-off constraints read less setup at SS than
+  the sign-off, by 4.2 ps on the base and 6.5 ps on the grade. The hand-off SPEF was the router's
+  own extraction; it is now the sign-off's, and the two agree within 0.001 ps.
+* Closed in release 1.8 (runs/ record 034): release 1.7's models read more than 1 ps optimistic
+  at ``ahb_hrdata[2]`` of the base and at two L2 outputs of the grade. That came from the
+  slice's flat timing, which lost the couplings at the block's pins, not from the models. What
+  remains is ``l2_credit`` of the base, +1.15 ps (A1 +1.12 ps) on hold at SS, whose input buffer
+  stands 44 um from its pin; the layouts stay as released and the slice check allows it at its
+  figure.
 * A tree builder that reads the models' clock paths balances against the early path, which left
   the slice's neighbours ahead of the block's registers by 15.6 ps at SS and 9.3 ps at FF on the
-  base, 18.8 and 11.6 ps on the grade. The flat hold figures include it, and the notes say so.
+  base, 18.8 and 11.6 ps on the grade (release 1.4's figures). Release 1.7 documented it with
+  *L_mean* and the gap of every design (integration notes, section Clock); it is not mendable in
+  a Liberty view, and stays open.
 * The spare flops have the worst clock slew of each design (52.2 and 49.0 ps at TT, 60 allowed),
   where the nearest free-running leaf is far (design review S11). A used spare flop is not
   scanned unless the change inserts it into a chain (design review S10, integration notes).

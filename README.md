@@ -94,8 +94,9 @@ a design counts as signed off only when it prints `SIGNOFF PASS`.
 | `make finish` | synthesis and the base A0's layout to GDS |
 | `make handoff`, `handoff-a1`, `handoff-g1000`, `handoff-g1000-a1`, `handoff-l128`, `handoff-b0`, `handoff-g1000-b0` | each design's views in `build/handoff*` and their check, which ends in `HANDOFF CHECK PASS` |
 | `make slice`, `slice-a1`, `slice-g1000`, `slice-g1000-a1`, `slice-l128`, `slice-b0`, `slice-g1000-b0` | each design's trial slice from its views, which ends in `SLICE TRIAL PASS` |
-| `make rebuild-compare` | all seven layouts built from release 1.6 and from the checkout, compared file by file |
+| `make rebuild-compare` | all seven layouts built from release 1.7 and from the checkout side by side: A0, A1 and the derivative compared file by file, B0's two final DEFs reported as changed |
 | `make -f flow/flow.mk trace` | the worst paths timed with the router's and the hand-off's parasitics, and a port's hold path with the router's and OpenSTA's timing, side by side |
+| `make slice-trace-b0`, `slice-trace-g1000-b0` | B0's boundary ports timed model against flat in the slice, stage by stage, with each port's wire inside the block (`make -f slice/slice.mk trace TRACE_PORTS=...` for any slice) |
 
 Every target with its time is listed in *Release status and history*, section Make targets.
 
