@@ -817,7 +817,34 @@ worked through and held. Runs/ record 032 holds the figures.
        B0), and the slice's check holds the models to that list. The cause is not traced, as for
        the grade's views of release 1.2.
      - ``make slice-b0``
-     - passes at f99bc70 with the list
+     - passes at f99bc70 with the list; the list is gone since release 1.7 (runs/ record 033),
+       whose models are written with the router's timer taking a gate's inputs one by one
+   * - B6
+     - medium
+     - Release 1.7's slices read the models up to 4.46 ps optimistic on hold at L2 outputs of the
+       grade B0, and more than 1 ps at ports of every design. Traced stage by stage, the models
+       were right: the flat timing they were held to read the block's SPEF under its instance and
+       lost every coupling capacitance on a node named after a block pin (2.0 fF of 4.7 fF at
+       ``l2_req_data[107]``), so it timed those outputs fast.
+     - The slice's flat session grounds every coupling at its own net's node before reading the
+       block's SPEF, and a check holds each net at a block pin to the two SPEFs' totals. The
+       integration notes tell an integrator who times the block flat to do the same.
+     - ``make -f slice/slice.mk flat-caps-check`` and ``flat-caps-check-case`` (the SPEF as handed
+       off fails on 235 pins) in every slice; ``make slice-trace-g1000-b0``
+     - closed at 0dcf41a; every slice's optimism list but A0's and A1's ``l2_credit`` is gone
+       (runs/ record 034)
+   * - B7
+     - low
+     - B0's input buffer of ``l2_credit`` stood 44 um from its pin, as in A0, so the model lumps
+       7.6 fF of wire on the pin and reads hold 1.39 ps (grade 1.13 ps) optimistic; B0's output
+       buffers stood up to 92 um from their pins.
+     - B0's placement moves every input and output buffer more than 15 um from its pin to it
+       before repair (the limit from the trace: at most 0.3 ps at 15 um), and repair sizes it.
+       A0 and A1 keep their layouts and list ``l2_credit`` at its figure.
+     - ``make slice-b0``, ``make slice-g1000-b0``, ``make slice-trace-b0``, ``make signoff-b0``,
+       ``make signoff-g1000-b0``
+     - closed at 2573810: ``l2_credit`` reads -0.06 ps in both B0 slices, and both B0 slices
+       read at most 0.23 ps optimistic with no allowance (runs/ record 034)
 
 Mutants
 -------

@@ -143,10 +143,10 @@ design                clock  SS      TT      FF      SS     TT     FF
 ``rcb-g1000`` A1      hclk   54.8    40.8    32.9    0.6    1.8    2.4
 ``rcb-l128``          clk    236.2   175.0   140.1   18.9   14.2   12.0
 ``rcb-l128``          hclk   30.9    22.8    18.2    -1.6   -1.1   -0.7
-``rcb`` B0            clk    226.3   167.7   134.6   24.7   17.1   13.1
-``rcb`` B0            hclk   53.2    39.6    31.9    3.2    3.3    3.3
-``rcb-g1000`` B0      clk    226.4   167.9   134.7   22.2   14.6   10.7
-``rcb-g1000`` B0      hclk   32.0    23.9    19.2    -3.4   -1.4   -0.2
+``rcb`` B0            clk    226.3   168.2   135.1   20.0   16.6   14.7
+``rcb`` B0            hclk   32.7    24.1    19.0    -1.7   -1.6   -1.6
+``rcb-g1000`` B0      clk    223.6   166.0   133.5   14.4   9.9    7.7
+``rcb-g1000`` B0      hclk   30.9    23.0    18.4    -1.9   -1.2   -0.8
 ====================  =====  ======  ======  ======  =====  =====  =====
 
 *L_mean* is a property of the block, and A0 and A1 of each design agree on it within 0.4 ps. The
@@ -301,8 +301,8 @@ design                setup SS  hold SS  setup TT  hold TT  setup FF  hold FF
 ``rcb-g1000``         73.023    26.313   183.593   14.615   233.936   8.216
 ``rcb-g1000`` A1      73.023    26.310   185.300   16.323   234.529   8.481
 ``rcb-l128``          76.949    29.497   297.036   18.265   370.131   8.103
-``rcb`` B0            70.259    27.241   301.694   16.808   367.648   7.495
-``rcb-g1000`` B0      75.472    28.386   176.734   16.630   229.317   5.234
+``rcb`` B0            92.603    30.010   298.261   17.553   371.263   7.972
+``rcb-g1000`` B0      78.674    33.240   188.315   19.842   241.633   7.748
 ====================  ========  =======  ========  =======  ========  =======
 
 The sign-off's figures differ from these by 0.001 ps at most, and the ``shift`` mode agrees as
@@ -1086,9 +1086,9 @@ Only the inside of the block. Each register file's read and write clocks pass a 
 their own, and every layer was laid out again on A0's floorplan, grid and spare plan. For the
 cluster this means:
 
-* Less power and less current on the straps. The sign-off's workload draws 42.35 mW at TT in
-  ``rcb`` B0 against 55.31 mW in A1, which is 60.5 mA against 79.0 mA from the 0.7 V supply, or
-  about 4.7 mA for each of the 13 VDD stripes. The grade draws 47.16 mW against 62.13 mW (67.4 mA
+* Less power and less current on the straps. The sign-off's workload draws 42.53 mW at TT in
+  ``rcb`` B0 against 55.31 mW in A1, which is 60.8 mA against 79.0 mA from the 0.7 V supply, or
+  about 4.7 mA for each of the 13 VDD stripes. The grade draws 47.15 mW against 62.13 mW (67.4 mA
   against 88.8 mA).
 * A new timing model, SDC and parasitics for each corner. The budgets are A0's, but the clock
   arrivals at the block's registers moved by a few ps, so the hand-off constraints hold slightly
@@ -1101,43 +1101,52 @@ Power and drop, from the sign-off at TT on the workload:
 =========================  =============  =============  ================  ================
 figure                     ``rcb`` B0     ``rcb`` A1     ``rcb-g1000`` B0  ``rcb-g1000`` A1
 =========================  =============  =============  ================  ================
-power                      42.35 mW       55.31 mW       47.16 mW          62.13 mW
+power                      42.53 mW       55.31 mW       47.15 mW          62.13 mW
 register files             31.72 mW       44.55 mW       34.32 mW          49.44 mW
-clock tree                 2.07 mW        2.16 mW        2.57 mW           2.50 mW
-registers                  4.82 mW        4.83 mW        5.72 mW           5.64 mW
-logic                      3.75 mW        3.76 mW        4.55 mW           4.55 mW
-leakage                    0.81 mW        0.80 mW        0.82 mW           0.82 mW
-static IR drop, VDD / VSS  0.53% / 0.61%  0.75% / 0.90%  0.61% / 0.66%     0.84% / 1.01%
+clock tree                 2.23 mW        2.16 mW        2.66 mW           2.50 mW
+registers                  4.82 mW        4.83 mW        5.69 mW           5.64 mW
+logic                      3.76 mW        3.76 mW        4.48 mW           4.55 mW
+leakage                    0.80 mW        0.80 mW        0.80 mW           0.82 mW
+static IR drop, VDD / VSS  0.53% / 0.61%  0.75% / 0.90%  0.79% / 0.88%     0.84% / 1.01%
 =========================  =============  =============  ================  ================
 
 The worst drop of the base sits at the tag files (4.24 mV on VSS at ``u_bank1.u_tag``), as in A1.
+The grade's sits at the clock buffer of ``u_bank1.u_data_low`` (6.15 mV on VSS), where release
+1.7's B0 drew 4.63 mV at its tag file; in the new layout a buffer of the tree stands beside that
+file's clock buffer. Release 1.8 moved the base's power by +0.17 mW (the clock tree) and the
+grade's by -0.01 mW.
 The register files' figures rest on their typical Liberty and remain estimates.
 
 Clock and port timing
 ---------------------
 
-The spine delivers ``clk`` to the same pin. In the base B0 the tree's insertion at SS is 275.0 ps
-and its skew over every sink 34.9 ps (A1: 267.9 and 34.3 ps). The files' gates hang on their own
-buffers, and the files arrive at 241.3 to 247.4 ps against the registers' 240.1 to 275.0 ps.
+The spine delivers ``clk`` to the same pin. In the base B0 the tree's insertion at SS is 264.1 ps
+and its skew over every sink 36.6 ps (release 1.7's B0: 275.0 and 34.9 ps; A1: 267.9 and
+34.3 ps). The files' gates hang on their own buffers, and the files arrive at 227.5 to 249.9 ps
+against the registers' 235.3 to 264.1 ps.
 
 Clock latency in the base B0's models and the sign-off's mean register arrival (ps):
 
 ======  =====  ===========  ===========  ============  ============  ============  ==============
 corner  clock  min at 0 ps  max at 0 ps  min at 20 ps  max at 20 ps  mean arrival  A1 mean arrival
 ======  =====  ===========  ===========  ============  ============  ============  ==============
-SS      clk    206.9        250.6        212.7         256.4         233.6         231.4
-SS      hclk   48.6         52.0         54.5          57.8          57.4          58.3
-TT      clk    152.7        184.5        158.1         190.0         172.3         169.8
-TT      hclk   36.5         39.0         42.0          44.5          42.3          42.7
-FF      clk    121.0        146.9        125.6         151.6         137.8         135.3
-FF      hclk   29.7         31.7         34.5          36.4          33.9          34.1
+SS      clk    200.6        241.3        206.4         247.1         233.1         231.4
+SS      hclk   24.4         27.1         30.2          32.9          44.2          58.3
+TT      clk    147.9        180.0        153.3         185.4         172.4         169.8
+TT      hclk   18.6         20.8         23.9          26.1          31.3          42.7
+FF      clk    117.9        145.1        122.6         149.7         138.0         135.3
+FF      hclk   15.2         17.1         19.8          21.7          24.4          34.1
 ======  =====  ===========  ===========  ============  ============  ============  ==============
 
-The mean arrival of ``clk`` is 2.2 to 2.5 ps later than A1's, and a spine balanced for A1 needs
-no change. Section Clock, Balancing the neighbours, gives the *L_mean* and gap of both B0 designs.
-The hand-off constraints' reference registers at SS arrive at 252.064 ps late and 215.194 ps
-early on ``clk`` (A1: 247.944 and 214.771 ps), so ``rcb_func_SS.sdc`` of B0 sets the ingress
-inputs to 782.064 ps late and 215.194 ps early.
+The mean arrival of ``clk`` is 1.7 to 2.7 ps later than A1's, and a spine balanced for A1 needs
+no change for ``clk``. The ``hclk`` tree of the new layout is shorter: its registers see the edge
+on average 44.2 ps after the pin at SS, against 57.4 ps in release 1.7's B0 and 58.3 ps in A1
+(24.4 and 34.1 ps at FF). A fabric balanced for release 1.7's B0 or for A1 must take ``hclk``
+about 14 ps later at SS and 10 ps at FF, or use the *L_mean* of section Clock, Balancing the
+neighbours, which gives the *L_mean* and gap of both B0 designs. The hand-off constraints'
+reference registers at SS arrive at 251.441 ps late and 214.809 ps early on ``clk`` (release
+1.7's B0: 252.064 and 215.194 ps), so ``rcb_func_SS.sdc`` of B0 sets the ingress inputs to
+781.441 ps late and 214.809 ps early.
 
 Models against flat timing
 --------------------------
@@ -1183,17 +1192,17 @@ slack of each interface, flat, before the parent's repair (ps):
 =================  ============  =======  =======
 interface          setup at SS   hold TT  hold FF
 =================  ============  =======  =======
-ingress inputs     648.9         61.4     35.7
-ingress outputs    839.6         80.3     53.6
-``l2_credit``      858.5         85.3     54.5
-L2 outputs         829.5         57.7     35.6
-AHB inputs         1848.4        62.4     42.3
-AHB outputs        2132.7        44.4     29.3
+ingress inputs     637.0         59.1     34.3
+ingress outputs    844.8         78.1     54.8
+``l2_credit``      881.6         69.3     43.5
+L2 outputs         781.2         48.2     29.3
+AHB inputs         1841.8        64.6     44.3
+AHB outputs        2135.2        40.2     25.0
 =================  ============  =======  =======
 
 The ``shift`` mode gives the same hold figures. Flat hold at FF is positive on all 1,014 timed
-boundary paths in both modes, the worst 29.34 ps at ``ahb_hresp``, and the slice's own paths
-hold at FF with 6.75 ps or more.
+boundary paths in both modes, the worst 24.98 ps at ``ahb_hresp``, and the slice's own paths
+hold at FF with 6.86 ps or more.
 
 ``make slice-g1000-b0`` builds the same slice from the grade B0's views, with the slice's core
 clock at 1.000 ns as in section Speed grade rcb-g1000. It routes with no overflow and no
@@ -1203,14 +1212,14 @@ straps. Worst boundary slack of each interface, flat, before the parent's repair
 =================  ============  =======  =======
 interface          setup at SS   hold TT  hold FF
 =================  ============  =======  =======
-ingress inputs     556.8         57.5     35.7
-ingress outputs    682.2         65.0     40.9
-``l2_credit``      702.4         74.7     50.1
-L2 outputs         702.1         38.0     20.5
-AHB inputs         1845.9        67.9     46.9
-AHB outputs        2182.4        32.1     21.7
+ingress inputs     544.1         65.5     42.0
+ingress outputs    671.5         69.1     45.2
+``l2_credit``      725.5         61.6     42.6
+L2 outputs         675.1         36.2     20.2
+AHB inputs         1834.3        71.6     48.2
+AHB outputs        2155.8        41.9     26.9
 =================  ============  =======  =======
 
 The ``shift`` mode gives the same hold figures. Flat hold at FF is positive on all 1,014 boundary
-paths in both modes, the worst 20.52 ps at ``l2_req_mask[6]``, and the slice's own paths hold at
-FF with 6.69 ps or more.
+paths in both modes, the worst 20.16 ps at ``l2_req_data[56]``, and the slice's own paths hold at
+FF with 6.53 ps or more.

@@ -55,3 +55,8 @@ slices_1_7,89806cc,slice,,,,0,0,,,"trial slices of all seven designs on the new 
 rebuild_compare_1_7,e0f46ee,finish,,,,,,,,"make rebuild-compare: A0, A1 and B0 of both designs and the derivative from release 1.6 and from e0f46ee, which holds every flow change of release 1.7: BUILDS SAME 50 files in 21 min 46 s"
 ci_1_7,bf55a74,place,,,,,,,,"CI (.ci/run, clean clone, empty HOME) in eight groups at once: CI PASS in 315 s (release 1.6: 23 min 49 s), with the release run going at the same time"
 release_1_7,bf55a74,finish,0.0703,0,0.0075,,0,6472,60.1,"clean clone, make signoff SIGNOFF_FLAGS=--release in two lanes: SIGNOFF PASS rcb 32, rcb-a1 31, rcb-g1000 32, rcb-g1000-a1 31, rcb-l128 31, rcb-b0 32, rcb-g1000-b0 32, each CHECKS PASS, nothing pending, record 20 of 20; hand-off SDC and SPEF against each sign-off within 0.001 ps, 42 of 42; every final DEF, LEF and pin order equal release 1.6's, every sign-off figure too; 108 min; then all seven slices SLICE TRIAL PASS (figures of rcb-b0)"
+trace_b0_1_7,0dcf41a,slice,,,,,,,,"model against flat timing at release 1.7's B0 slices, stage by stage (make -f slice/slice.mk trace, 16 ports): at every output the flat session had lost the couplings at the block pin's node (0.16 to 1.99 fF; l2_req_data[107] 3.197 against 5.191 fF), and with them grounded every output reads within 0.25 ps; l2_credit (input buffer 43.7 um, 743 ohm) +1.39 ps from the wire lumped on the pin (Ceff 8.160 against 7.873 fF); flat capacitance check fails on 239 and 259 pins with the SPEF as handed off, passes on 1,097 with couplings grounded"
+b0_boundary_buffers,2573810,finish,0.0926,0,0.0080,0,0,6495,60.3,"base B0 with input and output buffers more than 15 um off moved to their pins before repair (86 moved, l2_credit 43.7 to 4.1 um): SIGNOFF PASS rcb-b0 31 passed (--record), power 42.53 mW; loops +199.5/+184.6 ps; slice model check at most +0.23 / -0.61 ps with no allowance, SLICE TRIAL PASS"
+g1000_b0_boundary_buffers,2573810,finish,0.0787,0,0.0077,0,0,6561,60.8,"grade B0 likewise (90 moved): SIGNOFF PASS rcb-g1000-b0 31 passed (--record), power 47.15 mW; loops +119.8/+98.0 ps, tag read +116.0 ps; slice model check at most +0.16 / -0.58 ps with no allowance, SLICE TRIAL PASS"
+rebuild_compare_1_8,ef77734,finish,,,,,,,,"make rebuild-compare: release 1.7 (bf55a74) and ef77734, which holds every flow change of release 1.8, side by side: BUILDS SAME 34 files of A0, A1 and the derivative, B0's two final DEFs changed as intended, 11 min 38 s; B0 of the rebuild against the working build: 16 files the same"
+ci_1_8,7e75c48,place,,,,,,,,"CI (.ci/run, clean clone, empty HOME): CI PASS in 290 s, with the release run going at the same time"

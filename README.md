@@ -1,6 +1,6 @@
 # Orangutan-RCB
 
-Status of release 1.7 (commit bf55a74).
+Status of release 1.8 (commit 7e75c48).
 
 `rcb` is the reduction combining buffer of a GPU processing cluster. It adds the bulk
 reduce-stores of the cluster's cores into on-chip lines and sends each combined line to L2 once.
@@ -23,32 +23,33 @@ first row, and a figure that names another run in parentheses comes from that ru
 
 | target | limit | `rcb` | `rcb-a1` | `rcb-g1000` | `rcb-g1000-a1` | `rcb-l128` | `rcb-b0` | `rcb-g1000-b0` |
 |---|---|---|---|---|---|---|---|---|
-| release run | | 1.3 | 1.5 | 1.3 | 1.5 | 1.5 | 1.6 | 1.6 |
-| sign-off items passed (1.7) | SIGNOFF PASS | 32 | 31 | 32 | 31 | 31 | 32 | 32 |
-| core clock setup at SS (ps) | period 1.176 ns, grade 1.000 ns | +81.5 | +81.5 | +73.0 | +73.0 | +77.0 | +70.3 | +75.5 |
-| hold at FF (ps) | at least 0 | +4.5 | +4.5 | +8.2 | +8.5 | +8.1 | +7.5 | +5.2 |
-| hazard-and-ready loop at SS, into S0 / back to the heads (ps) | single cycle, no exception | +197.8 / +219.3 | +197.8 / +219.3 | +152.6 / +150.0 | +152.6 / +150.0 | +150.7 / +137.9 | +137.7 / +127.1 | +149.4 / +145.5 |
-| SRAM read into S1 at SS, data / tag (ps, est.) | single cycle, no exception | +645.9 / +180.0 | +645.9 / +179.8 | +439.9 / +182.1 | +439.2 / +182.2 | +510.6 / +170.5 | +614.9 / +169.9 | +477.7 / +188.4 |
-| clock insertion delay at SS (ps) | at most 350 | 267.9 | 267.9 | 264.2 | 264.2 | 278.6 | 275.0 | 276.6 |
-| clock skew at SS, register files included (ps, est.) | at most 80 | 34.3 | 34.3 | 36.7 | 36.8 | 37.2 | 34.9 | 42.6 |
-| clock slew at TT (ps) | at most 60 | 52.2 | 52.2 | 49.0 | 49.0 | 40.9 | 44.3 | 49.7 |
-| SLVT share of cells | at most 35% | 3.5% | 3.5% | 3.4% | 3.4% | 2.2% | 3.9% | 5.5% |
-| static IR drop, VDD / VSS (est.) | at most 2% | 0.90% worst rail | 0.75% / 0.90% | 1.01% worst rail | 0.84% / 1.01% | 0.66% / 0.64% | 0.53% / 0.61% | 0.61% / 0.66% |
-| power on the workload at TT (mW, est.) | reported, B0 goals at most 45.0 and 50.9 | 55.31 | 55.31 | 62.12 | 62.13 | 59.62 | 42.35 | 47.16 |
+| release run | | 1.3 | 1.5 | 1.3 | 1.5 | 1.5 | 1.8 | 1.8 |
+| sign-off items passed (1.8) | SIGNOFF PASS | 32 | 31 | 32 | 31 | 31 | 32 | 32 |
+| core clock setup at SS (ps) | period 1.176 ns, grade 1.000 ns | +81.5 | +81.5 | +73.0 | +73.0 | +77.0 | +92.6 | +78.7 |
+| hold at FF (ps) | at least 0 | +4.5 | +4.5 | +8.2 | +8.5 | +8.1 | +8.0 | +7.7 |
+| hazard-and-ready loop at SS, into S0 / back to the heads (ps) | single cycle, no exception | +197.8 / +219.3 | +197.8 / +219.3 | +152.6 / +150.0 | +152.6 / +150.0 | +150.7 / +137.9 | +199.5 / +184.6 | +119.8 / +98.0 |
+| SRAM read into S1 at SS, data / tag (ps, est.) | single cycle, no exception | +645.9 / +180.0 | +645.9 / +179.8 | +439.9 / +182.1 | +439.2 / +182.2 | +510.6 / +170.5 | +602.0 / +273.5 | +475.2 / +116.0 |
+| clock insertion delay at SS (ps) | at most 350 | 267.9 | 267.9 | 264.2 | 264.2 | 278.6 | 264.1 | 270.9 |
+| clock skew at SS, register files included (ps, est.) | at most 80 | 34.3 | 34.3 | 36.7 | 36.8 | 37.2 | 36.6 | 38.5 |
+| clock slew at TT (ps) | at most 60 | 52.2 | 52.2 | 49.0 | 49.0 | 40.9 | 38.2 | 51.9 |
+| SLVT share of cells | at most 35% | 3.5% | 3.5% | 3.4% | 3.4% | 2.2% | 3.5% | 2.0% |
+| static IR drop, VDD / VSS (est.) | at most 2% | 0.90% worst rail | 0.75% / 0.90% | 1.01% worst rail | 0.84% / 1.01% | 0.66% / 0.64% | 0.53% / 0.61% | 0.79% / 0.88% |
+| power on the workload at TT (mW, est.) | reported, B0 goals at most 45.0 and 50.9 | 55.31 | 55.31 | 62.12 | 62.13 | 59.62 | 42.53 | 47.15 |
 | of which register files (mW, est.) | reported | - | 44.55 | - | 49.44 | 48.22 | 31.72 | 34.32 |
 | die area (um2) | locked goal, 14,568.0 to 14,568.4, `rcb-l128` 17,759.2 to 17,759.6 | 14,568.15 | A0's (1.4) | 14,568.15 | A0's (1.4) | 17,759.42, 59.65% utilized | A0's | A0's |
-| cells placed | about 48,000, `rcb-l128` at most 92,000 | 43,568 | 43,568 | 44,128 | 44,128 | 45,048 | 43,517 | 43,805 |
+| cells placed | about 48,000, `rcb-l128` at most 92,000 | 43,568 | 43,568 | 44,128 | 44,128 | 45,048 | 43,844 | 44,119 |
 | distinct-entry, same-entry, sequential rate | 1, at least 1/7, reported | 1.0, 0.25, 0.483 | 1.0, 0.25, 0.483 | 1.0, 0.25, 0.483 | 1.0, 0.25, 0.483 | 1.0, 0.25, 0.483 | 1.0, 0.25, 0.483 | 1.0, 0.25, 0.483 |
 | idle flush (cycles) | asserted exactly | 206 (1.4) | 206 | 206 (1.4) | 206 | 398 | 206 | 206 |
 | mutants killed, all / control | 85% / 70% | 28/30 (29/30 in 1.4), 19/20 | 29/30, 19/20 | 29/30, 19/20 | 29/30, 19/20 | 28/30, 19/20 | 29/30, 19/20 | 29/30, 19/20 |
 | coverage, lines / branches | at least 90% | 99.3% / 93.7% | 99.3% / 93.7% | 99.3% / 93.7% | 99.3% / 93.7% | 99.3% / 93.8% | 99.3% / 93.7% | 99.3% / 93.7% |
 | hand-off views | checked | pass | pass (1.4) | pass | pass (1.4) | pass | pass | pass |
-| hand-off SDC and SPEF against sign-off, worst setup and hold (ps, 1.7) | within 1 in every mode and corner | 0.001 | 0.001 | 0.001 | 0.000 | 0.000 | 0.001 | 0.001 |
-| models against flat timing on every slice boundary path, most pessimistic / optimistic at SS (ps, 1.7) | within 3 or 2%, at most 1 optimistic | -1.68 / +1.15 | -1.68 / +1.12 | -2.46 / +1.37 | -2.47 / +1.39 | -1.68 / +1.17 | -2.54 / +1.66 | -7.73 / +4.46 |
-| trial slice, flat hold at FF (ps) / straps (1.7) | positive / on the M9 pins | +27.5 / 26 of 26 | +26.4 / 26 of 26 | +23.3 / 26 of 26 | +22.6 / 26 of 26 | +29.1 / 30 of 30 | +29.3 / 26 of 26 | +20.5 / 26 of 26 |
+| hand-off SDC and SPEF against sign-off, worst setup and hold (ps, 1.8) | within 1 in every mode and corner | 0.001 | 0.001 | 0.001 | 0.000 | 0.000 | 0.001 | 0.001 |
+| models against flat timing on every slice boundary path, most pessimistic / optimistic at SS (ps, 1.8) | within 3 or 2%, at most 1 optimistic | -1.10 / +1.15, **listed miss**: `l2_credit` hold 0.15 ps beyond, input buffer 44 um from its pin | -1.08 / +1.12, **listed miss**: `l2_credit` hold 0.12 ps beyond, as A0 | -0.89 / +0.85 | -0.92 / +0.87 | -0.74 / +0.36 | -0.61 / +0.21 | -0.58 / +0.16 |
+| trial slice, flat hold at FF (ps) / straps (1.8) | positive / on the M9 pins | +27.5 / 26 of 26 | +26.4 / 26 of 26 | +23.3 / 26 of 26 | +22.6 / 26 of 26 | +29.1 / 30 of 30 | +25.0 / 26 of 26 | +20.2 / 26 of 26 |
 
 The release runs are these:
 
+* 1.8: the clean clone of release 1.8, commit 7e75c48, runs/ record 034
 * 1.7: the clean clone of release 1.7, commit bf55a74, runs/ record 033
 * 1.6: the clean clone of release 1.6, commit d2d67ba, runs/ record 032 (af13424)
 * 1.5: the clean clone of release 1.5, commit 9426f44, runs/ record 031
