@@ -1519,12 +1519,12 @@ at about 16 mW locked, 15 mW of access power and 11 mW of logic, 42 mW in all, a
 about 47 mW. The goals leave about 2 mW of margin over taking the derivative's 16.2 mW of access
 power as it stands (43.0 and 48.5 mW) and keep each design at least 18% below A0:
 
-=============  ========  ==========  =============  =================
-design         A0, A1    goal        reduction      B0, sign-off
-=============  ========  ==========  =============  =================
-``rcb``        55.31 mW  45.0 mW     18.6%          42.35 mW (23.4%)
-``rcb-g1000``  62.12 mW  50.9 mW     18.1%          47.16 mW (24.1%)
-=============  ========  ==========  =============  =================
+=============  ========  ==========  =============  =================  =================
+design         A0, A1    goal        reduction      B0, sign-off 1.6   B0, sign-off 1.8
+=============  ========  ==========  =============  =================  =================
+``rcb``        55.31 mW  45.0 mW     18.6%          42.35 mW (23.4%)   42.53 mW (23.1%)
+``rcb-g1000``  62.12 mW  50.9 mW     18.1%          47.16 mW (24.1%)   47.15 mW (24.1%)
+=============  ========  ==========  =============  =================  =================
 
 The grade's goal is 50.9 mW and not 51.0 mW, since 51.0 mW is only 17.9% below 62.12 mW. Both
 goals stand in the B0 sign-off configurations as goals on ``power_mw``. The register files'

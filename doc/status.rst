@@ -15,6 +15,48 @@ has returned every credit. The all-layer stepping B0 carries A1's function in it
 each register-file port only in the cycles that use it. The derivative ``rcb-l128`` carries A1's
 function with 128 lines per bank in twelve register files, on a larger die of its own.
 
+Release 1.8
+===========
+
+Release 1.8 lays out both B0 designs again, with their boundary input and output buffers at their
+pins, and mends the trial slices' flat timing. A0, A1 and the derivative are unchanged: their final
+DEFs, LEFs and pin orders equal release 1.7's byte for byte (``make rebuild-compare`` at ef77734:
+34 files the same, B0's two final DEFs changed as intended; runs/ record 034).
+
+* Traced stage by stage in release 1.7's slices, the models' optimism at outputs (up to 4.46 ps
+  on the grade B0) came from the slices' flat timing, which read the block's SPEF under its
+  instance and lost the couplings at the block pins' nodes. The flat session now grounds them
+  first, and a check holds every net at a block pin to both SPEFs' totals. With it, every port of
+  every design reads within 1 ps optimistic but ``l2_credit`` of A0 and A1 of the base (+1.15 and
+  +1.12 ps), whose input buffer stands 44 um from its pin in layouts that stay as released.
+* B0 moves every input and output buffer more than 15 um from its pin to it before repair (86 in
+  the base, 90 in the grade). Both B0 slices read at most 0.23 ps optimistic and 0.61 ps
+  pessimistic with no allowance.
+* Both B0 designs are signed off again with every locked limit and their power goals (42.53 and
+  47.15 mW). Their figures against release 1.7's, and the cause of each move beyond 10 ps or 2%,
+  are in record 034; every figure meets its limit.
+
+Release 1.8 is commit 7e75c48. One clean clone of it, with an empty ``build/``, ran ``make
+signoff SIGNOFF_FLAGS=--release`` and then the seven slices and the views' bad inputs:
+
+* **SIGNOFF PASS** for all seven, rcb (32 passed), rcb-a1 (31), rcb-g1000 (32), rcb-g1000-a1
+  (31), rcb-l128 (31), rcb-b0 (32) and rcb-g1000-b0 (32), each with ``CHECKS PASS`` and nothing
+  pending, in 103 min with the two lanes side by side. Every ``record`` check passed 20 of 20.
+* After each sign-off, the hand-off SDC and SPEF gave its worst setup and hold in every mode and
+  corner within 0.001 ps (42 of 42 comparisons).
+* The final DEFs, LEFs and pin orders of A0, A1 and the derivative equal release 1.7's byte for
+  byte, and so does every sign-off figure of theirs but the RTL simulation's time.
+* All seven slices ended in ``SLICE TRIAL PASS``, every model check passing 12,168 checks with no
+  allowance but A0's and A1's ``l2_credit``, and the views' bad inputs were rejected.
+* CI passed on 7e75c48 in 290 s.
+
+.. figure:: layout_b0_1_8.png
+   :alt: Final layout of the base design's stepping B0 of release 1.8
+   :width: 420px
+
+   Final layout of the base ``rcb``'s stepping B0 of release 1.8 (the working build of 2573810,
+   whose final DEF the release run built again byte for byte), with its clock nets.
+
 Release 1.7
 ===========
 
@@ -108,7 +150,9 @@ the locked ``signoff/rcb.limits.toml`` and power goals of 45.0 and 50.9 mW. Its 
 ``build/handoff_b0`` and ``build/handoff_g1000_b0``.
 
 Its targets row by row, against A1 of the same design, come from the release's clean clone of
-d2d67ba, whose B0 layouts equal those of f99bc70 byte for byte (runs/ record 032):
+d2d67ba, whose B0 layouts equal those of f99bc70 byte for byte (runs/ record 032). Release 1.8
+laid both B0 designs out again; their current figures are in the README's targets table, and
+record 034 sets them against release 1.7's (and so 1.6's) row by row:
 
 +------------------------+------------------------+--------------------------------+--------------------------------+---------------------------+
 | target                 | limit                  | ``rcb`` B0 (A1)                | ``rcb-g1000`` B0 (A1)          | run                       |
@@ -687,6 +731,11 @@ Each release was signed off in the clean clone or checkout named below, with an 
 +---------+---------+-------------------------------+----------------------------------------------------+
 | release | commit  | run of its figures            | what it holds                                      |
 +=========+=========+===============================+====================================================+
+| 1.8     | 7e75c48 | clean clone of 7e75c48, runs/ | B0 of both designs laid out again with their       |
+|         |         | record 034                    | boundary buffers at their pins; the slices' flat   |
+|         |         |                               | timing mended; A0, A1 and the derivative unchanged |
+|         |         |                               | and built again byte for byte                      |
++---------+---------+-------------------------------+----------------------------------------------------+
 | 1.7     | bf55a74 | clean clone of bf55a74, runs/ | hand-off views that agree with sign-off and trial  |
 |         |         | record 033                    | slices of all seven designs; every layout          |
 |         |         |                               | unchanged and built again byte for byte            |

@@ -60,3 +60,4 @@ b0_boundary_buffers,2573810,finish,0.0926,0,0.0080,0,0,6495,60.3,"base B0 with i
 g1000_b0_boundary_buffers,2573810,finish,0.0787,0,0.0077,0,0,6561,60.8,"grade B0 likewise (90 moved): SIGNOFF PASS rcb-g1000-b0 31 passed (--record), power 47.15 mW; loops +119.8/+98.0 ps, tag read +116.0 ps; slice model check at most +0.16 / -0.58 ps with no allowance, SLICE TRIAL PASS"
 rebuild_compare_1_8,ef77734,finish,,,,,,,,"make rebuild-compare: release 1.7 (bf55a74) and ef77734, which holds every flow change of release 1.8, side by side: BUILDS SAME 34 files of A0, A1 and the derivative, B0's two final DEFs changed as intended, 11 min 38 s; B0 of the rebuild against the working build: 16 files the same"
 ci_1_8,7e75c48,place,,,,,,,,"CI (.ci/run, clean clone, empty HOME): CI PASS in 290 s, with the release run going at the same time"
+release_1_8,7e75c48,finish,0.0926,0,0.0080,,0,6495,60.3,"clean clone, make signoff SIGNOFF_FLAGS=--release in two lanes: SIGNOFF PASS rcb 32, rcb-a1 31, rcb-g1000 32, rcb-g1000-a1 31, rcb-l128 31, rcb-b0 32, rcb-g1000-b0 32, each CHECKS PASS, nothing pending, record 20 of 20; hand-off SDC and SPEF against each sign-off within 0.001 ps, 42 of 42; A0, A1 and derivative final DEFs, LEFs and pin orders equal release 1.7's, B0's equal 2573810's; 103 min; then all seven slices SLICE TRIAL PASS, only A0's and A1's l2_credit allowed (figures of rcb-b0)"

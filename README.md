@@ -57,23 +57,27 @@ The release runs are these:
 * 1.3: the clean checkout of a22fcaf, release 1.3, runs/ records 025 to 027
 * bcb3a7e: the derivative's closing layout, `make slice-l128` (runs/ record 031)
 
-Release 1.7's run built all seven layouts again byte for byte and signed off every design, and
-every sign-off figure of its reports equals release 1.6's. Figures marked est. rest on the
-register files' typical-only Liberty or stated power.
+Release 1.8's run built A0, A1 and the derivative again byte for byte, and every sign-off figure
+of theirs equals release 1.7's; B0's two layouts are new and equal those of the working build of
+2573810 byte for byte. Figures marked est. rest on the register files' typical-only Liberty or
+stated power.
 
 ## Status
 
-All seven designs of release 1.7 are signed off with SIGNOFF PASS and nothing pending (record
-033). B0 meets its power goals and draws 23.4% less than A1 on the base and 24.1% less on the
-grade. What stays open is known and within the targets. Mutants 22 and 97 survive in every
-design, and no input can show them. The hand-off SDC and SPEF give the sign-off's worst setup and
+All seven designs of release 1.8 are signed off with SIGNOFF PASS and nothing pending (record
+034). Release 1.8 lays out both B0 designs again with their boundary buffers at their pins and
+mends the trial slices' flat timing, which had lost the couplings at the block's pins; A0, A1
+and the derivative are unchanged. B0 meets its power goals and draws 23.1% less than A1 on the
+base and 24.1% less on the grade. The hand-off SDC and SPEF give the sign-off's worst setup and
 hold in every mode and corner within 0.001 ps, and the timing models read within 3 ps or 2% of
-flat timing on every boundary path of every design's trial slice. A few ports whose buffers stand
-away from their pins read up to 4.5 ps optimistic on hold in the models, and a tree builder that
-reads the models leaves the neighbours ahead of the block's registers (integration notes, sections
-Views and Clock). DRC is judged on 36 of the die's 150 windows. The closed and open lists of
-every design and release, B0 against A1 row by row and the release history are in *Release
-status and history* ([doc/status.rst](doc/status.rst)).
+flat timing on every boundary path of every design's trial slice. One miss is listed: in A0 and
+A1 of the base the models read ``l2_credit``'s hold up to 1.15 ps optimistic, since its input
+buffer stands 44 um from its pin in layouts that stay as released (integration notes, section
+Views). A tree builder that reads the models leaves the neighbours ahead of the block's registers
+(section Clock). Mutants 22 and 97 survive in every design, and no input can show them. DRC is
+judged on 36 of the die's 150 windows. The closed and open lists of every design and release,
+B0 against A1 row by row and the release history are in *Release status and history*
+([doc/status.rst](doc/status.rst)).
 
 ## Tools
 
@@ -89,8 +93,8 @@ a design counts as signed off only when it prints `SIGNOFF PASS`.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run` calls it): model tests, function sign-off, benches, synthesis, placement with its checks, equivalence and early sign-off, in eight groups at once; 5 min 15 s on a clean clone of bf55a74 |
-| `make signoff` | rebuilds everything from the checkout and signs off all seven designs in two lanes; 108 min in release 1.7's run. `SIGNOFF_FLAGS=--release` makes a release run, `--record` renews `runs/signoff.csv` |
+| `make test` | what CI runs (`.ci/run` calls it): model tests, function sign-off, benches, synthesis, placement with its checks, equivalence and early sign-off, in eight groups at once; 4 min 50 s on a clean clone of 7e75c48 |
+| `make signoff` | rebuilds everything from the checkout and signs off all seven designs in two lanes; 103 min in release 1.8's run. `SIGNOFF_FLAGS=--release` makes a release run, `--record` renews `runs/signoff.csv` |
 | `make signoff-base`, `signoff-a1`, `signoff-g1000`, `signoff-g1000-a1`, `signoff-l128`, `signoff-b0`, `signoff-g1000-b0` | one design's synthesis, layout, views, sign-off, checks and paths |
 | `make finish` | synthesis and the base A0's layout to GDS |
 | `make handoff`, `handoff-a1`, `handoff-g1000`, `handoff-g1000-a1`, `handoff-l128`, `handoff-b0`, `handoff-g1000-b0` | each design's views in `build/handoff*` and their check, which ends in `HANDOFF CHECK PASS` |
