@@ -713,7 +713,9 @@ For software
 ------------
 
 A flush that meets an L2 with its credits at home takes 206 cycles, as in A0, and one whose last
-line leaves at the end of the walk takes 207 with a prompt L2. A flush now lasts as long as L2
+line leaves at the end of the walk takes 207 with a prompt L2. These lengths hold for a flush that
+finds the FIFOs empty. Beats waiting there are granted first, which lengthens the flush by the
+cycles that their grants take, and its exact length is then free. A flush now lasts as long as L2
 withholds a credit, plus four cycles, so a driver that polls flush busy with a time-out must allow
 for L2's own latency under load. Nothing else changes: the register map, the ``ready`` and
 ``l2_req_valid`` timing, the rates and the order of lines are A0's.
@@ -862,8 +864,10 @@ lines behind held credits                           446         254
 first flush after a core reset, credits held        436         244
 ==================================================  ==========  ==========
 
-In general a flush lasts the longer of 398 cycles and *c* + 4, where *c* is the cycle in which the
-last credit still owed arrives. The held-credit cases return L2's credits 192 cycles later than
+A flush lasts the longer of 398 cycles and *c* + 4, where *c* is the cycle in which the last credit
+still owed arrives. These lengths hold for a flush that finds the FIFOs empty. Beats waiting there
+are granted first, which lengthens the flush by the cycles that their grants take, and its exact
+length is then free. The held-credit cases return L2's credits 192 cycles later than
 A1's example, to match the longer walk.
 
 Outline and pins

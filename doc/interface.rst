@@ -235,7 +235,7 @@ offset    name       access    contents
                                Other bits read 0 and are ignored when written.
 0x04      STATUS     RO        bit 0 flush busy, bit 1 tag initialization busy (as seen by the
                                core, synchronized), bit 2 enabled (as seen by the core,
-                               synchronized). Other bits 0.
+                               synchronized; 0 while the core is in reset). Other bits 0.
 0x10      BEATS0     RO        beats granted to bank 0, 32 bits, wrapping
 0x14      BEATS1     RO        beats granted to bank 1
 0x18      EVICTS     RO        lines evicted in both banks (flushed lines not counted)
@@ -249,18 +249,21 @@ AHB behaviour
 
 * CONTROL and STATUS answer with no wait state.
 * A counter read holds ``ahb_hreadyout`` low while the counter crosses from the core. It takes at
-  most 7 wait states when the previous counter read's handshake has returned to zero, and at most
-  10 when it follows another counter read directly. It then returns the counter's value at some
+  most 7 wait states when its address phase comes at least five ``hclk`` cycles after the previous
+  counter read completed, and at most 10 otherwise. It then returns the counter's value at some
   time between the address phase and the completion.
 * An access whose ``ahb_hsize`` is not 3'b010 (32 bits), or whose offset is not in the table (0x08,
   0x0C, 0x20 to 0xFC, or any offset with bits 1:0 not zero), gets a two-cycle ERROR response
   (first cycle ``ahb_hreadyout`` low and ``ahb_hresp`` high, second cycle both high) and changes
   nothing.
-* A write to STATUS or a counter is ignored with OKAY.
+* A write to STATUS or a counter is ignored with OKAY and no wait state.
 * IDLE and BUSY transfers get OKAY with no wait state.
 
 Flush busy is set by the write that starts a flush, so a STATUS read in the next data phase reads
-busy. It clears when the last line of the last requested flush has been sent.
+busy. It clears when the last line of the last requested flush has been sent. For a flush,
+``ready`` is low at the latest from the fifth ``clk`` edge after the ``hclk`` edge that ends the
+data phase of its write, or from the 23rd ``clk`` edge after ``ready`` rose at the end of the flush
+before, whichever is later.
 
 Where requests meet
 ===================
@@ -317,7 +320,9 @@ Every case in which two requests can meet on one address or one resource, and it
    * - Core reset during a flush
      - The flush ends unfinished, lines are lost, busy clears.
    * - Fabric reset during a flush
-     - The core finishes the flush, busy reads 0 from the reset on.
+     - The core finishes the flush, busy reads 0 from the reset on. A flush written after the reset
+       while that flush still runs starts as it ends, with ``ready`` kept low, and is dropped if a
+       fabric reset withdraws it before that flush ends.
    * - Counter read meets a core reset
      - Completes with either the counter's value from before the reset or zero. It never returns
        another counter or a partial word.
@@ -414,7 +419,10 @@ flush length                      398 cycles of ``ready`` low for an idle flush 
                                   home (``rcb``: 206), 399 when the last line leaves at the end of the
                                   walk and L2 returns its credit in the next cycle, and otherwise
                                   the longer of 398 and *c* + 4, where *c* is the cycle in which the
-                                  last credit still owed arrives, as in A1
+                                  last credit still owed arrives, as in A1. These lengths hold for a
+                                  flush that finds the FIFOs empty. Beats waiting there are granted
+                                  first, which lengthens the flush by the cycles that their grants
+                                  take, and its exact length is then free.
 pin positions                     ``rcb``'s order on every edge, on a die of 163.215 x 108.810 um;
                                   ``clk`` and ``rst_n`` at the south-west corner
 ================================  ====================================================================

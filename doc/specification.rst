@@ -438,9 +438,9 @@ three for each of the 64 lines (tag word and first half read, second half read, 
 and one in which the core sees both walks done. Valid lines at index 0 and 63 alone leave within
 the same 206 cycles when L2 returns its credits at once. No flush is shorter.
 
-A flush request that rises while a flush is running gets a flush of its own afterwards. Lines
-reach L2 in this order within a bank: lines already in the line buffer, then the walked lines in
-index order.
+A flush request that rises while a flush is running gets a flush of its own, which starts as the
+running one ends, with ``ready`` kept low. Lines reach L2 in this order within a bank: lines
+already in the line buffer, then the walked lines in index order.
 
 
 Tag initialization
@@ -531,7 +531,7 @@ Core reset alone
 * After ``reset`` falls the tags are initialized, and grants resume under the enable that the
   fabric still holds.
 * The fabric sees the core in reset and acts as under Registers and clock crossings. STATUS shows
-  the initialization busy.
+  the initialization busy, and the enable as 0.
 
 Fabric reset alone
 ------------------
@@ -542,8 +542,9 @@ Fabric reset alone
 * Flush busy, the queued flush, both requests and the AHB state are cleared. A flush that the core
   is running finishes on the core side, but STATUS no longer shows it, and its acknowledge is not
   raised because the request is already low.
-* ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY while ``ahb_hresetn`` is low, and a transfer
-  in the first cycle after it rises is taken.
+* ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY from the first ``hclk`` edge at which
+  ``ahb_hresetn`` is low until it rises, and a transfer in the first cycle after it rises is
+  taken.
 
 Minimum reset lengths
 ---------------------
@@ -1171,7 +1172,9 @@ line. An idle flush therefore takes 398 cycles where ``rcb`` takes 206: four cyc
 DRAIN, SETTLE and EMPTY, and a walk of one cycle for the start, 3 x 128 for the lines and one in
 which the core sees both walks done. The EMPTY phase waits for the credits as in A1, so a flush
 lasts the longer of 398 cycles and *c* + 4, where *c* is the cycle in which the last credit still
-owed arrives. These lengths are asserted exactly by the bench:
+owed arrives. These lengths hold for a flush that finds the FIFOs empty. Beats waiting there are
+granted first, which lengthens the flush by the cycles that their grants take, and its exact length
+is then free. The lengths below are asserted exactly by the bench:
 
 ==============================================================  ======  ==========
 case                                                            cycles  ``rcb`` A1
