@@ -61,3 +61,4 @@ g1000_b0_boundary_buffers,2573810,finish,0.0787,0,0.0077,0,0,6561,60.8,"grade B0
 rebuild_compare_1_8,ef77734,finish,,,,,,,,"make rebuild-compare: release 1.7 (bf55a74) and ef77734, which holds every flow change of release 1.8, side by side: BUILDS SAME 34 files of A0, A1 and the derivative, B0's two final DEFs changed as intended, 11 min 38 s; B0 of the rebuild against the working build: 16 files the same"
 ci_1_8,7e75c48,place,,,,,,,,"CI (.ci/run, clean clone, empty HOME): CI PASS in 290 s, with the release run going at the same time"
 release_1_8,7e75c48,finish,0.0926,0,0.0080,,0,6495,60.3,"clean clone, make signoff SIGNOFF_FLAGS=--release in two lanes: SIGNOFF PASS rcb 32, rcb-a1 31, rcb-g1000 32, rcb-g1000-a1 31, rcb-l128 31, rcb-b0 32, rcb-g1000-b0 32, each CHECKS PASS, nothing pending, record 20 of 20; hand-off SDC and SPEF against each sign-off within 0.001 ps, 42 of 42; A0, A1 and derivative final DEFs, LEFs and pin orders equal release 1.7's, B0's equal 2573810's; 103 min; then all seven slices SLICE TRIAL PASS, only A0's and A1's l2_credit allowed (figures of rcb-b0)"
+ci_port_behaviour_docs,6d292e0,place,,,,,,,,"CI (.ci/run, clean clone, empty HOME) on the documents change that qualifies the flush lengths for beats in the FIFOs and states seven behaviours at the ports: CI PASS in 322 s; no simulation, layout or sign-off run was needed, the statements were read from the RTL"
