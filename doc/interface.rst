@@ -322,7 +322,10 @@ Every case in which two requests can meet on one address or one resource, and it
    * - Fabric reset during a flush
      - The core finishes the flush, busy reads 0 from the reset on. A flush written after the reset
        while that flush still runs starts as it ends, with ``ready`` kept low, and is dropped if a
-       fabric reset withdraws it before that flush ends.
+       fabric reset withdraws it before that flush ends. Both hold when the write's data phase
+       ends, or the reset's first low ``hclk`` edge comes, at least six ``clk`` cycles before that
+       flush ends. Nearer its end the outcome is free: ``ready`` may rise before the new flush
+       starts, and a withdrawn flush may still run.
    * - Counter read meets a core reset
      - Completes with either the counter's value from before the reset or zero. It never returns
        another counter or a partial word.
