@@ -62,3 +62,5 @@ rebuild_compare_1_8,ef77734,finish,,,,,,,,"make rebuild-compare: release 1.7 (bf
 ci_1_8,7e75c48,place,,,,,,,,"CI (.ci/run, clean clone, empty HOME): CI PASS in 290 s, with the release run going at the same time"
 release_1_8,7e75c48,finish,0.0926,0,0.0080,,0,6495,60.3,"clean clone, make signoff SIGNOFF_FLAGS=--release in two lanes: SIGNOFF PASS rcb 32, rcb-a1 31, rcb-g1000 32, rcb-g1000-a1 31, rcb-l128 31, rcb-b0 32, rcb-g1000-b0 32, each CHECKS PASS, nothing pending, record 20 of 20; hand-off SDC and SPEF against each sign-off within 0.001 ps, 42 of 42; A0, A1 and derivative final DEFs, LEFs and pin orders equal release 1.7's, B0's equal 2573810's; 103 min; then all seven slices SLICE TRIAL PASS, only A0's and A1's l2_credit allowed (figures of rcb-b0)"
 ci_port_behaviour_docs,6d292e0,place,,,,,,,,"CI (.ci/run, clean clone, empty HOME) on the documents change that qualifies the flush lengths for beats in the FIFOs and states seven behaviours at the ports: CI PASS in 322 s; no simulation, layout or sign-off run was needed, the statements were read from the RTL"
+ci_fabric_reset_flush_row,908bbbc,place,,,,,,,,"CI (.ci/run, clean clone, empty HOME) on the documents change that bounds the fabric-reset-during-a-flush row to a write or reset at least six clk cycles before the running flush ends: CI FAIL in 400 s, every job passed but the sign-off command's function run (lock, design, bench, coverage PASS; mutants ERROR, its bench did not start: prlimit could not execute the bench's script, Text file busy); no simulation, layout or sign-off run was needed, the bound was derived from the RTL"
+ci_fabric_reset_flush_row_again,908bbbc,place,,,,,,,,"CI (.ci/run) again on a second clean clone of 908bbbc, nothing changed: CI PASS in 329 s, mutants passed; the failure of the first clone was the sign-off command's own start of its bench, not the design's"
